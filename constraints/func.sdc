@@ -44,14 +44,9 @@ set_input_delay -clock spi_clk -min 4.0 $spi_inputs
 set_output_delay -clock spi_clk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
-# Interrupt
+# Interrupt, valid at the pin within one core cycle through its 16 mA pad
 set_output_delay -clock core_clk -max 0.0 [get_ports irq]
 set_output_delay -clock core_clk -min 0.0 [get_ports irq]
-
-# Give the interrupt two core cycles. It is a level that the host samples
-# without a clock of ours, and its 4 mA pad takes about 9 ns into the board.
-set_multicycle_path 2 -setup -to [get_ports irq]
-set_multicycle_path 1 -hold -to [get_ports irq]
 
 # Scan ports, each on its chain's clock and idle in this mode
 set chain_clocks {core_clk core_clk core_clk lane0_clk lane1_clk lane2_clk lane3_clk spi_clk}

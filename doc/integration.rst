@@ -19,7 +19,7 @@ Pin                                             Dir  Side   Pad cell            
 ``lane3_clk``, ``lane3_data``, ``lane3_frame``  in   east   ``sg13g2_IOPadIn``       digitizer of antenna 3
 ``spi_clk``, ``spi_cs_n``, ``spi_mosi``         in   south  ``sg13g2_IOPadIn``       host SPI controller, mode 0
 ``spi_miso``                                    out  south  ``sg13g2_IOPadOut16mA``  host SPI controller, up to 10 pF
-``irq``                                         out  south  ``sg13g2_IOPadOut4mA``   host interrupt input, level, active high
+``irq``                                         out  south  ``sg13g2_IOPadOut16mA``  host interrupt input, level, active high
 ``scan_en``                                     in   south  ``sg13g2_IOPadIn``       tied low on the board, driven by the tester
 ``scan_in[7:0]``                                in   south  ``sg13g2_IOPadIn``       tied low on the board, driven by the tester
 ``scan_out[7:0]``                               out  south  ``sg13g2_IOPadOut4mA``   left open on the board, read by the tester
@@ -88,8 +88,8 @@ Pins                             Reference                     Requirement
                                                                captured on the next one
 ``spi_miso``                     rising edge of ``spi_clk``    changes after a rising edge and is valid 20 ns after it into 10 pF,
                                                                for the host to sample on the next rising edge
-``irq``                          none                          level, asynchronous to every host clock, valid within 20 ns of the
-                                                               event in the core
+``irq``                          none                          level, asynchronous to every host clock, valid within 10 ns of the
+                                                               core clock edge that follows the event
 ``rst_n``                        none                          asynchronous, low for at least 2 us
 ===============================  ============================  ===================================================================
 
@@ -104,7 +104,7 @@ Board load
 Pin                Drive  Load timed  Delay into the load, slow corner
 =================  =====  ==========  ================================
 ``spi_miso``       16 mA  10 pF       about 4.9 ns
-``irq``            4 mA   10 pF       about 8.6 ns
+``irq``            16 mA  10 pF       about 4.9 ns
 ``scan_out[7:0]``  4 mA   10 pF       about 8.6 ns
 =================  =====  ==========  ================================
 

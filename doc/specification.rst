@@ -293,9 +293,9 @@ SPI read turnaround         The read request toggles at edge 8 and reaches the c
                             later, and the response toggle flips at most 40 ns after edge 8. It
                             must be in the SPI port's first synchronizer stage by edge 14, 240 ns
                             after edge 8 at 25 MHz, for the shift register to load at edge 16.
-Interrupt                   Two core cycles, 19.7 ns. Up to 3.5 ns of insertion, 0.5 ns clock to    about 6 ns
-                            output, about 0.6 ns of wire to the south edge and about 8.6 ns for
-                            the 4 mA pad into 10 pF.
+Interrupt                   One core cycle, 9.7 ns. Up to 3.5 ns of insertion, 0.5 ns clock to      about 0.2 ns, or about
+                            output, about 0.6 ns of wire to the south edge and about 4.9 ns for     1.6 ns at the tree's
+                            the 16 mA pad into 10 pF.                                               2.1 ns of insertion
 Clock insertion             Pad 0.2 ns, a trunk of about 1.3 mm down the north channel 0.6 ns, an   about 0.5 ns
                             H-tree of five levels to the macros and flops 2.2 ns, about 3.0 ns
                             against 3.5 ns (estimate).

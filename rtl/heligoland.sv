@@ -162,7 +162,9 @@ module heligoland #(
     .from_core(spi_miso_core)
   );
 
-  pad_out u_pad_irq (
+  pad_out #(
+    .STRONG(1'b1)
+  ) u_pad_irq (
     .pad(irq),
     .from_core(irq_core)
   );

@@ -91,7 +91,7 @@ load_ff = 10000
 
 # Board loads beyond the output pads' own capacitance limits, within their tables
 [[timing.macro_pin]]
-name = ["u_pad_spi_miso.g_16ma.u_pad/pad", "u_pad_irq.g_4ma.u_pad/pad", "g_scan_pads*.u_pad_scan_out.g_4ma.u_pad/pad"]
+name = ["u_pad_spi_miso.g_16ma.u_pad/pad", "u_pad_irq.g_16ma.u_pad/pad", "g_scan_pads*.u_pad_scan_out.g_4ma.u_pad/pad"]
 reason = "the 10 pF board load lies above the pads' Liberty limit and inside their delay tables"
 
 # Crossings of the plan
