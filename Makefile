@@ -51,7 +51,7 @@ $(FLOW)/4_stitch.odb: $(FLOW)/3_global_place.odb flow/stitch.tcl flow/timing_set
 	grep '^Stitch:' $(FLOW)/4_stitch.log
 
 placed: $(FLOW)/5_placed.odb
-$(FLOW)/5_placed.odb: $(FLOW)/4_stitch.odb flow/detail_place.tcl flow/timing_setup.tcl $(COMMON)
+$(FLOW)/5_placed.odb: $(FLOW)/4_stitch.odb flow/detail_place.tcl flow/timing_setup.tcl $(COMMON) flow/gray_report.tcl
 	$(STAGE) flow/detail_place.tcl > $(FLOW)/5_placed.log 2>&1 || (tail -20 $(FLOW)/5_placed.log; exit 1)
 	cat $(FLOW)/reports/5_wns.txt $(FLOW)/reports/5_tns.txt $(FLOW)/reports/5_hold.txt
 
@@ -106,6 +106,7 @@ signoff: gds
 	status=0; \
 	signoff run signoff/heligoland.toml -j $(THREADS) || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) gray-routed || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/final.v || status=1; \
 	exit $$status

@@ -5,7 +5,7 @@ include tools/backend.mk
 BACKEND := flow/corners.tcl flow/settings.tcl flow/backend_settings.tcl flow/stage_reports.tcl flow/timing_setup.tcl
 ROUTE_STAGE = FLOW_BUILD=$(CURDIR)/$(FLOW) FLOW_EFFORT=$(FLOW_EFFORT) $(PNR_ROUTE_CMD)
 
-.PHONY: cts global_route route final gds clock-report route-picture
+.PHONY: cts global_route route final gds clock-report gray-routed route-picture
 
 # Clock trees, then setup and hold repair at both corners
 cts: $(FLOW)/6_cts.odb
@@ -27,7 +27,7 @@ $(FLOW)/8_route.odb: $(FLOW)/7_groute.odb flow/route.tcl $(BACKEND)
 
 # Final database, DEF, netlist and parasitics
 final: $(FLOW)/final.def
-$(FLOW)/final.def: $(FLOW)/8_route.odb flow/finish.tcl $(BACKEND)
+$(FLOW)/final.def: $(FLOW)/8_route.odb flow/finish.tcl flow/gray_report.tcl $(BACKEND)
 	$(STAGE) flow/finish.tcl > $(FLOW)/9_final.log 2>&1 || (tail -20 $(FLOW)/9_final.log; exit 1)
 	grep '^Finish:' $(FLOW)/9_final.log
 
@@ -42,6 +42,10 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
 clock-report: $(FLOW)/final.def scripts/clock_report.py scripts/clock_report.tcl
 	python3 scripts/clock_report.py $(FLOW) > $(FLOW)/clock_report.txt 2>&1 || (cat $(FLOW)/clock_report.txt; exit 1)
 	cat $(FLOW)/clock_report.txt
+
+# Gray pointer bits on the extracted wires, deliverable (a)
+gray-routed: $(FLOW)/final.def scripts/check_gray.py
+	python3 scripts/check_gray.py $(FLOW)/reports/9_gray.txt
 
 # Picture of the routed design
 route-picture: $(FLOW)/routed.png

@@ -11,6 +11,12 @@ set ::clock_root_buffer sg13g2_buf_4
 set ::hold_margin 0.1
 set ::setup_margin 0.0
 
+# Slew and load repair on the global routes. Extraction after detailed
+# routing read up to 8 % more slew than the global routes' estimate, so
+# the repair keeps 15 % in hand.
+set ::slew_margin 15
+set ::cap_margin 15
+
 # Antennas and filler
 set ::antenna_cell sg13g2_antennanp
 set ::antenna_margin 30

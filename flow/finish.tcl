@@ -22,3 +22,7 @@ write_sdc $::build/final.sdc
 # Parasitics for the hand-off, with any shorts left by the router only warned
 extract_parasitics -allow_connection_faults -ext_model_file $::platform/IHP_rcx_patterns.rules
 write_spef $::build/final.spef
+
+# Time the Gray pointer bits on the extracted wires
+set gray_report $::build/reports/9_gray.txt
+source flow/gray_report.tcl

@@ -20,11 +20,12 @@ global_route -congestion_report_file $reports/7_congestion.rpt
 estimate_parasitics -global_routing
 stage_reports 7_groute_before_repair
 
-# Repair setup and hold on the routes and update the routes that it touched,
+# Repair limits, setup and hold on the routes and update the routes that it touched,
 # twice, since the new routes move some ends again. A whole new route of the
 # die after repair lost 0.6 ns of setup and overflowed.
 foreach round {1 2} {
   global_route -start_incremental
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -setup -setup_margin $::setup_margin
   repair_timing -hold -hold_margin $::hold_margin
   detailed_placement
