@@ -6,3 +6,11 @@ PNR_ROUTE_CMD = laypnr -exit -threads $(ROUTE_THREADS)
 
 # GDS merge, seal ring and fill in KLayout with the kit's technology
 GDS_CMD = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r
+
+# Hand-off views: the abstract and timing views on 4 threads, and the
+# read-back checks of each view
+HANDOFF_THREADS := 4
+PNR_HANDOFF_CMD = laypnr -exit -threads $(HANDOFF_THREADS)
+LEF_CHECK_CMD = openroad -exit -no_splash -threads $(HANDOFF_THREADS)
+STA_CHECK_CMD = sta -no_splash -exit -threads $(HANDOFF_THREADS)
+GDS_CHECK_CMD = klayout -zz -r
