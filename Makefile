@@ -84,6 +84,7 @@ early: $(FLOW)/5_placed.odb
 include scripts/checks.mk
 
 include flow/backend.mk
+include flow/handoff.mk
 
 # Checks of every landing: sign-off's lock, design and bench checks, the flow
 # through placement with its own checks and sign-off's early run, the

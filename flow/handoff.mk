@@ -1,0 +1,76 @@
+# Hand-off views of the finished die
+
+HANDOFF := $(FLOW)/handoff
+HANDOFF_WORK := $(FLOW)/handoff_work
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SLOW := $(HANDOFF)/heligoland_slow_1p08V_125C.lib
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/heligoland_$(corner).lib)
+HANDOFF_NETLIST := $(addprefix $(HANDOFF)/,heligoland.v heligoland.spef func.sdc shift.sdc)
+HANDOFF_VIEWS := $(HANDOFF)/heligoland.gds $(HANDOFF)/heligoland.lef $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST)
+
+# The final stage writes its database just before its DEF, so the DEF stands
+# for both until the database exists, and the database counts from then on
+FINAL_DB := $(FLOW)/final.def $(wildcard $(FLOW)/9_final.odb)
+
+HANDOFF_STAGE = FLOW_BUILD=$(CURDIR)/$(FLOW) $(PNR_HANDOFF_CMD)
+VIEW_CHECK = FLOW_BUILD=$(CURDIR)/$(FLOW)
+
+# Start and end of each view, with its size and time
+HANDOFF_START = @mkdir -p $(HANDOFF) $(HANDOFF_WORK); date +%s > $(HANDOFF_WORK)/$(@F).start; echo "Hand-off: making $(@F)"
+HANDOFF_DONE = @echo "Hand-off: $(@F) made, $$(du -h $@ | cut -f1), $$(($$(date +%s) - $$(cat $(HANDOFF_WORK)/$(@F).start))) s"
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@echo "Hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+	@du -h $(HANDOFF_VIEWS)
+
+# Final GDS, with the die's top cell and outline
+$(HANDOFF)/heligoland.gds: $(FLOW)/final.gds flow/check_gds.py
+	$(HANDOFF_START)
+	cp $(FLOW)/final.gds $(HANDOFF_WORK)/heligoland.gds
+	$(GDS_CHECK_CMD) flow/check_gds.py -rd gds=$(HANDOFF_WORK)/heligoland.gds -rd def_path=$(FLOW)/final.def \
+	  > $(HANDOFF_WORK)/gds_check.log 2>&1 || (tail -20 $(HANDOFF_WORK)/gds_check.log; exit 1)
+	grep '^View check:' $(HANDOFF_WORK)/gds_check.log
+	mv $(HANDOFF_WORK)/heligoland.gds $@
+	$(HANDOFF_DONE)
+
+# Abstract of the die, with the die's size and every pin of the DEF
+$(HANDOFF)/heligoland.lef: $(FINAL_DB) flow/abstract.tcl flow/check_view.tcl
+	$(HANDOFF_START)
+	$(HANDOFF_STAGE) flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 || (tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
+	$(VIEW_CHECK) VIEW_KIND=lef VIEW_FILE=$(HANDOFF_WORK)/heligoland.lef $(LEF_CHECK_CMD) flow/check_view.tcl \
+	  > $(HANDOFF_WORK)/lef_check.log 2>&1 || (tail -20 $(HANDOFF_WORK)/lef_check.log; exit 1)
+	grep '^View check:' $(HANDOFF_WORK)/lef_check.log
+	mv $(HANDOFF_WORK)/heligoland.lef $@
+	$(HANDOFF_DONE)
+
+# Timing view of each corner, each in a session of its own. The typical and
+# fast views must be faster than the slow one, which they are not when the
+# slow corner's libraries leak into their session.
+$(filter-out $(HANDOFF_SLOW),$(HANDOFF_LIBERTY)): $(HANDOFF_SLOW)
+$(HANDOFF)/heligoland_%.lib: $(FINAL_DB) flow/timing_model.tcl flow/check_view.tcl constraints/func.sdc
+	$(HANDOFF_START)
+	HANDOFF_CORNER=$* $(HANDOFF_STAGE) flow/timing_model.tcl \
+	  > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)
+	grep '^Timing view:' $(HANDOFF_WORK)/timing_model_$*.log
+	$(VIEW_CHECK) VIEW_KIND=liberty VIEW_FILE=$(HANDOFF_WORK)/$(@F) \
+	  $(if $(filter $(HANDOFF_SLOW),$@),,VIEW_REFERENCE=$(HANDOFF_WORK)/$(basename $(notdir $(HANDOFF_SLOW))).figures) \
+	  $(STA_CHECK_CMD) flow/check_view.tcl > $(HANDOFF_WORK)/liberty_check_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/liberty_check_$*.log; exit 1)
+	grep '^View check:' $(HANDOFF_WORK)/liberty_check_$*.log
+	mv $(HANDOFF_WORK)/$(@F) $@
+	$(HANDOFF_DONE)
+
+# Netlist, parasitics and both modes' constraints, read together onto the
+# netlist. One extraction rule file serves every corner, so one SPEF does too.
+$(HANDOFF_NETLIST) &: $(FINAL_DB) constraints/func.sdc constraints/shift.sdc flow/check_view.tcl design.json
+	$(HANDOFF_START)
+	cp $(FLOW)/final.v $(HANDOFF_WORK)/heligoland.v
+	cp $(FLOW)/final.spef $(HANDOFF_WORK)/heligoland.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_WORK)/
+	$(VIEW_CHECK) VIEW_KIND=netlist VIEW_FILE=$(HANDOFF_WORK)/heligoland.v $(STA_CHECK_CMD) flow/check_view.tcl \
+	  > $(HANDOFF_WORK)/netlist_check.log 2>&1 || (tail -20 $(HANDOFF_WORK)/netlist_check.log; exit 1)
+	grep '^View check:' $(HANDOFF_WORK)/netlist_check.log
+	mv $(addprefix $(HANDOFF_WORK)/,$(notdir $(HANDOFF_NETLIST))) $(HANDOFF)/
+	@for view in $(HANDOFF_NETLIST); do echo "Hand-off: $$(basename $$view) made, $$(du -h $$view | cut -f1)"; done
+	@echo "Hand-off: netlist, parasitics and constraints in $$(($$(date +%s) - $$(cat $(HANDOFF_WORK)/$(@F).start))) s"
