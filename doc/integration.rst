@@ -160,3 +160,72 @@ Chains                                                                Clock
 
 To shift, hold ``scan_en`` high and run every clock at up to 25 MHz. Drive ``scan_in`` between 4 ns and 16 ns after the rising edge of the chain's clock. ``scan_out`` is valid from 24 ns after a rising edge until the next one, which gives the tester 16 ns of setup at 40 ns. Every clock gate is open while ``scan_en`` is high, and the SPI frame clear is blocked. To capture, hold ``scan_en`` low and pulse one clock at a time, because the paths between clock domains are bounded only for delay and are not timed as synchronous paths. Hold ``spi_cs_n`` low during capture, or the SPI frame logic is cleared, and hold ``rst_n`` high.
 
+Hand-off views
+--------------
+
+``make handoff`` writes into ``build/flow/handoff/`` the views that you need to build the finished die into a larger design or a package. It starts from the final routed database and the files that the final stage writes beside it, and remakes every view whose source has changed. Each view is read back and checked as the table gives, and is moved into the folder only once its check has passed. A view that fails its check stays in ``build/flow/handoff_work/`` with its log.
+
+======================  ==================================  =============================================  ============================================
+View                    File                                How it is made                                 Checked with
+======================  ==================================  =============================================  ============================================
+GDS                     ``heligoland.gds``                  copy of the final GDS of ``make gds``, with    KLayout reads it, with one top cell,
+                                                            the seal ring and fill                         ``heligoland``, whose outline is the die's
+Abstract                ``heligoland.lef``                  ``write_abstract_lef -bloat_occupied_layers``  OpenROAD reads it with the technology LEF,
+                                                            on the final database                          and the macro has the die's size and every
+                                                                                                           pin of the final DEF, with its direction
+Timing, one per corner  ``heligoland_slow_1p08V_125C.lib``  ``write_timing_model`` on the final database   OpenSTA reads it, with one cell whose signal
+                        ``heligoland_typ_1p20V_25C.lib``    and SPEF, with the functional constraints,     ports and directions are the DEF's. On one
+                        ``heligoland_fast_1p32V_m40C.lib``  one session a corner with only that            instance, the typical and fast views give a
+                                                            corner's cell, pad and SRAM Liberty            shorter ``core_clk`` minimum period and
+                                                                                                           ``core_clk`` to ``irq`` delay than the slow
+                                                                                                           view
+Netlist                 ``heligoland.v``                    copy of the final netlist                      OpenSTA links it with the slow Liberty, with
+                                                                                                           the DEF's ports and cell count
+Parasitics              ``heligoland.spef``                 copy of the final SPEF, extracted with the     OpenSTA reads it onto the netlist unwarned
+                                                            kit's rule file
+Constraints             ``func.sdc``                        copies of the two modes' constraints           OpenSTA reads each onto the netlist
+                        ``shift.sdc``                                                                      unwarned, and each defines the six clocks
+                                                                                                           of the design
+======================  ==================================  =============================================  ============================================
+
+The abstract blocks every metal layer in use across the die, since nothing may be routed across it. Its pins are the bond pads, 36 for signals and 38 for supplies, and ``VDD`` and ``VSS`` also have the core's top power straps.
+
+The timing views describe functional mode, with ``scan_en`` held low, the built clock trees and the extracted wires. Each is written in a session that has read only its own corner's Liberty. With the slow corner's Liberty loaded as well, the fast view kept the slow corner's minimum period on ``core_clk``, 9.44 ns in place of 4.10 ns. Lines with ``set_driving_cell`` are taken out of the constraints before a view is written, because their cell would come from the slow library and its delay would be counted into every arc. The functional constraints have no such line today. Note the following limits of the timing views:
+
+* The view writer leaves out exceptions that end at a port, so each ``scan_out`` pin has a clock-to-output arc, which functional mode does not time.
+* The kit has no fast SRAM view at -40 C, so the fast view uses the SRAMs' -55 C one.
+* Each view's ``voltage_map`` gives ``IOVDD`` the core voltage of its corner. Take the I/O supply from `Supplies`_.
+
+The kit gives one extraction rule file for the layout tools' extractor, so one SPEF serves all three corners. The kit also has three rule files for minimum, nominal and maximum wires, but its own flow set-up leaves them out, and they are not used here.
+
+The views of run 09, made from a copy of its final database with ``make handoff FLOW=build/handoff_dev`` on 4 threads, took 79 s in all:
+
+==================================  ==============  ==================
+File                                Size            Time
+==================================  ==============  ==================
+``heligoland.gds``                  192.4 MB        9 s
+``heligoland.lef``                  30.7 kB         4 s
+``heligoland_slow_1p08V_125C.lib``  84.5 kB         13 s
+``heligoland_typ_1p20V_25C.lib``    82.4 kB         13 s
+``heligoland_fast_1p32V_m40C.lib``  82.7 kB         12 s
+``heligoland.v``                    22.7 MB         28 s for the four,
+                                                    with their check
+``heligoland.spef``                 176.3 MB
+``func.sdc``, ``shift.sdc``         3.9 kB, 3.1 kB
+==================================  ==============  ==================
+
+Each check was seen to fail on a bad copy of its view:
+
+===========  ====================================================  ====================================
+Check        Bad input                                             Finding
+===========  ====================================================  ====================================
+GDS          a small layout whose top cell is ``heligoland_core``  wrong top cell and outline
+Abstract     the LEF with its height cut to 3,300 um and pin       wrong height, ``irq`` missing
+             ``irq`` taken out
+Timing       the fast view written in a session with both the      minimum period of 9.44 ns, not below
+             slow and the fast Liberty                             the slow view's 9.44 ns
+Timing       the typical view with ``spi_miso`` renamed            ``spi_miso`` missing, an unknown pin
+Netlist      the netlist without one filler cell                   352,893 cells against 352,894
+Parasitics   the SPEF with one net renamed                         one warning, net not found
+Constraints  ``shift.sdc`` without ``spi_clk``                     14 warnings, five clocks
+===========  ====================================================  ====================================
