@@ -44,9 +44,22 @@ Plusargs                        Simulated time   Content
                                                  frames, a framing error, reads and writes in reset
 ==============================  ===============  ===============================================================
 
-``+test=workload +stop=figures`` ends the workload run after the pass figures, at history index 2,088 (55 ms), and then checks only the messages of slot 0. It leaves out everything after the figures.
+``+test=workload +stop=figures`` ends the workload run after the pass figures, at history index 2,088 (55 ms), and then checks only the messages of slot 0. A later message that arrives by then is compared all the same. It leaves out everything after the figures.
 
 The workload run prints ``FIGURE pass_cycles`` (``PASS_MAX`` after slot 1), ``FIGURE slot_passes`` (the fewest passes of any channel in slot 1, from ``SLOT_PASSES_01`` and ``SLOT_PASSES_23`` read just after it ends) and ``FIGURE workload_end_ns``. Slot 1 is the first slot with bursts to decode, and also the first that the registers can show, because the sequencer counts the passes between two slot ticks. Both ``SLOT_PASSES`` registers must read 0 in the middle of slot 0, before the history has run through a whole slot. The last figure marks the end of the sustained traffic, so you can end the power window there and keep the lane tests that follow out of the activity.
+
+Power run
+~~~~~~~~~
+
+``+test=workload +power_ns=35700000`` is the workload cut short for the sign-off power check, which runs it on the routed netlist. The ``[power]`` table of the sign-off configuration names this run and its two window figures. The whole workload needs 84 ms of simulated time, and on the routed netlist it gave no verdict within the check's 40 minutes. The power run needs 35.7 ms. It took 87 s on the RTL with the build command above. In the sign-off power check on the routed netlist of run 09 it took 1,328 s, and the whole check 1,974 s, on a machine shared with a whole sign-off run.
+
+At the given time the bench stops the lanes at the end of a word and ends the test wherever it is. It then reads the FIFO, compares the messages and reads ``MSG_COUNT`` as the whole run does, but it judges a message only once it is due. A message is due when its burst has been inside the pass window for 40 history samples, which is four visits of its channel at the slowest round robin. A joint message is due when the later burst of its pair is. A message that arrives before it is due is compared all the same, and one that has not arrived is listed as not judged. With the end at 35.7 ms the bench judges the eight messages with first samples up to 264, and lists the ASM 2 burst of slot 1 and the repeated AIS 1 message as not judged.
+
+The run prints ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, which the power check takes as its window. The first is the time by which history index 1,072 is written (28.3 ms). The first start then enters the pass window, since a start needs its 32-sample ramp-up written before it and 1,040 samples after it, and from then on the sequencer runs passes back to back on all four channels. The second is the time at which the lanes stop. The 7.4 ms between the two hold the decoding and cancellation of eight bursts on all four channels and the longest pass that the whole run reports. ``PASS_MAX`` reads 3,194 at the end, the same as the whole run's ``pass_cycles``.
+
+The window of starts is not yet full in the power run. It grows from one start to about 300 of its 961, and it is full only 53 ms after the history starts, which is more simulated time than the power check can afford. A rescan therefore covers fewer starts than in sustained traffic, and the sweeps between passes come more often.
+
+The power run fails with the same three errors as the whole workload run, on the RTL and on the routed netlist alike. Message 4 (channel 1, start 112) is not reported, and messages 5 and 6 (the ASM 1 pair) arrive by 31.5 ms without ``joint``. Any window that holds decoding on all four channels therefore holds these misses. The power check takes its activity only from a passing run, so it reports the failed run and gives no power figure, and the IR drop check, which needs that figure, gives none either, until the misses are mended.
 
 Stimulus
 --------

@@ -135,3 +135,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset from its pad, into the core reset synchronizer"
+
+# Power workload, the workload run cut at 35.7 ms
+[power]
+workload = "+test=workload +power_ns=35700000"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
