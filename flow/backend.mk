@@ -5,7 +5,7 @@ include tools/backend.mk
 BACKEND := flow/corners.tcl flow/settings.tcl flow/backend_settings.tcl flow/stage_reports.tcl flow/timing_setup.tcl
 ROUTE_STAGE = FLOW_BUILD=$(CURDIR)/$(FLOW) FLOW_EFFORT=$(FLOW_EFFORT) $(PNR_ROUTE_CMD)
 
-.PHONY: cts global_route route final gds clock-report gray-routed route-picture
+.PHONY: cts global_route route eco final gds clock-report gray-routed route-picture
 
 # Clock trees, then setup and hold repair at both corners
 cts: $(FLOW)/6_cts.odb
@@ -25,9 +25,15 @@ $(FLOW)/8_route.odb: $(FLOW)/7_groute.odb flow/route.tcl $(BACKEND)
 	$(ROUTE_STAGE) flow/route.tcl > $(FLOW)/8_route.log 2>&1 || (tail -20 $(FLOW)/8_route.log; exit 1)
 	grep -E '^(Stage 8_route|Route):' $(FLOW)/8_route.log
 
+# Slew, load and clock slew repair on the routed database, routed again
+eco: $(FLOW)/8_eco.odb
+$(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/eco.tcl $(BACKEND)
+	$(ROUTE_STAGE) flow/eco.tcl > $(FLOW)/8_eco.log 2>&1 || (tail -20 $(FLOW)/8_eco.log; exit 1)
+	grep -E '^(Stage 8_eco|ECO):' $(FLOW)/8_eco.log
+
 # Final database, DEF, netlist and parasitics
 final: $(FLOW)/final.def
-$(FLOW)/final.def: $(FLOW)/8_route.odb flow/finish.tcl flow/gray_report.tcl $(BACKEND)
+$(FLOW)/final.def: $(FLOW)/8_eco.odb flow/finish.tcl flow/gray_report.tcl $(BACKEND)
 	$(STAGE) flow/finish.tcl > $(FLOW)/9_final.log 2>&1 || (tail -20 $(FLOW)/9_final.log; exit 1)
 	grep '^Finish:' $(FLOW)/9_final.log
 

@@ -31,3 +31,25 @@ set ::fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # Detailed routing
 set ::route_iterations 64
 set ::route_time_limit 2400
+
+# ECO on the routed database. On run 09, sign-off's extraction read up to
+# 14 % more load and slew on long data nets than the flow's, so the ECO
+# mends every pin within 15 % of its limit at the slow corner.
+set ::eco_slew_margin 15
+set ::eco_cap_margin 15
+
+# Clock slew bar at the slow corner for sign-off's 150 ps at the typical
+# one. The flow reads leaf wires' resistance low, and on run 09 its slow
+# reading of a clock pin came to as little as 0.68 of sign-off's typical
+# one, so 150 ps there stands for 100 ps here.
+set ::eco_clock_slew 0.100
+
+# Rounds of mending, routing and timing
+set ::eco_rounds 3
+
+# A resized cell may move this far, in microns, to find room, or it keeps its size
+set ::eco_max_move 5
+
+# A clock leaf driver farther than this from the middle of its sinks, in
+# microns, moves there when its pins miss the bar
+set ::eco_leaf_reach 100

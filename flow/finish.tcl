@@ -3,7 +3,7 @@
 source flow/corners.tcl
 source flow/settings.tcl
 source flow/backend_settings.tcl
-read_db $::build/8_route.odb
+read_db $::build/8_eco.odb
 source flow/timing_setup.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
