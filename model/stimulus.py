@@ -36,6 +36,10 @@ FREQ_TOLERANCE = 256
 # about 37 LSBs while four busy channels stay clear of the lanes' full scale.
 GAIN_SHIFT = 1
 
+# Seeds of the power case and of its ASM 1 pair, which the model decodes jointly
+POWER_SEED = 13
+PAIR_SEED = 9
+
 # Parameter words, in the order the bench reads them
 PARAMS = (
     "magic", "lead", "offset0", "offset1", "offset2", "offset3",
@@ -297,6 +301,39 @@ def case_workload(seed=11):
     return "workload", params, bursts, "sustained traffic on four channels", None
 
 
+def case_power(seed=POWER_SEED, pair_seed=PAIR_SEED):
+    rng = np.random.default_rng(seed)
+    offsets = [int(x) for x in rng.integers(0, 17, LANES)]
+    params = lane_timing(rng, {"lead": 8, "seed": seed, "gain_shift": GAIN_SHIFT}, offsets)
+    bursts = []
+
+    # Three overlapping bursts of falling strength on AIS 1, then one alone
+    bursts.append(Burst("ais1 strong", 0, 40, rng, 150.0, offset_hz=300.0))
+    bursts.append(Burst("ais1 middle", 0, 140, rng, 90.0, offset_hz=-450.0))
+    bursts.append(Burst("ais1 weak", 0, 260, rng, 55.0, offset_hz=150.0))
+    bursts.append(Burst("ais1 alone", 0, 1190, rng, 130.0, offset_hz=-300.0))
+
+    # Single bursts on AIS 2
+    bursts.append(Burst("ais2 alone", 1, 90, rng, 140.0, offset_hz=-600.0))
+    bursts.append(Burst("ais2 second alone", 1, 1010, rng, 120.0, offset_hz=350.0, length=184))
+
+    # A burst with a weaker one 280 samples later, and a third 280 symbols later
+    bursts.append(Burst("asm2 first", 3, 30, rng, 140.0, offset_hz=-100.0, length=136))
+    bursts.append(Burst("asm2 280 samples later", 3, 30 + 280, rng, 100.0, offset_hz=650.0))
+    bursts.append(Burst("asm2 280 symbols later", 3, 30 + 280 * 4, rng, 140.0,
+                        offset_hz=400.0, length=184))
+
+    # Two equal bursts 196 samples apart on ASM 1, decoded together, from a
+    # generator of their own so that the other bursts leave them as they are
+    pair = np.random.default_rng(pair_seed)
+    for name, start in (("asm1 first", 40), ("asm1 196 later", 236)):
+        bursts.append(Burst(name, 2, start, pair, 120.0, offset_hz=pair.uniform(-400.0, 400.0),
+                            joint=True))
+    bursts.append(Burst("asm1 alone", 2, 1180, rng, 110.0, offset_hz=500.0, length=136))
+
+    return "power", params, bursts, "decodable traffic on four channels for the power run", None
+
+
 def case_align(name, seed, offsets):
     rng = np.random.default_rng(seed)
     # Start each lane's clock with its stream, so that late lanes also start late
@@ -324,6 +361,7 @@ def case_spi(seed=41):
 
 CASES = {
     "workload": case_workload,
+    "power": case_power,
     "align_a": lambda: case_align("align_a", 51, [0, 16, 5, 11]),
     "align_b": lambda: case_align("align_b", 52, [16, 3, 0, 9]),
     "resets": case_resets,
