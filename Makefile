@@ -108,6 +108,7 @@ signoff: gds
 	signoff run signoff/heligoland.toml -j $(THREADS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) gray-routed || status=1; \
+	$(MAKE) signal-layers || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/final.v || status=1; \
 	exit $$status

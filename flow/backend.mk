@@ -53,6 +53,10 @@ clock-report: $(FLOW)/final.def scripts/clock_report.py scripts/clock_report.tcl
 gray-routed: $(FLOW)/final.def scripts/check_gray.py
 	python3 scripts/check_gray.py $(FLOW)/reports/9_gray.txt
 
+# Signal wiring on Metal1 to Metal5, with the ports on their bond pads
+signal-layers: $(FLOW)/final.def scripts/check_signal_layers.py
+	python3 scripts/check_signal_layers.py $(FLOW)/final.def
+
 # Picture of the routed design
 route-picture: $(FLOW)/routed.png
 $(FLOW)/routed.png: $(FLOW)/final.def flow/picture.tcl
