@@ -9,12 +9,12 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 STAGE = FLOW_BUILD=$(CURDIR)/$(FLOW) FLOW_EFFORT=$(FLOW_EFFORT) $(PNR_CMD)
 COMMON := flow/libraries.tcl flow/settings.tcl
 
-.PHONY: synth unit-counts floorplan pdn global_place stitch placed picture flow-ci equiv equiv-synth check-floorplan early
+.PHONY: synth unit-counts floorplan pdn global_place stitch placed picture flow-ci equiv equiv-final equiv-synth check-floorplan early
 
-# Everything, from the RTL to the GDS
+# Everything, from the RTL to the GDS and the hand-off views
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds
+all: gds handoff
 
 # Synthesis
 synth: $(SYNTH_DIR)/heligoland.v
@@ -72,6 +72,9 @@ flow-ci:
 # Equivalence of the placed netlist, and of the synthesized one, with the RTL
 equiv: $(FLOW)/5_placed.odb
 	$(EQUIV_CMD) $(FLOW) $(FLOW)/5_placed.v $(RTL)
+
+equiv-final: $(FLOW)/final.def
+	$(EQUIV_CMD) $(FLOW) $(FLOW)/final.v $(RTL)
 
 equiv-synth: $(SYNTH_DIR)/heligoland.v
 	$(EQUIV_CMD) $(FLOW) $(SYNTH_DIR)/heligoland.v $(RTL)
