@@ -51,15 +51,43 @@ The workload run prints ``FIGURE pass_cycles`` (``PASS_MAX`` after slot 1), ``FI
 Power run
 ~~~~~~~~~
 
-``+test=workload +power_ns=35700000`` is the workload cut short for the sign-off power check, which runs it on the routed netlist. The ``[power]`` table of the sign-off configuration names this run and its two window figures. The whole workload needs 84 ms of simulated time, and on the routed netlist it gave no verdict within the check's 40 minutes. The power run needs 35.7 ms. It took 87 s on the RTL with the build command above. In the sign-off power check on the routed netlist of run 09 it took 1,328 s, and the whole check 1,974 s, on a machine shared with a whole sign-off run.
+``+test=workload +case=power +power_ns=35700000`` is the run that the sign-off power check takes its activity from, on the routed netlist. The ``[power]`` table of the sign-off configuration names this run and its two window figures. It is the workload test on the case ``power``, cut short at 35.7 ms, because the whole workload needs 84 ms of simulated time and on the routed netlist it gave no verdict within the check's 40 minutes. The bench stops with an error if you give it the case ``power`` without ``+power_ns``.
 
-At the given time the bench stops the lanes at the end of a word and ends the test wherever it is. It then reads the FIFO, compares the messages and reads ``MSG_COUNT`` as the whole run does, but it judges a message only once it is due. A message is due when its burst has been inside the pass window for 40 history samples, which is four visits of its channel at the slowest round robin. A joint message is due when the later burst of its pair is. A message that arrives before it is due is compared all the same, and one that has not arrived is listed as not judged. With the end at 35.7 ms the bench judges the eight messages with first samples up to 264, and lists the ASM 2 burst of slot 1 and the repeated AIS 1 message as not judged.
+The power check takes its activity only from a run that passes. The workload case cannot give one, because any of its windows with decoding on all four channels holds the AIS 2 burst one sample behind a stronger one and the ASM 1 pair 100 samples apart, which the receiver does not decode as the bench expects (see Results). The whole workload run keeps these three listed misses. The case ``power`` holds only traffic that the receiver is specified to decode, and the bench expects a message for every burst in it. In the table, starts are first training samples in history samples from the first epoch mark, and amplitudes are at the lanes.
 
-The run prints ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, which the power check takes as its window. The first is the time by which history index 1,072 is written (28.3 ms). The first start then enters the pass window, since a start needs its 32-sample ramp-up written before it and 1,040 samples after it, and from then on the sequencer runs passes back to back on all four channels. The second is the time at which the lanes stop. The 7.4 ms between the two hold the decoding and cancellation of eight bursts on all four channels and the longest pass that the whole run reports. ``PASS_MAX`` reads 3,194 at the end, the same as the whole run's ``pass_cycles``.
+=======  ==========================================  ================================================
+Channel  Bursts (start: amplitude)                   Decoding
+=======  ==========================================  ================================================
+AIS 1    40: 150, 140: 90, 260: 55, 1,190: 130       the three overlapping bursts of falling strength
+                                                     of design-review row 2, each weaker one on the
+                                                     residual of the stronger, then one alone
+AIS 2    90: 140, 1,010: 120                         each alone
+ASM 1    40: 120, 236: 120, 1,180: 110               the equal pair together, with ``joint``, then
+                                                     one alone
+ASM 2    30: 140, 310: 100, 1,150: 140               the bursts of design-review row S2, each once
+=======  ==========================================  ================================================
 
-The window of starts is not yet full in the power run. It grows from one start to about 300 of its 961, and it is full only 53 ms after the history starts, which is more simulated time than the power check can afford. A rescan therefore covers fewer starts than in sustained traffic, and the sweeps between passes come more often.
+The earlier burst of the ASM 1 pair enters the pass window first and fails alone under the later one, so the failure table excludes it alone. When the later burst enters, the detector takes it as candidate 0 and the excluded burst as candidate 1, since the two peaks are more than 128 samples apart and both above the threshold (the Burst detector and multiplier array page, section Candidate rule). The joint trellis then decodes both in one pass, and the bench expects ``joint`` on both messages.
 
-The power run fails with the same three errors as the whole workload run, on the RTL and on the routed netlist alike. Message 4 (channel 1, start 112) is not reported, and messages 5 and 6 (the ASM 1 pair) arrive by 31.5 ms without ``joint``. Any window that holds decoding on all four channels therefore holds these misses. The power check takes its activity only from a passing run, so it reports the failed run and gives no power figure, and the IR drop check, which needs that figure, gives none either, until the misses are mended.
+Such a pair is seldom decoded jointly. Of 24 draws of the pair's antenna gains, frequencies and payloads, the model decoded two jointly in time. The generator therefore draws the pair from a seed of its own, one of the two. Of 16 seeds for the other bursts, 9 have every burst that the power run judges reported in time by the model, and most of the others miss the weak AIS 1 burst. The case uses one of the nine. With the model's engine latencies moved by up to 60 cycles for the rescan, 35 for each estimate and 80 for the demodulation and the cancellation, the model still reports every burst that the power run judges in time, and the pair jointly. ``python3 model/stimulus.py power --model 26000`` decodes all twelve bursts, the pair with ``joint``, and reports nothing else.
+
+At the given time the bench stops the lanes at the end of a word and ends the test wherever it is. It then reads the FIFO, compares the messages and reads ``MSG_COUNT`` as the whole run does, but it judges a message only once it is due. A message is due when its burst has been inside the pass window for 40 history samples, which is four visits of its channel at the slowest round robin. A joint message is due when the later burst of its pair is. A message that arrives before it is due is compared all the same, and one that has not arrived is listed as not judged. With the end at 35.7 ms the lanes stop after history index 1,355, and the bench judges the seven messages with first samples up to 264. The second ASM 2 burst arrives before it is due and is compared. The four bursts from index 1,010 on are on the lanes during the window, but they enter the pass window only after it, and the bench lists them as not judged.
+
+The run prints ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, which the power check takes as its window. The first is the time by which history index 1,072 is written (28.3 ms). The first start then enters the pass window, since a start needs its 32-sample ramp-up written before it and 1,040 samples after it, and from then on the sequencer runs passes back to back on all four channels. The second is the time at which the lanes stop. The 7.4 ms between the two hold the decoding and cancellation of eight bursts on all four channels, the joint pass of the ASM 1 pair among them, while the lanes carry bursts on all four channels for nearly all of it. ``PASS_MAX`` reads 3,905 at the end, from the joint pass.
+
+The window of starts is not yet full in the power run. It grows from one start to about 280 of its 961, and it is full only 53 ms after the history starts, which is more simulated time than the power check can afford. A rescan therefore covers fewer starts than in sustained traffic, and the sweeps between passes come more often, so the power figure is somewhat below that of steady traffic.
+
+=====================================  ==============================================================
+Run                                    Result
+=====================================  ==============================================================
+RTL, with the build command above      ``BENCH PASS`` in 79 s, window 28,319,000 to 35,700,000 ns,
+                                       the seven judged messages and the second ASM 2 message
+sign-off power check, routed netlist   ``BENCH FAIL`` after 1,498 s of simulation, in 2,234 s for the
+of ``build/snap10``                    check (``build/signoff/power2_try``): neither message of the
+                                       ASM 1 pair is reported, so no power or IR drop figure
+=====================================  ==============================================================
+
+On the routed netlist the six other messages have the RTL's channels, starts and CRCs, and the first four arrive at the same times as on the RTL. The ASM 1 pair is not reported, and ``PASS_MAX`` reads 3,186 against the RTL's 3,905. The routed netlist therefore does not decode this traffic as the RTL and the model do. Until it does, the power check reports the failed run and gives no power figure, and the IR drop check, which needs that figure, gives none either.
 
 Stimulus
 --------

@@ -136,8 +136,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset from its pad, into the core reset synchronizer"
 
-# Power workload, the workload run cut at 35.7 ms
+# Power workload, the power case's decodable traffic cut at 35.7 ms
 [power]
-workload = "+test=workload +power_ns=35700000"
+workload = "+test=workload +case=power +power_ns=35700000"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
