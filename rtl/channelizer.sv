@@ -333,7 +333,7 @@ module channelizer
   assign op_bin = dft_index[5:3];
   assign op_half = dft_index[0];
   assign tap_index = {op_tap, ~phase};
-  assign bin_number = block_bins[op_bin];
+  assign bin_number = (op_bin < 3'd5) ? block_bins[op_bin] : '0;
 
   // write and read the delay lines
   assign dline_write = init_busy | arrival;

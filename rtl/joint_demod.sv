@@ -701,7 +701,7 @@ module joint_demod
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        term1[p] <= term1[2'(p + 2)];
+        term1[p] <= term1[(p + 2) % 4];
       end
     end
   end
