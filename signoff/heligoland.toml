@@ -18,6 +18,11 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
+# The kit's extra rule decks ran over two hours on this die without ending
+# (second whole run), and a release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
 # Corners, each with the matching pad library
 [[corner]]
 name = "slow_1p08V_125C"
