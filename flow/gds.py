@@ -128,14 +128,17 @@ say(f"active and poly: {top.child_instances() - before} fill cells in {front_end
 # Metal2 at 32 % against the 35 % minimum. A last pass on Metal2 to Metal5
 # puts 0.8 um squares 0.45 um from other metal between the routes of the
 # core, where the larger fill left 800 um windows at 13 to 21 % against the
-# 25 % of rules M2Fil.h to M5Fil.h (run 11).
+# 25 % of rules M2Fil.h to M5Fil.h (run 11). Strips 0.4 um wide along the
+# preferred direction then fit between routes two free tracks apart, which
+# lifts Metal2 and Metal3 further (the squares left Metal2 at 22 %).
 passes = [("Metal1", 8, 2.0, 5.0, 1.2, 1.0), ("Metal2", 10, 5.0, 2.0, 1.2, 1.0),
           ("Metal2", 10, 1.0, 1.0, 0.6, 0.5),
           ("Metal3", 30, 2.0, 5.0, 1.2, 1.0), ("Metal4", 50, 5.0, 2.0, 1.2, 1.0),
           ("Metal5", 67, 2.0, 5.0, 1.2, 1.0), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
           ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),
           ("Metal2", 10, 0.8, 0.8, 0.3, 0.45), ("Metal3", 30, 0.8, 0.8, 0.3, 0.45),
-          ("Metal4", 50, 0.8, 0.8, 0.3, 0.45), ("Metal5", 67, 0.8, 0.8, 0.3, 0.45)]
+          ("Metal4", 50, 0.8, 0.8, 0.3, 0.45), ("Metal5", 67, 0.8, 0.8, 0.3, 0.45),
+          ("Metal2", 10, 0.4, 1.6, 0.3, 0.45), ("Metal3", 30, 1.6, 0.4, 0.3, 0.45)]
 for name, layer, width, height, spacing, clearance in passes:
     half = spacing / 2
     cell = fill_cell(f"FILL_{name.upper()}_{width:g}X{height:g}", [((layer, 22), box(half, half, half + width, half + height))])
