@@ -87,7 +87,7 @@ of ``build/snap10``                    check (``build/signoff/power2_try``): nei
                                        ASM 1 pair is reported, so no power or IR drop figure
 =====================================  ==============================================================
 
-On the routed netlist the six other messages have the RTL's channels, starts and CRCs, and the first four arrive at the same times as on the RTL. The ASM 1 pair is not reported, and ``PASS_MAX`` reads 3,186 against the RTL's 3,905. The routed netlist therefore does not decode this traffic as the RTL and the model do. Until it does, the power check reports the failed run and gives no power figure, and the IR drop check, which needs that figure, gives none either.
+On the routed netlist the six other messages have the RTL's channels, starts and CRCs, and the first four arrive at the same times as on the RTL. The ASM 1 pair is not reported, and ``PASS_MAX`` reads 3,186 against the RTL's 3,905. The routed netlist therefore does not decode this traffic as the RTL and the model do. Its RTL predates the demodulator's change to rotate its second-half terms by ``(p + 2) % 4``, an index that synthesis had read differently from the simulator, and the check has not yet been run on a layout made after that change. Until the routed netlist decodes the pair, the power check reports the failed run and gives no power figure, and the IR drop check, which needs that figure, gives none either.
 
 Stimulus
 --------
