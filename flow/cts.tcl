@@ -48,6 +48,32 @@ foreach clock [all_clocks] {
   }
 }
 
+# Put each lane tree's buffers into its lane group. The lane regions keep
+# other cells out, so legalizing pushed the leaf buffers into full rows
+# outside the region, up to 700 um from their registers.
+foreach lane {0 1 2 3} {
+  set group [$block findGroup lane$lane]
+  set nets [list [clock_root_net $block lane${lane}_clk]]
+  set added 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isSequential] || [$master isPad] || [$master isBlock]} continue
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr added
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  puts "Tree: lane $lane group takes $added cells of its clock tree"
+}
+
 # Time the tree as built: constraints again, then propagated clocks
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
