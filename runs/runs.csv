@@ -8,3 +8,7 @@ run,rtl,effort,stage,synth_cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,uti
 07,every unit filled,normal,detailed route,79084,0.873,0.000,0.102,2938 tracks over adjusted capacity and none over tracks,0,4062278,57.4,05_routing.rst
 08,every unit filled,normal,GDS with seal ring and fill,81669,0.273,0.000,0.100,2207 tracks over adjusted capacity and none over tracks,0,4061001,57.4,05_routing.rst
 09,budget test registered (da37024),normal,GDS with seal ring and fill,81553,0.527,0.000,0.084,2551 tracks over adjusted capacity and none over tracks,0,4066889,57.4,06_first_signoff.rst
+10,irq on a 16 mA pad (79cda60),normal,GDS with seal ring and fill,81514,0.188,0.000,0.074,3228 tracks over adjusted capacity and none over tracks,0,4077233,57.6,07_eco.rst
+11,run 10 with the ECO stage (82c641c),normal,GDS with seal ring and fill,81514,0.189,0.000,0.047,3228 tracks over adjusted capacity and none over tracks,0,4078826,57.6,07_eco.rst
+12,frozen RTL (d5d1a1a),normal,GDS with seal ring and fill after the ECO stage,81679,not yet judged,not yet judged,not yet judged,3261 tracks over adjusted capacity and none over tracks,0,4087644,57.7,09_frozen_rtl.rst
+13,frozen RTL (d5d1a1a) with lane tree buffers in their groups (e6ed273),normal,GDS with seal ring and fill after the ECO stage,81679,0.693,0.000,0.073,3143 tracks over adjusted capacity and none over tracks,0,4086314,57.7,09_frozen_rtl.rst

@@ -4,34 +4,42 @@ Heligoland-AISRX is a four-antenna AIS/VDES burst receiver chip in IHP SG13G2. F
 
 ![Routed layout](runs/routed_small.png)
 
-The picture is the routed design of run 08 (`make route-picture readme-picture`): history SRAMs in a cross with their pins facing the centre, the delay-line SRAMs in the centre, the lanes in the corners, and the pad ring.
+The picture is the routed design of run 13 (`make route-picture readme-picture`): history SRAMs in a cross with their pins facing the centre, the delay-line SRAMs in the centre, the lanes in the corners, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. The RTL, model, testbench, constraints and the flow from synthesis to a routed GDS with fill and seal ring are complete at full size. A first whole sign-off run on run 08 judged every check but DRC, LVS, routing, macros and the goals before the out-of-memory killer stopped it; the open items stand in `signoff/pending` and in the run record `runs/06_first_signoff.rst`. RTL freeze has not been declared, because coverage cannot be measured while the workload run fails.
+The design is **not signed off**. RTL, model, testbench, constraints and the flow from synthesis through an ECO stage to a filled GDS with seal ring, and the hand-off views, are complete at full size. The open items stand in `signoff/pending`, each with its figure and cause. The main ones are these:
 
-Figures from runs 08 and 09 of `runs/runs.csv` (run 08: RTL of commit 6a1d392; run 09: commit da37024, the last RTL change).
+- The bench's workload run fails three expectations, which are limits of the receiver's algorithm (see below). Because of it, sign-off cannot measure coverage or run mutants, and gate-level simulation of the workload fails.
+- The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check, and `make signal-layers` checks the signal wiring in its place.
+- One slew miss on run 13: a delay-line SRAM's tied-high `A_DLY` pin at 1.747 ns against 1 ns, which the flow's extraction does not see.
+- Metal2 fill coverage stays under the 25 % minimum in some 800 um windows of the core centre (about 23.5 % by estimate), and the third whole sign-off run, on run 12, had not given its DRC verdict when this README was written. The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
+
+RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 and 13).
+
+Figures from `runs/runs.csv` and the records in `runs/`. Runs 12 and 13 are layouts of the frozen RTL (commit d5d1a1a) with the ECO stage and the denser fill; run 13 (commit e6ed273) also keeps the lane trees' buffers inside their lane regions. Run 12 was judged by power and IR drop and by the third whole run, run 13 by the timing, clock and placement checks and the project's own scripts (`runs/09_frozen_rtl.rst`).
 
 | Target (statement of work) | Limit | Measured | Run, source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.527 ns, every mode and corner | run 09, sign-off `slack` 36 of 36 |
-| Hold, slow and fast corners | slack >= 0 | +0.084 ns | run 09, sign-off `slack` |
-| Core clock skew, macros included | 0.6 ns | 0.360 ns | run 08, `make clock-report` |
-| Lane clock skew | 0.5 ns | 0.265 to 0.457 ns | run 08, `make clock-report` |
-| Clock insertion from the pad | 3.5 ns | 2.077 ns (core) | run 08, `make clock-report` |
-| Clock-pin slew, typical | 150 ps | 150.34 ps on 2 of 16,290 pins (open) | run 09, sign-off `clocks` |
-| Slew and load limits | Liberty | 15 slew and 2 load misses (open) | run 09, sign-off `electrical` |
-| Gray bits into the core | < 5 ns, spread < 1.5 ns | <= 0.71 ns, spread <= 0.32 ns, at placement | run 05, `scripts/check_gray.py` |
-| Static IR drop | 3% per rail | not yet judged | |
-| DRC, LVS | clean | not yet judged; the router leaves 0 violations | run 08 |
-| Starting utilization, square core | 56% | 55.2% at the floorplan, 57.4% routed | run 08 |
-| Core and die | | 2,661 um core, 3,387 um die | run 05 |
+| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.693 ns, every mode and corner | run 13, sign-off `slack` 36 of 36 |
+| Hold, slow and fast corners | slack >= 0 | +0.073 ns | run 13, sign-off `slack` |
+| Slew, load and fanout limits | Liberty | one SRAM pin over (open, see above) | run 13, sign-off `electrical` |
+| Clock-pin slew | 150 ps, typical | met | run 13, sign-off `clocks` 40 of 40 |
+| Core clock skew, macros included | 0.6 ns | 0.301 ns (slow) | run 13, `make clock-report` |
+| Lane clock skew | 0.5 ns | 0.294 to 0.452 ns (slow) | run 13, `make clock-report` |
+| Clock insertion from the pad | 3.5 ns | 2.406 ns (core, slow) | run 13, `make clock-report` |
+| Gray bits into the core | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.05 ns, routed | run 13, `make gray-routed` (deliverable a) |
+| Four-lane alignment, offsets up to 16 samples, drifting phases | exact | exact in every capture | `+test=align` (deliverable b) |
+| Power, power case at 100 MHz | | 47.2 mW, typical corner | run 12, sign-off `power` |
+| Static IR drop | 3% per rail | 0.54 % VDD, 0.35 % VSS | run 12, sign-off `ir` |
+| LVS | clean | clean | run 09, second whole run |
+| DRC | clean | front and back end clean; fill density open | run 09, second whole run |
+| Starting utilization, square core | 56% | 55.3% at the floorplan, 57.7% routed | run 13 |
 | Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 3,194 cycles | `+test=workload` |
 | Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,233 | `+test=workload` |
-| Four-lane alignment, offsets up to 16 samples, drifting phases | exact | exact in every capture | `+test=align` (deliverable b) |
-| Cells | about 32,000 planned | 81,553 synthesized | run 09 |
+| Cells | about 32,000 planned | 81,679 synthesized | run 12 |
 
-The bench's register, reset and alignment runs pass. The workload run decodes 10 of its 11 messages and fails on three expectations: the AIS 2 burst one sample behind a burst 8 dB stronger is not decoded, and the two ASM 1 bursts that the bench expects to be demodulated jointly are decoded one after the other. Crossings, equivalence, structure, size, placement, grid, antennas, parasitics, corners, SDC, exceptions and constraints pass in the first whole run; power and IR drop gave no figure, because the workload is too long for gate-level simulation. The design is 2.5 times the statement of work's cell estimate; `doc/specification.rst` (Size) gives the counts by unit.
+The bench's register, reset and alignment runs pass. The workload run fails on three expectations: the AIS 2 burst one sample behind a burst 8 dB stronger is not decoded, and the two equal ASM 1 bursts 100 samples apart are decoded one after the other, where the bench expects them to be demodulated jointly. The unit pages of the detector and demodulator give the cause of each. The design is 2.5 times the statement of work's cell estimate. The specification (section Size) gives the counts by unit.
 
 ## Using the repository
 
@@ -45,13 +53,15 @@ It runs sign-off's lock, design and bench checks (the bench's open workload run 
 
 | Command | What it does |
 |---|---|
-| `make` | everything from the RTL to the GDS |
+| `make` | everything from the RTL to the GDS and the hand-off views |
 | `make synth`, `make placed` | synthesis, and the flow through detailed placement |
 | `make unit-counts` | cell count by unit |
-| `make equiv` | equivalence of the placed netlist with the RTL |
-| `make gds`, `make clock-report` | routed GDS with fill and seal ring, and the clock targets on it |
+| `make equiv`, `make equiv-final` | equivalence of the placed or the final netlist with the RTL |
+| `make gds` | routed, ECO'd GDS with fill and seal ring |
+| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and both modes' SDC in `build/flow/handoff` |
+| `make clock-report`, `make gray-routed`, `make signal-layers` | clock targets, routed Gray bits, signal layers of the final layout |
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset check |
-| `signoff run signoff/heligoland.toml` | the whole sign-off |
+| `make signoff` | the whole sign-off run on the GDS, then the project's own checks |
 
 ## Where things are
 
@@ -64,6 +74,6 @@ It runs sign-off's lock, design and bench checks (the bench's open workload run 
 | `constraints/` | SDC for the functional and the scan-shift mode |
 | `flow/`, `scripts/` | layout scripts by stage, and the project's own checks |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | the sign-off configuration and its locked limits |
-| `doc/` | the specification, interface, integration notes, design review and unit pages |
+| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `doc/` | the specification, interface, integration notes, verification, design review and unit pages |
 | `runs/` | the run table and a record of each run that decided something |
