@@ -81,3 +81,5 @@ Run 13, timing and clocks (``--only slack,electrical,clocks,exceptions,parasitic
 The one electrical miss is the delay-line SRAM's ``A_DLY`` pin, which is tied high through a drive-1 buffer that repair inserted and that also drives a flop's reset pin. The flow's extraction reads 0.009 ns of slew there, against sign-off's 1.747 ns, so the ECO stage does not list the pin. It is open.
 
 The project's own checks on run 13: ``make clock-report`` passes every skew and insertion target (core insertion at most 2.406 ns at the slow corner, starting utilization 55.3 %, final 57.7 %), ``make gray-routed`` passes (every bit at most 0.37 ns, spread at most 0.05 ns), ``make signal-layers`` passes, and ``make handoff`` wrote and read back all nine views. Run 13 was not judged by DRC, LVS, power or the other checks of a whole run, which judged run 12.
+
+The third whole run on run 12 (folder ``build/signoff/full3`` of a clean worktree at commit b955fce) had passed lock, design, size, structure, equiv, crossings, placement, antenna, parasitics, slack (36 of 36), corners, LVS (26 of 26), constrained, exceptions, clocks and sdc, with bench, coverage and mutants open on the workload's listed misses and electrical failing 2 of 19 items, when this record was written at the end of the working session. DRC, rtl, gatesim, power, IR drop, routing, macros, grid and goals had not ended, and the run ended with the session.

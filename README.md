@@ -32,7 +32,7 @@ Figures from `runs/runs.csv` and the records in `runs/`. Runs 12 and 13 are layo
 | Four-lane alignment, offsets up to 16 samples, drifting phases | exact | exact in every capture | `+test=align` (deliverable b) |
 | Power, power case at 100 MHz | | 47.2 mW, typical corner | run 12, sign-off `power` |
 | Static IR drop | 3% per rail | 0.54 % VDD, 0.35 % VSS | run 12, sign-off `ir` |
-| LVS | clean | clean | run 09, second whole run |
+| LVS | clean | clean (26 of 26) | run 12, third whole run; run 09, second whole run |
 | DRC | clean | front and back end clean; fill density open | run 09, second whole run |
 | Starting utilization, square core | 56% | 55.3% at the floorplan, 57.7% routed | run 13 |
 | Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 3,194 cycles | `+test=workload` |
