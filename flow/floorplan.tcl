@@ -209,6 +209,20 @@ if {[llength $history_macros]} {
   }
 }
 
+# Give each SRAM's A_DLY its own tie cell beside the macro. Synthesis ties it
+# to a shared constant net with flop resets across the die, and the buffered
+# net then reached 1.75 ns of slew at the pin (run 13).
+set tie_high [[ord::get_db] findMaster sg13g2_tiehi]
+foreach macro [concat $history_macros $delay_macros] {
+  set delay_pin [$macro findITerm A_DLY]
+  $delay_pin disconnect
+  set tie [odb::dbInst_create $block $tie_high "[$macro getName]_delay_tie"]
+  set tie_net [odb::dbNet_create $block "[$macro getName]_delay_high"]
+  [$tie findITerm L_HI] connect $tie_net
+  $delay_pin connect $tie_net
+}
+puts "Floorplan: [llength [concat $history_macros $delay_macros]] SRAM delay pins tied high on their own"
+
 # Swap every flop for its scan twin and tie its scan enable to the scan_en pad
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   if {[[[$iterm getInst] getMaster] isPad]} { set scan_en_pad [$iterm getInst] }
