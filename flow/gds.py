@@ -100,7 +100,7 @@ class FillReceiver(pya.TileOutputReceiver):
 
     def put(self, ix, iy, tile, region, dbu, clip):
         before = top.child_instances()
-        top.fill_region(region, self.cell.cell_index(), self.footprint, pya.Point(0, 0))
+        top.fill_region(region, self.cell.cell_index(), self.footprint, None)
         self.count += top.child_instances() - before
 
 
@@ -130,15 +130,24 @@ say(f"active and poly: {top.child_instances() - before} fill cells in {front_end
 # core, where the larger fill left 800 um windows at 13 to 21 % against the
 # 25 % of rules M2Fil.h to M5Fil.h (run 11). Strips 0.4 um wide along the
 # preferred direction then fit between routes two free tracks apart, which
-# lifts Metal2 and Metal3 further (the squares left Metal2 at 22 %).
-passes = [("Metal1", 8, 2.0, 5.0, 1.2, 1.0), ("Metal2", 10, 5.0, 2.0, 1.2, 1.0),
+# lifts Metal2 and Metal3 further (the squares left Metal2 at 22 %). The
+# first pass on Metal2 to Metal5 packs its rectangles 0.6 um apart, the fill
+# space of the kit's rules, because the open channels and halos of the macro
+# cross are what is left to raise the core centre's windows above 25 %
+# (23.5 % on Metal2 in run 13, by estimate). The small passes keep exactly
+# the 0.42 um of rule MFil.c, and every metal pass aligns its pattern to each
+# free polygon rather than to one grid, because the gaps between routes fall
+# on the track grid and a fixed fill grid meets few of them. That and the
+# 0.38 um strips added about 2 % to Metal2 in the core centre (run 14).
+passes = [("Metal1", 8, 2.0, 5.0, 1.2, 1.0), ("Metal2", 10, 5.0, 2.0, 0.6, 1.0),
           ("Metal2", 10, 1.0, 1.0, 0.6, 0.5),
-          ("Metal3", 30, 2.0, 5.0, 1.2, 1.0), ("Metal4", 50, 5.0, 2.0, 1.2, 1.0),
-          ("Metal5", 67, 2.0, 5.0, 1.2, 1.0), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
+          ("Metal3", 30, 2.0, 5.0, 0.6, 1.0), ("Metal4", 50, 5.0, 2.0, 0.6, 1.0),
+          ("Metal5", 67, 2.0, 5.0, 0.6, 1.0), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
           ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),
-          ("Metal2", 10, 0.8, 0.8, 0.3, 0.45), ("Metal3", 30, 0.8, 0.8, 0.3, 0.45),
-          ("Metal4", 50, 0.8, 0.8, 0.3, 0.45), ("Metal5", 67, 0.8, 0.8, 0.3, 0.45),
-          ("Metal2", 10, 0.4, 1.6, 0.3, 0.45), ("Metal3", 30, 1.6, 0.4, 0.3, 0.45)]
+          ("Metal2", 10, 0.8, 0.8, 0.3, 0.42), ("Metal3", 30, 0.8, 0.8, 0.3, 0.42),
+          ("Metal4", 50, 0.8, 0.8, 0.3, 0.42), ("Metal5", 67, 0.8, 0.8, 0.3, 0.42),
+          ("Metal2", 10, 0.38, 1.6, 0.3, 0.42), ("Metal3", 30, 1.6, 0.38, 0.3, 0.42),
+          ("Metal2", 10, 0.38, 0.8, 0.3, 0.42), ("Metal2", 10, 0.8, 0.38, 0.3, 0.42)]
 for name, layer, width, height, spacing, clearance in passes:
     half = spacing / 2
     cell = fill_cell(f"FILL_{name.upper()}_{width:g}X{height:g}", [((layer, 22), box(half, half, half + width, half + height))])
