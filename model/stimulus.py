@@ -393,6 +393,7 @@ def model_check(name, params, bursts, samples):
     result = receiver.receive_vectors(vectors, **options)
     got = [m for m in result["messages"]]
     misses = 0
+    joint_misses = 0
     for burst in [b for b in bursts if b.expect]:
         want = burst.message()
         start = (want[0] + FRONT_LATENCY) & 0x7FF
@@ -404,13 +405,16 @@ def model_check(name, params, bursts, samples):
             freq = ((m[2] >> 16) ^ 0x8000) - 0x8000
             print("  model decodes %-24s start %4d, freq %5d (sent %5d), joint %d"
                   % (burst.name, m[0] & 0x7FF, freq, burst.freq_word(), (m[3] >> 2) & 1))
+            if burst.joint and not (m[3] >> 2) & 1:
+                joint_misses += 1
+                print("  model decodes %s alone, where the case expects it jointly" % burst.name)
         else:
             misses += 1
             print("  model misses %s" % burst.name)
     for m in got:
         print("  model reports an unsent message on channel %d at %d" % ((m[0] >> 16) & 3, m[0] & 0x7FF))
-    print("model: %d messages, %d misses, pass_cycles %s, slot_passes %s, fail_count %d, evictions %d"
-          % (len(result["messages"]), misses, result["pass_cycles"], result["slot_passes"],
+    print("model: %d messages, %d misses, %d not joint, pass_cycles %s, slot_passes %s, fail_count %d, evictions %d"
+          % (len(result["messages"]), misses, joint_misses, result["pass_cycles"], result["slot_passes"],
              result["fail_count"], result["fail_evictions"]))
 
 
