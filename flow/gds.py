@@ -97,11 +97,28 @@ class FillReceiver(pya.TileOutputReceiver):
         self.cell = cell
         self.footprint = footprint
         self.count = 0
+        self.moved = 0
+        self.scratch_layout = pya.Layout()
+        self.scratch_layout.dbu = layout.dbu
+        self.scratch_fill = self.scratch_layout.create_cell("FILL")
+        self.scratch = self.scratch_layout.create_cell("TILE")
 
+    # Fill a cell of a scratch layout, then copy its placements to the top
+    # cell on the manufacturing grid
     def put(self, ix, iy, tile, region, dbu, clip):
-        before = top.child_instances()
-        top.fill_region(region, self.cell.cell_index(), self.footprint, None)
-        self.count += top.child_instances() - before
+        scratch = self.scratch
+        scratch.fill_region(region, self.scratch_fill.cell_index(), self.footprint, None)
+        for instance in scratch.each_inst():
+            array = instance.cell_inst
+            array.cell_index = self.cell.cell_index()
+            shift = array.trans.disp
+            snapped = pya.Vector(grid * round(shift.x / grid), grid * round(shift.y / grid))
+            if snapped != shift:
+                array.trans = pya.Trans(snapped)
+                self.moved += 1
+            top.insert(array)
+            self.count += 1
+        scratch.clear_insts()
 
 
 # Fill only inside the seal ring, clear of it by a margin
@@ -148,11 +165,16 @@ passes = [("Metal1", 8, 2.0, 5.0, 1.2, 1.0), ("Metal2", 10, 5.0, 2.0, 0.6, 1.0),
           ("Metal4", 50, 0.8, 0.8, 0.3, 0.42), ("Metal5", 67, 0.8, 0.8, 0.3, 0.42),
           ("Metal2", 10, 0.38, 1.6, 0.3, 0.42), ("Metal3", 30, 1.6, 0.38, 0.3, 0.42),
           ("Metal2", 10, 0.38, 0.8, 0.3, 0.42), ("Metal2", 10, 0.8, 0.38, 0.3, 0.42)]
+# Fill aligned to each free polygon lands off the 5 nm grid. Every placement
+# is snapped to it after its pass, so the keep-out holds 3 nm more, which
+# covers the largest shift.
+grid = round(0.005 / dbu)
+snap_margin = 3
 for name, layer, width, height, spacing, clearance in passes:
     half = spacing / 2
     cell = fill_cell(f"FILL_{name.upper()}_{width:g}X{height:g}", [((layer, 22), box(half, half, half + width, half + height))])
     receiver = FillReceiver(cell, box(0, 0, width + spacing, height + spacing))
-    keep_out = round((clearance - half) / dbu) + 1
+    keep_out = round((clearance - half) / dbu) + 1 + snap_margin
     processor = pya.TilingProcessor()
     processor.threads = threads
     processor.tile_size(tile_um, tile_um)
@@ -171,7 +193,7 @@ for name, layer, width, height, spacing, clearance in passes:
     processor.output("free", receiver)
     processor.queue(f"_output(free, (_tile & inner) - ({' + '.join(blocked)} + nofill).sized(keep_out))")
     processor.execute(f"fill {name}")
-    say(f"{name}, {width:g} x {height:g} um: {receiver.count} fill cells or arrays")
+    say(f"{name}, {width:g} x {height:g} um: {receiver.count} fill cells or arrays, {receiver.moved} snapped to the grid")
 
 layout.write(out)
 say(f"wrote {out} with {errors} errors")
