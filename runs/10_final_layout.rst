@@ -1,0 +1,75 @@
+Final layout: run 14
+====================
+
+Run 14 is the frozen RTL (commit d5d1a1a) laid out with two changes to the flow that run 13 called for: each SRAM's ``A_DLY`` pin gets its own tie cell (commit 92ee83b), and the metal fill is denser (commit 29aa66d). The fourth whole sign-off run judged it.
+
+A_DLY slew
+----------
+
+On run 13, sign-off's electrical check found the delay-line SRAM's ``A_DLY`` pin at 1.747 ns of slew against 1 ns at the slow corner. Synthesis ties every constant-high pin of the design to a few shared nets, so the SRAM's pin shared a net with flop reset pins across the die, and repair had put a drive-1 buffer on it. The flow's own extraction read 0.009 ns on that net, so the ECO stage did not list it. The floorplan stage now disconnects each SRAM's ``A_DLY`` from its shared net and ties it with a ``sg13g2_tiehi`` of its own, which global placement puts beside the macro.
+
+::
+
+   run 13   FAIL  electrical   15 of 19 items passed
+              fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_chan.u_dline0.u_macro/A_DLY 1.747 ns (at most 1)
+   run 14   electrical: every slew, load and fanout item passes
+
+Fill density
+------------
+
+An estimate of the 800 um windows (the deck's window grid, 400 um steps) on run 14 with the fill of run 13 left Metal2 at 23.9 % in the window over the core centre, against the 25 % minimum of rule M2Fil.h. The windows there are almost all standard cells (1.2 % macro area), where the routes leave gaps of two or three tracks. Each fill pass had laid its shapes on one grid from the die's origin, and a gap on the 0.48 um track grid rarely held a whole fill footprint of that grid. The fill now aligns its pattern to each free polygon, keeps exactly the 0.42 um of rule MFil.c, adds Metal2 strips 0.38 um wide along and across the tracks, and packs the first passes on Metal2 to Metal5 0.6 um apart.
+
+=======  ======================  ======================
+Layer    Lowest window, before   Lowest window, run 14
+=======  ======================  ======================
+Metal2   23.9 %                  32.2 %
+Metal3   27.9 %                  31.1 %
+Metal4   28.7 %                  31.9 %
+Metal5   27.7 %                  30.9 %
+=======  ======================  ======================
+
+No window is above 69.1 % on these layers, against the 75 % maximum of rule MFil.k. The GDS step takes 16 minutes in place of 10. The kit's density deck in the whole run is the judge of these figures.
+
+Timing and clocks
+-----------------
+
+Sign-off on run 14 (``--only slack,electrical,clocks,exceptions``, folder ``build/signoff/run14_timing``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       40 of 40 items passed
+   figures: period_ns=10 setup_slack_ns=0.46543 hold_slack_ns=0.088573
+
+The new placement moved the worst setup path from +0.693 ns (run 13) to +0.465 ns. The project's own checks pass on run 14 (``make clock-report gray-routed signal-layers``):
+
+=========  =====================  =====================
+Clock      Skew, slow             Insertion, slow
+=========  =====================  =====================
+core_clk   0.279 ns               2.291 ns
+lane0_clk  0.240 ns               1.659 ns
+lane1_clk  0.247 ns               1.650 ns
+lane2_clk  0.380 ns               1.953 ns
+lane3_clk  0.332 ns               1.950 ns
+=========  =====================  =====================
+
+Every Gray bit is at most 0.37 ns with a spread of at most 0.04 ns, and utilization is 55.3 % at the floorplan and 57.7 % routed.
+
+Fourth whole run
+----------------
+
+The fourth whole sign-off run judged run 14 (``signoff run signoff/heligoland.toml -D layout=build/snap14 -j 8`` from a clean worktree at commit 29aa66d, folder ``build/signoff/full4``). These checks reported before the run stopped::
+
+   PASS  lock, design, size, structure, placement, equiv, crossings, antenna, grid
+   PASS  parasitics   3 of 3       PASS  electrical  19 of 19     PASS  slack      36 of 36
+   PASS  corners     12 of 12      PASS  constrained 19 of 19     PASS  exceptions  3 of 3
+   PASS  clocks      40 of 40      PASS  sdc         27 of 27     PASS  macros     11 of 11
+   PASS  lvs         26 of 26
+   OPEN  bench       12 of 13      (the workload run's three listed misses)
+   OPEN  coverage, mutants        (need the workload run to pass)
+   OPEN  gatesim      6 of 10      (workload fails on the synthesized netlist, times out on the final one)
+
+The kit's decks ran to their end. The density deck found no marker (over the die, Metal2 46.7 %, Metal3 50.8 %, Metal4 54.7 %, Metal5 54.7 %, against 35 % to 60 %), and the front-end and well decks found none either. The back-end deck found 27.8 million markers, every one of them an off-grid fill shape on Metal1 to TopMetal2 (8.1 million on Metal4, 5.7 million on Metal2), apart from the bond-pad markers (Pad.fR) that sign-off notes and does not count. Fill aligned to each free polygon lands at any 1 nm position, off the 5 nm manufacturing grid. The sign-off command's own process then grew to 42 GB while it read the 8.9 GB marker file, and the system stopped it for want of memory, so DRC, rtl, routing, power, IR drop, levels and goals gave no verdict on run 14.
+
+The fill step now places each polygon's fill in a scratch cell and copies the placements to the top cell snapped to the 5 nm grid, with a keep-out 3 nm larger to cover the shift. That GDS has not yet been judged by the deck.
+
+On the snapped GDS of run 14 (the same final DEF, commit of this record), every one of 799,262 fill placements lies on the 5 nm grid, where 795,774 of 801,706 did not before, and the estimate of the lowest 800 um windows is unchanged (Metal2 32.2 %, Metal3 31.1 %, Metal4 31.8 %, Metal5 30.9 %). The GDS step takes 15 minutes.

@@ -4,7 +4,7 @@ Heligoland-AISRX is a four-antenna AIS/VDES burst receiver chip in IHP SG13G2. F
 
 ![Routed layout](runs/routed_small.png)
 
-The picture is the routed design of run 13 (`make route-picture readme-picture`): history SRAMs in a cross with their pins facing the centre, the delay-line SRAMs in the centre, the lanes in the corners, and the pad ring.
+The picture is the routed design of run 14 (`make route-picture readme-picture`): history SRAMs in a cross with their pins facing the centre, the delay-line SRAMs in the centre, the lanes in the corners, and the pad ring.
 
 ## Status
 
@@ -12,34 +12,34 @@ The design is **not signed off**. RTL, model, testbench, constraints and the flo
 
 - The bench's workload run fails three expectations, which are limits of the receiver's algorithm (see below). Because of it, sign-off cannot measure coverage or run mutants, and gate-level simulation of the workload fails.
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check, and `make signal-layers` checks the signal wiring in its place.
-- One slew miss on run 13: a delay-line SRAM's tied-high `A_DLY` pin at 1.747 ns against 1 ns, which the flow's extraction does not see.
-- Metal2 fill coverage stays under the 25 % minimum in some 800 um windows of the core centre (about 23.5 % by estimate), and the third whole sign-off run, on run 12, had not given its DRC verdict when this README was written. The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
+- DRC has no verdict on the final layout. On run 14 the kit's density, front-end and well decks found nothing, but the back-end deck marked every fill shape that the new per-polygon fill had placed off the 5 nm grid, and the sign-off command ran out of memory reading those 27.8 million markers, so the fourth whole run stopped before DRC, rtl, routing, power, IR drop and goals reported. The fill now snaps to the grid; that GDS has not been through the deck.
+- The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
 
-RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 and 13).
+RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 to 14).
 
-Figures from `runs/runs.csv` and the records in `runs/`. Runs 12 and 13 are layouts of the frozen RTL (commit d5d1a1a) with the ECO stage and the denser fill; run 13 (commit e6ed273) also keeps the lane trees' buffers inside their lane regions. Run 12 was judged by power and IR drop and by the third whole run, run 13 by the timing, clock and placement checks and the project's own scripts (`runs/09_frozen_rtl.rst`).
+Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final layout of the frozen RTL (commit d5d1a1a), built by the flow of commit 29aa66d: the ECO stage, the lane trees' buffers inside their lane regions, each SRAM's `A_DLY` on its own tie cell and the denser fill (`runs/10_final_layout.rst`). Run 12, an earlier layout of the same RTL, gave the power and IR-drop figures (`runs/09_frozen_rtl.rst`).
 
 | Target (statement of work) | Limit | Measured | Run, source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.693 ns, every mode and corner | run 13, sign-off `slack` 36 of 36 |
-| Hold, slow and fast corners | slack >= 0 | +0.073 ns | run 13, sign-off `slack` |
-| Slew, load and fanout limits | Liberty | one SRAM pin over (open, see above) | run 13, sign-off `electrical` |
-| Clock-pin slew | 150 ps, typical | met | run 13, sign-off `clocks` 40 of 40 |
-| Core clock skew, macros included | 0.6 ns | 0.301 ns (slow) | run 13, `make clock-report` |
-| Lane clock skew | 0.5 ns | 0.294 to 0.452 ns (slow) | run 13, `make clock-report` |
-| Clock insertion from the pad | 3.5 ns | 2.406 ns (core, slow) | run 13, `make clock-report` |
-| Gray bits into the core | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.05 ns, routed | run 13, `make gray-routed` (deliverable a) |
+| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.465 ns, every mode and corner | run 14, sign-off `slack` 36 of 36 |
+| Hold, slow and fast corners | slack >= 0 | +0.089 ns | run 14, sign-off `slack` |
+| Slew, load and fanout limits | Liberty | met | run 14, sign-off `electrical` |
+| Clock-pin slew | 150 ps, typical | met | run 14, sign-off `clocks` 40 of 40 |
+| Core clock skew, macros included | 0.6 ns | 0.279 ns (slow) | run 14, `make clock-report` |
+| Lane clock skew | 0.5 ns | 0.240 to 0.380 ns (slow) | run 14, `make clock-report` |
+| Clock insertion from the pad | 3.5 ns | 2.291 ns (core, slow) | run 14, `make clock-report` |
+| Gray bits into the core | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.04 ns, routed | run 14, `make gray-routed` (deliverable a) |
 | Four-lane alignment, offsets up to 16 samples, drifting phases | exact | exact in every capture | `+test=align` (deliverable b) |
 | Power, power case at 100 MHz | | 47.2 mW, typical corner | run 12, sign-off `power` |
 | Static IR drop | 3% per rail | 0.54 % VDD, 0.35 % VSS | run 12, sign-off `ir` |
-| LVS | clean | clean (26 of 26) | run 12, third whole run; run 09, second whole run |
-| DRC | clean | front and back end clean; fill density open | run 09, second whole run |
-| Starting utilization, square core | 56% | 55.3% at the floorplan, 57.7% routed | run 13 |
+| LVS | clean | clean (26 of 26) | run 14, fourth whole run |
+| DRC | clean | density, front-end and well decks clean; back-end deck open (off-grid fill, since snapped, not yet judged) | run 14, fourth whole run |
+| Starting utilization, square core | 56% | 55.3% at the floorplan, 57.7% routed | run 14 |
 | Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 3,194 cycles | `+test=workload` |
 | Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,233 | `+test=workload` |
 | Cells | about 32,000 planned | 81,679 synthesized | run 12 |
 
-The bench's register, reset and alignment runs pass. The workload run fails on three expectations: the AIS 2 burst one sample behind a burst 8 dB stronger is not decoded, and the two equal ASM 1 bursts 100 samples apart are decoded one after the other, where the bench expects them to be demodulated jointly. The unit pages of the detector and demodulator give the cause of each. The design is 2.5 times the statement of work's cell estimate. The specification (section Size) gives the counts by unit.
+The bench's register, reset and alignment runs pass. The workload run fails on three expectations: the AIS 2 burst one sample behind a burst 8 dB stronger is not decoded, and the two equal ASM 1 bursts 100 samples apart are decoded one after the other, where the bench expects them to be demodulated jointly. The bit-true model does the same on all three (`python3 model/stimulus.py workload --model 33000`), so the RTL follows its reference, and the misses are limits of the algorithm. The unit pages of the detector and demodulator give the cause of each. The design is 2.5 times the statement of work's cell estimate. The specification (section Size) gives the counts by unit.
 
 ## Using the repository
 
