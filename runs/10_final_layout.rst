@@ -75,3 +75,5 @@ The fill step now places each polygon's fill in a scratch cell and copies the pl
 On the snapped GDS of run 14 (the same final DEF, commit of this record), every one of 799,262 fill placements lies on the 5 nm grid, where 795,774 of 801,706 did not before, and the estimate of the lowest 800 um windows is unchanged (Metal2 32.2 %, Metal3 31.1 %, Metal4 31.8 %, Metal5 30.9 %). The GDS step takes 15 minutes.
 
 The snapped GDS of run 14 was then judged by ``--only drc`` (folder ``build/signoff/run14b_drc``) and ``--only rtl,routing,goals,power,ir`` (folder ``build/signoff/run14b_rest``). The front-end, well and back-end decks wrote no marker but the 1,073 bond-pad exit markers (Pad.fR, 646 of them on Metal2) that the check notes and does not count. The rtl check passed its 7 items, with 571 of 51,746 compare points resting on 20,000 random cycles rather than a proof. The density deck, routing, power, IR drop and goals had not reported when this record was written.
+
+The density deck then ended on the snapped GDS, and the drc check passed every item (``--only drc``, 6,174 s). In the second run, power passed its 8 items (activity from 28.3 ms to 35.7 ms of the power case on the final netlist), and routing passed 5 of 6, the sixth being the listed top_layer row on the bond-pad ports. IR drop and goals had not reported when this record was written.

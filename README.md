@@ -12,7 +12,7 @@ The design is **not signed off**. RTL, model, testbench, constraints and the flo
 
 - The bench's workload run fails three expectations, which are limits of the receiver's algorithm (see below). Because of it, sign-off cannot measure coverage or run mutants, and gate-level simulation of the workload fails.
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check, and `make signal-layers` checks the signal wiring in its place.
-- DRC has no verdict on the final layout yet. On run 14 the kit's density, front-end and well decks found nothing, but the back-end deck marked every fill shape that the per-polygon fill had placed off the 5 nm grid, and the sign-off command ran out of memory reading those 27.8 million markers, so the fourth whole run stopped before DRC, rtl, routing, power, IR drop and goals reported. With the fill snapped to the grid, the front-end, well and back-end decks give no counted marker; the density deck on that GDS had not ended when this was written.
+- The fourth whole run stopped early. On run 14 the kit's back-end deck marked every fill shape that the per-polygon fill had placed off the 5 nm grid, and the sign-off command ran out of memory reading those 27.8 million markers. With the fill snapped to the grid, the checks that the whole run had not reached were run one by one on the final GDS: DRC (4 decks), rtl and power pass, routing passes but for the listed top_layer row, and IR drop and goals had not reported when this was written.
 - The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
 
 RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 to 14).
@@ -34,7 +34,7 @@ Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final lay
 | Static IR drop | 3% per rail | 0.54 % VDD, 0.35 % VSS | run 12, sign-off `ir` |
 | LVS | clean | clean (26 of 26) | run 14, fourth whole run |
 | Final netlist against the RTL | equal | equal by sign-off `rtl` (571 of 51,746 compare points by 20,000 random cycles, not by proof) | run 14, `--only rtl` |
-| DRC | clean | front-end, well and back-end decks clean; density deck clean on the unsnapped fill, not yet ended on the final GDS | run 14, `--only drc` and fourth whole run |
+| DRC | clean | clean: density, front-end, well and back-end decks (extra decks left out) | run 14, `--only drc` |
 | Starting utilization, square core | 56% | 55.3% at the floorplan, 57.7% routed | run 14 |
 | Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 3,194 cycles | `+test=workload` |
 | Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,233 | `+test=workload` |
