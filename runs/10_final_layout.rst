@@ -77,3 +77,5 @@ On the snapped GDS of run 14 (the same final DEF, commit of this record), every 
 The snapped GDS of run 14 was then judged by ``--only drc`` (folder ``build/signoff/run14b_drc``) and ``--only rtl,routing,goals,power,ir`` (folder ``build/signoff/run14b_rest``). The front-end, well and back-end decks wrote no marker but the 1,073 bond-pad exit markers (Pad.fR, 646 of them on Metal2) that the check notes and does not count. The rtl check passed its 7 items, with 571 of 51,746 compare points resting on 20,000 random cycles rather than a proof. The density deck, routing, power, IR drop and goals had not reported when this record was written.
 
 The density deck then ended on the snapped GDS, and the drc check passed every item (``--only drc``, 6,174 s). In the second run, power passed its 8 items (activity from 28.3 ms to 35.7 ms of the power case on the final netlist), and routing passed 5 of 6, the sixth being the listed top_layer row on the bond-pad ports. IR drop and goals had not reported when this record was written.
+
+IR drop then passed its 2 items on the snapped GDS (static, supplies at the 10 pad pin shapes of each rail), and power gave 48.3 mW. The goals check measured nothing there, because its figures come from the bench, which that run left out.

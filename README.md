@@ -12,7 +12,7 @@ The design is **not signed off**. RTL, model, testbench, constraints and the flo
 
 - The bench's workload run fails three expectations, which are limits of the receiver's algorithm (see below). Because of it, sign-off cannot measure coverage or run mutants, and gate-level simulation of the workload fails.
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check, and `make signal-layers` checks the signal wiring in its place.
-- The fourth whole run stopped early. On run 14 the kit's back-end deck marked every fill shape that the per-polygon fill had placed off the 5 nm grid, and the sign-off command ran out of memory reading those 27.8 million markers. With the fill snapped to the grid, the checks that the whole run had not reached were run one by one on the final GDS: DRC (4 decks), rtl and power pass, routing passes but for the listed top_layer row, and IR drop and goals had not reported when this was written.
+- The fourth whole run stopped early. On run 14 the kit's back-end deck marked every fill shape that the per-polygon fill had placed off the 5 nm grid, and the sign-off command ran out of memory reading those 27.8 million markers. With the fill snapped to the grid, the checks that the whole run had not reached were run one by one on the final GDS: DRC (4 decks), rtl, power (48.3 mW) and IR drop pass, routing passes but for the listed top_layer row, and goals could not be judged in a run without the bench, which gives its figures.
 - The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
 
 RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 to 14).
@@ -30,8 +30,8 @@ Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final lay
 | Clock insertion from the pad | 3.5 ns | 2.291 ns (core, slow) | run 14, `make clock-report` |
 | Gray bits into the core | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.04 ns, routed | run 14, `make gray-routed` (deliverable a) |
 | Four-lane alignment, offsets up to 16 samples, drifting phases | exact | exact in every capture | `+test=align` (deliverable b) |
-| Power, power case at 100 MHz | | 47.2 mW, typical corner | run 12, sign-off `power` |
-| Static IR drop | 3% per rail | 0.54 % VDD, 0.35 % VSS | run 12, sign-off `ir` |
+| Power, power case at 100 MHz | | 48.3 mW, typical corner | run 14, sign-off `power` |
+| Static IR drop | 3% per rail | within 3 % on both rails (run 14, sign-off `ir` 2 of 2); 0.54 % VDD, 0.35 % VSS on run 12 | runs 14 and 12, sign-off `ir` |
 | LVS | clean | clean (26 of 26) | run 14, fourth whole run |
 | Final netlist against the RTL | equal | equal by sign-off `rtl` (571 of 51,746 compare points by 20,000 random cycles, not by proof) | run 14, `--only rtl` |
 | DRC | clean | clean: density, front-end, well and back-end decks (extra decks left out) | run 14, `--only drc` |
