@@ -17,7 +17,7 @@ The design is **not signed off**. RTL, model, testbench, constraints and the flo
 
 RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 to 14).
 
-Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final layout of the frozen RTL (commit d5d1a1a), built by the flow of commit 29aa66d: the ECO stage, the lane trees' buffers inside their lane regions, each SRAM's `A_DLY` on its own tie cell and the denser fill (`runs/10_final_layout.rst`). Run 12, an earlier layout of the same RTL, gave the power and IR-drop figures (`runs/09_frozen_rtl.rst`).
+Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final layout of the frozen RTL (commit d5d1a1a), built by the flow of commit 29aa66d: the ECO stage, the lane trees' buffers inside their lane regions, each SRAM's `A_DLY` on its own tie cell and the denser fill (`runs/10_final_layout.rst`). Run 12, an earlier layout of the same RTL, gave the IR-drop percentages (`runs/09_frozen_rtl.rst`).
 
 | Target (statement of work) | Limit | Measured | Run, source |
 |---|---|---|---|
