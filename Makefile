@@ -89,12 +89,12 @@ include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
 
-# Checks of every landing: sign-off's lock, design and bench checks, the flow
+# Checks of every landing: sign-off's lock, design, bench and coverage checks, the flow
 # through placement with its own checks and sign-off's early run, the
 # equivalence of the placed netlist, and the scan and reset checks
 .PHONY: ci function
 function:
-	signoff run signoff/heligoland.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/heligoland.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/function
 
 ci: function flow-ci equiv reset-x scan-shift
 

@@ -15,7 +15,7 @@ The design is **not signed off**. RTL, model, testbench, constraints and the flo
 - The fourth whole run stopped early. On run 14 the kit's back-end deck marked every fill shape that the per-polygon fill had placed off the 5 nm grid, and the sign-off command ran out of memory reading those 27.8 million markers. With the fill snapped to the grid, the checks that the whole run had not reached were run one by one on the final GDS: DRC (4 decks), rtl, power (48.3 mW) and IR drop pass, routing passes but for the listed top_layer row, and goals could not be judged in a run without the bench, which gives its figures.
 - The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
 
-RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 to 14).
+RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. CI runs that check on every landing from freeze on, and it stays open until the workload run passes. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 to 14).
 
 Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final layout of the frozen RTL (commit d5d1a1a), built by the flow of commit 29aa66d: the ECO stage, the lane trees' buffers inside their lane regions, each SRAM's `A_DLY` on its own tie cell and the denser fill (`runs/10_final_layout.rst`). Run 12, an earlier layout of the same RTL, gave the IR-drop percentages (`runs/09_frozen_rtl.rst`).
 
@@ -50,7 +50,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs sign-off's lock, design and bench checks (the bench's open workload run is listed, so the verdict is open rather than failed), the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits) and sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check and the scan shift through all eight chains.
+It runs sign-off's lock, design, bench and coverage checks (the bench's open workload run is listed, so the verdict is open rather than failed, and coverage, which needs every run to pass, stays open with it), the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits) and sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check and the scan shift through all eight chains.
 
 | Command | What it does |
 |---|---|
