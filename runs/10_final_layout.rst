@@ -79,3 +79,8 @@ The snapped GDS of run 14 was then judged by ``--only drc`` (folder ``build/sign
 The density deck then ended on the snapped GDS, and the drc check passed every item (``--only drc``, 6,174 s). In the second run, power passed its 8 items (activity from 28.3 ms to 35.7 ms of the power case on the final netlist), and routing passed 5 of 6, the sixth being the listed top_layer row on the bond-pad ports. IR drop and goals had not reported when this record was written.
 
 IR drop then passed its 2 items on the snapped GDS (static, supplies at the 10 pad pin shapes of each rail), and power gave 48.3 mW. The goals check measured nothing there, because its figures come from the bench, which that run left out.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make THREADS=6`` in a fresh clone at commit dd1ad15, with an empty build folder, ran synthesis, the whole flow, the GDS step and the hand-off views in 25 minutes. The synthesized netlist, the final netlist and the final DEF are byte for byte those of run 14. The two GDS files differ in their date records and in the order of the shapes in the top cell, and KLayout's layout comparison (``LayoutDiff``, geometry and texts) finds them equal. The same comparison reports a difference between run 14's first GDS and its snapped one, so it does see a change in the fill.
