@@ -84,3 +84,20 @@ Rebuild from a clean checkout
 -----------------------------
 
 ``make THREADS=6`` in a fresh clone at commit dd1ad15, with an empty build folder, ran synthesis, the whole flow, the GDS step and the hand-off views in 25 minutes. The synthesized netlist, the final netlist and the final DEF are byte for byte those of run 14. The two GDS files differ in their date records and in the order of the shapes in the top cell, and KLayout's layout comparison (``LayoutDiff``, geometry and texts) finds them equal. The same comparison reports a difference between run 14's first GDS and its snapped one, so it does see a change in the fill.
+
+Fifth whole run
+---------------
+
+The fifth whole run judged the snapped GDS of run 14 end to end (``signoff run signoff/heligoland.toml -D layout=build/snap14b -j 8`` from a clean worktree at commit e62df3a, sign-off 1.6d, folder ``build/signoff/full5``, 2 h 33 min). It is the first whole run to reach every check. Its summary::
+
+   PASS  lock, design, size, structure, equiv, placement, crossings, antenna, grid, macros, rtl
+   PASS  parasitics   3 of 3       PASS  electrical  19 of 19     PASS  slack      36 of 36
+   PASS  corners     12 of 12      PASS  exceptions   3 of 3      PASS  constrained 19 of 19
+   PASS  clocks      40 of 40      PASS  sdc         27 of 27     PASS  lvs        26 of 26
+   PASS  power        8 of 8       PASS  ir           2 of 2      PASS  drc         3 of 3
+   OPEN  bench       12 of 13      OPEN  coverage     1 of 2      OPEN  mutants     0 of 1
+   OPEN  gatesim      5 of 10      OPEN  routing      5 of 6      OPEN  goals       0 of 2
+   ERROR record       0 of 1
+   figures: setup_slack_ns=0.46543 hold_slack_ns=0.088573 power_mw=48.319 synth_cells=81669
+
+Every open item is a listed row. Bench, coverage, mutants and gatesim follow from the workload run's three misses, and gatesim on the final netlist also meets the check's 20-minute limit. Routing's sixth item is the tool row on the bond-pad ports. Goals measured nothing, because the run takes the bench figures only from a workload run that passes. The record check, new in this version of the command, failed because the project had no ``runs/signoff.csv``. A run with ``--record`` writes that file.
