@@ -101,3 +101,21 @@ The fifth whole run judged the snapped GDS of run 14 end to end (``signoff run s
    figures: setup_slack_ns=0.46543 hold_slack_ns=0.088573 power_mw=48.319 synth_cells=81669
 
 Every open item is a listed row. Bench, coverage, mutants and gatesim follow from the workload run's three misses, and gatesim on the final netlist also meets the check's 20-minute limit. Routing's sixth item is the tool row on the bond-pad ports. Goals measured nothing, because the run takes the bench figures only from a workload run that passes. The record check, new in this version of the command, failed because the project had no ``runs/signoff.csv``. A run with ``--record`` writes that file.
+
+Sixth whole run, with the record
+--------------------------------
+
+The build folder was lost between working sessions, so ``make THREADS=8`` rebuilt everything from commit 25fee52 in an empty folder (12 minutes). The sixth whole run then judged that build with ``--record`` (``signoff run signoff/heligoland.toml -j 12 --record``, sign-off 1.6d, folder ``build/signoff/full6``, 85 minutes), and wrote ``runs/signoff.csv``. Its summary::
+
+   PASS  lock, design, size, structure, placement, equiv, crossings, antenna, grid, rtl, macros
+   PASS  electrical  19 of 19      PASS  parasitics   3 of 3      PASS  corners    12 of 12
+   PASS  slack       36 of 36      PASS  constrained 19 of 19     PASS  clocks     40 of 40
+   PASS  exceptions   3 of 3       PASS  sdc         27 of 27     PASS  power       8 of 8
+   PASS  ir           2 of 2       PASS  lvs         26 of 26     PASS  drc         3 of 3
+   OPEN  bench       12 of 13      OPEN  coverage     1 of 2      OPEN  mutants     0 of 1
+   OPEN  gatesim      8 of 10      OPEN  routing      5 of 6      OPEN  goals       0 of 2
+   N/A   record      13 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.465426 hold_slack_ns=0.088573 power_mw=48.3193 synth_cells=81669
+   SIGNOFF OPEN heligoland (not signed off): 23 passed
+
+Every figure equals the fifth run's, as the byte-identical rebuild predicts. Gate-level simulation now reached every run: the align, resets and spi runs pass on the synthesized and the final netlist from every start state (three random seeds and all ones), the workload run fails on the synthesized netlist with the RTL's three misses, and on the final netlist it gives no verdict within the check's 20 minutes. The bench's five runs took 94 s in all. The record check is not applicable in a run that writes the record; the next whole run compares its figures with this file. The project's own checks (``make clock-report gray-routed signal-layers reset-x scan-shift`` on the final netlist) passed on the same build with the figures of run 14 in the README.

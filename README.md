@@ -12,7 +12,7 @@ The design is **not signed off**. RTL, model, testbench, constraints and the flo
 
 - The bench's workload run fails three expectations, which are limits of the receiver's algorithm (see below). Because of it, sign-off cannot measure coverage or run mutants, and gate-level simulation of the workload fails.
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check, and `make signal-layers` checks the signal wiring in its place.
-- The fifth whole run (run 14's final GDS, commit e62df3a, sign-off 1.6d) reached every check. Apart from these open rows, all passed: DRC, LVS, timing in both modes at every corner, electrical, clocks, power, IR drop, equivalence and crossings. Goals measured nothing, because the command takes the bench figures only from a workload run that passes. The record check failed for want of `runs/signoff.csv`, which a run with `--record` writes.
+- The sixth whole run (a clean rebuild of run 14 at commit 25fee52, sign-off 1.6d) reached every check and wrote the record of the main figures, `runs/signoff.csv`, which the next whole run compares against. Apart from these open rows, all passed: DRC, LVS, timing in both modes at every corner, electrical, clocks, power, IR drop, equivalence and crossings. Goals measured nothing, because the command takes the bench figures only from a workload run that passes.
 - The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
 
 RTL freeze is declared at commit d5d1a1a. Later RTL changes need a reason from a report, a review or a failing test, given in the commit. Coverage was not measured at freeze, because the sign-off coverage check needs every bench run to pass. CI runs that check on every landing from freeze on, and it stays open until the workload run passes. Die and core at freeze: a core of 2,661.12 um square inside a die of 3,386.88 um square (runs 12 to 14).
@@ -21,7 +21,7 @@ Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final lay
 
 | Target (statement of work) | Limit | Measured | Run, source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.465 ns, every mode and corner | run 14, fifth whole run, `slack` 36 of 36 |
+| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.465 ns, every mode and corner | run 14, fifth and sixth whole runs, `slack` 36 of 36 |
 | Hold, slow and fast corners | slack >= 0 | +0.089 ns | run 14, sign-off `slack` |
 | Slew, load and fanout limits | Liberty | met | run 14, sign-off `electrical` |
 | Clock-pin slew | 150 ps, typical | met | run 14, sign-off `clocks` 40 of 40 |
@@ -30,11 +30,11 @@ Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final lay
 | Clock insertion from the pad | 3.5 ns | 2.291 ns (core, slow) | run 14, `make clock-report` |
 | Gray bits into the core | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.04 ns, routed | run 14, `make gray-routed` (deliverable a) |
 | Four-lane alignment, offsets up to 16 samples, drifting phases | exact | exact in every capture | `+test=align` (deliverable b) |
-| Power, power case at 100 MHz | | 48.3 mW, typical corner | run 14, fifth whole run, `power` |
+| Power, power case at 100 MHz | | 48.3 mW, typical corner | run 14, fifth and sixth whole runs, `power` |
 | Static IR drop | 3% per rail | within 3 % on both rails (run 14, sign-off `ir` 2 of 2); 0.54 % VDD, 0.35 % VSS on run 12 | runs 14 and 12, sign-off `ir` |
-| LVS | clean | clean (26 of 26) | run 14, fifth whole run |
-| Final netlist against the RTL | equal | equal by sign-off `rtl` (571 of 51,746 compare points by 20,000 random cycles, not by proof) | run 14, fifth whole run |
-| DRC | clean | clean: density, front-end, well and back-end decks (extra decks left out) | run 14, fifth whole run |
+| LVS | clean | clean (26 of 26) | run 14, fifth and sixth whole runs |
+| Final netlist against the RTL | equal | equal by sign-off `rtl` (571 of 51,746 compare points by 20,000 random cycles, not by proof) | run 14, fifth and sixth whole runs |
+| DRC | clean | clean: density, front-end, well and back-end decks (extra decks left out) | run 14, fifth and sixth whole runs |
 | Starting utilization, square core | 56% | 55.3% at the floorplan, 57.7% routed | run 14 |
 | Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 3,194 cycles | `+test=workload` |
 | Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,233 | `+test=workload` |
