@@ -29,15 +29,15 @@ Figures from `runs/runs.csv` and the records in `runs/`. Run 14 is the final lay
 | Lane clock skew | 0.5 ns | 0.240 to 0.380 ns (slow) | run 14, `make clock-report` |
 | Clock insertion from the pad | 3.5 ns | 2.291 ns (core, slow) | run 14, `make clock-report` |
 | Gray bits into the core | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.04 ns, routed | run 14, `make gray-routed` (deliverable a) |
-| Four-lane alignment, offsets up to 16 samples, drifting phases | exact | exact in every capture | `+test=align` (deliverable b) |
+| Four-lane alignment, offsets up to 16 samples, drifting phases | exact | exact in every capture | `+test=align`, both cases, in the sixth whole run's bench and on both netlists in its gatesim (deliverable b) |
 | Power, power case at 100 MHz | | 48.3 mW, typical corner | run 14, fifth and sixth whole runs, `power` |
 | Static IR drop | 3% per rail | within 3 % on both rails (run 14, sign-off `ir` 2 of 2); 0.54 % VDD, 0.35 % VSS on run 12 | runs 14 and 12, sign-off `ir` |
 | LVS | clean | clean (26 of 26) | run 14, fifth and sixth whole runs |
 | Final netlist against the RTL | equal | equal by sign-off `rtl` (571 of 51,746 compare points by 20,000 random cycles, not by proof) | run 14, fifth and sixth whole runs |
 | DRC | clean | clean: density, front-end, well and back-end decks (extra decks left out) | run 14, fifth and sixth whole runs |
 | Starting utilization, square core | 56% | 55.3% at the floorplan, 57.7% routed | run 14 |
-| Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 3,194 cycles | `+test=workload` |
-| Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,233 | `+test=workload` |
+| Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 3,194 cycles | `+test=workload` in the sixth whole run's bench (commit 25fee52), printed by a run that fails its three listed misses, so sign-off does not take it as a goal |
+| Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,233 | `+test=workload` in the sixth whole run's bench (commit 25fee52), printed by a run that fails its three listed misses, so sign-off does not take it as a goal |
 | Cells | about 32,000 planned | 81,679 synthesized | run 12 |
 
 The bench's register, reset and alignment runs pass. The workload run fails on three expectations: the AIS 2 burst one sample behind a burst 8 dB stronger is not decoded, and the two equal ASM 1 bursts 100 samples apart are decoded one after the other, where the bench expects them to be demodulated jointly. The bit-true model does the same on all three (`python3 model/stimulus.py workload --model 33000`), so the RTL follows its reference, and the misses are limits of the algorithm. The unit pages of the detector and demodulator give the cause of each. The design is 2.5 times the statement of work's cell estimate. The specification (section Size) gives the counts by unit.
