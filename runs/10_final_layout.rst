@@ -119,3 +119,8 @@ The build folder was lost between working sessions, so ``make THREADS=8`` rebuil
    SIGNOFF OPEN heligoland (not signed off): 23 passed
 
 Every figure equals the fifth run's, as the byte-identical rebuild predicts. Gate-level simulation now reached every run: the align, resets and spi runs pass on the synthesized and the final netlist from every start state (three random seeds and all ones), the workload run fails on the synthesized netlist with the RTL's three misses, and on the final netlist it gives no verdict within the check's 20 minutes. The bench's five runs took 94 s in all. The record check is not applicable in a run that writes the record; the next whole run compares its figures with this file. The project's own checks (``make clock-report gray-routed signal-layers reset-x scan-shift`` on the final netlist) passed on the same build with the figures of run 14 in the README.
+
+Stricter antenna probe
+----------------------
+
+Sign-off's antenna check reads the LEF, and the kit's antenna deck passes a net whose driver only a higher metal joins, so neither sees an antenna on a net into an SRAM whose abstract carries no antenna values. The stricter form of the kit's deck that ``signoff help closing`` gives for IHP (a ``sed`` edit of the kit's ``antenna.drc``, run from a temporary folder and kept out of the project) was run by KLayout in batch mode on the final GDS of the sixth whole run's build (2 h 22 min on one core). It wrote no marker on any layer from Metal1 to TopMetal2, for any of rules Ant.a to Ant.i. This is a probe, not part of ``make signoff``.
