@@ -10,7 +10,7 @@ The picture is the routed design of run 14 (`make route-picture readme-picture`)
 
 The design is **not signed off**. RTL, model, testbench, constraints and the flow from synthesis through an ECO stage to a filled GDS with seal ring, and the hand-off views, are complete at full size. The open items stand in `signoff/pending`, each with its figure and cause. The main ones are these:
 
-- The bench's workload run fails three expectations, which are limits of the receiver's algorithm (see below). Because of it, sign-off cannot measure coverage or run mutants, and gate-level simulation of the workload fails.
+- The bench's workload run fails three expectations, which are limits of the receiver's algorithm (see below). Because of it, sign-off cannot measure coverage or run mutants, and gate-level simulation of the workload fails. The bench's five runs also take 94 s in the sixth whole run, over the 40 s asked of them, as the workload run needs about 55 ms of simulated time.
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check, and `make signal-layers` checks the signal wiring in its place.
 - The sixth whole run (a clean rebuild of run 14 at commit 25fee52, sign-off 1.6d) reached every check and wrote the record of the main figures, `runs/signoff.csv`, which the next whole run compares against. Apart from these open rows, all passed: DRC, LVS, timing in both modes at every corner, electrical, clocks, power, IR drop, equivalence and crossings. Goals measured nothing, because the command takes the bench figures only from a workload run that passes.
 - The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
