@@ -70,7 +70,7 @@ Pass schedule
 
 The sequencer visits the four channels in turn. A pass on a channel looks for bursts whose first sample s satisfies both of the following, where T is the newest history index written and both are compared modulo 2,048:
 
-* s + 1,040 <= T, so that a burst of up to one slot (256 symbols and the canceller's tail, 1,032 samples) is wholly written, and
+* s + 1,040 <= T, so that a burst of up to one slot (256 symbols and the canceller's tail, 1,040 samples) is wholly written, and
 * s >= T - 2,000, so that neither the burst nor its 32-sample ramp-up is overwritten while the pass works on it.
 
 The window holds 961 starts. A resampled sample takes 100 MHz / 38.4 kHz = 2,604.2 core cycles, so a pass of at most 6,500 cycles sees at most three new samples. The canceller rewrites the 32 samples before a start as well as the burst, so the plan's guard of eight samples was not enough: with a start 2,040 samples old, the ramp-up would land on the newest words. The bounds above keep the whole rewritten span clear of the words that the resampler writes, with room to spare. Two overlapping candidates both start inside the window, so they are at most 960 samples (240 symbols) apart, and their union spans at most 240 + 256 = 496 symbols. The trellis therefore runs over the union of the two bursts, up to 512 steps. The union ends before T, so it always lies inside the two slots of history.

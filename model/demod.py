@@ -325,7 +325,11 @@ def joint_demod(hist, users, depth=DEPTH, freq_out=None):
 COS64 = [round(1024 * np.cos(2 * np.pi * i / 64)) for i in range(64)]
 SIN64 = [round(1024 * np.sin(2 * np.pi * i / 64)) for i in range(64)]
 LEAD = 32
-TAIL = 4
+TAIL = 12
+TRACK_SHIFT = 3
+TRACK_DELAY = 2
+WEIGHT_BITS = 12
+WEIGHT_FRACTION = 4
 
 # Frequency pulse of the rebuilt phase in 32nds of a level's pi/8 per sample,
 # a Gaussian near that of BT 0.4 at four samples a symbol
@@ -357,15 +361,37 @@ def cancel_span(users, end_symbol, mask):
     return (first + lo) % 2048, hi - lo
 
 
+def taper(rel, end):
+    """Amplitude of the rebuilt burst in 16ths, ramped over 16 samples at each edge."""
+    return max(0, min(16, rel + LEAD + 8, 4 * end + 4 + TAIL - rel))
+
+
 def cancel(hist, users, levels, end_symbol, mask):
-    """Subtract the rebuilt bursts of the users in mask; returns a copy."""
+    """Subtract the rebuilt bursts of the users in mask; returns a copy.
+
+    Each user's weights follow the residual by an LMS step along the
+    quadrant of the user's phasor, taken only at full amplitude and applied
+    TRACK_DELAY words later, as the read-modify-write stream allows.
+    """
     hist = [list(w) for w in hist]
     base, words = cancel_span(users, end_symbol, mask)
     phase = [0, 0]
     theta = [0, 0]
+    acc_w = [[[wi << WEIGHT_FRACTION, wq << WEIGHT_FRACTION] for (wi, wq) in users[u]['weight']]
+             if mask[u] else None for u in range(2)]
+    pending = []
+    top = (1 << (WEIGHT_BITS + WEIGHT_FRACTION - 1)) - 1
     for w in range(words):
         n = (base + w) % 2048
+        # Apply the step of the word TRACK_DELAY back
+        if len(pending) >= TRACK_DELAY:
+            upd = pending.pop(0)
+            for u, m, di, dq in upd:
+                a = acc_w[u][m]
+                a[0] = max(-top - 1, min(top, a[0] + (di << (WEIGHT_FRACTION - TRACK_SHIFT))))
+                a[1] = max(-top - 1, min(top, a[1] + (dq << (WEIGHT_FRACTION - TRACK_SHIFT))))
         acc = [[0, 0] for _ in range(4)]
+        track = []
         for u in range(2):
             if not mask[u]:
                 continue
@@ -380,10 +406,15 @@ def cancel(hist, users, levels, end_symbol, mask):
                 theta[u] = (-LEAD * users[u]['freq']) & 0xFFFF
             psi = (theta[u] + 128 * phase[u]) & 0xFFFF
             i = ((psi + 512) >> 10) & 63
+            amp = taper(rel, end_symbol[u])
+            ref = ((COS64[i] * amp) >> 4, (SIN64[i] * amp) >> 4)
             for m in range(4):
-                p = cmul(users[u]['weight'][m], (COS64[i], SIN64[i]), False)
+                weight = (acc_w[u][m][0] >> WEIGHT_FRACTION, acc_w[u][m][1] >> WEIGHT_FRACTION)
+                p = cmul(weight, ref, False)
                 acc[m][0] += p[0]
                 acc[m][1] += p[1]
+            if amp == 16:
+                track.append((u, -1 if COS64[i] < 0 else 1, -1 if SIN64[i] < 0 else 1))
             step = sum(c * sample_level(levels[u], end_symbol[u], rel + 3 - j) for j, c in enumerate(KERNEL))
             phase[u] = (phase[u] + step) % 512
             theta[u] = (theta[u] + users[u]['freq']) & 0xFFFF
@@ -393,4 +424,11 @@ def cancel(hist, users, levels, end_symbol, mask):
             rq = (acc[m][1] + (1 << 13)) >> 14
             new.append((sat(hist[n][m][0] - ri, 8), sat(hist[n][m][1] - rq, 8)))
         hist[n] = new
+        # Step by the residual times the conjugate quadrant of each phasor
+        upd = []
+        for u, sc, ss in track:
+            for m in range(4):
+                ei, eq = new[m]
+                upd.append((u, m, ei * sc + eq * ss, eq * sc - ei * ss))
+        pending.append(upd)
     return hist

@@ -38,9 +38,9 @@ def cancel_words(users, results, mask):
     if mask == 3:
         gap = signed11(users[1]["start"] - users[0]["start"])
         hi = max(4 * results[0]["end_symbol"], gap + 4 * results[1]["end_symbol"])
-        return hi - min(0, gap) + 12
+        return hi - min(0, gap) + 20
     u = 0 if mask == 1 else 1
-    return 4 * results[u]["end_symbol"] + 12
+    return 4 * results[u]["end_symbol"] + 20
 
 
 def cancel_fits(elapsed, words):

@@ -43,13 +43,18 @@ module canceller
   localparam int PB = CMUL_IN_BITS;
   localparam int OB = CMUL_OUT_BITS;
   localparam int SB = HIST_SAMPLE_BITS;
+  localparam int WEIGHT_FRACTION = 4;
+  localparam int WB = WEIGHT_BITS + WEIGHT_FRACTION;
   localparam int REFERENCE_BITS = 10;
   localparam int LEAD = 32;
+  localparam int TRACK_SHIFT = 3;
   localparam logic signed [IB-1:0] RAMP_FIRST = IB'(-LEAD);
   localparam logic signed [IB-1:0] RAMP_BEFORE = IB'(-LEAD - 1);
+  localparam logic signed [IB-1:0] RAMP_FULL = IB'(-LEAD + 8);
   localparam logic signed [RB-1:0] RAMP_START = RB'(-LEAD);
-  localparam logic signed [REFERENCE_BITS-1:0] SAMPLE_MAX = REFERENCE_BITS'(127);
-  localparam logic signed [REFERENCE_BITS-1:0] SAMPLE_MIN = REFERENCE_BITS'(-128);
+  localparam int DIFFERENCE_BITS = OB - 11;
+  localparam logic signed [DIFFERENCE_BITS-1:0] SAMPLE_MAX = DIFFERENCE_BITS'(127);
+  localparam logic signed [DIFFERENCE_BITS-1:0] SAMPLE_MIN = DIFFERENCE_BITS'(-128);
 
   // cos of 2 pi r / 64 for r = 0 to 16, amplitude 1,024
   localparam logic [10:0] QUARTER [17] = '{
@@ -65,7 +70,7 @@ module canceller
   logic [IB-1:0]          write_addr;
   logic                   ready;
   logic                   ready_last;
-  logic                   second_half;
+  logic                   first_half;
   logic                   reads_done;
   logic                   waiting;
   logic [1:0]             slot_full;
@@ -74,7 +79,7 @@ module canceller
   logic [SB*8-1:0]        slot [2];
   logic                   read_now;
   logic                   write_now;
-  logic                   issue_next;
+  logic                   read_granted;
   logic                   advance;
   logic                   finish;
   logic                   take;
@@ -83,6 +88,7 @@ module canceller
   logic [FREQ_BITS-1:0]   theta [2];
   logic [8:0]             phase [2];
   logic [2*PB-1:0]        phasor [2];
+  logic [1:0]             phasor_full;
   logic [1:0]             finished;
   logic                   phasor_last;
   logic [1:0]             word_active;
@@ -90,13 +96,19 @@ module canceller
   logic [5:0]             recent [2];
   logic [1:0]             word_before;
   logic [1:0]             word_end;
+  logic [4:0]             taper [2];
   logic [FREQ_BITS-1:0]   ramp_theta [2];
   logic [1:0]             ramp_start;
   logic [5:0]             index [2];
 
-  logic signed [REFERENCE_BITS-1:0] reference [2][4];
+  logic signed [REFERENCE_BITS-1:0] reference [4];
   logic signed [REFERENCE_BITS-1:0] reference_new [4];
   logic [SB*8-1:0]            result;
+
+  logic signed [WB-1:0]   weight [2][4][2];
+  logic signed [WB-1:0]   weight_next [2][4][2];
+  logic [2:0]             track_new [2];
+  logic [2:0]             track_old [2];
 
   assign running = state != IDLE;
 
@@ -125,16 +137,20 @@ module canceller
   assign hist_addr = write_now ? write_addr : (read_now ? read_addr : '0);
   assign hist_wdata = write_now ? slot[drain_slot] : '0;
 
-  // Issue the next word's products in the cycle its predecessor's read is
-  // granted. They land as that read returns, so the reference registers are
-  // free again exactly when the history's two-cycle latency delivers the word.
-  assign issue_next = read_now && hist_grant && !ready_last;
-  assign advance = state == LOAD || second_half;
+  // Issue a word's first half in the cycle after its predecessor's read is
+  // granted and its second half as its own read is granted. The second half
+  // lands with the returned word and goes into the subtraction unregistered.
+  // A word's weight step is applied in, and bypassed into, the first half of
+  // the word two later, which follows the second half of the word in between,
+  // so every word's products take the steps of the words two and more back,
+  // whatever the port refuses.
+  assign read_granted = read_now && hist_grant;
+  assign advance = state == LOAD || read_granted;
   assign take = hist_rvalid && waiting;
   assign finish = state == RUN && reads_done && !waiting && slot_full == 2'b00;
 
   // multiplier operands, users interleaved over two antennas a half
-  assign cmul_valid = state == FIRST || second_half || issue_next;
+  assign cmul_valid = first_half || read_granted;
   assign cmul_conj_b = 1'b0;
 
   always_comb begin
@@ -142,7 +158,9 @@ module canceller
     cmul_b = '0;
     if (running) begin
       for (int k = 0; k < 4; k++) begin
-        cmul_a[2*PB*k +: 2*PB] = user_weight[(k % 2)*8*WEIGHT_BITS + 2*WEIGHT_BITS*(2*second_half + k/2) +: 2*PB];
+        for (int c = 0; c < 2; c++) begin
+          cmul_a[2*PB*k + PB*c +: PB] = PB'(weight_next[k % 2][first_half ? k/2 : 2 + k/2][c] >>> WEIGHT_FRACTION);
+        end
         cmul_b[2*PB*k +: 2*PB] = phasor[k % 2];
       end
     end
@@ -154,7 +172,7 @@ module canceller
       state <= IDLE;
       ready <= 1'b0;
       ready_last <= 1'b0;
-      second_half <= 1'b0;
+      first_half <= 1'b0;
       reads_done <= 1'b0;
       waiting <= 1'b0;
       slot_full <= 2'b00;
@@ -163,13 +181,13 @@ module canceller
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-      second_half <= state == FIRST || issue_next;
-      waiting <= (waiting && !hist_rvalid) || (read_now && hist_grant);
-      if (second_half) begin
+      first_half <= state == FIRST || (read_granted && !ready_last);
+      waiting <= (waiting && !hist_rvalid) || read_granted;
+      if (first_half) begin
         ready <= 1'b1;
         ready_last <= phasor_last;
       end
-      if (read_now && hist_grant) begin
+      if (read_granted) begin
         ready <= 1'b0;
         reads_done <= ready_last;
       end
@@ -207,7 +225,7 @@ module canceller
       read_addr <= base;
       write_addr <= base;
     end
-    if (read_now && hist_grant) begin
+    if (read_granted) begin
       read_addr <= read_addr + 1'b1;
     end
     if (write_now && hist_grant) begin
@@ -222,6 +240,9 @@ module canceller
     logic [9:0]           last;
     logic [7:0]           symbol;
     logic [5:0]           weighted;
+    logic signed [IB-1:0] past;
+    logic [3:0]           beyond;
+    logic [4:0]           amplitude;
 
     // Judge activity on the 11-bit index difference, which wraps as the
     // history does, and find the last word on the 12-bit count, which does not.
@@ -231,6 +252,20 @@ module canceller
     assign symbol = ({1'b0, ahead[10:2]} > last) ? last[7:0] : ahead[9:2];
     assign ramp_theta[u] = -{user_freq[FREQ_BITS*u +: FREQ_BITS-5], 5'd0};
     assign index[u] = 6'((theta[u][15:7] + phase[u] + 9'd4) >> 3);
+    assign past = {3'b000, here[9:2]} - {1'b0, last};
+    assign beyond = {past[1:0], here[1:0]};
+
+    // Taper the burst in 16ths, up from 8 over the first eight samples and
+    // down to 1 over the fifteen that follow the last symbol's first sample.
+    always_comb begin
+      if (here < RAMP_FULL) begin
+        amplitude = {2'b01, here[2:0]};
+      end else if (!here[IB-1] && !past[IB-1] && beyond != 4'd0) begin
+        amplitude = 5'd16 - {1'b0, beyond};
+      end else begin
+        amplitude = 5'd16;
+      end
+    end
 
     // Weigh the levels of the seven samples around the step by 1, 3, 7, 10,
     // 7, 3 and 1, a Gaussian frequency pulse near the transmitter's, so that
@@ -242,10 +277,11 @@ module canceller
 
     always_ff @(posedge clk) begin
       word_active[u] <= user_mask[u] && here >= RAMP_FIRST
-                        && (here[IB-1] || {3'b000, here[9:2]} < {1'b0, last} + 11'd2);
+                        && (here[IB-1] || {3'b000, here[9:2]} < {1'b0, last} + 11'd4);
       ahead_level[u] <= ahead[RB-1] ? ~sym_levels[MAX_SYMBOLS*u] : sym_levels[MAX_SYMBOLS*u + int'(symbol)];
       word_before[u] <= here == RAMP_BEFORE;
-      word_end[u] <= position[u] == RB'({last, 2'b11} + 12'd4);
+      word_end[u] <= position[u] == RB'({last, 2'b11} + 12'd12);
+      taper[u] <= amplitude;
     end
 
     // step the user's phase
@@ -270,45 +306,47 @@ module canceller
     end
   end
 
-  // Look up user 1's phasor in the cycle before each step and user 0's in the
-  // step itself, so that both users share one table.
-  logic [5:0]           table_index;
-  logic [10:0]          near;
-  logic [10:0]          far;
-  logic signed [PB-1:0] cos_value;
-  logic signed [PB-1:0] sin_value;
-  logic [2*PB-1:0]      staged;
+  // cos and sin of 2 pi r / 64, amplitude 1,024
+  function automatic logic [2*PB-1:0] table_phasor(input logic [5:0] entry);
+    logic [10:0] near;
+    logic [10:0] far;
+    near = QUARTER[5'(entry[3:0])];
+    far = QUARTER[5'd16 - 5'(entry[3:0])];
+    case (entry[5:4])
+      2'd0: table_phasor = {PB'(near), PB'(far)};
+      2'd1: table_phasor = {-PB'(far), PB'(near)};
+      2'd2: table_phasor = {-PB'(near), -PB'(far)};
+      default: table_phasor = {PB'(far), -PB'(near)};
+    endcase
+  endfunction
 
-  assign table_index = advance ? index[0] : index[1];
-  assign near = QUARTER[5'(table_index[3:0])];
-  assign far = QUARTER[5'd16 - 5'(table_index[3:0])];
+  // Look up both users' phasors in the first half before each step and taper
+  // them in the step, when the taper of the next word has settled.
+  logic            look_up;
+  logic [2*PB-1:0] staged [2];
+  logic [2*PB-1:0] tapered [2];
+
+  assign look_up = state == STAGE || first_half;
 
   always_comb begin
-    case (table_index[5:4])
-      2'd0: begin
-        cos_value = PB'(near);
-        sin_value = PB'(far);
+    for (int u = 0; u < 2; u++) begin
+      for (int c = 0; c < 2; c++) begin
+        logic signed [PB+4:0] scaled;
+        scaled = $signed(staged[u][PB*c +: PB]) * $signed({1'b0, taper[u]});
+        tapered[u][PB*c +: PB] = PB'(scaled >>> 4);
       end
-      2'd1: begin
-        cos_value = -PB'(far);
-        sin_value = PB'(near);
-      end
-      2'd2: begin
-        cos_value = -PB'(near);
-        sin_value = -PB'(far);
-      end
-      default: begin
-        cos_value = PB'(far);
-        sin_value = -PB'(near);
-      end
-    endcase
+    end
   end
 
   always_ff @(posedge clk) begin
-    staged <= {cos_value, sin_value};
-    if (advance) begin
-      phasor[0] <= word_active[0] ? {cos_value, sin_value} : '0;
-      phasor[1] <= word_active[1] ? staged : '0;
+    for (int u = 0; u < 2; u++) begin
+      if (look_up) begin
+        staged[u] <= table_phasor(index[u]);
+      end
+      if (advance) begin
+        phasor[u] <= word_active[u] ? tapered[u] : '0;
+        phasor_full[u] <= word_active[u] && taper[u] == 5'd16;
+      end
     end
   end
 
@@ -336,19 +374,34 @@ module canceller
     end
   end
 
+  // Keep the first half, whose products land between returned words. The
+  // second half's land with the word.
   always_ff @(posedge clk) begin
-    if (cmul_out_valid) begin
-      reference[0] <= reference[1];
-      reference[1] <= reference_new;
+    if (cmul_out_valid && !take) begin
+      reference <= reference_new;
     end
   end
 
-  // subtract from the returned word with saturation
+  // Subtract from the returned word with saturation. The second half takes
+  // its products unregistered, so its rounding folds into one sum: a sample
+  // less the rounded reference equals (sample * 2^14 - products + 2^13 - 1)
+  // shifted down by 14.
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       for (int c = 0; c < 2; c++) begin
-        logic signed [REFERENCE_BITS-1:0] diff;
-        diff = REFERENCE_BITS'($signed(hist_rdata[16*a + SB*c +: SB])) - reference[a/2][2*(a%2)+c];
+        logic signed [SB-1:0]              sample;
+        logic signed [OB+2:0]              exact;
+        logic signed [DIFFERENCE_BITS-1:0] diff;
+        sample = $signed(hist_rdata[16*a + SB*c +: SB]);
+        if (a < 2) begin
+          diff = DIFFERENCE_BITS'(sample) - DIFFERENCE_BITS'(reference[2*(a%2)+c]);
+        end else begin
+          exact = ((OB+3)'(sample) <<< 14)
+                  - (OB+3)'($signed(cmul_p[2*OB*(2*(a%2)) + OB*c +: OB]))
+                  - (OB+3)'($signed(cmul_p[2*OB*(2*(a%2)+1) + OB*c +: OB]))
+                  + (OB+3)'((1 << 13) - 1);
+          diff = DIFFERENCE_BITS'(exact >>> 14);
+        end
         if (diff > SAMPLE_MAX) begin
           result[16*a + SB*c +: SB] = 8'h7F;
         end else if (diff < SAMPLE_MIN) begin
@@ -363,6 +416,76 @@ module canceller
   always_ff @(posedge clk) begin
     if (take) begin
       slot[fill_slot] <= result;
+    end
+  end
+
+  // Keep the phasor's quadrant and full amplitude for the word read and the
+  // one before, whose residual is the last one returned at the next first half.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      track_new <= '{3'd0, 3'd0};
+      track_old <= '{3'd0, 3'd0};
+    end
+    if (read_granted) begin
+      for (int u = 0; u < 2; u++) begin
+        track_old[u] <= track_new[u];
+        track_new[u] <= {phasor_full[u], phasor[u][2*PB-1], phasor[u][PB-1]};
+      end
+    end
+  end
+
+  // Step each weight by the residual times the conjugate of the phasor's
+  // quadrant, formed from the sum and difference of each antenna's parts.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic signed [SB-1:0] error_i;
+      logic signed [SB-1:0] error_q;
+      logic signed [SB:0]   sum;
+      logic signed [SB:0]   difference;
+      error_i = $signed(slot[~fill_slot][16*m + SB +: SB]);
+      error_q = $signed(slot[~fill_slot][16*m +: SB]);
+      sum = (SB+1)'(error_i) + (SB+1)'(error_q);
+      difference = (SB+1)'(error_i) - (SB+1)'(error_q);
+      for (int u = 0; u < 2; u++) begin
+        logic signed [SB+1:0] step [2];
+        logic signed [WB:0]   total;
+        if (track_old[u][1] == track_old[u][0]) begin
+          step[1] = (SB+2)'(sum);
+          step[0] = -(SB+2)'(difference);
+        end else begin
+          step[1] = (SB+2)'(difference);
+          step[0] = (SB+2)'(sum);
+        end
+        for (int c = 0; c < 2; c++) begin
+          if (track_old[u][1]) begin
+            total = (WB+1)'(weight[u][m][c]) - ((WB+1)'(step[c]) <<< (WEIGHT_FRACTION - TRACK_SHIFT));
+          end else begin
+            total = (WB+1)'(weight[u][m][c]) + ((WB+1)'(step[c]) <<< (WEIGHT_FRACTION - TRACK_SHIFT));
+          end
+          if (!(first_half && track_old[u][2])) begin
+            weight_next[u][m][c] = weight[u][m][c];
+          end else if (total[WB] != total[WB-1]) begin
+            weight_next[u][m][c] = {total[WB], {(WB-1){~total[WB]}}};
+          end else begin
+            weight_next[u][m][c] = total[WB-1:0];
+          end
+        end
+      end
+    end
+  end
+
+  // load the weights at the start
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (state == IDLE) begin
+            weight[u][m][c] <= {user_weight[u*8*WEIGHT_BITS + 2*WEIGHT_BITS*m + WEIGHT_BITS*c +: WEIGHT_BITS], WEIGHT_FRACTION'(0)};
+          end else begin
+            weight[u][m][c] <= weight_next[u][m][c];
+          end
+        end
+      end
     end
   end
 

@@ -81,7 +81,7 @@ module pass_sequencer
   localparam int IB = HIST_INDEX_BITS;
 
   // window of starts by age T - s, and the samples a pass needs
-  // The canceller rewrites 32 samples ahead of a start and up to 1,032 after
+  // The canceller rewrites 32 samples ahead of a start and up to 1,040 from
   // it, and about ten samples arrive during a pass. The window keeps both
   // ends of that span clear of the words that the resampler is writing.
   localparam logic [IB-1:0] MAX_AGE = IB'(2000);
@@ -384,9 +384,9 @@ module pass_sequencer
   assign span_lo = user_gap[IB-1] ? {{3{1'b1}}, user_gap} : 14'd0;
   assign span_hi0 = {2'b00, dec_end_symbol[0 +: 10], 2'b00};
   assign span_hi1 = {{3{user_gap[IB-1]}}, user_gap} + {2'b00, dec_end_symbol[10 +: 10], 2'b00};
-  assign words_both = (($signed(span_hi0) > $signed(span_hi1)) ? span_hi0 : span_hi1) - span_lo + 14'd12;
-  assign words_0 = span_hi0 + 14'd12;
-  assign words_1 = {2'b00, dec_end_symbol[10 +: 10], 2'b00} + 14'd12;
+  assign words_both = (($signed(span_hi0) > $signed(span_hi1)) ? span_hi0 : span_hi1) - span_lo + 14'd20;
+  assign words_0 = span_hi0 + 14'd20;
+  assign words_1 = {2'b00, dec_end_symbol[10 +: 10], 2'b00} + 14'd20;
 
   // keep the pass within its cycle limit
   // The fits are registered to cut the path from the counter to the state.

@@ -133,15 +133,19 @@ Output             Content, valid once ``done`` is set and until ``clear``
 Canceller
 ---------
 
-The canceller (``u_canc``) rebuilds each user in ``user_mask`` from its decided levels and subtracts it from the history of channel ``chan``. It covers symbols -8 to ``E + 1`` of the user, where ``E`` is the frame decoder's ``end_symbol``, so history indices ``s - 32`` to ``s + 4E + 7`` for a user starting at ``s``. The eight symbols before the training cover the ramp-up, which is sent at the level before the first training level, and symbol ``E + 1`` repeats level ``E``. The bit-true model is ``cancel_span`` and ``cancel`` in ``model/demod.py``.
+The canceller (``u_canc``) rebuilds each user in ``user_mask`` from its decided levels and subtracts it from the history of channel ``chan``. It covers symbols -8 to ``E + 3`` of the user, where ``E`` is the frame decoder's ``end_symbol``, so history indices ``s - 32`` to ``s + 4E + 15`` for a user starting at ``s``. The eight symbols before the training cover the ramp-up, which is sent at the level before the first training level, and the symbols after ``E`` repeat level ``E``. The bit-true model is ``cancel_span`` and ``cancel`` in ``model/demod.py``.
 
-At every index the user's phase is ``θ + 128 φ`` in units of 2π/65536. The frequency phase ``θ`` steps by the frequency word ``f``. The modulation phase ``φ``, 9 bits in units of π/256, steps by the levels of the seven samples from three before to three after the index, weighted by 1, 3, 7, 10, 7, 3 and 1 (a level of +1 counts +1, of -1 counts -1). Their sum of 32 is one level's π/8, so between transitions the phase is that of MSK, and around a transition it follows a Gaussian frequency pulse close to the transmitter's GMSK with BT 0.4. This takes the residual of a lone burst from about -14 dB to about -20 dB. A sample before the start takes the level opposite to level 0, and one past ``E`` takes level ``E``. Both phases restart 32 samples before the start at ``θ = -32 f`` and ``φ = 0``. The phase rounded to a 64th of a turn selects a phasor from a table of cos and sin of 2π i/64 at amplitude 1,024, and the reference of antenna ``m`` is the weight ``h_m`` times the phasor. The canceller adds both users' products, adds 8,192, shifts right by 14 into history LSBs, subtracts the result from the history word and saturates each part to 8 bits.
+At every index the user's phase is ``θ + 128 φ`` in units of 2π/65536. The frequency phase ``θ`` steps by the frequency word ``f``. The modulation phase ``φ``, 9 bits in units of π/256, steps by the levels of the seven samples from three before to three after the index, weighted by 1, 3, 7, 10, 7, 3 and 1 (a level of +1 counts +1, of -1 counts -1). Their sum of 32 is one level's π/8, so between transitions the phase is that of MSK, and around a transition it follows a Gaussian frequency pulse close to the transmitter's GMSK with BT 0.4. This takes the residual of a lone burst from about -14 dB to about -20 dB. A sample before the start takes the level opposite to level 0, and one past ``E`` takes level ``E``. Both phases restart 32 samples before the start at ``θ = -32 f`` and ``φ = 0``. The phase rounded to a 64th of a turn selects a phasor from a table of cos and sin of 2π i/64 at amplitude 1,024. The phasor is scaled by ``a/16`` (each part times ``a``, shifted right by 4) and the reference of antenna ``m`` is the weight ``h_m`` times the scaled phasor. The canceller adds both users' products, adds 8,192, shifts right by 14 into history LSBs, subtracts the result from the history word and saturates each part to 8 bits.
+
+The amplitude ``a = min(16, r + 40, 4E + 16 - r)`` for the sample ``r`` from the start ramps the rebuilt burst at both edges. It rises from 8 over the first eight samples of the span and falls to 1 over its last fifteen. The channelizer spreads the first and the last sample of a real burst over about 25 history samples, and a rebuilt burst that starts and stops at full amplitude leaves a residual there as strong as a burst 8 dB down.
+
+The weights follow each burst while it is cancelled, because weights measured on eight training symbols and a tracked frequency a few units off leave a residual that grows along the burst. Each weight is held with four more fraction bits, and the multiplier takes it shifted right by 4. At every sample of a user at full amplitude, each of its antenna weights steps by twice the residual written back times the conjugate of the phasor's quadrant, which is ``±1 ± j`` from the signs of the table's cos and sin. This is an LMS step of about 1/100. The step of word ``n`` reaches the products of word ``n + 2`` and every later word, and the weights saturate at 16 bits. The weights start from ``user_weight`` at every ``start``.
 
 ==========================================  ==================================  ==============================================
 Mask                                        First index                         Words
 ==========================================  ==================================  ==============================================
-one user                                    ``s - 32``                          ``4E + 40``
-both users, ``g = s_B - s_A`` (signed)      ``s_A + min(0, g) - 32``            ``max(4E_A, g + 4E_B) - min(0, g) + 40``
+one user                                    ``s - 32``                          ``4E + 48``
+both users, ``g = s_B - s_A`` (signed)      ``s_A + min(0, g) - 32``            ``max(4E_A, g + 4E_B) - min(0, g) + 48``
 ==========================================  ==================================  ==============================================
 
 Here ``g`` is the 11-bit difference of the starts taken as signed. A user adds nothing to the words of the span outside its own indices, and those words are written back unchanged.
@@ -158,23 +162,25 @@ Input                             Use
 ``user_polarity``, ``sym_count``  not used, because the levels carry the polarity and ``E`` the length
 ================================  =====================================================================
 
-The inputs must stay stable from ``start`` to ``done``. Every word takes one read and one write on the history port, and the multiplier array computes its reference in two issues. Each issue carries antennas ``m`` and ``m + 1`` of both users on the four multipliers, so the two users' products of an antenna leave the array together and are added and rounded at once into 10-bit references. The next word's issues start in the cycle that grants the current word's read. They land as that read returns, which frees the reference registers just in time, so the canceller relies on the history's read latency equalling the array's latency of two cycles. The canceller takes the returned word on ``hist_rvalid``, subtracts the references and keeps the result in one of two result registers until its write is granted. Writes take the port before reads, and a read is made only while both result registers are empty. A request refused any number of times therefore delays the stream but never loses a word. ``done`` is a one-cycle pulse after the last write, and the history and multiplier outputs are zero outside ``start`` to ``done``.
+The inputs must stay stable from ``start`` to ``done``. Every word takes one read and one write on the history port, and the multiplier array computes its reference in two issues. Each issue carries antennas ``m`` and ``m + 1`` of both users on the four multipliers, so the two users' products of an antenna leave the array together. A word's first issue (antennas 0 and 1) follows the cycle that grants the previous word's read, and its products are rounded into 10-bit references. Its second issue (antennas 2 and 3) is made as its own read is granted, and its products land with the returned word and go into the subtraction unregistered, with the rounding folded into one sum. The canceller therefore relies on the history's read latency equalling the array's latency of two cycles. A word's weight step is applied in the first issue of the word two later, and is passed straight to the multipliers there. That issue always follows the second issue of the word in between, so refusals never change which steps a word sees. The canceller takes the returned word on ``hist_rvalid``, subtracts the references and keeps the result in one of two result registers until its write is granted. Writes take the port before reads, and a read is made only while both result registers are empty. A request refused any number of times therefore delays the stream but never loses a word. ``done`` is a one-cycle pulse after the last write, and the history and multiplier outputs are zero outside ``start`` to ``done``.
 
 Without refusals the canceller takes ``2W + 8`` cycles from ``start`` to ``done`` for a span of ``W`` words, and a refused request costs one or two cycles.
 
 ==================================  =======  ================
 Case                                Words    Cycles to done
 ==================================  =======  ================
-one burst, ``E = 226``              944      1,896
-two bursts 1 sample apart           949      1,906
-two bursts 131 samples apart        1,075    2,158
-two bursts 280 samples apart        1,224    2,456
-two bursts 1,000 samples apart      1,960    3,928
+one burst, ``E = 226``              952      1,912
+two bursts 1 sample apart           957      1,922
+two bursts 131 samples apart        1,083    2,174
+two bursts 280 samples apart        1,232    2,472
+two bursts 1,000 samples apart      1,968    3,944
 ==================================  =======  ================
 
 The sequencer sizes the cancellation as 17/8 cycles a word plus 64, over a span that begins four samples before the start instead of 32. That estimate still covers ``2W + 8`` for the canceller's longer span, as 28 more words cost 56 cycles. Cancelling both of two bursts 1,000 samples apart takes more than the 2,300 cycles that the pass schedule plans, and the sequencer cancels both users only when they fit in what is left of the pass.
 
-The receiver does not resolve a burst that starts one sample after a stronger one and lies 8 dB or more below it, as the workload's AIS 2 pair (amplitudes 150 and 60 at the lanes, -600 and +500 Hz). The detector gives one candidate, and the stronger burst decodes. Its weights come from eight training symbols that also hold the weaker burst's training sequence one sample later, and its tracked frequency is 8 to 14 units off, so the canceller removes only 1 to 6 dB of it in the model's passes, and the candidate found on the residual fails. With the weights and frequency of the stronger burst measured alone, the cancellation reaches -20 dB, or -22 dB with the best seven-tap pulse, and the weaker burst is then found at its start and tracked to within two units of its frequency. It still ends with two level errors and a bad CRC, against none when it is sent alone, because the two bursts change level at nearly the same samples and the rebuilt phase is least exact at the level changes.
+A burst that starts one sample after a stronger one and lies 8 dB below it, as the workload's AIS 2 pair (amplitudes 150 and 60 at the lanes, -600 and +500 Hz), is decoded on the residual. The detector gives one candidate, and the stronger burst decodes. Its weights come from eight training symbols that also hold the weaker burst's training sequence one sample later, and its tracked frequency is 14 units off. With fixed weights and a rebuilt burst at full amplitude up to its last sample, the weaker burst was left with two level errors in its end flag, where the stronger burst ends, and its CRC failed. With the tapered edges and the weight steps the model decodes it, and so does the RTL in ``+test=workload``. Each change alone leaves it undecoded. The step of 1/100 was chosen over 1/50, which also decodes the pair but loses two of the three overlapping AIS 1 bursts of the power case.
+
+The stronger burst of that pair decodes alone only narrowly. With the other channels' bursts left out of the stimulus, it ends with one level error near symbol 204 and fails, and its failure entry then hides the weaker burst one sample away as well.
 
 A synthesis at 10 ns gives 4,478 cells, 410 of them registers, against 1,200 planned, and meets the clock with 1.0 ns to spare. The smoothed phase, which selects the level three samples ahead and keeps six more, adds about 330 cells to the first design's 4,146. Selecting each user's level from its 256 in ``sym_levels`` takes about 900 cells. The phasor table takes about 280, the four rounding adders about 330, and the eight subtractors with saturation about 200. The two result registers, the references and the phasors hold 280 of the registers. Levels handed over serially, or kept in a shift register by the demodulator, would remove most of the level selection.
 

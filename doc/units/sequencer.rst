@@ -26,7 +26,7 @@ The window is computed at the start of each pass from the newest history index `
 
    1040 \le a \le \min(2000,\ F - 33)
 
-The canceller rewrites the 32 samples before a start (the ramp-up) and up to 1,032 samples from it, and about ten new samples arrive during a pass. The bounds keep that whole span clear of the words the resampler writes: the lower bound 1,040 keeps the end of the longest burst behind ``T``, and the upper bound 2,000 keeps the ramp-up ahead of the samples written during the pass. The bound ``F - 33`` keeps the whole burst and its ramp-up within the samples written since reset, so that a burst left in the history memories from before a reset is never reported. The detector gets ``det_win_first = T - min(2000, F - 33)`` and ``det_win_count = min(2000, F - 33) - 1039``, which is 961 once the history is full.
+The canceller rewrites the 32 samples before a start (the ramp-up) and up to 1,040 samples from it, and about ten new samples arrive during a pass. The bounds keep that whole span clear of the words the resampler writes: the lower bound 1,040 keeps the end of the longest burst behind ``T``, and the upper bound 2,000 keeps the ramp-up ahead of the samples written during the pass. The bound ``F - 33`` keeps the whole burst and its ramp-up within the samples written since reset, so that a burst left in the history memories from before a reset is never reported. The detector gets ``det_win_first = T - min(2000, F - 33)`` and ``det_win_count = min(2000, F - 33) - 1039``, which is 961 once the history is full.
 
 Failure table
 -------------

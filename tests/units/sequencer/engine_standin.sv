@@ -104,9 +104,9 @@ module engine_standin
     if (mask == 3) begin
       gap = signed11(abs_start[users[1]] - abs_start[users[0]]);
       hi = 4 * end_symbol[users[0]] > gap + 4 * end_symbol[users[1]] ? 4 * end_symbol[users[0]] : gap + 4 * end_symbol[users[1]];
-      return hi - (gap < 0 ? gap : 0) + 12;
+      return hi - (gap < 0 ? gap : 0) + 20;
     end
-    return 4 * end_symbol[users[mask == 1 ? 0 : 1]] + 12;
+    return 4 * end_symbol[users[mask == 1 ? 0 : 1]] + 20;
   endfunction
 
   // Check that a gated unit got an edge in every cycle of its run.
