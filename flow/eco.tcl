@@ -49,10 +49,19 @@ proc limit_misses {kind margin} {
   return $misses
 }
 
-# Register and memory clock pins whose slew at the slow corner is over the bar
+# Register, memory and clock-gate clock pins whose slew at the slow corner is
+# over the bar. all_registers leaves the clock gates out, and a slow edge into
+# a gate delays its whole row.
+set clock_gate_cell sg13g2_slgcp_1
 proc clock_misses {bar} {
+  set pins [all_registers -clock_pins]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+    }
+  }
   set misses {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $bar} {
       lappend misses [find_iterm [get_full_name $pin]]
