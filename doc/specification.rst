@@ -336,3 +336,5 @@ Total                                36,000       79,850
 
 The design is about 2.2 times the plan's estimate even with ``ACS_COUNT`` at 8, so the planned size is corrected to about 80,000 cells rather than the function cut. The estimate was low on every arithmetic unit. Twelve 12-bit real multipliers of the shared array take about 8,000 cells alone, and the demodulator's 16-state array with its branch metrics takes about 18,000, of which the twelve states that no path can reach (only two phase quadrants per user are reachable at any step) cost about three quarters of the compare-select array. The flops are 20% of the cells, not 40%. With scan flops the core grows from the plan's 2.5 mm to 2.66 mm at 56% starting utilization, and the die from 3.15 mm to 3.39 mm.
 
+The canceller's change after the RTL freeze (design-review row I4) takes it from 4,598 to 10,158 cells in the same synthesis (``make unit-counts`` on commit 2bfee5f), and the total to 87,688. The flat synthesis of the flow gives 86,918 cells, and at 56% starting utilization the core is 2.69 mm and the die 3.42 mm.
+

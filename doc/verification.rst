@@ -53,7 +53,7 @@ Power run
 
 ``+test=workload +case=power +power_ns=35700000`` is the run that the sign-off power check takes its activity from, on the routed netlist. The ``[power]`` table of the sign-off configuration names this run and its two window figures. It is the workload test on the case ``power``, cut short at 35.7 ms, because the whole workload needs 84 ms of simulated time and on the routed netlist it gave no verdict within the check's 40 minutes. The bench stops with an error if you give it the case ``power`` without ``+power_ns``.
 
-The power check takes its activity only from a run that passes. The workload case cannot give one, because any of its windows with decoding on all four channels holds the AIS 2 burst one sample behind a stronger one and the ASM 1 pair 100 samples apart, which the receiver does not decode as the bench expects (see Results). The whole workload run keeps these three listed misses. The case ``power`` holds only traffic that the receiver is specified to decode, and the bench expects a message for every burst in it. In the table, starts are first training samples in history samples from the first epoch mark, and amplitudes are at the lanes.
+The power check takes its activity only from a run that passes. The workload case cannot give one, because any of its windows with decoding on all four channels holds the ASM 1 pair 100 samples apart, which the receiver does not decode jointly as the bench expects (see Results). The whole workload run keeps these two listed errors. The case ``power`` holds only traffic that the receiver is specified to decode, and the bench expects a message for every burst in it. In the table, starts are first training samples in history samples from the first epoch mark, and amplitudes are at the lanes.
 
 =======  ==========================================  ================================================
 Channel  Bursts (start: amplitude)                   Decoding
@@ -225,21 +225,19 @@ What is not checked
 Results
 -------
 
-The runs below were made on the RTL at the time of writing, one after another, each binary built with the command above. A run that fails is listed with the bench's own messages.
+The runs below are those of the bench check in the seventh whole sign-off run, on the RTL of commit 2bfee5f, one after another, with the build command above. A run that fails is listed with the bench's own messages.
 
 ================================  ========  =======  ==========================================================
 Run                               Wall      Result   Messages
 ================================  ========  =======  ==========================================================
-``+test=spi``                     2.3 s     pass
-``+test=resets``                  4.3 s     pass
-``+test=align +case=align_a``     7.4 s     pass
-``+test=align +case=align_b``     7.8 s     pass
-``+test=workload``                222 s     fail     expected message 4 (channel 1, start 112) was not
-                                                     reported, and messages 5 and 6 were not demodulated
-                                                     jointly
+``+test=spi``                     1.4 s     pass
+``+test=resets``                  1.7 s     pass
+``+test=align +case=align_a``     2.3 s     pass
+``+test=align +case=align_b``     2.1 s     pass
+``+test=workload``                85 s      fail     messages 5 and 6 were not demodulated jointly
 ================================  ========  =======  ==========================================================
 
-The workload run receives ten of the eleven expected messages, with exact payloads, lengths and CRCs and with start, slot and frequency in their windows. It misses the AIS 2 burst one sample behind a burst 8 dB stronger (design-review row 3). The two bursts of the ASM 1 pair (channel 2, starts 61 and 161, row S1) now arrive, but each is decoded alone and neither shows ``joint``, so the case no longer exercises the joint demodulation it was written for. The run prints ``FIGURE pass_cycles 3194`` and ``FIGURE slot_passes 1233``, counts 1,208 failed candidates and 1,121 evictions, and reads 0 from both ``SLOT_PASSES`` registers in the middle of slot 0. It aligns all four lanes at both epoch marks with the expected offsets, keeps the history index through the second mark, and reports nothing after the final reset.
+The workload run receives all eleven expected messages, with exact payloads, lengths and CRCs and with start, slot and frequency in their windows, the AIS 2 burst one sample behind a burst 8 dB stronger among them (design-review rows 3 and I4). The two bursts of the ASM 1 pair (channel 2, starts 61 and 161, row S1) arrive, but each is decoded alone and neither shows ``joint``, so the case does not exercise the joint demodulation it was written for. Their antenna gains are nearly orthogonal, so the earlier burst decodes alone in the passes before the later one enters the window, and the bit-true model gives the same. The bench's expectation stays as written and the run stays a listed miss. The run prints ``FIGURE pass_cycles 3210`` and ``FIGURE slot_passes 1234``, counts 1,209 failed candidates and 1,135 evictions, and reads 0 from both ``SLOT_PASSES`` registers in the middle of slot 0. It aligns all four lanes at both epoch marks with the expected offsets, keeps the history index through the second mark, and reports nothing after the final reset.
 
 All six captures of the workload run complete and match, four of them while lane 2 or lane 1 is out of the lockstep, armed 16 samples further ahead. Armed as before, about four samples beyond the delivery time with every lane in, the three captures after the first one never complete, because the index has already been delivered. ``IRQ_STATUS.alignment_lost`` stays clear through the loss of lane 2, both soft resets and the rejoining.
 
@@ -250,4 +248,17 @@ The checks added for the lane rules were seen to fail on a copy of the bench wit
 Run time
 --------
 
-The bench needs about 90 ms of simulated time, 83 ms of it in the workload run. The workload needs two whole slots for the pass figures and the messages, and a third for the second epoch mark. In the results above the workload run took 222 s and the five runs 244 s on a shared machine, and the sign-off command measured 117 s for the five runs. Both are well over the sign-off budget of 40 s. The shortened workload (``+stop=figures``) needs 55 ms. Most of the time goes into the 200 or so gated clocks of the elastic-buffer and FIFO rows, whose kit latch models Verilator evaluates on every time step. With a plain latch in the clock-gate wrapper the same runs are about 2.7 times faster. The workload's misses and the run time are listed in ``signoff/pending``.
+The bench needs about 90 ms of simulated time, 84 ms of it in the workload run. The workload needs two whole slots for the pass figures and the messages, and a third for the second epoch mark. In the results above the workload run took 85 s, and the sign-off command measured 93 s for the five runs, well over the sign-off budget of 40 s. The shortened workload (``+stop=figures``) needs 55 ms.
+
+A profile of the shortened workload on the frozen RTL (instruction counts from callgrind, with wall-time shares from perf in agreement) puts about 77 % of the time in the 213 gated clocks of the elastic-buffer rows (128), the FIFO rows (64) and the other gated units. Verilator evaluates every latch model on every time step, and a simulated microsecond holds about 277 steps, the core clock's and both edges of the four lane clocks. The testbench's own work, the drifting lane clocks included, is under 6 %. The figures below come from copies of the frozen RTL (d5d1a1a), each built as the sign-off command builds the bench and run on the shortened workload, the best of two to five runs:
+
+============================================================  ============
+Change                                                        Workload
+============================================================  ============
+a plain latch in the clock-gate wrapper, no kit cell          1.4 x faster
+one clock gate per lane buffer and for the FIFO, row enables  2.6 x faster
+the same, and the detector's soft-value window packed         3.1 x faster
+testbench changes (scan inputs as constants, clock drives)    none
+============================================================  ============
+
+Only a change of the design itself brings the bench under 40 s. Gating each buffer as a whole costs about 5,250 multiplexers and clocks every row of a buffer on every write, against the plan's row gating for power, so the design keeps its row gates and the run time stays a listed miss in ``signoff/pending``. An earlier estimate of 2.7 times for the plain latch was not reproduced.

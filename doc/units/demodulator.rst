@@ -182,7 +182,7 @@ A burst that starts one sample after a stronger one and lies 8 dB below it, as t
 
 The stronger burst of that pair decodes alone only narrowly. With the other channels' bursts left out of the stimulus, it ends with one level error near symbol 204 and fails, and its failure entry then hides the weaker burst one sample away as well.
 
-A synthesis at 10 ns gives 4,478 cells, 410 of them registers, against 1,200 planned, and meets the clock with 1.0 ns to spare. The smoothed phase, which selects the level three samples ahead and keeps six more, adds about 330 cells to the first design's 4,146. Selecting each user's level from its 256 in ``sym_levels`` takes about 900 cells. The phasor table takes about 280, the four rounding adders about 330, and the eight subtractors with saturation about 200. The two result registers, the references and the phasors hold 280 of the registers. Levels handed over serially, or kept in a shift register by the demodulator, would remove most of the level selection.
+A synthesis at 10 ns gives 4,478 cells, 410 of them registers, against 1,200 planned, and meets the clock with 1.0 ns to spare. The smoothed phase, which selects the level three samples ahead and keeps six more, adds about 330 cells to the first design's 4,146. Selecting each user's level from its 256 in ``sym_levels`` takes about 900 cells. The phasor table takes about 280, the four rounding adders about 330, and the eight subtractors with saturation about 200. The two result registers, the references and the phasors hold 280 of the registers. Levels handed over serially, or kept in a shift register by the demodulator, would remove most of the level selection. With the tapered edges and the weight steps the canceller takes 10,158 cells in ``make unit-counts`` (commit 2bfee5f), 660 of them registers. The 256 weight bits with their saturating adders, the four taper products and the four-operand sums of the second issue make most of the growth.
 
 ``test_canceller.py`` builds ``canceller_tb.sv`` with the multiplier array and a behavioural history that returns reads two cycles after the grant and refuses requests at random. It runs the nine scenarios of the demodulator bench and three more (equal starts, a span across index 0 and a burst at the end of the history), with the mask of both users and with the two single masks in turn on the same history, at 0 to 30 percent refusals. Every read address and every written word must equal the model's, ``done`` must last one cycle, the shared outputs must be zero outside ``start`` to ``done``, and a run without refusals must take ``2W + 8`` cycles.
 

@@ -69,6 +69,8 @@ At the end of the window the first candidate, if any, is candidate 0 and the sec
 
 The dominant-peak test removes the sidelobes of the training sequence. The pattern repeats negated after two symbols, so sidelobes lie 8, 16, 24, 32 and 40 samples from the main peak, up to 0.81 of it in the model's runs at 3 dB and more. Below about 0 dB noise lifts a sidelobe past 7/8, as in the unit bench's case ``sidelobe_dropped`` (77 against 83, 16 samples early), and the workload's ASM 1 burst has one at 78 against 89, 24 samples early. Such a sidelobe, tried with the real burst, made the pair fail and excluded the real burst. The sidelobe ratio of 15/16 drops both. Two real bursts at a sidelobe gap within 7/8 but not 15/16 give one candidate, and the weaker one is found after the stronger is cancelled. Because the dominant peak is kept even when it is excluded, a strong burst that failed does not put its sidelobes forward as new candidates.
 
+Two weaknesses remain, found in the model's trace of the passes. At the window's newest edge the dominant-peak test cannot see a main peak that lies just beyond the window, so the sidelobes 8 to 24 samples before it become candidates while the burst enters the window. In the workload every burst gives one to three such candidates, and each fails once and takes a failure entry. A sidelobe within 15/16 of its main peak also becomes the second candidate of its own burst. With the later ASM 1 burst's antenna gains drawn 0.6 to 0.9 correlated with the earlier burst's, the earlier burst's peak was 77 and its sidelobe 24 samples before it 75. The pair failed, and the failure entry hid the real burst until it left the window. Metrics for about 41 starts beyond the window, used only by the dominant-peak test, would remove the first weakness. Neither is changed in the RTL.
+
 Resolution
 ~~~~~~~~~~
 
