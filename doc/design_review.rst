@@ -124,10 +124,10 @@ I3   The plan's size of about 36,000 cells is low by   medium    The planned siz
      a factor of 2.2, mostly in the arithmetic units,            cells, and the core and die grow to 2.66 and
      so the core and die of the plan are too small.              3.39 mm.
 I4   A burst one sample behind another 8 dB stronger   high      The canceller ramps the rebuilt amplitude over    ``+test=workload``, the AIS 2 pair.
-     (the AIS 2 pair of row 3) was never decoded. The            16 samples at both edges of each burst and its    ``tests/units/demod/test_canceller.py``, every
-     stronger one decodes, but its weights come from            span grows by eight samples. Each user's weights  word against the model with random refusals.
-     eight training symbols that also hold the                   follow the residual with an LMS step along the    ``python3 model/stimulus.py workload --model
-     weaker one's training sequence, and its tracked             phasor's quadrant, applied two words later.       33000`` decodes all eleven messages.
+     (the AIS 2 pair of row 3) was never decoded. The            16 samples at both edges of each burst, and its   ``tests/units/demod/test_canceller.py``, every
+     stronger one decodes, but its weights come from             span grows by eight samples. Each user's weights  word against the model with random refusals.
+     eight training symbols that also hold the weaker            follow the residual with an LMS step along the    ``python3 model/stimulus.py workload --model
+     one's training sequence, and its tracked                    phasor's quadrant, applied two words later.       33000`` decodes all eleven messages.
      frequency is 14 units off. The canceller also
      rebuilt each burst at full amplitude to its last
      sample, where the channelizer spreads the real
