@@ -65,6 +65,13 @@ set core_side [expr {max($core_side, $ring_side)}]
 set step [expr {8 * $row_height}]
 set core_side [expr {ceil($core_side / $step) * $step}]
 set margin [expr {ceil($margin / $step) * $step}]
+puts "Floorplan: the netlist needs a core of [format %.2f $core_side] um at [format %.0f [expr {100 * $::util_target}]] % utilization"
+
+# Keep the frozen outline, and stop when the netlist no longer fits in it
+if {$core_side > $::core_fixed} {
+  error "the netlist needs a core of [format %.2f $core_side] um, over the frozen [format %.2f $::core_fixed] um"
+}
+set core_side $::core_fixed
 set die_side [expr {$core_side + 2 * $margin}]
 set core_high [expr {$margin + $core_side}]
 puts "Floorplan: core [format %.2f $core_side] um square, die [format %.2f $die_side] um, utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_side / $core_side}]] %"

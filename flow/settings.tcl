@@ -2,6 +2,9 @@
 
 # Floorplan
 set ::util_target 0.56
+
+# Core of the frozen outline, 3,417.12 um die; a later netlist must fit inside it
+set ::core_fixed 2691.36
 set ::pad_height 180.0
 set ::pad_ring_offset 140.0
 set ::ring_gap 40.0
