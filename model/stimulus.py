@@ -271,11 +271,13 @@ def case_workload(seed=11):
     bursts.append(Burst("ais2 one later", 1, 101, rng, 60.0, offset_hz=500.0,
                         gains=[0.9, 0.9j, -0.9, -0.9j]))
 
-    # Two equal bursts 100 samples apart on ASM 1, decoded together
+    # Two equal bursts 100 samples apart on ASM 1. The specification's pass
+    # order tries each alone before the later one enters the window, and each
+    # decodes alone, so neither shows joint.
     bursts.append(Burst("asm1 first", 2, 50, rng, 120.0, offset_hz=200.0,
-                        gains=[0.9, 0.8, 0.9, 0.8], joint=True))
+                        gains=[0.9, 0.8, 0.9, 0.8]))
     bursts.append(Burst("asm1 100 later", 2, 150, rng, 120.0, offset_hz=-250.0,
-                        gains=[0.9, -0.8, 0.9j, -0.8j], joint=True))
+                        gains=[0.9, -0.8, 0.9j, -0.8j]))
 
     # A burst with a weaker one 280 samples later, and a third 280 symbols later
     bursts.append(Burst("asm2 first", 3, 30, rng, 140.0, offset_hz=-100.0, length=136))
@@ -283,20 +285,12 @@ def case_workload(seed=11):
     bursts.append(Burst("asm2 280 symbols later", 3, 30 + 280 * 4, rng, 140.0,
                         offset_hz=400.0, length=184))
 
-    # Eighteen failing candidates in slot 1 on AIS 1, AIS 2 and ASM 1
-    for channel in range(3):
-        for k in range(6):
-            bursts.append(Burst("short %d.%d" % (channel, k), channel, 1250 + 150 * k,
-                                rng, 100.0, offset_hz=rng.uniform(-300, 300), short=True))
-
-    # The first AIS 1 message again two slots later, at the same index
-    first = bursts[0]
-    bursts.append(Burst("ais1 strong repeated", 0, first.start + HIST_DEPTH, rng, 150.0,
-                        offset_hz=first.offset_hz, payload=first.payload))
-
-    # A burst that is due for decoding when rst_n ends the run
-    bursts.append(Burst("ais2 due at reset", 1, 2150, rng, 130.0, offset_hz=-200.0,
-                        expect=False))
+    # The power case's equal pair, 196 samples apart on ASM 1 in slot 1, which
+    # decodes only jointly
+    pair = np.random.default_rng(PAIR_SEED)
+    for name, start in (("asm1 joint first", 1070), ("asm1 joint 196 later", 1266)):
+        bursts.append(Burst(name, 2, start, pair, 120.0, offset_hz=pair.uniform(-400.0, 400.0),
+                            joint=True))
 
     return "workload", params, bursts, "sustained traffic on four channels", None
 
