@@ -14,3 +14,7 @@ PNR_HANDOFF_CMD = laypnr -exit -threads $(HANDOFF_THREADS)
 LEF_CHECK_CMD = openroad -exit -no_splash -threads $(HANDOFF_THREADS)
 STA_CHECK_CMD = sta -no_splash -exit -threads $(HANDOFF_THREADS)
 GDS_CHECK_CMD = klayout -zz -r
+
+# Hand-off check of every view read together, and timing at the pins
+HANDOFF_CHECK_CMD = openroad -exit -no_splash -threads $(HANDOFF_THREADS)
+PIN_TIMING_CMD = sta -no_splash -exit -threads $(HANDOFF_THREADS)
