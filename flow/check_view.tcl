@@ -155,50 +155,6 @@ switch $kind {
     if {$cells != $components} {
       lappend faults "netlist has $cells cells, the DEF $components"
     }
-
-    # Take the clocks from the design's description
-    package require json
-    set design_file [open design.json]
-    set clocks {}
-    foreach clock [dict get [json::json2dict [read $design_file]] clocks] {
-      lappend clocks [dict get $clock port]
-    }
-    close $design_file
-
-    # Read each mode's constraints and the parasitics onto the netlist
-    set folder [file dirname $view]
-    foreach file {func.sdc heligoland.spef shift.sdc} {
-      # Delete the other mode's clocks, which read_sdc would otherwise keep
-      set old_clocks [all_clocks]
-      if {[file extension $file] eq ".sdc" && [llength $old_clocks] > 0} {
-        delete_clock $old_clocks
-      }
-      sta::redirect_string_begin
-      if {[file extension $file] eq ".sdc"} {
-        set failed [catch {read_sdc $folder/$file} error]
-      } else {
-        set failed [catch {read_spef $folder/$file} error]
-      }
-      set messages [sta::redirect_string_end]
-      set warnings [regexp -all -line {^(Warning|Error)} $messages]
-      puts "View check: $file read with $warnings warnings"
-      if {$failed || $warnings > 0} {
-        lappend faults "$file does not fit the netlist:\n$messages[expr {$failed ? $error : ""}]"
-      }
-
-      # Check that each mode defines every clock of the design
-      if {[file extension $file] eq ".sdc"} {
-        set defined {}
-        foreach clock [all_clocks] {
-          lappend defined [get_property $clock name]
-        }
-        set defined [lsort $defined]
-        puts "View check: $file defines [llength $defined] clocks"
-        if {$defined ne [lsort $clocks]} {
-          lappend faults "$file defines clocks $defined, the design has [lsort $clocks]"
-        }
-      }
-    }
   }
 
   default {

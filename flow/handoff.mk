@@ -5,8 +5,9 @@ HANDOFF_WORK := $(FLOW)/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SLOW := $(HANDOFF)/heligoland_slow_1p08V_125C.lib
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/heligoland_$(corner).lib)
-HANDOFF_NETLIST := $(addprefix $(HANDOFF)/,heligoland.v heligoland.spef func.sdc shift.sdc)
-HANDOFF_VIEWS := $(HANDOFF)/heligoland.gds $(HANDOFF)/heligoland.lef $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/heligoland_$(corner).spef)
+HANDOFF_NETLIST := $(addprefix $(HANDOFF)/,heligoland.v func.sdc shift.sdc)
+HANDOFF_VIEWS := $(HANDOFF)/heligoland.gds $(HANDOFF)/heligoland.lef $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_NETLIST)
 
 # The final stage writes its database just before its DEF, so the DEF stands
 # for both until the database exists, and the database counts from then on
@@ -19,10 +20,20 @@ VIEW_CHECK = FLOW_BUILD=$(CURDIR)/$(FLOW)
 HANDOFF_START = @mkdir -p $(HANDOFF) $(HANDOFF_WORK); date +%s > $(HANDOFF_WORK)/$(@F).start; echo "Hand-off: making $(@F)"
 HANDOFF_DONE = @echo "Hand-off: $(@F) made, $$(du -h $@ | cut -f1), $$(($$(date +%s) - $$(cat $(HANDOFF_WORK)/$(@F).start))) s"
 
-.PHONY: handoff
+# Views, their manifest, and one session that reads them all together
+.PHONY: handoff handoff-check
 handoff: $(HANDOFF_VIEWS)
 	@echo "Hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 	@du -h $(HANDOFF_VIEWS)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --flow $(FLOW)
+	$(MAKE) handoff-check
+
+handoff-check: flow/check_handoff.tcl design.json
+	@mkdir -p $(HANDOFF_WORK)
+	(HANDOFF_DIR=$(HANDOFF) $(HANDOFF_CHECK_CMD) flow/check_handoff.tcl 2>&1; echo "Exit status $$?") \
+	  | tee $(HANDOFF_WORK)/handoff_check.log | grep --line-buffered -E '^(Hand-off check|Exit status)'
+	grep -q '^Exit status 0$$' $(HANDOFF_WORK)/handoff_check.log && grep -q '^Hand-off check: PASS$$' $(HANDOFF_WORK)/handoff_check.log \
+	  || (tail -20 $(HANDOFF_WORK)/handoff_check.log; exit 1)
 
 # Final GDS, with the die's top cell and outline
 $(HANDOFF)/heligoland.gds: $(FLOW)/final.gds flow/check_gds.py
@@ -61,16 +72,21 @@ $(HANDOFF)/heligoland_%.lib: $(FINAL_DB) flow/timing_model.tcl flow/check_view.t
 	mv $(HANDOFF_WORK)/$(@F) $@
 	$(HANDOFF_DONE)
 
-# Netlist, parasitics and both modes' constraints, read together onto the
-# netlist. One extraction rule file serves every corner, so one SPEF does too.
-$(HANDOFF_NETLIST) &: $(FINAL_DB) constraints/func.sdc constraints/shift.sdc flow/check_view.tcl design.json
+# Parasitics of each corner. The kit's calibrated rule file is the only
+# one for the router's extractor, so every corner gets the final extraction.
+$(HANDOFF)/heligoland_%.spef: $(FINAL_DB)
+	$(HANDOFF_START)
+	cp $(FLOW)/final.spef $@
+	$(HANDOFF_DONE)
+
+# Netlist and both modes' constraints
+$(HANDOFF_NETLIST) &: $(FINAL_DB) constraints/func.sdc constraints/shift.sdc flow/check_view.tcl
 	$(HANDOFF_START)
 	cp $(FLOW)/final.v $(HANDOFF_WORK)/heligoland.v
-	cp $(FLOW)/final.spef $(HANDOFF_WORK)/heligoland.spef
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_WORK)/
 	$(VIEW_CHECK) VIEW_KIND=netlist VIEW_FILE=$(HANDOFF_WORK)/heligoland.v $(STA_CHECK_CMD) flow/check_view.tcl \
 	  > $(HANDOFF_WORK)/netlist_check.log 2>&1 || (tail -20 $(HANDOFF_WORK)/netlist_check.log; exit 1)
 	grep '^View check:' $(HANDOFF_WORK)/netlist_check.log
 	mv $(addprefix $(HANDOFF_WORK)/,$(notdir $(HANDOFF_NETLIST))) $(HANDOFF)/
 	@for view in $(HANDOFF_NETLIST); do echo "Hand-off: $$(basename $$view) made, $$(du -h $$view | cut -f1)"; done
-	@echo "Hand-off: netlist, parasitics and constraints in $$(($$(date +%s) - $$(cat $(HANDOFF_WORK)/$(@F).start))) s"
+	@echo "Hand-off: netlist and constraints in $$(($$(date +%s) - $$(cat $(HANDOFF_WORK)/$(@F).start))) s"

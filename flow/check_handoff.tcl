@@ -1,0 +1,200 @@
+# Hand-off views read together
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set handoff $::env(HANDOFF_DIR)
+set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set modes {func shift}
+set faults {}
+
+# Run a read and keep every warning or error it prints as a fault, but
+# for the messages listed as allowed
+proc read_view {what script {allowed {}}} {
+  global faults
+  utl::redirectStringBegin
+  set failed [catch {uplevel 1 $script} error]
+  set messages [utl::redirectStringEnd]
+  set kept {}
+  set passed 0
+  foreach line [split $messages \n] {
+    if {![regexp {^\[(WARNING|ERROR)} $line]} {
+      continue
+    }
+    if {[lsearch -exact $allowed [regsub {^\[\w+ [\w-]+\] } $line ""]] >= 0} {
+      incr passed
+    } else {
+      lappend kept $line
+    }
+  }
+  puts "Hand-off check: $what read, [llength $kept] warnings[expr {$passed ? ", $passed allowed" : ""}]"
+  if {$failed} {
+    lappend faults "$what: $error"
+  }
+  if {[llength $kept] > 0} {
+    lappend faults "$what:\n[join $kept \n]"
+  }
+}
+
+# Kit views
+read_lef $platform/lef/sg13g2_tech.lef
+foreach lef {sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_lef $platform/lef/$lef.lef
+}
+set kit_libraries {
+  slow_1p08V_125C {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typ_1p20V_25C   {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
+  fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+set memories {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+foreach corner $corners {
+  lassign [dict get $kit_libraries $corner] cells pads sram
+  set libraries [list sg13g2_stdcell_$cells sg13g2_io_$pads]
+  foreach memory $memories {
+    lappend libraries ${memory}_$sram
+  }
+  foreach library $libraries {
+    read_liberty $platform/lib/$library.lib
+  }
+  dict set scene_libraries $corner $libraries
+}
+puts "Hand-off check: kit LEF and Liberty of [llength $corners] corners read"
+
+# Die abstract and timing views
+read_view heligoland.lef {read_lef $handoff/heligoland.lef}
+foreach corner $corners {
+  read_view heligoland_$corner.lib {read_liberty $handoff/heligoland_$corner.lib}
+}
+
+# Netlist. Bond pads, pad fillers and pad corners have no Liberty in the
+# kit, which is allowed because they carry no signal.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {COVER PAD_SPACER}} {
+      lappend physical_only "LEF master [$master getName] has no liberty cell."
+    }
+  }
+}
+read_view heligoland.v {
+  read_verilog $handoff/heligoland.v
+  link_design heligoland
+} $physical_only
+set ports [dict create]
+foreach port [get_ports *] {
+  dict set ports [get_full_name $port] [get_property $port direction]
+}
+puts "Hand-off check: netlist has [dict size $ports] ports and [llength [get_cells *]] cells"
+
+# Compare the ports with the pins of each timing view and of the abstract
+foreach corner $corners {
+  set pins [dict create]
+  foreach pin [get_lib_pins heligoland_$corner/heligoland/*] {
+    dict set pins [get_property $pin name] [get_property $pin direction]
+  }
+  lappend view_pins heligoland_$corner.lib $pins
+}
+set pins [dict create]
+set master [[ord::get_db] findMaster heligoland]
+if {$master eq "NULL"} {
+  lappend faults "heligoland.lef: no macro heligoland"
+} else {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      dict set pins [$mterm getName] [string tolower [$mterm getIoType]]
+    }
+  }
+}
+lappend view_pins heligoland.lef $pins
+foreach {view pins} $view_pins {
+  set missing 0
+  dict for {name direction} $ports {
+    if {![dict exists $pins $name]} {
+      lappend faults "$view: no pin for port $name"
+      incr missing
+    } elseif {[dict get $pins $name] ne $direction} {
+      lappend faults "$view: pin $name is [dict get $pins $name], the port $direction"
+      incr missing
+    }
+  }
+
+  # Bus pins also appear as a whole bus, which only counts through its bits
+  dict for {name direction} $pins {
+    if {![dict exists $ports $name] && [llength [dict keys $ports "$name\\\[*"]] == 0} {
+      lappend faults "$view: pin $name has no port in the netlist"
+      incr missing
+    }
+  }
+  puts "Hand-off check: $view has [dict size $pins] pins, $missing faults against the netlist ports"
+}
+
+# Constraints of each mode
+foreach mode $modes {
+  read_view $mode.sdc {read_sdc -mode $mode $handoff/$mode.sdc}
+}
+
+# Parasitics of each corner
+foreach corner $corners {
+  read_view heligoland_$corner.spef {read_spef -name $corner $handoff/heligoland_$corner.spef}
+}
+
+# Scenes, one for each mode and corner
+foreach mode $modes {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $scene_libraries $corner] -spef $corner
+  }
+}
+puts "Hand-off check: [llength [get_scenes *]] scenes defined"
+
+# Check that every net of each corner carries parasitics
+foreach corner $corners {
+  utl::redirectStringBegin
+  report_parasitic_annotation -name $corner -report_unannotated
+  set report [utl::redirectStringEnd]
+  set unannotated 0
+  foreach {line count} [regexp -all -inline -line {^Found (\d+) .*unannotated} $report] {
+    incr unannotated $count
+  }
+  if {![regexp -line {^Found \d+ unannotated} $report]} {
+    lappend faults "heligoland_$corner.spef: no annotation report:\n$report"
+  }
+  puts "Hand-off check: heligoland_$corner.spef leaves $unannotated drivers unannotated"
+  if {$unannotated > 0} {
+    lappend faults "heligoland_$corner.spef:\n$report"
+  }
+}
+
+# Check that each mode defines every clock of the design
+package require json
+set design_file [open design.json]
+set clocks [lsort [lmap clock [dict get [json::json2dict [read $design_file]] clocks] {dict get $clock port}]]
+close $design_file
+foreach mode $modes {
+  set_mode $mode
+  set defined [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  puts "Hand-off check: $mode.sdc defines [llength $defined] clocks"
+  if {$defined ne $clocks} {
+    lappend faults "$mode.sdc: clocks $defined, the design has $clocks"
+  }
+}
+
+# Time each scene on the built clock trees
+foreach mode $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+foreach mode $modes {
+  foreach corner $corners {
+    set scene [sta::find_scene ${mode}_$corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    puts [format "Hand-off check: %s at %s, worst setup slack %.3f ns, hold %.3f ns" $mode $corner $setup $hold]
+  }
+}
+
+if {[llength $faults] > 0} {
+  foreach fault $faults {
+    puts "Hand-off check: $fault"
+  }
+  puts "Hand-off check: FAIL, [llength $faults] faults"
+  exit 1
+}
+puts "Hand-off check: PASS"
