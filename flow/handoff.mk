@@ -21,7 +21,7 @@ HANDOFF_START = @mkdir -p $(HANDOFF) $(HANDOFF_WORK); date +%s > $(HANDOFF_WORK)
 HANDOFF_DONE = @echo "Hand-off: $(@F) made, $$(du -h $@ | cut -f1), $$(($$(date +%s) - $$(cat $(HANDOFF_WORK)/$(@F).start))) s"
 
 # Views, their manifest, and one session that reads them all together
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check pin-timing
 handoff: $(HANDOFF_VIEWS)
 	@echo "Hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 	@du -h $(HANDOFF_VIEWS)
@@ -34,6 +34,12 @@ handoff-check: flow/check_handoff.tcl design.json
 	  | tee $(HANDOFF_WORK)/handoff_check.log | grep --line-buffered -E '^(Hand-off check|Exit status)'
 	grep -q '^Exit status 0$$' $(HANDOFF_WORK)/handoff_check.log && grep -q '^Hand-off check: PASS$$' $(HANDOFF_WORK)/handoff_check.log \
 	  || (tail -20 $(HANDOFF_WORK)/handoff_check.log; exit 1)
+
+# Worst slack at the pins of each interface, from the views
+pin-timing: flow/pin_timing.tcl
+	HANDOFF_DIR=$(HANDOFF) $(PIN_TIMING_CMD) flow/pin_timing.tcl > $(HANDOFF_WORK)/pin_timing.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/pin_timing.log; exit 1)
+	grep '^Pin timing:' $(HANDOFF_WORK)/pin_timing.log
 
 # Final GDS, with the die's top cell and outline
 $(HANDOFF)/heligoland.gds: $(FLOW)/final.gds flow/check_gds.py
