@@ -21,7 +21,7 @@ HANDOFF_START = @mkdir -p $(HANDOFF) $(HANDOFF_WORK); date +%s > $(HANDOFF_WORK)
 HANDOFF_DONE = @echo "Hand-off: $(@F) made, $$(du -h $@ | cut -f1), $$(($$(date +%s) - $$(cat $(HANDOFF_WORK)/$(@F).start))) s"
 
 # Views, their manifest, and one session that reads them all together
-.PHONY: handoff handoff-check pin-timing
+.PHONY: handoff handoff-check pin-timing pad-table
 handoff: $(HANDOFF_VIEWS)
 	@echo "Hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 	@du -h $(HANDOFF_VIEWS)
@@ -40,6 +40,10 @@ pin-timing: flow/pin_timing.tcl
 	HANDOFF_DIR=$(HANDOFF) $(PIN_TIMING_CMD) flow/pin_timing.tcl > $(HANDOFF_WORK)/pin_timing.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/pin_timing.log; exit 1)
 	grep '^Pin timing:' $(HANDOFF_WORK)/pin_timing.log
+
+# Pad table of the integration guide, from the final DEF
+pad-table: $(FLOW)/final.def scripts/pad_table.py
+	python3 scripts/pad_table.py $(FLOW)/final.def --doc doc/integration.rst
 
 # Final GDS, with the die's top cell and outline
 $(HANDOFF)/heligoland.gds: $(FLOW)/final.gds flow/check_gds.py
