@@ -1,231 +1,392 @@
-Integration notes
+Integration guide
 =================
 
-Heligoland-AISRX sits on a payload board between four antenna digitizers and a host processor. Each digitizer drives one serial lane with its own forwarded clock, the payload synthesizer drives ``core_clk``, and the host reads decoded AIS and ASM messages over SPI and takes a level interrupt. This page gives what you need to place the chip on a board and bring it up. The registers, the SPI frame and the message format are specified in `Interface <interface.rst>`_, and the design itself in `Specification <specification.rst>`_.
+Heligoland-AISRX is a single die that sits on a payload board between four antenna digitizers and a host processor. Each digitizer drives one serial lane with its own forwarded clock, the payload synthesizer drives ``core_clk``, and the host programs the chip and reads decoded AIS and ASM messages over SPI, with a level interrupt. This page is for you if you bond the die into a package, lay out the board or write the tester program. Every figure comes from the final layout of run 15 (the RTL of commit 2bfee5f built by the flow of commit c4c0cb9), and each table names the report or run it was taken from. The registers, the SPI frame and the message format are specified in `Interface <interface.rst>`_, and the design itself in `Specification <specification.rst>`_.
 
-Pins
-----
+Die and pads
+------------
 
-Every signal pin has its own cell from the kit's I/O library, and all inputs and outputs are 3.3 V CMOS.
+The die is 3,417.12 um square, with a core of 2,691.36 um inside a ring of I/O cells from the kit's I/O library. Every pad is an I/O cell 180 um deep with a 70 um square bond pad on TopMetal2 outside it, whose centre lies 105 um from the die edge. The ring holds 74 pads: 36 signal pads and 38 supply pads. Every signal is 3.3 V CMOS on the I/O supply.
 
-==============================================  ===  =====  =======================  ====================================================
-Pin                                             Dir  Side   Pad cell                 Board connection
-==============================================  ===  =====  =======================  ====================================================
-``core_clk``                                    in   north  ``sg13g2_IOPadIn``       100 MHz from the payload synthesizer
-``rst_n``                                       in   north  ``sg13g2_IOPadIn``       chip reset from the host or a supervisor, active low
-``lane0_clk``, ``lane0_data``, ``lane0_frame``  in   west   ``sg13g2_IOPadIn``       digitizer of antenna 0
-``lane1_clk``, ``lane1_data``, ``lane1_frame``  in   west   ``sg13g2_IOPadIn``       digitizer of antenna 1
-``lane2_clk``, ``lane2_data``, ``lane2_frame``  in   east   ``sg13g2_IOPadIn``       digitizer of antenna 2
-``lane3_clk``, ``lane3_data``, ``lane3_frame``  in   east   ``sg13g2_IOPadIn``       digitizer of antenna 3
-``spi_clk``, ``spi_cs_n``, ``spi_mosi``         in   south  ``sg13g2_IOPadIn``       host SPI controller, mode 0
-``spi_miso``                                    out  south  ``sg13g2_IOPadOut16mA``  host SPI controller, up to 10 pF
-``irq``                                         out  south  ``sg13g2_IOPadOut16mA``  host interrupt input, level, active high
-``scan_en``                                     in   south  ``sg13g2_IOPadIn``       tied low on the board, driven by the tester
-``scan_in[7:0]``                                in   south  ``sg13g2_IOPadIn``       tied low on the board, driven by the tester
-``scan_out[7:0]``                               out  south  ``sg13g2_IOPadOut4mA``   left open on the board, read by the tester
-==============================================  ===  =====  =======================  ====================================================
+The table below is generated from ``build/flow/final.def`` by ``make pad-table`` (``scripts/pad_table.py``), so rerun that target after a new layout rather than editing it. Pads are numbered counterclockwise from the south-west corner, with the die face up. X and Y are the bond-pad centres from the die's lower-left corner. Drive is the output current of the pad cell, and input pads have none.
 
-The scan outputs follow the last flop of each chain and can toggle in functional operation. Leave them unconnected on the application board, or load them lightly, to keep switching noise off the I/O supply.
+.. Pad table begins, written by scripts/pad_table.py
 
-Pad ring
---------
+===  =====  =====  ===============  ======  =======  =======  =======================  =====
+Pad  Side   Order  Signal           Dir     X, um    Y, um    Cell                     Drive
+===  =====  =====  ===============  ======  =======  =======  =======================  =====
+1    south  1      ``VDD``          power   370.00   105.00   ``sg13g2_IOPadVdd``
+2    south  2      ``VSS``          ground  469.00   105.00   ``sg13g2_IOPadVss``
+3    south  3      ``scan_in[0]``   in      568.00   105.00   ``sg13g2_IOPadIn``
+4    south  4      ``scan_in[1]``   in      667.00   105.00   ``sg13g2_IOPadIn``
+5    south  5      ``scan_in[2]``   in      766.00   105.00   ``sg13g2_IOPadIn``
+6    south  6      ``scan_in[3]``   in      866.00   105.00   ``sg13g2_IOPadIn``
+7    south  7      ``scan_in[4]``   in      965.00   105.00   ``sg13g2_IOPadIn``
+8    south  8      ``scan_in[5]``   in      1064.00  105.00   ``sg13g2_IOPadIn``
+9    south  9      ``scan_in[6]``   in      1163.00  105.00   ``sg13g2_IOPadIn``
+10   south  10     ``scan_in[7]``   in      1262.00  105.00   ``sg13g2_IOPadIn``
+11   south  11     ``scan_en``      in      1361.00  105.00   ``sg13g2_IOPadIn``
+12   south  12     ``spi_clk``      in      1461.00  105.00   ``sg13g2_IOPadIn``
+13   south  13     ``spi_cs_n``     in      1560.00  105.00   ``sg13g2_IOPadIn``
+14   south  14     ``spi_mosi``     in      1659.00  105.00   ``sg13g2_IOPadIn``
+15   south  15     ``spi_miso``     out     1758.00  105.00   ``sg13g2_IOPadOut16mA``  16 mA
+16   south  16     ``irq``          out     1857.00  105.00   ``sg13g2_IOPadOut16mA``  16 mA
+17   south  17     ``IOVDD``        power   1957.00  105.00   ``sg13g2_IOPadIOVdd``
+18   south  18     ``IOVSS``        ground  2056.00  105.00   ``sg13g2_IOPadIOVss``
+19   south  19     ``scan_out[0]``  out     2155.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
+20   south  20     ``scan_out[1]``  out     2254.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
+21   south  21     ``scan_out[2]``  out     2353.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
+22   south  22     ``scan_out[3]``  out     2452.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
+23   south  23     ``scan_out[4]``  out     2552.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
+24   south  24     ``scan_out[5]``  out     2651.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
+25   south  25     ``scan_out[6]``  out     2750.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
+26   south  26     ``scan_out[7]``  out     2849.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
+27   south  27     ``VDD``          power   2948.00  105.00   ``sg13g2_IOPadVdd``
+28   south  28     ``VSS``          ground  3048.00  105.00   ``sg13g2_IOPadVss``
+29   east   1      ``VDD``          power   3312.00  397.00   ``sg13g2_IOPadVdd``
+30   east   2      ``VSS``          ground  3312.00  551.00   ``sg13g2_IOPadVss``
+31   east   3      ``IOVDD``        power   3312.00  706.00   ``sg13g2_IOPadIOVdd``
+32   east   4      ``IOVSS``        ground  3312.00  860.00   ``sg13g2_IOPadIOVss``
+33   east   5      ``lane3_clk``    in      3312.00  1014.00  ``sg13g2_IOPadIn``
+34   east   6      ``lane3_data``   in      3312.00  1169.00  ``sg13g2_IOPadIn``
+35   east   7      ``lane3_frame``  in      3312.00  1323.00  ``sg13g2_IOPadIn``
+36   east   8      ``VDD``          power   3312.00  1477.00  ``sg13g2_IOPadVdd``
+37   east   9      ``VSS``          ground  3312.00  1631.00  ``sg13g2_IOPadVss``
+38   east   10     ``IOVDD``        power   3312.00  1786.00  ``sg13g2_IOPadIOVdd``
+39   east   11     ``IOVSS``        ground  3312.00  1940.00  ``sg13g2_IOPadIOVss``
+40   east   12     ``lane2_clk``    in      3312.00  2094.00  ``sg13g2_IOPadIn``
+41   east   13     ``lane2_data``   in      3312.00  2249.00  ``sg13g2_IOPadIn``
+42   east   14     ``lane2_frame``  in      3312.00  2403.00  ``sg13g2_IOPadIn``
+43   east   15     ``VDD``          power   3312.00  2557.00  ``sg13g2_IOPadVdd``
+44   east   16     ``VSS``          ground  3312.00  2711.00  ``sg13g2_IOPadVss``
+45   east   17     ``IOVDD``        power   3312.00  2866.00  ``sg13g2_IOPadIOVdd``
+46   east   18     ``IOVSS``        ground  3312.00  3020.00  ``sg13g2_IOPadIOVss``
+47   north  1      ``IOVSS``        ground  2958.00  3312.00  ``sg13g2_IOPadIOVss``
+48   north  2      ``IOVDD``        power   2681.00  3312.00  ``sg13g2_IOPadIOVdd``
+49   north  3      ``VSS``          ground  2403.00  3312.00  ``sg13g2_IOPadVss``
+50   north  4      ``VDD``          power   2125.00  3312.00  ``sg13g2_IOPadVdd``
+51   north  5      ``core_clk``     in      1847.00  3312.00  ``sg13g2_IOPadIn``
+52   north  6      ``rst_n``        in      1570.00  3312.00  ``sg13g2_IOPadIn``
+53   north  7      ``IOVSS``        ground  1292.00  3312.00  ``sg13g2_IOPadIOVss``
+54   north  8      ``IOVDD``        power   1014.00  3312.00  ``sg13g2_IOPadIOVdd``
+55   north  9      ``VSS``          ground  737.00   3312.00  ``sg13g2_IOPadVss``
+56   north  10     ``VDD``          power   459.00   3312.00  ``sg13g2_IOPadVdd``
+57   west   1      ``IOVSS``        ground  105.00   3020.00  ``sg13g2_IOPadIOVss``
+58   west   2      ``IOVDD``        power   105.00   2866.00  ``sg13g2_IOPadIOVdd``
+59   west   3      ``VSS``          ground  105.00   2711.00  ``sg13g2_IOPadVss``
+60   west   4      ``VDD``          power   105.00   2557.00  ``sg13g2_IOPadVdd``
+61   west   5      ``lane0_frame``  in      105.00   2403.00  ``sg13g2_IOPadIn``
+62   west   6      ``lane0_data``   in      105.00   2249.00  ``sg13g2_IOPadIn``
+63   west   7      ``lane0_clk``    in      105.00   2094.00  ``sg13g2_IOPadIn``
+64   west   8      ``IOVSS``        ground  105.00   1940.00  ``sg13g2_IOPadIOVss``
+65   west   9      ``IOVDD``        power   105.00   1786.00  ``sg13g2_IOPadIOVdd``
+66   west   10     ``VSS``          ground  105.00   1631.00  ``sg13g2_IOPadVss``
+67   west   11     ``VDD``          power   105.00   1477.00  ``sg13g2_IOPadVdd``
+68   west   12     ``lane1_frame``  in      105.00   1323.00  ``sg13g2_IOPadIn``
+69   west   13     ``lane1_data``   in      105.00   1169.00  ``sg13g2_IOPadIn``
+70   west   14     ``lane1_clk``    in      105.00   1014.00  ``sg13g2_IOPadIn``
+71   west   15     ``IOVSS``        ground  105.00   860.00   ``sg13g2_IOPadIOVss``
+72   west   16     ``IOVDD``        power   105.00   706.00   ``sg13g2_IOPadIOVdd``
+73   west   17     ``VSS``          ground  105.00   551.00   ``sg13g2_IOPadVss``
+74   west   18     ``VDD``          power   105.00   397.00   ``sg13g2_IOPadVdd``
+===  =====  =====  ===============  ======  =======  =======  =======================  =====
 
-For the planned 32,000 cells the die is about 3.15 mm square, with 31 pad sites of 80 um on each side between the corner cells. The exact side follows the first synthesis, as `Specification, Floorplan <specification.rst#floorplan>`_ derives it. The I/O cells are 180 um deep, and each has a 70 um square bond pad outside it. The signal pads sit in the following order, and the supply pads are spread between them.
+The final DEF, and so the abstract, has no pin on pads 59 (VSS) and 60 (VDD). Their bond pads are in the GDS and joined to their supply in the netlist, so bond them as the table gives.
 
-====================  =====================================================================  ==================================
-Side                  Signal pads, in order                                                  Supply pads in the first floorplan
-====================  =====================================================================  ==================================
-North, west to east   ``rst_n``, ``core_clk``                                                two core pairs, two I/O pairs
-West, south to north  ``lane1_clk``, ``lane1_data``, ``lane1_frame``, then ``lane0_clk``,    three core pairs, three I/O pairs
-                      ``lane0_data``, ``lane0_frame``
-East, south to north  ``lane3_clk``, ``lane3_data``, ``lane3_frame``, then ``lane2_clk``,    three core pairs, three I/O pairs
-                      ``lane2_data``, ``lane2_frame``
-South, west to east   ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``spi_clk``,            two core pairs, one I/O pair
-                      ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, ``scan_out[0]`` to
-                      ``scan_out[7]``
-====================  =====================================================================  ==================================
+.. Pad table ends
 
-A core pair is one ``sg13g2_IOPadVdd`` and one ``sg13g2_IOPadVss``, and an I/O pair one ``sg13g2_IOPadIOVdd`` and one ``sg13g2_IOPadIOVss``. Bond every supply pad. The pad positions are final only with the routed layout.
+Bond every supply pad. The core supply pads feed a ring on TopMetal1 and TopMetal2 and the grid of the core, and the I/O supply pads feed the pad ring. The scan outputs follow the last flop of their chains and toggle in functional operation, so leave them open on the application board or load them lightly to keep switching noise off the I/O supply.
 
 Supplies
 --------
 
-====================  ==========  =======  ================  ================================================
-Supply                Pads        Nominal  Range timed       Current
-====================  ==========  =======  ================  ================================================
-``VDD``, ``VSS``      core pairs  1.20 V   1.08 V to 1.32 V  about 42 mA at 1.20 V, typical corner (estimate)
-``IOVDD``, ``IOVSS``  I/O pairs   3.3 V    3.0 V to 3.6 V    set by the board loads
-====================  ==========  =======  ================  ================================================
+====================  ===========  =======  ================  =========================================================
+Supply                Pads         Nominal  Range timed       Load in the final run
+====================  ===========  =======  ================  =========================================================
+``VDD``, ``VSS``      10 and 10    1.20 V   1.08 V to 1.32 V  47.8 mW at the typical corner, about 40 mA, in the bench's
+                                                              power case (run 15, eighth whole sign-off run)
+``IOVDD``, ``IOVSS``  9 and 9      3.3 V    3.0 V to 3.6 V    set by the board loads
+====================  ===========  =======  ================  =========================================================
 
-The core current estimate rests on the typical Liberty and an SRAM power model that leaves out the array supply. Sign-off measures the power with the activity of the sustained workload. Hold ``rst_n`` low until both supplies are in range and ``core_clk`` runs.
+The power figure comes from the sign-off power check, which takes the activity of the bench's power case (decoding on all four channels) and the typical Liberty. The SRAM Liberty puts no power on the array supply, so the figure leaves that part out. The static IR drop in the same run is 0.54 % on ``VDD`` and 0.51 % on ``VSS``, against 3 % allowed.
 
 Clocks
 ------
 
-==============================  ============  ===========================  =====================================================================
+==============================  ============  ===========================  ==============================================================
 Clock                           Frequency     Source                       Relation
-==============================  ============  ===========================  =====================================================================
-``core_clk``                    100 MHz       payload synthesizer          exactly 250 times the lane sample rate of 400 kS/s, locked to the
+==============================  ============  ===========================  ==============================================================
+``core_clk``                    100 MHz       payload synthesizer          250 times the lane sample rate of 400 kS/s, locked to the
                                                                            payload reference
-``lane0_clk`` to ``lane3_clk``  9.6 MHz       forwarded by each digitizer  exactly 24 times the sample rate, locked to the payload reference,
+``lane0_clk`` to ``lane3_clk``  9.6 MHz       forwarded by each digitizer  24 times the sample rate, locked to the payload reference,
                                                                            with any phase, drifting
-``spi_clk``                     up to 25 MHz  host                         asynchronous, low between frames, runs only while ``spi_cs_n`` is low
-==============================  ============  ===========================  =====================================================================
+``spi_clk``                     up to 25 MHz  host                         asynchronous, low between frames, runs only while ``spi_cs_n``
+                                                                           is low
+==============================  ============  ===========================  ==============================================================
 
-The elastic buffers absorb the lanes' phase and up to 16 samples of difference in arrival, but not a difference in frequency. ``core_clk`` and the four lane clocks must therefore come from the same reference. Every reset in the core is synchronous, so ``core_clk`` must run while ``rst_n`` is low. A lane clock may be absent. That lane then stays out of the lockstep and the others work without it.
+The elastic buffers absorb the lanes' phase and up to 16 samples of difference in arrival, but not a difference in frequency. ``core_clk`` and the four lane clocks must therefore come from the same reference. Every reset in the core is synchronous, so ``core_clk`` must run while ``rst_n`` is low. A lane clock may be absent, and that lane then stays out of the lockstep while the others work without it.
 
-Pin timing
-----------
+Board timing
+------------
 
-The following is what the chip is timed for, at each pin, with input transitions of 0.5 ns.
+The chip is timed at each pin for the windows in the first table, with 0.5 ns input transitions and 10 pF on every output. The windows are those of the statement of work and are what sign-off checks. The margin is how much of the window is left at the pin in the final layout, at the worst corner. A setup margin tells you how much later an input may become valid, or how much earlier an output is valid than required. A hold margin tells you how much earlier an input may change, or how much later an output changes than required.
 
-===============================  ============================  ===================================================================
-Pins                             Reference                     Requirement
-===============================  ============================  ===================================================================
-``laneK_data``, ``laneK_frame``  rising edge of ``laneK_clk``  change only between 20 ns and 52 ns after a rising edge, and are
-                                                               captured on the next one
-``spi_mosi``, ``spi_cs_n``       rising edge of ``spi_clk``    change only between 4 ns and 16 ns after a rising edge, and are
-                                                               captured on the next one
-``spi_miso``                     rising edge of ``spi_clk``    changes after a rising edge and is valid 20 ns after it into 10 pF,
+===============================  ============================  =============================================================
+Pins                             Reference                     Window the chip is timed for
+===============================  ============================  =============================================================
+``laneK_data``, ``laneK_frame``  rising edge of ``laneK_clk``  change only between 20 ns and 52 ns after a rising edge, and
+                                                               are captured on the next one
+``spi_mosi``, ``spi_cs_n``       rising edge of ``spi_clk``    change only between 4 ns and 16 ns after a rising edge, and
+                                                               are captured on the next one
+``spi_miso``                     rising edge of ``spi_clk``    changes after the rising edge and is valid 20 ns after it,
                                                                for the host to sample on the next rising edge
-``irq``                          none                          level, asynchronous to every host clock, valid within 10 ns of the
-                                                               core clock edge that follows the event
-``rst_n``                        none                          asynchronous, low for at least 2 us
-===============================  ============================  ===================================================================
+``irq``                          rising edge of ``core_clk``   valid within one core cycle of the edge that follows the event
+``rst_n``                        none                          asynchronous, reaches the reset synchronizer within 5 ns
+``scan_in[7:0]``                 rising edge of chain's clock  change only between 4 ns and 16 ns after a rising edge
+``scan_out[7:0]``                rising edge of chain's clock  valid 24 ns after a rising edge and held until the next one
+===============================  ============================  =============================================================
 
-``spi_cs_n`` must stay high for at least 100 ns between frames and may rise from 5 ns after the last rising edge of a frame.
+The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views of run 15 into OpenSTA with each corner's Liberty and parasitics and each mode's constraints. Each margin is the worst of the three corners.
 
-Note that a host that shifts ``spi_mosi`` on the falling edge of ``spi_clk`` changes it 20 ns plus its own output delay after the rising edge at 25 MHz, which is outside the window above. Such a host still leaves 20 ns less its output delay of setup before the next rising edge, against about 3 ns needed inside the chip (estimate), but that case is not the one that sign-off times. The chip changes ``spi_miso`` no earlier than the rising edge at the pin, and sign-off guarantees nothing more, so a host that needs hold time on its MISO input must get it from its own clock or from the board delay.
+=================================  ======  ============  ===========  ==========================================
+Interface                          Mode    Setup margin  Hold margin  What it means at the pin
+=================================  ======  ============  ===========  ==========================================
+lane inputs                        func    48.73 ns      18.83 ns     inputs may change from about 1.2 ns after
+                                                                      the rising edge
+SPI inputs                         func    20.49 ns      4.17 ns      inputs may change at the rising edge
+``spi_miso``                       func    13.05 ns      1.72 ns      valid about 6 ns after the rising edge at
+                                                                      the slow corner, changes no earlier than
+                                                                      about 1.7 ns after it at the fast corner
+``irq``                            func    3.54 ns       2.03 ns      valid about 6.2 ns after the core clock
+                                                                      edge at the slow corner
+``rst_n``                          func    3.48 ns       not timed    asynchronous, hold is not checked
+``scan_in[7:0]``                   shift   19.58 ns      4.30 ns      inputs may change at the rising edge
+``scan_out[7:0]``                  shift   14.72 ns      1.79 ns      valid about 8 ns after the rising edge at
+                                                                      the slow corner
+=================================  ======  ============  ===========  ==========================================
 
-Board load
-----------
+Sign-off guarantees the windows of the first table and no more. The margins show how far the board may stray from them before the chip's own timing fails in this layout, and they shrink for any layout that follows. Note that a host that shifts ``spi_mosi`` on the falling edge of ``spi_clk`` changes it 20 ns plus its own output delay after the rising edge at 25 MHz, which is outside the window. The setup margin covers that case at this layout, but sign-off does not time it.
 
-=================  =====  ==========  ================================
-Pin                Drive  Load timed  Delay into the load, slow corner
-=================  =====  ==========  ================================
-``spi_miso``       16 mA  10 pF       about 4.9 ns
-``irq``            16 mA  10 pF       about 4.9 ns
-``scan_out[7:0]``  4 mA   10 pF       about 8.6 ns
-=================  =====  ==========  ================================
+The outputs drive the pads' 10 pF into slow edges. In the kit's slow Liberty the 16 mA pad rises in about 3.8 ns and the 4 mA pad in about 14 ns into 10 pF, and each pad's ``max_capacitance`` is lower than that load (2.1 pF and 0.66 pF). Keep the traces and the receivers' input capacitance small on ``spi_miso``, ``irq`` and the scan outputs. A heavier load on ``spi_miso`` eats directly into its setup margin. The input pads present about 0.22 pF each in the typical Liberty.
 
-A heavier load on ``spi_miso`` eats directly into the 20 ns output budget.
-
-Reset sequence
---------------
+Power-up and reset
+------------------
 
 #. Bring up ``VDD`` and ``IOVDD`` with ``rst_n`` low, and start ``core_clk``.
 #. Keep ``rst_n`` low for at least 2 us of running ``core_clk``. The lane clocks need not run.
-#. Release ``rst_n``. The core leaves reset within four core cycles. The SPI port ignores every frame that ends while the core is in reset, so start the first frame at least 100 ns after ``rst_n`` rises.
+#. Release ``rst_n``. The core leaves reset two or three core cycles after ``rst_n`` rises. A frame whose 48th bit arrives before ``rst_n`` rises has no effect, and a bit that arrives 50 ns or more after it is served, so start the first frame at least 50 ns after ``rst_n`` rises.
 #. The chip waits for the next epoch mark on the lanes, aligns the lanes that run and starts the history. This takes up to one epoch (80 ms) after the lanes run.
 
-A soft reset of one lane (its bit in ``CTRL``) resets only that lane's receiver, buffer and read port. It must also last at least 2 us.
+Each reset has its own minimum length, long enough for the clocks, pipelines and handshakes that it clears:
 
-Start-up
---------
+======================  ==============  ==============================================================================
+Reset                   Minimum length  What it resets
+======================  ==============  ==============================================================================
+``rst_n`` low           2 us            the core and, through their own clocks, every lane receiver, buffer and read
+                                        port
+``CTRL`` lane bit set   2 us            that lane's receiver, buffer and read port, while the other lanes run on
+``spi_cs_n`` high       100 ns          the SPI frame logic (bit counter and shift register)
+======================  ==============  ==============================================================================
 
-After the reset, the host should do the following:
+The 2 us is 200 core cycles and 19 lane clock periods, more than four times the longest handshake that a lane reset needs. While the core is in reset the SPI port accepts no transfer. Reads return 0 and writes are ignored. The core holds each lane's reset request until the lane acknowledges it, so a lane whose clock starts only after the reset is still reset once its clock runs. Until then that lane stays out of the lockstep and the others work without it.
 
-#. Read ``ID`` and check for 0x48454C31.
-#. Write ``CHAN_SELECT`` if the digitizers are not centred on 162.000 MHz, and ``RESAMP_GAIN`` and ``DET_THRESHOLD`` if the defaults do not suit the front end.
+Programming sequence
+--------------------
+
+From the release of ``rst_n`` to the first message, the host does the following:
+
+#. Read ``ID`` (0x00) and check for 0x48454C31.
+#. Write ``CHAN_SELECT`` if the digitizers are not centred on 162.000 MHz, and ``RESAMP_GAIN`` and ``DET_THRESHOLD`` if the reset values do not suit the front end.
 #. Write ``IRQ_ENABLE``. The usual set is message available, lane lost, lane overflow, slot error, alignment lost and message dropped (bits 0, 1, 3, 4, 5 and 6).
 #. Leave ``CTRL`` at its reset value of 0x00000001, which runs the engine.
 #. Poll ``STATUS`` until bit 8 (aligned) and bit 9 (history running) are set and bits 3 to 0 show every lane in the lockstep. ``LANE_OFFSET`` then gives each lane's arrival offset in samples.
+#. Wait for ``irq``. The first messages can appear one slot (26.7 ms) after the history starts, because a burst is decoded only once it is wholly written.
 
-The first messages can appear one slot (26.7 ms) after the history starts, because a burst is decoded only once it is wholly written.
-
-Reading messages
-----------------
-
-When ``irq`` rises, read ``IRQ_STATUS``. While bit 0 is set, the FIFO holds at least one whole message. Read ``MSG_DATA`` four times for the header. Word 1 gives the payload length in bits in [7:0], and the payload follows in length/32 words, rounded up. Each read of ``MSG_DATA`` removes its word at the end of the frame. Clear the sticky bits by writing them back as 1.
+When ``irq`` rises, read ``IRQ_STATUS``. While bit 0 is set, the FIFO holds at least one whole message. Read ``MSG_DATA`` four times for the header. Word 1 gives the payload length in bits in [7:0], and the payload follows in that length divided by 32 words, rounded up. Each read of ``MSG_DATA`` removes its word at the end of the frame, so a frame cut short by raising ``spi_cs_n`` early removes nothing. Clear the sticky bits by writing them back as 1.
 
 At 25 MHz a frame takes 1.92 us plus the 100 ns gap, so a ten-word message takes about 20 us to read and the full FIFO of 64 words about 130 us. A message that finds the FIFO full is dropped whole, counted in ``DROP_COUNT[15:0]`` and flagged in ``IRQ_STATUS`` bit 6.
 
-Lane loss and recovery
-----------------------
+Lane loss and rejoin
+--------------------
 
-A lane whose clock stops is found within 500 core cycles. It is shown in ``STATUS`` bits 7 to 4 and raises ``IRQ_STATUS`` bit 1, and it leaves the lockstep. Its samples then read as zero, and the other lanes go on, so reception continues with fewer antennas. To bring the lane back once its clock runs, set its soft-reset bit in ``CTRL`` (bit 4 + K, with bit 0 kept at 1), wait at least 2 us and clear it. The lane rejoins at its next epoch mark, exactly aligned with the others, within one epoch.
+A lane whose clock stops is found by a watchdog within 500 core cycles. It is shown in ``STATUS`` bits 7 to 4, raises ``IRQ_STATUS`` bit 1 and leaves the lockstep. Its samples then read as zero and the other lanes go on, so reception continues with fewer antennas. A framing error drops the word, and the lane is then normally lost in the same way.
+
+To bring the lane back once its clock runs, set its soft-reset bit in ``CTRL`` (bit 4 + K, with bit 0 kept at 1), wait at least 2 us and clear it. The lane rejoins at its next epoch mark, exactly aligned with the others, within one epoch. ``IRQ_STATUS.alignment_lost`` is set only when the lockstep itself fails, not when a lane is lost or held in soft reset.
+
+While a lane is out of the lockstep the others no longer wait for it, so their samples reach the channelizer up to 16 sample times earlier until a later lane rejoins. Arm a capture in that state at least 16 samples beyond the index you would arm with every lane in.
 
 Scan
 ----
 
-The chip has eight scan chains, each on one clock.
+Every flop is a mux-D scan flop, and the flops of each clock form their own chains, so no chain crosses a clock domain. The chains were stitched by location after global placement, and the lengths below are those that the stitching step printed for run 15. The ten SRAMs are on no chain.
 
-====================================================================  ======================================
-Chains                                                                Clock
-====================================================================  ======================================
-``scan_in[0]`` to ``scan_in[2]``, ``scan_out[0]`` to ``scan_out[2]``  ``core_clk``
-``scan_in[3]`` to ``scan_in[6]``, ``scan_out[3]`` to ``scan_out[6]``  ``lane0_clk`` to ``lane3_clk`` in turn
-``scan_in[7]``, ``scan_out[7]``                                       ``spi_clk``
-====================================================================  ======================================
+=====  ===============  ===============  ================  ========================  =====================
+Chain  Clock            Scan input pin   Scan output pin   Flops                     Shift at 40 ns
+=====  ===============  ===============  ================  ========================  =====================
+0      ``core_clk``     ``scan_in[0]``   ``scan_out[0]``   4,310                     172.4 us
+1      ``core_clk``     ``scan_in[1]``   ``scan_out[1]``   4,310                     172.4 us
+2      ``core_clk``     ``scan_in[2]``   ``scan_out[2]``   4,309                     172.4 us
+3      ``lane0_clk``    ``scan_in[3]``   ``scan_out[3]``   886                       35.4 us
+4      ``lane1_clk``    ``scan_in[4]``   ``scan_out[4]``   886                       35.4 us
+5      ``lane2_clk``    ``scan_in[5]``   ``scan_out[5]``   886                       35.4 us
+6      ``lane3_clk``    ``scan_in[6]``   ``scan_out[6]``   886                       35.4 us
+7      ``spi_clk``      ``scan_in[7]``   ``scan_out[7]``   83                        3.3 us
+=====  ===============  ===============  ================  ========================  =====================
 
-To shift, hold ``scan_en`` high and run every clock at up to 25 MHz. Drive ``scan_in`` between 4 ns and 16 ns after the rising edge of the chain's clock. ``scan_out`` is valid from 24 ns after a rising edge until the next one, which gives the tester 16 ns of setup at 40 ns. Every clock gate is open while ``scan_en`` is high, and the SPI frame clear is blocked. To capture, hold ``scan_en`` low and pulse one clock at a time, because the paths between clock domains are bounded only for delay and are not timed as synchronous paths. Hold ``spi_cs_n`` low during capture, or the SPI frame logic is cleared, and hold ``rst_n`` high.
+To shift, hold ``scan_en`` high and run all six clocks at up to 25 MHz, each with a 40 ns period. Drive ``scan_in`` between 4 ns and 16 ns after the rising edge of the chain's clock, and sample ``scan_out`` from 24 ns after a rising edge until the next one, which leaves the tester 16 ns of setup. Every clock gate is open while ``scan_en`` is high, and the SPI frame clear is blocked. A full load or unload takes 4,310 cycles, 172.4 us.
+
+The tester must hold the following:
+
+* ``rst_n`` high throughout, in shift and in capture.
+* The lane data and frame pins, ``spi_mosi`` and ``spi_cs_n`` steady while shifting, because the shift constraints do not time them.
+* ``spi_cs_n`` low during capture, or the SPI frame logic is cleared.
+* ``scan_en`` steady while any clock runs. Both modes hold it constant, so sign-off does not time it. ``make pin-timing`` times it alone and finds it at the last scan flop 8.4 ns after the pin at the slow corner. Change it only while the clocks are stopped, and leave at least one 40 ns period before the next edge.
+
+To capture, hold ``scan_en`` low and pulse one clock at a time, because the paths between clock domains are bounded only for delay and are not timed as synchronous paths. The scan shift simulation (``make scan-shift``) checks the shift through all eight chains on the final netlist. Capture and fault coverage are not checked.
+
+Figures of the final run
+------------------------
+
+The figures below are those of run 15 as the README reports them, from the eighth whole sign-off run and the project's own checks on that layout. The design is not signed off, because of the open items in the next section.
+
+======================================  ======================================  ========================================
+Figure                                  Run 15                                  Source
+======================================  ======================================  ========================================
+setup slack, every mode and corner      +0.584 ns                               eighth whole sign-off run, ``slack``
+hold slack, slow and fast corners       +0.046 ns (fast corner)                 eighth whole sign-off run, ``slack``
+power, power case at 100 MHz            47.8 mW, typical corner                 eighth whole sign-off run, ``power``
+static IR drop                          0.54 % ``VDD``, 0.51 % ``VSS``          eighth whole sign-off run, ``ir``
+core clock skew, insertion              0.294 ns, 2.119 ns (slow)               ``make clock-report``
+lane clock skew, insertion              0.274 to 0.370 ns, at most 1.888 ns     ``make clock-report``
+Gray bits into the core                 at most 0.37 ns, spread at most 0.03    ``make gray-routed``
+                                        ns
+DRC, LVS                                clean (extra rule decks not run)        eighth whole sign-off run
+======================================  ======================================  ========================================
+
+Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views and times each mode at each corner on the final SPEF, and the final stage's reports time the functional mode by clock group:
+
+================  ===================  ===================  ===================  =================================
+Mode              Slow, setup / hold   Typical              Fast                 Source
+================  ===================  ===================  ===================  =================================
+``func``          0.839 / 0.247 ns     2.797 / 0.154 ns     3.572 / 0.101 ns     hand-off check
+``shift``         1.386 / 0.284 ns     2.791 / 0.172 ns     3.568 / 0.101 ns     hand-off check
+``func``          0.82 / 0.28 ns       not reported         3.57 / 0.10 ns       ECO stage reports
+================  ===================  ===================  ===================  =================================
+
+Both give more margin than sign-off's +0.584 ns of setup and +0.046 ns of hold, which the sign-off command finds in its own timing session. Take sign-off's figures as the design's margins.
+
+Open items and known weaknesses
+-------------------------------
+
+The open items are those of ``signoff/pending``:
+
+=====================  ===============================================================================================
+Item                   State
+=====================  ===============================================================================================
+bench                  The workload run fails two expectations: the two equal ASM 1 bursts 100 samples apart are
+                       reported, but each is decoded alone and neither carries the joint bit. The five bench runs also
+                       take 93 s against the 40 s asked.
+coverage, mutants      Not measured, because they need every bench run to pass.
+gatesim                The workload fails on the RTL and on the synthesized netlist with the same two errors, and gives
+                       no verdict on the final netlist within 20 minutes. The other runs pass on both netlists.
+goals                  Not measured, because the command takes the pass figures only from a workload run that passes.
+                       That run prints a longest pass of 3,210 cycles and at least 1,234 passes per slot, against
+                       6,500 and 64.
+routing, top layer     The check counts the 36 signal bond pads on TopMetal2 as nets above Metal5, and
+                       ``make signal-layers`` checks the signal wiring in its place.
+=====================  ===============================================================================================
+
+The hand-off adds two findings of its own. The final DEF, and so the abstract, has no pin on two of the 38 supply bond pads, as the pad table says. The pads' Liberty limits the load of the output pads below the 10 pF that the chip is timed into, as `Board timing`_ says.
+
+The receiver itself has the following known weaknesses, found in the bit-true model's traces and the bench:
+
+* Two overlapping bursts whose antenna gains are nearly orthogonal are decoded one after the other, not jointly, because the earlier burst decodes alone before the later one enters the pass window. The model does the same.
+* At the newest edge of the pass window the detector cannot see a main peak just beyond it, so sidelobes 8 to 24 samples before a burst become candidates while the burst enters the window. Each fails once and takes a failure-table entry.
+* A sidelobe within 15/16 of its main peak also becomes the second candidate of its own burst. With a second burst's gains 0.6 to 0.9 correlated with the first, such a sidelobe failed, and its failure entry hid the real burst until it left the window.
+* A weaker user more than about 6 dB below the stronger one loses precision in the joint trellis and is decoded only on the residual after the stronger one is cancelled. The stronger burst of the workload's AIS 2 pair, one sample ahead of a burst 8 dB weaker, decodes alone only narrowly.
+
+The unit pages of the detector and the demodulator give the causes, and the Verification page gives the bench's results.
 
 Hand-off views
 --------------
 
-``make handoff`` writes into ``build/flow/handoff/`` the views that you need to build the finished die into a larger design or a package. It starts from the final routed database and the files that the final stage writes beside it, and remakes every view whose source has changed. Each view is read back and checked as the table gives, and is moved into the folder only once its check has passed. A view that fails its check stays in ``build/flow/handoff_work/`` with its log.
+``make handoff`` writes into ``build/flow/handoff/`` the views that you need to build the finished die into a package or a larger design. It starts from the final routed database and the files that the final stage writes beside it, and remakes every view whose source has changed. Each view is read back and checked as the table gives, and is moved into the folder only once its check has passed. A view that fails its check stays in ``build/flow/handoff_work/`` with its log.
 
-======================  ==================================  =============================================  ============================================
-View                    File                                How it is made                                 Checked with
-======================  ==================================  =============================================  ============================================
-GDS                     ``heligoland.gds``                  copy of the final GDS of ``make gds``, with    KLayout reads it, with one top cell,
-                                                            the seal ring and fill                         ``heligoland``, whose outline is the die's
-Abstract                ``heligoland.lef``                  ``write_abstract_lef -bloat_occupied_layers``  OpenROAD reads it with the technology LEF,
-                                                            on the final database                          and the macro has the die's size and every
-                                                                                                           pin of the final DEF, with its direction
-Timing, one per corner  ``heligoland_slow_1p08V_125C.lib``  ``write_timing_model`` on the final database   OpenSTA reads it, with one cell whose signal
-                        ``heligoland_typ_1p20V_25C.lib``    and SPEF, with the functional constraints,     ports and directions are the DEF's. On one
-                        ``heligoland_fast_1p32V_m40C.lib``  one session a corner with only that            instance, the typical and fast views give a
-                                                            corner's cell, pad and SRAM Liberty            shorter ``core_clk`` minimum period and
-                                                                                                           ``core_clk`` to ``irq`` delay than the slow
-                                                                                                           view
-Netlist                 ``heligoland.v``                    copy of the final netlist                      OpenSTA links it with the slow Liberty, with
-                                                                                                           the DEF's ports and cell count
-Parasitics              ``heligoland.spef``                 copy of the final SPEF, extracted with the     OpenSTA reads it onto the netlist unwarned
-                                                            kit's rule file
-Constraints             ``func.sdc``                        copies of the two modes' constraints           OpenSTA reads each onto the netlist
-                        ``shift.sdc``                                                                      unwarned, and each defines the six clocks
-                                                                                                           of the design
-======================  ==================================  =============================================  ============================================
+================================  ===============================================  ============================================
+File                              How it is made                                   Checked with
+================================  ===============================================  ============================================
+``heligoland.gds``                copy of the final GDS of ``make gds``, with the  KLayout reads it, with one top cell,
+                                  seal ring, fill and bond pads                    ``heligoland``, whose outline is the die's
+``heligoland.lef``                ``write_abstract_lef -bloat_occupied_layers``    OpenROAD reads it with the technology LEF,
+                                  on the final database                            and the macro has the die's size and every
+                                                                                   pin of the final DEF, with its direction
+``heligoland_CORNER.lib``         ``write_timing_model`` on the final database     OpenSTA reads it, with one cell whose signal
+                                  and SPEF, with the functional constraints, in    ports and directions are the DEF's. On one
+                                  one session a corner with only that corner's     instance, the typical and fast views give a
+                                  cell, pad and SRAM Liberty                       shorter ``core_clk`` minimum period and
+                                                                                   ``core_clk`` to ``irq`` delay than the slow
+                                                                                   view
+``heligoland_CORNER.spef``        copy of the final SPEF, one for each corner      the hand-off check
+                                  (see `Parasitics`_)
+``heligoland.v``                  copy of the final netlist                        OpenSTA links it with the slow Liberty, with
+                                                                                   the DEF's ports and cell count
+``func.sdc``, ``shift.sdc``       copies of the two modes' constraints             the hand-off check
+``MANIFEST.csv``                  ``scripts/handoff_manifest.py``                  every other file listed with its checksum
+================================  ===============================================  ============================================
 
-The abstract blocks every metal layer in use across the die, since nothing may be routed across it. Its pins are the bond pads, 36 for signals and 38 for supplies, and ``VDD`` and ``VSS`` also have the core's top power straps.
+``CORNER`` stands for each of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
-The timing views describe functional mode, with ``scan_en`` held low, the built clock trees and the extracted wires. Each is written in a session that has read only its own corner's Liberty. With the slow corner's Liberty loaded as well, the fast view kept the slow corner's minimum period on ``core_clk``, 9.44 ns in place of 4.10 ns. Lines with ``set_driving_cell`` are taken out of the constraints before a view is written, because their cell would come from the slow library and its delay would be counted into every arc. The functional constraints have no such line today. Note the following limits of the timing views:
+The abstract blocks every metal layer in use across the die, since nothing may be routed across it. Its pins are the bond pads, 36 for signals and 36 for supplies, and ``VDD`` and ``VSS`` also have the core's top power straps.
+
+The timing views describe functional mode, with ``scan_en`` held low, the built clock trees and the extracted wires. Each is written in a session that has read only its own corner's Liberty, because with the slow corner's Liberty loaded as well the fast view kept the slow corner's minimum period on ``core_clk``. Lines with ``set_driving_cell`` are taken out of the constraints before a view is written, because their cell would come from the slow library and its delay would be counted into every arc. The functional constraints have no such line today. Note the following limits of the timing views:
 
 * The view writer leaves out exceptions that end at a port, so each ``scan_out`` pin has a clock-to-output arc, which functional mode does not time.
 * The kit has no fast SRAM view at -40 C, so the fast view uses the SRAMs' -55 C one.
 * Each view's ``voltage_map`` gives ``IOVDD`` the core voltage of its corner. Take the I/O supply from `Supplies`_.
 
-The kit gives one extraction rule file for the layout tools' extractor, so one SPEF serves all three corners. The kit also has three rule files for minimum, nominal and maximum wires, but its own flow set-up leaves them out, and they are not used here.
+Manifest
+~~~~~~~~
 
-The views of run 09, made from a copy of its final database with ``make handoff FLOW=build/handoff_dev`` on 4 threads, took 79 s in all:
+``MANIFEST.csv`` is generated by ``scripts/handoff_manifest.py`` at every ``make handoff`` and says so in its first line. It lists every other file of the folder with what it is, its corner and mode, the file it was made from, the layout's run and commits, the commit at which the views were made, its size and its SHA-256 checksum. The run is the last row of the run table unless ``--run`` names another, because the layout folder does not record its run. The script fails if the folder holds a file it cannot describe or lacks a view, and if the final DEF does not match the checksum that the final stage logged when it wrote it. For each constraint file it notes whether the file changed after the layout's last commit.
 
-==================================  ==============  ==================
-File                                Size            Time
-==================================  ==============  ==================
-``heligoland.gds``                  192.4 MB        9 s
-``heligoland.lef``                  30.7 kB         4 s
-``heligoland_slow_1p08V_125C.lib``  84.5 kB         13 s
-``heligoland_typ_1p20V_25C.lib``    82.4 kB         13 s
-``heligoland_fast_1p32V_m40C.lib``  82.7 kB         12 s
-``heligoland.v``                    22.7 MB         28 s for the four,
-                                                    with their check
-``heligoland.spef``                 176.3 MB
-``func.sdc``, ``shift.sdc``         3.9 kB, 3.1 kB
-==================================  ==============  ==================
+Parasitics
+~~~~~~~~~~
+
+The kit gives two sets of extraction rules for the router's extractor. The first is a single calibrated file, made with a reference extractor, which both of the kit's own flow set-ups use for every corner. The second is a set of minimum, nominal and maximum files made with open tools, which the kit's set-up leaves commented out. On run 15's final database the two sets disagree by far more than a corner spread:
+
+==========================  ===================  ====================
+Rules                       Wire capacitance     Wire resistance
+==========================  ===================  ====================
+calibrated                  1,461 pF             5.65 MOhm
+open-tool minimum           3,309 pF             5.02 MOhm
+open-tool nominal           3,740 pF             5.69 MOhm
+open-tool maximum           4,169 pF             6.37 MOhm
+==========================  ===================  ====================
+
+The figures are the sums over the 106,596 extracted nets. The calibrated file gives about 0.16 fF/um over the 8.95 m of routed wire, close to the platform's own per-layer wire model, while the open-tool nominal gives 2.56 times as much. Taking the open-tool minimum and maximum for the fast and slow corners would give the fast corner 2.3 times the typical corner's wire load, so the hand-off uses the calibrated file alone. Each corner's SPEF is the final stage's extraction, the three files are identical, and the manifest says so. Note that the rules have no temperature coefficient, so the wire resistance is the same at -40 C and at 125 C.
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+At the end, ``make handoff`` reads all the views together once in OpenROAD (``flow/check_handoff.tcl``, also ``make handoff-check``): the technology and kit LEF with the abstract, each corner's kit Liberty and timing view, the netlist, each corner's SPEF and each mode's constraints, as six scenes of mode and corner. It fails on any warning while reading a view, on a netlist port without a pin in a timing view or the abstract, on a pin without a port, on a net left without parasitics, and on a mode that lacks one of the design's six clocks. The bond pads, pad fillers and pad corners have no Liberty in the kit, and their eight warnings are allowed by name. It prints each step, the worst setup and hold slack of each scene, and ends with ``Hand-off check: PASS`` or exits non-zero. The check confirms that the views belong together. The layout itself is judged by sign-off.
 
 Each check was seen to fail on a bad copy of its view:
 
-===========  ====================================================  ====================================
-Check        Bad input                                             Finding
-===========  ====================================================  ====================================
-GDS          a small layout whose top cell is ``heligoland_core``  wrong top cell and outline
-Abstract     the LEF with its height cut to 3,300 um and pin       wrong height, ``irq`` missing
-             ``irq`` taken out
-Timing       the fast view written in a session with both the      minimum period of 9.44 ns, not below
-             slow and the fast Liberty                             the slow view's 9.44 ns
-Timing       the typical view with ``spi_miso`` renamed            ``spi_miso`` missing, an unknown pin
-Netlist      the netlist without one filler cell                   352,893 cells against 352,894
-Parasitics   the SPEF with one net renamed                         one warning, net not found
-Constraints  ``shift.sdc`` without ``spi_clk``                     14 warnings, five clocks
-===========  ====================================================  ====================================
+===========================  =====================================================  ===============================================
+Check                        Bad input                                              Finding
+===========================  =====================================================  ===============================================
+GDS                          a small layout whose top cell is ``heligoland_core``   wrong top cell and outline
+Abstract                     the LEF with its height cut to 3,300 um and pin        wrong height, ``irq`` missing
+                             ``irq`` taken out
+Timing                       the fast view written in a session with both the       minimum period of 9.44 ns, not below the slow
+                             slow and the fast Liberty                              view's 9.44 ns
+Timing                       the typical view with ``spi_miso`` renamed             ``spi_miso`` missing, an unknown pin
+Netlist                      the netlist without one filler cell                    352,893 cells against 352,894
+Hand-off check               the slow timing view without pin ``spi_miso``          no pin for port ``spi_miso``, and the views
+                                                                                    of the other corners and the abstract disagree
+Hand-off check               ``func.sdc`` with a delay on a missing port            ``port 'spi_sclk' not found``
+                             ``spi_sclk``
+Hand-off check               the fast SPEF without the net of ``irq``               one driver left unannotated
+===========================  =====================================================  ===============================================
+
+The first five rows were seen on the views of run 09, and the hand-off check rows on those of run 15. The views of run 15, made from a copy of its final database with ``make handoff`` on 4 threads, took about 2 minutes in all, of which about 90 s are the hand-off check.
