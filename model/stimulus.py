@@ -96,6 +96,7 @@ class Burst:
             gains = magnitude * np.exp(1j * angle)
         self.gains = np.asarray(gains, dtype=complex)
         self.phase = rng.uniform(0.0, 2.0 * math.pi)
+        self.estimate = None
 
         # The decoders see 256 symbols from the first training symbol on
         if len(self.bits()) - self.lead_bits() > 256:
@@ -144,7 +145,11 @@ class Burst:
         words[3] = (self.fcs() << 16) | (4 if self.joint else 0)
         for k, bit in enumerate(self.payload):
             words[4 + k // 32] |= bit << (31 - k % 32)
+        # Flag word: joint in bit 0, and the model's estimates where known
         flags = 1 if self.joint else 0
+        if self.estimate is not None:
+            freq, metric = self.estimate
+            flags |= 2 | ((metric & 0xFF) << 8) | ((freq & 0xFFFF) << 16)
         return words + [flags]
 
 
@@ -363,6 +368,44 @@ CASES = {
 }
 
 
+# History index at which the workload reads the power meters, and the lane
+# samples from a history index to the vector that the channelizer takes
+METER_INDEX = SLOT_SAMPLES // 2
+METER_BLOCKS = 3
+
+
+def meter_values(params, bursts):
+    # Run the channelizer model over the aligned lanes and return, for each
+    # channel's bin, the lowest and highest meter value within METER_BLOCKS
+    # blocks of the read
+    import front
+
+    lead = params["lead"]
+    rows = {}
+    for first, piece in lane_segments(bursts, lead):
+        for n, row in enumerate(piece):
+            rows[first + n] = row
+    read_block = int((METER_INDEX + FRONT_LATENCY + 2) * SAMPLES_PER_HIST) // 16
+    channelizer = front.Channelizer()
+    history = []
+    n = 0
+    while len(history) <= read_block + METER_BLOCKS:
+        index = lead + n
+        row = rows.get(index) or [pack(*noise_word(lane, index)) for lane in range(LANES)]
+        vector = 0
+        for lane in range(LANES):
+            vector |= row[lane] << (24 * lane)
+        if channelizer.push(vector, n % EPOCH_SAMPLES == 0):
+            history.append(list(channelizer.power))
+        n += 1
+    values = []
+    for channel in range(LANES):
+        seen = [history[b][CHAN_BINS[channel]] for b in range(read_block - METER_BLOCKS, read_block + METER_BLOCKS + 1)]
+        values += [min(seen), max(seen)]
+    print("  model meters of the channel bins near block %d: %s" % (read_block, values))
+    return values
+
+
 def model_check(name, params, bursts, samples):
     # Run the lanes from the first epoch mark through the whole-receiver model
     # and compare its messages with the bursts that were sent
@@ -397,8 +440,9 @@ def model_check(name, params, bursts, samples):
             m = match[0]
             got.remove(m)
             freq = ((m[2] >> 16) ^ 0x8000) - 0x8000
-            print("  model decodes %-24s start %4d, freq %5d (sent %5d), joint %d"
-                  % (burst.name, m[0] & 0x7FF, freq, burst.freq_word(), (m[3] >> 2) & 1))
+            print("  model decodes %-24s start %4d, freq %5d (sent %5d), metric %5d, joint %d"
+                  % (burst.name, m[0] & 0x7FF, freq, burst.freq_word(), m[2] & 0xFFFF, (m[3] >> 2) & 1))
+            burst.estimate = (freq, m[2] & 0xFFFF)
             if burst.joint and not (m[3] >> 2) & 1:
                 joint_misses += 1
                 print("  model decodes %s alone, where the case expects it jointly" % burst.name)
@@ -412,6 +456,11 @@ def model_check(name, params, bursts, samples):
              result["fail_count"], result["fail_evictions"]))
 
 
+# Cases whose expected messages carry the model's estimates, with the lane
+# samples that the model needs to decode every burst
+MODEL_SAMPLES = {"workload": 25500}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
     parser.add_argument("cases", nargs="*", help="case names, default all")
@@ -421,9 +470,14 @@ def main():
     for name in arguments.cases or sorted(CASES):
         print("writing case %s" % name, flush=True)
         case, params, bursts, note, dense = CASES[name]()
-        write_case(case, params, bursts, note, dense=dense)
-        if arguments.model and bursts:
-            model_check(case, params, bursts, arguments.model)
+        samples = arguments.model or MODEL_SAMPLES.get(name, 0)
+        extra = ()
+        if samples and bursts:
+            model_check(case, params, bursts, samples)
+            meters = meter_values(params, bursts)
+            extra = [("meter_%s_%d" % (side, channel), meters[2 * channel + k])
+                     for channel in range(LANES) for k, side in enumerate(("low", "high"))]
+        write_case(case, params, bursts, note, dense=dense, extra=extra)
 
 
 if __name__ == "__main__":
