@@ -1,6 +1,11 @@
 include = "signoff/heligoland.limits.toml"
 design = "design.json"
 
+# The workload run on the final netlist took 1,107 s alone on one core (62 ms
+# simulated at 56 us a second), close to the 20-minute time-out, and runs
+# slower beside the other gate-level runs of a whole run
+patience = 1.5
+
 # Layout folder; -D layout=FOLDER judges a saved copy of a run
 [vars]
 layout = "build/flow"
