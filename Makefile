@@ -89,14 +89,23 @@ include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
 
-# Checks of every landing: sign-off's lock, design, bench and coverage checks, the flow
+# Checks of every landing: sign-off's lock, design, bench, coverage and mutant checks, the flow
 # through placement with its own checks and sign-off's early run, the
 # equivalence of the placed netlist, and the scan and reset checks
-.PHONY: ci function
+.PHONY: ci ci-flow function
 function:
-	signoff run signoff/heligoland.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/function
+	signoff run signoff/heligoland.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-ci: function flow-ci equiv reset-x scan-shift
+ci-flow: flow-ci equiv reset-x scan-shift
+
+# Run the sign-off checks beside the flow, since neither needs the other
+ci:
+	$(MAKE) function > build/function.log 2>&1 & function_pid=$$!; \
+	status=0; \
+	$(MAKE) ci-flow || status=1; \
+	wait $$function_pid || status=1; \
+	cat build/function.log; \
+	exit $$status
 
 # Small copy of the routed picture for the README
 .PHONY: readme-picture
