@@ -18,17 +18,17 @@ Row  Failing case                                      Severity  Fix            
      clean in the residual but stays excluded for                                                                  ``tests/units/sequencer/run.sh``, case
      about 100 passes. With a third burst C over B, B                                                              ``chain``.
      and C are both lost.
-3    A pass can add two failure entries that live      medium    16 failure entries matched within one sample,     ``+test=workload``, eighteen failing candidates
-     about 100 passes, so eight entries are full                 the oldest evicted and counted in                 in slot 1 and two bursts one sample apart on AIS
-     after four productive passes. A further failure             ``DROP_COUNT[31:16]``, and a separate             2. ``tests/units/sequencer/run.sh``, cases
-     is then retried on every pass, or evicts an                 recent-message table that stops duplicate         ``evictions``, ``no_repeat`` and ``one_apart``.
+3    A pass can add two failure entries that live      medium    16 failure entries matched within one sample,     ``tests/units/sequencer/run.sh``, cases
+     about 100 passes, so eight entries are full                 the oldest evicted and counted in                 ``evictions`` (twenty failing candidates),
+     after four productive passes. A further failure             ``DROP_COUNT[31:16]``, and a separate             ``no_repeat`` and ``one_apart``.
+     is then retried on every pass, or evicts an                 recent-message table that stops duplicate         ``+test=workload``, the AIS 2 pair one apart.
      entry so that a residual is reported twice. A               reports.
      match within two samples hides a second burst
      one sample away.
 4    An epoch is 3,072 resampled samples, not a        high      The history index runs free and the mark never    ``tests/units/front/run_resamp.py``, channel
-     multiple of 2,048. With the index restarted at              clears it. Each mark checks that the index is a   words across three epoch marks.
-     each mark, the third slot of one epoch and the              multiple of 1,024 and raises a slot error if      ``+test=workload`` checks the history index
-     first of the next share macro words, so one slot            not.                                              through the second epoch mark.
+     multiple of 2,048. With the index restarted at              clears it. Each mark checks that the index is a   words and the history index across three
+     each mark, the third slot of one epoch and the              multiple of 1,024 and raises a slot error if      epoch marks.
+     first of the next share macro words, so one slot            not.
      in three is overwritten before it is decoded.
 5    A full-rate matched filter over 128 samples,      high      One-symbol differential detection to 3-bit soft   The cell count of ``u_det`` (Specification,
      four antennas and 1,017 starts needs about 417              values, then a 32-symbol correlation at one       Size). ``FIGURE pass_cycles`` and
@@ -46,10 +46,10 @@ Row  Failing case                                      Severity  Fix            
      does not fit in the canceller's 1,800 cells.
      With six multipliers a pass takes about 8,200
      cycles.
-8    ``lane2_clk`` stops while the lanes are aligned.  medium    The read port's watchdog flags a write pointer    ``tests/units/front/run_lanes.py``, scenario
-     The lockstep pop stops, lanes 0, 1 and 3                    unchanged for 500 core cycles, raises the         ``stop``. ``+test=workload``, lane 2's clock
-     overflow within 40 to 80 us, and lane 2 cannot              interrupt and takes the lane out of the           stopped in mid-traffic, restarted and
-     report anything, because its flags need its own             lockstep. The lane rejoins after its soft reset,  soft-reset.
+8    ``lane2_clk`` stops while the lanes are aligned.  medium    The read port's watchdog flags a write pointer    ``tests/units/front/run_lanes.py``, scenarios
+     The lockstep pop stops, lanes 0, 1 and 3                    unchanged for 500 core cycles, raises the         ``stop`` and ``rejoin16``. ``+test=workload``,
+     overflow within 40 to 80 us, and lane 2 cannot              interrupt and takes the lane out of the           lane 2's clock stopped in mid-traffic,
+     report anything, because its flags need its own             lockstep. The lane rejoins after its soft reset,  restarted and soft-reset.
      clock.                                                      at an epoch mark.
 9    In chip reset the sequencer is idle, so the       medium    Every clock-gate enable is forced on while its    The four-state reset simulation, no control
      gates of the detector, demodulator and canceller            domain is in reset.                               output unknown after reset (planned).
@@ -68,10 +68,10 @@ M1   The port table counted 34 signal ports. The chip  low       Corrected in th
 M2   The engine was taken to reach the far end of a    low       Corrected in the plan. The specification derives  Setup at the slow corner in sign-off, on the
      north pin edge over 1 mm. It is about 1.7 mm,               1,698 um and about 6.8 ns of margin.              routed design.
      which still closes in one cycle.
-S1   Two collided bursts A and B. A fails when tried   high      Entries record failures alone. A new candidate    ``+test=workload``, two equal bursts 100 samples
-     alone and is entered, and B fails alone on a                that overlaps an entry releases it for one joint  apart on ASM 1 that decode only together.
-     later pass and is entered too. Neither entry is             attempt with that candidate.                      ``tests/units/sequencer/run.sh``, case
-     released again, so the pair is never demodulated                                                              ``joint``.
+S1   Two collided bursts A and B. A fails when tried   high      Entries record failures alone. A new candidate    ``tests/units/sequencer/run.sh``, case
+     alone and is entered, and B fails alone on a                that overlaps an entry releases it for one joint  ``joint``. ``+test=workload``, an equal pair
+     later pass and is entered too. Neither entry is             attempt with that candidate.                      196 samples apart on ASM 1 that decodes only
+     released again, so the pair is never demodulated                                                              together (row I5 for pairs 100 apart).
      jointly.
 S2   A burst starting 280 samples (70 symbols) after   high      The trellis runs over the union, up to 512        ``tests/units/demod/test_joint_demod.py``, cases
      a full-length partner makes a union of 326                  steps. When cancelling both bursts would exceed   ``collision, 280 samples`` and
@@ -86,20 +86,20 @@ S2   A burst starting 280 samples (70 symbols) after   high      The trellis run
 S3   A lane that comes back late could not rejoin      high      The aligner pops at most one vector every 200     ``tests/units/front/run_lanes.py``, scenarios
      aligned, because the running lanes had already              core cycles. While a lane rejoins, the running    ``rejoin16``, ``rejoin12``, ``stop`` and
      passed their epoch mark. Removing a lane                    lanes hold at their epoch mark for up to 17       ``corrupt``, which also check the 200-cycle
-     released the others' backlog at one vector a                sample times.                                     spacing. ``+test=workload``, lanes 1 and 2
-     cycle, faster than the channelizer takes                                                                      rejoining, lane 2 sixteen samples late.
-     samples.                                                                                                      ``+test=align`` with ``+case=align_a`` and
-                                                                                                                   ``+case=align_b`` for the four-lane alignment
-                                                                                                                   result.
-S4   Recent-message entries never expired. A station   medium    An entry is deleted when its start leaves the     ``+test=workload``, the first AIS 1 message
-     that repeats a message an even number of slots              window.                                           again two slots later at the same index.
-     later lands on the same history index with the                                                                ``tests/units/sequencer/run.sh``, case
-     same CRC, so the repeat was dropped as a                                                                      ``expiry``.
+     released the others' backlog at one vector a                sample times.                                     spacing. ``+test=workload``, lane 2 sixteen
+     cycle, faster than the channelizer takes                                                                      samples late. ``+test=align`` with
+     samples.                                                                                                      ``+case=align_a`` and ``+case=align_b`` for the
+                                                                                                                   four-lane alignment result.
+
+S4   Recent-message entries never expired. A station   medium    An entry is deleted when its start leaves the     ``tests/units/sequencer/run.sh``, case
+     that repeats a message an even number of slots              window.                                           ``expiry``, the same message and start index
+     later lands on the same history index with the                                                                150 slots later, reported twice.
+     same CRC, so the repeat was dropped as a
      duplicate.
-S5   After a reset, bursts left in the history macros  medium    The resampler counts the samples written since    ``+test=workload``, a burst due for decoding
-     lie inside the window of the new history index              reset, saturating at 2,048, and a pass accepts    when ``rst_n`` ends the run.
-     and could be reported as new.                               only bursts wholly inside them.                   ``tests/units/sequencer/run.sh``, case
-                                                                                                                   ``reset``.
+S5   After a reset, bursts left in the history macros  medium    The resampler counts the samples written since    ``tests/units/sequencer/run.sh``, case
+     lie inside the window of the new history index              reset, saturating at 2,048, and a pass accepts    ``reset``, bursts in the history before a reset
+     and could be reported as new.                               only bursts wholly inside them.                   and the window after it.
+
 ===  ================================================  ========  ================================================  ================================================
 
 
@@ -134,4 +134,13 @@ I4   A burst one sample behind another 8 dB stronger   high      The canceller r
      end over about 25 samples. The residual at the
      weaker burst's end flag was as strong as that
      burst, and its CRC failed.
+I5   Two equal bursts 100 samples apart on ASM 1 with  medium    None in this design. The likely cause, not yet    ``python3 model/pair_probe.py`` repeats the 45
+     antenna gains correlated at 0.6 to 0.9 are never            isolated in the model, is that the detector       draws. The README lists the weakness as open.
+     decoded. Each fails alone under the other, and              estimates each candidate's weights and frequency
+     no joint decode follows. In 45 draws of the                 alone over its own training sequence and start
+     later burst's gains in the model, the 27                    flag, which the other burst overlaps at equal
+     correlated ones decode neither burst, and of the            strength, and with correlated gains the four
+     18 independent ones 11 decode both alone and 7              antennas cannot separate the two. Estimating the
+     neither.                                                    two users' weights jointly would be the next
+                                                                 step.
 ===  ================================================  ========  ================================================  ================================================
