@@ -98,9 +98,12 @@ function:
 
 ci-flow: flow-ci equiv reset-x scan-shift
 
-# Run the sign-off checks beside the flow, since neither needs the other
+# Run the sign-off checks beside the flow, since neither needs the other. The
+# flow's part ends within minutes, and the mutants that follow take most of the
+# time, so the sign-off checks get more threads than the flow
+CI_FUNCTION_THREADS ?= 10
 ci:
-	$(MAKE) function > build/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) function THREADS=$(CI_FUNCTION_THREADS) > build/function.log 2>&1 & function_pid=$$!; \
 	status=0; \
 	$(MAKE) ci-flow || status=1; \
 	wait $$function_pid || status=1; \
