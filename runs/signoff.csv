@@ -1,4 +1,7 @@
 name,figure,value
+heligoland,bench_pass_cycles,4664
+heligoland,bench_slot_passes,1234
+heligoland,bench_workload_end_ns,5.38245e+07
 heligoland,cell_area_um2,1.89282e+06
 heligoland,core_area_um2,7.24342e+06
 heligoland,die_area_um2,1.16767e+07
