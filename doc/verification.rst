@@ -31,11 +31,10 @@ Runs
 ==============================  ===============  ===============================================================
 Plusargs                        Simulated time   Content
 ==============================  ===============  ===============================================================
-``+test=workload``              86 ms            traffic on all four channels for two slots, the pass figures,
-                                                 the design-review collision and failure-table cases, lane 2's
-                                                 clock stopped and restarted, soft resets, rejoining at the
-                                                 second epoch mark, the history index across it, a repeated
-                                                 message, and ``rst_n`` with a burst due
+``+test=workload``              62 ms            traffic on all four channels for two slots, the pass figures,
+                                                 the design-review collision cases, an equal pair that decodes
+                                                 only jointly, lane 2's clock stopped and restarted, and soft
+                                                 resets of lanes 2 and 1
 ``+test=align +case=align_a``   2.7 ms           four-lane alignment, offsets 0, 16, 5 and 11 samples
 ``+test=align +case=align_b``   2.7 ms           four-lane alignment, offsets 16, 3, 0 and 9 samples
 ``+test=resets``                1.8 ms           ``rst_n`` and lane soft resets at their minimum length, alone
@@ -44,16 +43,32 @@ Plusargs                        Simulated time   Content
                                                  frames, a framing error, reads and writes in reset
 ==============================  ===============  ===============================================================
 
-``+test=workload +stop=figures`` ends the workload run after the pass figures, at history index 2,088 (55 ms), and then checks only the messages of slot 0. A later message that arrives by then is compared all the same. It leaves out everything after the figures.
+The workload run ends once the last expected burst is due, 40 history samples after it has entered the pass window (history index 2,357, 62 ms). Lane 2 is stopped and the lanes are soft-reset after the last burst is in the history, so the loss touches no burst that the bench judges.
 
-The workload run prints ``FIGURE pass_cycles`` (``PASS_MAX`` after slot 1), ``FIGURE slot_passes`` (the fewest passes of any channel in slot 1, from ``SLOT_PASSES_01`` and ``SLOT_PASSES_23`` read just after it ends) and ``FIGURE workload_end_ns``. Slot 1 is the first slot with bursts to decode, and also the first that the registers can show, because the sequencer counts the passes between two slot ticks. Both ``SLOT_PASSES`` registers must read 0 in the middle of slot 0, before the history has run through a whole slot. The last figure marks the end of the sustained traffic, so you can end the power window there and keep the lane tests that follow out of the activity.
+The workload case holds these bursts. Starts are first training samples in history samples from the first epoch mark, amplitudes are at the lanes, and lane 2 arrives 16 samples after lane 0.
+
+=======  ==========================================  ================================================
+Channel  Bursts (start: amplitude)                   Decoding
+=======  ==========================================  ================================================
+AIS 1    40: 150, 140: 90, 260: 55                   the three overlapping bursts of falling
+                                                     strength of design-review row 2
+AIS 2    100: 150, 101: 60                           two bursts one sample apart, the second 8 dB
+                                                     weaker (rows 3 and I4)
+ASM 1    50: 120, 150: 120, 1,070: 120, 1,266: 120   the pair 100 apart each alone, and the pair 196
+                                                     apart only together, with ``joint``
+ASM 2    30: 140, 310: 100, 1,150: 140               the bursts of design-review row S2, each once
+=======  ==========================================  ================================================
+
+The ASM 1 pair 100 samples apart is decoded alone, one burst after the other. The specification's pass order tries a candidate alone before any joint attempt. The two bursts' antenna gains are nearly orthogonal, so the earlier one decodes alone in the passes before the later one enters the window, and the later one decodes alone on the residual. The bit-true model gives the same, so the bench expects ``joint`` clear on both. The case was written to exercise joint demodulation, but with these gains it exercises successive cancellation. The pair 196 samples apart is the power case's pair, from the same generator seed. Each of its bursts fails alone, and when the later one enters the window the detector offers both as one candidate pair, which the trellis decodes in one pass. This is the run that shows the joint demodulator at work at the top level, on the RTL and on both netlists.
+
+The workload run prints ``FIGURE pass_cycles`` (``PASS_MAX`` at the end of the run, the joint pass included), ``FIGURE slot_passes`` (the fewest passes of any channel in slot 1, from ``SLOT_PASSES_01`` and ``SLOT_PASSES_23`` read just after it ends) and ``FIGURE workload_end_ns``. Slot 1 is the first slot with bursts to decode, and also the first that the registers can show, because the sequencer counts the passes between two slot ticks. Both ``SLOT_PASSES`` registers must read 0 in the middle of slot 0, before the history has run through a whole slot. The last figure marks the end of the sustained traffic, so you can end the power window there and keep the lane tests that follow out of the activity.
 
 Power run
 ~~~~~~~~~
 
-``+test=workload +case=power +power_ns=35700000`` is the run that the sign-off power check takes its activity from, on the routed netlist. The ``[power]`` table of the sign-off configuration names this run and its two window figures. It is the workload test on the case ``power``, cut short at 35.7 ms, because the whole workload needs 84 ms of simulated time and on the routed netlist it gave no verdict within the check's 40 minutes. The bench stops with an error if you give it the case ``power`` without ``+power_ns``.
+``+test=workload +case=power +power_ns=35700000`` is the run that the sign-off power check takes its activity from, on the routed netlist. The ``[power]`` table of the sign-off configuration names this run and its two window figures. It is the workload test on the case ``power``, cut short at 35.7 ms, the end of its activity window, because the workload of that time needed 84 ms of simulated time and on the routed netlist gave no verdict within the check's 40 minutes. The bench stops with an error if you give it the case ``power`` without ``+power_ns``.
 
-The power check takes its activity only from a run that passes. The workload case cannot give one, because any of its windows with decoding on all four channels holds the ASM 1 pair 100 samples apart, which the receiver does not decode jointly as the bench expects (see Results). The whole workload run keeps these two listed errors. The case ``power`` holds only traffic that the receiver is specified to decode, and the bench expects a message for every burst in it. In the table, starts are first training samples in history samples from the first epoch mark, and amplitudes are at the lanes.
+The power check takes its activity only from a run that passes. The case ``power`` holds only traffic that the receiver is specified to decode, and the bench expects a message for every burst in it. In the table, starts are first training samples in history samples from the first epoch mark, and amplitudes are at the lanes.
 
 =======  ==========================================  ================================================
 Channel  Bursts (start: amplitude)                   Decoding
@@ -118,7 +133,8 @@ File                    Content
 ``lanes.hex``           pieces of lane samples: a count, then per piece its first sample and length and its
                         rows of four 24-bit lane words, lane 0 in the low bits
 ``expected.hex``        a count, then per message its ten FIFO words as sent and a flag word (bit 0: the
-                        message must show ``joint``)
+                        message must show ``joint``, bit 1: the model's estimates follow, bits 15 to 8:
+                        the model's metric, bits 31 to 16: the model's frequency)
 ======================  ====================================================================================
 
 Checks
@@ -137,12 +153,15 @@ start                           the sent first training sample plus 11, within 2
 payload length, payload words   exact
 CRC                             exact, the sent FCS with its first bit on the air in bit 0
 slot count                      the slot after the burst's own, or the one after that
-frequency                       the sent offset, within 256 units (150 Hz, the detector's limit)
-metric                          not zero
-joint                           set for the two bursts on ASM 1 that decode only together
+frequency                       the sent offset, within 256 units (150 Hz, the detector's limit),
+                                and in the workload exactly the model's estimate
+metric                          not zero, and in the workload exactly the model's
+joint                           as the model gives it: set for the two bursts on ASM 1 that
+                                decode only together (starts 1,070 and 1,266), clear for every
+                                other message
 ==============================  ===================================================================
 
-The start latency of 11 history samples is what the front-end model and the detector model give for an isolated burst. The slot count window follows from the pass window, which first holds a burst one slot after its start and keeps it for just under one more.
+The workload case carries the whole-receiver model's frequency and metric for every message, written by ``python3 model/stimulus.py workload``, which runs the model over the case's lanes. The RTL gives both exactly, which checks the detector's estimation, the history contents and the pass order that the model follows. The start latency of 11 history samples is what the front-end model and the detector model give for an isolated burst. The slot count window follows from the pass window, which first holds a burst one slot after its start and keeps it for just under one more.
 
 Alignment
 ~~~~~~~~~
@@ -169,8 +188,6 @@ a read of ``ID`` whose eighth edge falls        0 before the rise, ``ID`` from 5
 20 ns before to 70 ns after ``rst_n`` rises     between
 each lane's soft reset for 2 us, then           ``CTRL`` reads 1 after each, and every lane joins at the
 ``rst_n`` during one                            epoch mark with its offset
-``rst_n`` in the workload with a burst due      no message and ``MSG_COUNT`` 0 for 500 us after it, and
-                                                ``STATUS`` shows the chip waiting for the next mark
 ==============================================  ============================================================
 
 Register port
@@ -190,65 +207,84 @@ Row    Case                                                                Run
        access at once after each reset
 2      three overlapping bursts of falling strength on AIS 1 (0, -4.4      ``+test=workload``
        and -8.7 dB, starts 40, 140 and 260), all three decoded
-3      eighteen failing candidates in slot 1, six each on AIS 1, AIS 2     ``+test=workload``
-       and ASM 1 (training, start flag and four bits, no end flag).
-       ``FAIL_COUNT`` at least 17, ``DROP_COUNT[31:16]`` not 0, no
-       message twice. Two bursts one sample apart on AIS 2, the second
-       8 dB down, both decoded
-4      the history index through the second epoch mark (1,024 to           ``+test=workload``
-       1,064 just after it) and no slot error
+3      two bursts one sample apart on AIS 2, the second 8 dB down, both    ``+test=workload``
+       decoded, no message twice, ``FAIL_COUNT`` not 0 and no message
+       dropped. The full failure table moved to the sequencer's unit
+       test (below)
 8      lane 2's clock stopped for 0.4 ms in mid-traffic. Lanes 0, 1 and    ``+test=workload``
        3 keep their captured samples exact and no buffer overflows,
        and ``STATUS`` and ``irq`` show the lost lane. The clock
-       restarts at a random bit, lane 2 is soft-reset and rejoins at the
-       second mark. ``IRQ_STATUS.alignment_lost`` stays clear through
-       the loss, the soft resets of lanes 2 and 1 and the rejoining
+       restarts at a random bit and lane 2 is soft-reset, then lane 1.
+       ``IRQ_STATUS.alignment_lost`` stays clear through the loss and
+       both soft resets. Rejoining at the next mark moved to the
+       front-end unit test (below)
 9      resets from a random start state                                    ``+test=resets``
-S1     two equal bursts 100 samples apart on ASM 1, decoded together       ``+test=workload``
+S1     an equal pair 196 samples apart on ASM 1 that decodes only          ``+test=workload``
+       together, with ``joint``
 S2     a burst 280 samples (70 symbols) after another on ASM 2, and a      ``+test=workload``
        third 280 symbols after the first, each decoded once
-S3     lanes 1 and 2 rejoining at the second mark, lane 2 sixteen          ``+test=workload``, ``+test=align``
-       samples after lane 0, with exact captures and offsets
-S4     the first AIS 1 message again 2,048 samples later, reported twice   ``+test=workload``
-S5     ``rst_n`` while a burst in the history is due, never reported       ``+test=workload``
+S3     four lanes joining at the first mark, lane 2 sixteen samples        ``+test=workload``, ``+test=align``
+       after lane 0, with exact captures and offsets
 =====  ==================================================================  =========================================
+
+Checks moved to the unit benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until commit a28828a the workload run went on for 84 ms, past the second epoch mark at 80 ms and through a third slot of history. The bench now ends it once every message of its case is judged, at 62 ms, because the bench's runs together should take about 40 s and the gate-level and mutant runs repeat them many times. The checks that needed the later time moved to unit benches that already made them, with shorter epochs or an engine stand-in. None was dropped.
+
+==================================================  ==========================================  ===========================================
+Check in the former workload run                    Unit bench, case                            Why it needed the longer run
+==================================================  ==========================================  ===========================================
+the history index running through the second        ``tests/units/front/run_resamp.py``,        the second mark comes 80 ms after the
+epoch mark, no slot error (row 4)                   channel words across three epoch marks      first
+lanes 1 and 2 rejoining at the second mark, lane 2  ``tests/units/front/run_lanes.py``,         the same mark
+sixteen samples late, offsets and captures (rows    scenarios ``rejoin16`` and ``rejoin12``
+8 and S3)
+eighteen failing candidates, ``FAIL_COUNT`` at      ``tests/units/sequencer/run.sh``, case      candidates in slot 1 are tried only in
+least 17 and an eviction counted (row 3)            ``evictions`` (twenty failing candidates)   slot 2, 80 ms in
+the same message again two slots later at the same  ``tests/units/sequencer/run.sh``, case      the repeat is decoded in the third slot
+index, reported twice (row S4)                      ``expiry``
+``rst_n`` with a burst due in the history, never    ``tests/units/sequencer/run.sh``, case      the burst was due in the third slot, and
+reported, the chip waiting for the next mark (row   ``reset``                                   the window restarts only at the next mark
+S5)
+==================================================  ==========================================  ===========================================
 
 What is not checked
 -------------------
 
-- A burst that was in the history before ``rst_n`` is checked only until 500 us after the reset. Seeing the history start again needs the next epoch mark, 80 ms later, which is more simulated time than the bench can afford. The sequencer's unit test covers the restarted window (case ``reset``).
-- The detection metric, the candidate number and ``joint`` outside the ASM 1 pair are only read, because they depend on the order of the passes.
-- ``POWER_0`` to ``POWER_15`` are not checked, since the channelizer's unit test compares every meter with the model.
+- The top-level bench sees no second epoch mark, no burst left in the history across ``rst_n`` and no full failure table. The unit benches above check them.
+- The candidate number is only read. The frequency and metric are compared with the model only in the workload, whose case carries the model's values.
+- ``POWER_0`` to ``POWER_15`` are read once in the workload, in the middle of slot 0. The twelve bins without bursts must read exactly 0, since the lane noise gives words below 16 in such a bin and each update then adds 0. Each channel's bin must read above 0 and within the lowest and highest value that the channelizer model gives within three blocks of the read, which the case carries. The exact block of the read is not pinned down, so a fault that moves a meter by less than that spread passes; the channelizer's unit test compares every meter with the model exactly.
 - ``scan_en`` stays 0 and ``scan_in`` at 0 in every run. Scan is checked by the scan shift simulation.
 - Framing errors are sent only before the first epoch mark. A word dropped inside the lockstep takes the lane out of it, which the front-end unit test covers.
 
 Results
 -------
 
-The runs below are those of the bench check in the seventh whole sign-off run, on the RTL of commit 2bfee5f, one after another, with the build command above. A run that fails is listed with the bench's own messages.
+The runs below are those of the bench check in the ninth whole sign-off run, from a clean checkout of commit da26579 (``build/signoff/heligoland``), with the build command above. The wall times are Verilator's, with the other checks of the run beside them.
 
-================================  ========  =======  ==========================================================
-Run                               Wall      Result   Messages
-================================  ========  =======  ==========================================================
-``+test=spi``                     1.4 s     pass
-``+test=resets``                  1.7 s     pass
-``+test=align +case=align_a``     2.3 s     pass
-``+test=align +case=align_b``     2.1 s     pass
-``+test=workload``                85 s      fail     messages 5 and 6 were not demodulated jointly
-================================  ========  =======  ==========================================================
+================================  ========  =======
+Run                               Wall      Result
+================================  ========  =======
+``+test=spi``                     1.0 s     pass
+``+test=resets``                  1.6 s     pass
+``+test=align +case=align_a``     3.4 s     pass
+``+test=align +case=align_b``     2.2 s     pass
+``+test=workload``                60.1 s    pass
+================================  ========  =======
 
-The workload run receives all eleven expected messages, with exact payloads, lengths and CRCs and with start, slot and frequency in their windows, the AIS 2 burst one sample behind a burst 8 dB stronger among them (design-review rows 3 and I4). The two bursts of the ASM 1 pair (channel 2, starts 61 and 161, row S1) arrive, but each is decoded alone and neither shows ``joint``, so the case does not exercise the joint demodulation it was written for. Their antenna gains are nearly orthogonal, so the earlier burst decodes alone in the passes before the later one enters the window, and the bit-true model gives the same. The bench's expectation stays as written and the run stays a listed miss. The run prints ``FIGURE pass_cycles 3210`` and ``FIGURE slot_passes 1234``, counts 1,209 failed candidates and 1,135 evictions, and reads 0 from both ``SLOT_PASSES`` registers in the middle of slot 0. It aligns all four lanes at both epoch marks with the expected offsets, keeps the history index through the second mark, and reports nothing after the final reset.
+The workload run receives all twelve expected messages, with exact payloads, lengths and CRCs, start and slot in their windows, and frequency and metric equal to the model's. The three AIS 1 bursts of falling strength (row 2), the AIS 2 pair one sample apart (rows 3 and I4) and the two ASM 2 bursts of slot 1 come out in slot 1, the ASM 1 pair 100 samples apart each alone with ``joint`` clear, and the later pair 196 samples apart both with ``joint`` set (messages 10 and 11, starts 1,277 and 1,081), after the third ASM 2 burst. It prints ``FIGURE slot_passes 1234`` (1,235, 1,235, 1,235 and 1,234 passes in slot 1), ``PASS_MAX 3210`` after slot 1 and ``FIGURE pass_cycles 4664`` at the end, which the joint pass sets, counts 42 failed candidates and no drop or eviction, and reads 0 from both ``SLOT_PASSES`` registers in the middle of slot 0. The power meters read 1,193, 752, 1,175 and 1,278 in the four channel bins and 0 in the other twelve, within the model's range. All four captures while lane 2 or lane 1 is out of the lockstep complete and match, and ``IRQ_STATUS.alignment_lost`` stays clear through the loss and both soft resets.
 
-All six captures of the workload run complete and match, four of them while lane 2 or lane 1 is out of the lockstep, armed 16 samples further ahead. Armed as before, about four samples beyond the delivery time with every lane in, the three captures after the first one never complete, because the index has already been delivered. ``IRQ_STATUS.alignment_lost`` stays clear through the loss of lane 2, both soft resets and the rejoining.
+The same five runs pass on the synthesized and the final netlist from all four start states in the gate-level check of that run. The workload run took 338 to 355 s on the synthesized netlist and 1,253 to 1,310 s on the final one, under the check's 30 minutes with ``patience = 1.5``.
 
-Each check was seen to fail on broken RTL or broken expected data. With lane 2's samples replaced by lane 1's in the aligner, the first alignment run reports every capture of lane 2. With the register file taking the SPI request toggles after reset without reloading them, the reset run reports a write that ended in reset being carried out afterwards. With ``irq`` ignoring ``IRQ_ENABLE``, the register run reports a masked framing error on ``irq``. With one payload bit flipped in the expected data, the shortened workload run reports that word of the ASM 2 message.
+Each check was seen to fail on broken RTL or broken expected data. With lane 2's samples replaced by lane 1's in the aligner, the first alignment run reports every capture of lane 2. With the register file taking the SPI request toggles after reset without reloading them, the reset run reports a write that ended in reset being carried out afterwards. With ``irq`` ignoring ``IRQ_ENABLE``, the register run reports a masked framing error on ``irq``. With one payload bit flipped in the expected data, the workload run reports that word of the ASM 2 message. Of the checks added with the shortened workload, the pass count of at least 64 and the estimates equal to the model's caught mutants of the second mutant round, and the channel meters one of the third (``runs/13_verification_closure.rst``). The joint bit's new direction was seen to fail on a copy of the case with ``joint`` expected clear on message 10, where the run reported ``ERROR message 10 shows joint, where the pass order decodes it alone`` and failed.
 
 The checks added for the lane rules were seen to fail on a copy of the bench with each expectation broken. With captures armed without the 16 extra samples, the workload run reports the three captures that never complete. With ``alignment_lost`` expected set, it reports all five checks of that bit. With each rejoined lane's offset expected one higher, it reports lanes 1 and 2, and with ``SLOT_PASSES`` expected at 1 inside slot 0 it reports both registers. With 1 expected from ``STATUS``, ``LANE_OFFSET``, both ``SLOT_PASSES`` registers and ``HIST_INDEX`` at reset, and lane 3 expected not lost after its framing error, the register run reports all seven.
 
 Run time
 --------
 
-The bench needs about 90 ms of simulated time, 84 ms of it in the workload run. The workload needs two whole slots for the pass figures and the messages, and a third for the second epoch mark. In the results above the workload run took 85 s, and the sign-off command measured 93 s for the five runs, well over the sign-off budget of 40 s. The shortened workload (``+stop=figures``) needs 55 ms.
+The bench needs about 70 ms of simulated time, 62 ms of it in the workload run, which needs two whole slots for the pass figures and a little more for the joint pair of slot 1. The sign-off command measured 64 s for the five runs in the third mutant round's bench check (bench of commit 0446b3b, folder ``build/signoff/mut3``) and 68 s in the ninth whole run, each beside other jobs, and 55 s in an earlier check, against the 40 s that it asks of a bench. Before the workload was shortened it measured 93 s.
 
 A profile of the shortened workload on the frozen RTL (instruction counts from callgrind, with wall-time shares from perf in agreement) puts about 77 % of the time in the 213 gated clocks of the elastic-buffer rows (128), the FIFO rows (64) and the other gated units. Verilator evaluates every latch model on every time step, and a simulated microsecond holds about 277 steps, the core clock's and both edges of the four lane clocks. The testbench's own work, the drifting lane clocks included, is under 6 %. The figures below come from copies of the frozen RTL (d5d1a1a), each built as the sign-off command builds the bench and run on the shortened workload, the best of two to five runs:
 
@@ -261,4 +297,4 @@ the same, and the detector's soft-value window packed         3.1 x faster
 testbench changes (scan inputs as constants, clock drives)    none
 ============================================================  ============
 
-Only a change of the design itself brings the bench under 40 s. Gating each buffer as a whole costs about 5,250 multiplexers and clocks every row of a buffer on every write, against the plan's row gating for power, so the design keeps its row gates and the run time stays a listed miss in ``signoff/pending``. An earlier estimate of 2.7 times for the plain latch was not reproduced.
+Only a change of the design itself brings the bench under 40 s. Gating each buffer as a whole costs about 5,250 multiplexers and clocks every row of a buffer on every write, against the requirements' clock gating and the plan's row gates, on a die whose cost dominates. The design keeps its row gates, and the bench stays over 40 s, which the sign-off command reports as a note and not as a failure. An earlier estimate of 2.7 times for the plain latch was not reproduced.
