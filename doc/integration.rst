@@ -104,7 +104,7 @@ Supplies
 Supply                Pads         Nominal  Range timed       Load in the final run
 ====================  ===========  =======  ================  =========================================================
 ``VDD``, ``VSS``      10 and 10    1.20 V   1.08 V to 1.32 V  47.8 mW at the typical corner, about 40 mA, in the bench's
-                                                              power case (run 15, eighth whole sign-off run)
+                                                              power case (release 1.0, tenth whole sign-off run)
 ``IOVDD``, ``IOVSS``  9 and 9      3.3 V    3.0 V to 3.6 V    set by the board loads
 ====================  ===========  =======  ================  =========================================================
 
@@ -247,20 +247,20 @@ To capture, hold ``scan_en`` low and pulse one clock at a time, because the path
 Figures of the final run
 ------------------------
 
-The figures below are those of run 15 as the README reports them, from the eighth whole sign-off run and the project's own checks on that layout. The design is not signed off, because of the open items in the next section.
+The figures below are those of release 1.0 (commit 3394a0e) as the README reports them: run 15's layout rebuilt from a clean checkout, judged by the tenth whole sign-off run, with the project's own checks on the same build. The design is not signed off, because of the open item in the next section.
 
 ======================================  ======================================  ========================================
-Figure                                  Run 15                                  Source
+Figure                                  Release 1.0                             Source
 ======================================  ======================================  ========================================
-setup slack, every mode and corner      +0.584 ns                               eighth whole sign-off run, ``slack``
-hold slack, slow and fast corners       +0.046 ns (fast corner)                 eighth whole sign-off run, ``slack``
-power, power case at 100 MHz            47.8 mW, typical corner                 eighth whole sign-off run, ``power``
-static IR drop                          0.54 % ``VDD``, 0.51 % ``VSS``          eighth whole sign-off run, ``ir``
+setup slack, every mode and corner      +0.584 ns                               tenth whole sign-off run, ``slack``
+hold slack, slow and fast corners       +0.046 ns (fast corner)                 tenth whole sign-off run, ``slack``
+power, power case at 100 MHz            47.8 mW, typical corner                 tenth whole sign-off run, ``power``
+static IR drop                          0.54 % ``VDD``, 0.51 % ``VSS``          tenth whole sign-off run, ``ir``
 core clock skew, insertion              0.294 ns, 2.119 ns (slow)               ``make clock-report``
 lane clock skew, insertion              0.274 to 0.370 ns, at most 1.888 ns     ``make clock-report``
 Gray bits into the core                 at most 0.37 ns, spread at most 0.03    ``make gray-routed``
                                         ns
-DRC, LVS                                clean (extra rule decks not run)        eighth whole sign-off run
+DRC, LVS                                clean (extra rule decks not run)        tenth whole sign-off run
 ======================================  ======================================  ========================================
 
 Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views and times each mode at each corner on the final SPEF, and the final stage's reports time the functional mode by clock group:
@@ -283,24 +283,18 @@ The open items are those of ``signoff/pending``:
 =====================  ===============================================================================================
 Item                   State
 =====================  ===============================================================================================
-bench                  The workload run fails two expectations: the two equal ASM 1 bursts 100 samples apart are
-                       reported, but each is decoded alone and neither carries the joint bit. The five bench runs also
-                       take 93 s against the 40 s asked.
-coverage, mutants      Not measured, because they need every bench run to pass.
-gatesim                The workload fails on the RTL and on the synthesized netlist with the same two errors, and gives
-                       no verdict on the final netlist within 20 minutes. The other runs pass on both netlists.
-goals                  Not measured, because the command takes the pass figures only from a workload run that passes.
-                       That run prints a longest pass of 3,210 cycles and at least 1,234 passes per slot, against
-                       6,500 and 64.
-routing, top layer     The check counts the 36 signal bond pads on TopMetal2 as nets above Metal5, and
-                       ``make signal-layers`` checks the signal wiring in its place.
+routing, top layer     A fault of the check (``tool:``): it counts the 36 signal bond pads on TopMetal2 as nets above
+                       Metal5, and ``make signal-layers`` checks the signal wiring in its place.
 =====================  ===============================================================================================
+
+Every other check of the whole run passes: the bench, the gate-level runs on both netlists from all four start states, coverage, mutants and the goals among them. The bench's five runs take about 70 s, over the 40 s that the sign-off command asks of a bench and reports as a note. Seven of the 50 mutants survive, each listed with its reason in the run records.
 
 The hand-off adds two findings of its own. The final DEF, and so the abstract, has no pin on two of the 38 supply bond pads, as the pad table says. The pads' Liberty limits the load of the output pads below the 10 pF that the chip is timed into, as `Board timing`_ says.
 
 The receiver itself has the following known weaknesses, found in the bit-true model's traces and the bench:
 
-* Two overlapping bursts whose antenna gains are nearly orthogonal are decoded one after the other, not jointly, because the earlier burst decodes alone before the later one enters the pass window. The model does the same.
+* Two overlapping bursts whose antenna gains are nearly orthogonal are decoded one after the other, not jointly, because the earlier burst decodes alone before the later one enters the pass window. The model does the same, and the specification's pass order asks for it.
+* Two equal bursts 100 samples apart on one channel with antenna gains correlated at 0.6 to 0.9 are never decoded: in 45 draws of the later burst's gains (``python3 model/pair_probe.py``) the 27 correlated ones decode neither burst, and of the 18 independent ones 11 decode both alone and 7 neither. None decodes jointly (design-review row I5).
 * At the newest edge of the pass window the detector cannot see a main peak just beyond it, so sidelobes 8 to 24 samples before a burst become candidates while the burst enters the window. Each fails once and takes a failure-table entry.
 * A sidelobe within 15/16 of its main peak also becomes the second candidate of its own burst. With a second burst's gains 0.6 to 0.9 correlated with the first, such a sidelobe failed, and its failure entry hid the real burst until it left the window.
 * A weaker user more than about 6 dB below the stronger one loses precision in the joint trellis and is decoded only on the residual after the stronger one is cancelled. The stronger burst of the workload's AIS 2 pair, one sample ahead of a burst 8 dB weaker, decodes alone only narrowly.
