@@ -284,7 +284,7 @@ The checks added for the lane rules were seen to fail on a copy of the bench wit
 Run time
 --------
 
-The bench needs about 70 ms of simulated time, 62 ms of it in the workload run, which needs two whole slots for the pass figures and a little more for the joint pair of slot 1. The sign-off command measured 64 s for the five runs in the third mutant round's bench check (bench of commit 0446b3b, folder ``build/signoff/mut3``) and 68 s in the ninth whole run, each beside other jobs, and 55 s in an earlier check, against the 40 s that it asks of a bench. Before the workload was shortened it measured 93 s.
+The bench needs about 70 ms of simulated time, 62 ms of it in the workload run, which needs two whole slots for the pass figures and a little more for the joint pair of slot 1. The sign-off command measured 64 s for the five runs in the third mutant round's bench check (bench of commit 0446b3b, folder ``build/signoff/mut3``) 68 s in the ninth whole run and 93 s in the tenth, each beside other jobs, and 55 s in an earlier check, against the 40 s that it asks of a bench. Before the workload was shortened it measured 93 s.
 
 A profile of the shortened workload on the frozen RTL (instruction counts from callgrind, with wall-time shares from perf in agreement) puts about 77 % of the time in the 213 gated clocks of the elastic-buffer rows (128), the FIFO rows (64) and the other gated units. Verilator evaluates every latch model on every time step, and a simulated microsecond holds about 277 steps, the core clock's and both edges of the four lane clocks. The testbench's own work, the drifting lane clocks included, is under 6 %. The figures below come from copies of the frozen RTL (d5d1a1a), each built as the sign-off command builds the bench and run on the shortened workload, the best of two to five runs:
 
