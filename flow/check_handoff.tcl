@@ -126,6 +126,99 @@ foreach {view pins} $view_pins {
   puts "Hand-off check: $view has [dict size $pins] pins, $missing faults against the netlist ports"
 }
 
+# Check that every pad of the netlist has a pin on its bond pad, in the final
+# DEF and in the abstract: a port of its own whose one shape is the bond pad.
+# The DEF gives the bond pads' places. A signal pad's pin is its port, a supply
+# pad's one port of its supply pin.
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set bond_master [[ord::get_db] findMaster bondpad_70x70]
+set bond_half [expr {[$bond_master getWidth] / 2.0 / $microns}]
+set bond_size [list [$bond_master getWidth] [$bond_master getHeight]]
+set pin_centres [dict create]
+if {$master ne "NULL"} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      set boxes [$mpin getGeometry]
+      if {[llength $boxes] != 1} continue
+      set box [lindex $boxes 0]
+      if {[[$box getTechLayer] getName] eq "TopMetal2" && [list [$box getDX] [$box getDY]] eq $bond_size} {
+        dict lappend pin_centres [$mterm getName] \
+          [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+      }
+    }
+  }
+}
+set bond_centres [dict create]
+set def_pin_centres [dict create]
+set def_file [open $::env(FINAL_DEF)]
+set def_units 0
+set in_pins 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \)} $line -> die_x die_y]} continue
+  if {[regexp {^\s*- IO_BOND_(\S+) bondpad_70x70 \+ \w+ \( (-?\d+) (-?\d+) \)} $line -> pad x y]} {
+    dict set bond_centres [string map {\\ {}} $pad] [format "%.3f %.3f" \
+      [expr {double($x - $die_x) / $def_units + $bond_half}] [expr {double($y - $die_y) / $def_units + $bond_half}]]
+    continue
+  }
+  if {[regexp {^PINS \d+} $line]} { set in_pins 1 }
+  if {[regexp {^END PINS} $line]} { set in_pins 0 }
+  if {!$in_pins} continue
+
+  # Each port of a pin: its shapes, then its place
+  if {[regexp {^\s*- \S+ \+ NET (\S+)} $line -> pin_net] || [regexp {\+ PORT} $line]} {
+    set shapes {}
+  }
+  if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+    lappend shapes [list $layer [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  if {[regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+    if {[llength $shapes] == 1} {
+      lassign [lindex $shapes 0] layer width height shape_x shape_y
+      set size [list [expr {round($width * $microns / $def_units)}] [expr {round($height * $microns / $def_units)}]]
+      if {$layer eq "TopMetal2" && $size eq $bond_size && $shape_x == 0 && $shape_y == 0} {
+        dict lappend def_pin_centres [string map {\\ {}} $pin_net] [format "%.3f %.3f" \
+          [expr {double($x - $die_x) / $def_units}] [expr {double($y - $die_y) / $def_units}]]
+      }
+    }
+    set shapes {}
+  }
+}
+close $def_file
+if {$def_units == 0 || [dict size $bond_centres] == 0 || [dict size $def_pin_centres] == 0} {
+  lappend faults "final DEF: no units, bond pads or pins read from $::env(FINAL_DEF)"
+}
+set supply_of {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+set pad_count 0
+set pinned 0
+foreach pad [get_cells -filter {ref_name =~ sg13g2_IOPad*} *] {
+  set pad_name [get_full_name $pad]
+  set cell_name [get_property $pad ref_name]
+  incr pad_count
+  if {[dict exists $supply_of $cell_name]} {
+    set pin_name [dict get $supply_of $cell_name]
+  } else {
+    set pin_name [get_full_name [get_nets -of_objects [get_pins $pad_name/pad]]]
+  }
+  if {![dict exists $bond_centres $pad_name]} {
+    lappend faults "final DEF: pad $pad_name has no bond pad"
+    continue
+  }
+  set centre [dict get $bond_centres $pad_name]
+  set found 1
+  foreach {view centres} [list heligoland.lef $pin_centres "final DEF" $def_pin_centres] {
+    if {![dict exists $centres $pin_name] || [lsearch -exact [dict get $centres $pin_name] $centre] < 0} {
+      lappend faults "$view: pad $pad_name has no pin $pin_name on its bond pad at ($centre) um"
+      set found 0
+    }
+  }
+  incr pinned $found
+}
+if {$pad_count == 0} {
+  lappend faults "heligoland.v: no pads found"
+}
+puts "Hand-off check: the final DEF and heligoland.lef have a pin on the bond pad of $pinned of $pad_count pads"
+
 # Constraints of each mode
 foreach mode $modes {
   read_view $mode.sdc {read_sdc -mode $mode $handoff/$mode.sdc}

@@ -30,7 +30,7 @@ handoff: $(HANDOFF_VIEWS)
 
 handoff-check: flow/check_handoff.tcl design.json
 	@mkdir -p $(HANDOFF_WORK)
-	(HANDOFF_DIR=$(HANDOFF) $(HANDOFF_CHECK_CMD) flow/check_handoff.tcl 2>&1; echo "Exit status $$?") \
+	(HANDOFF_DIR=$(HANDOFF) FINAL_DEF=$(FLOW)/final.def $(HANDOFF_CHECK_CMD) flow/check_handoff.tcl 2>&1; echo "Exit status $$?") \
 	  | tee $(HANDOFF_WORK)/handoff_check.log | grep --line-buffered -E '^(Hand-off check|Exit status)'
 	grep -q '^Exit status 0$$' $(HANDOFF_WORK)/handoff_check.log && grep -q '^Hand-off check: PASS$$' $(HANDOFF_WORK)/handoff_check.log \
 	  || (tail -20 $(HANDOFF_WORK)/handoff_check.log; exit 1)

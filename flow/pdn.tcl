@@ -7,8 +7,10 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring on the top metals, fed from the supply pads on every side
-define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+# Core ring on the top metals, fed from the supply pads on every side. The grid
+# gets no pins of its own: pdngen would take one of the bond pads' pins of each
+# net for its own pin on the grid, and the die's supply pins are its bond pads.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 
