@@ -41,8 +41,9 @@ $(FLOW)/2_pdn.odb: $(FLOW)/1_floorplan.odb flow/pdn.tcl $(COMMON)
 	grep 'PSM-0040' $(FLOW)/2_pdn.log
 
 global_place: $(FLOW)/3_global_place.odb
-$(FLOW)/3_global_place.odb: $(FLOW)/2_pdn.odb flow/global_place.tcl flow/timing_setup.tcl constraints/func.sdc $(COMMON)
+$(FLOW)/3_global_place.odb: $(FLOW)/2_pdn.odb flow/global_place.tcl flow/spares.tcl flow/timing_setup.tcl constraints/func.sdc $(COMMON)
 	$(STAGE) flow/global_place.tcl > $(FLOW)/3_global_place.log 2>&1 || (tail -20 $(FLOW)/3_global_place.log; exit 1)
+	grep -E '^Spares: [0-9]' $(FLOW)/3_global_place.log
 	grep 'worst slack' $(FLOW)/3_global_place.log | tail -2
 
 stitch: $(FLOW)/4_stitch.odb

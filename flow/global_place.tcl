@@ -8,6 +8,9 @@ set_effort $::env(FLOW_EFFORT)
 
 global_placement -timing_driven -density $::place_density
 
+# Spare cells for metal-only changes, placed among the logic
+source flow/spares.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -42,3 +42,12 @@ set ::signal_layers Metal2-Metal5
 # Placement
 set ::place_density 0.6
 set ::dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+
+# Spare cells, about 1% of the logic, with two fifths of the groups in the
+# units that a metal-only fix is most likely to touch
+set ::spare_fraction 0.01
+set ::spare_unit_share 0.4
+set ::spare_units {u_core.u_det.* detector u_core.u_dem.* demodulator u_core.u_seq.* sequencer u_core.u_regs.* registers}
+set ::spare_group {sg13g2_tielo sg13g2_tiehi sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1
+                   sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set ::spare_clock core_clk
