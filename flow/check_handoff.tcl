@@ -237,21 +237,37 @@ foreach mode $modes {
 }
 puts "Hand-off check: [llength [get_scenes *]] scenes defined"
 
-# Check that every net of each corner carries parasitics
+# Check that every net of each corner carries parasitics. An output that
+# drives no net, such as a spare gate's, has no wire to annotate.
 foreach corner $corners {
   utl::redirectStringBegin
   report_parasitic_annotation -name $corner -report_unannotated
   set report [utl::redirectStringEnd]
-  set unannotated 0
+  set found 0
   foreach {line count} [regexp -all -inline -line {^Found (\d+) .*unannotated} $report] {
-    incr unannotated $count
+    incr found $count
   }
   if {![regexp -line {^Found \d+ unannotated} $report]} {
     lappend faults "heligoland_$corner.spef: no annotation report:\n$report"
   }
-  puts "Hand-off check: heligoland_$corner.spef leaves $unannotated drivers unannotated"
-  if {$unannotated > 0} {
-    lappend faults "heligoland_$corner.spef:\n$report"
+  set listed 0
+  set open_outputs 0
+  set unannotated {}
+  foreach {line pin_name} [regexp -all -inline -line {^ (\S+)$} $report] {
+    incr listed
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr open_outputs
+    } else {
+      lappend unannotated $pin_name
+    }
+  }
+  puts "Hand-off check: heligoland_$corner.spef leaves [llength $unannotated] drivers unannotated, besides $open_outputs outputs that drive no net"
+  if {$listed != $found} {
+    lappend faults "heligoland_$corner.spef: the report counts $found unannotated drivers and lists $listed"
+  }
+  if {[llength $unannotated] > 0} {
+    lappend faults "heligoland_$corner.spef: unannotated drivers\n[join $unannotated \n]"
   }
 }
 
