@@ -93,7 +93,8 @@ dict for {clock chains} $chains_of {
       odb::dbNet_destroy $tie_net
     }
     $scan_out connect $previous
-    puts "Stitch: chain $chain on $clock holds [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+    set spares [llength [lsearch -all -glob [lmap inst $members { $inst getName }] spare_*]]
+    puts "Stitch: chain $chain on $clock holds [llength $members] flops, $spares of them spares, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
   }
 }
 
