@@ -21,7 +21,7 @@ HANDOFF_START = @mkdir -p $(HANDOFF) $(HANDOFF_WORK); date +%s > $(HANDOFF_WORK)
 HANDOFF_DONE = @echo "Hand-off: $(@F) made, $$(du -h $@ | cut -f1), $$(($$(date +%s) - $$(cat $(HANDOFF_WORK)/$(@F).start))) s"
 
 # Views, their manifest, and one session that reads them all together
-.PHONY: handoff handoff-check pin-timing pad-table
+.PHONY: handoff handoff-check pin-timing pad-table pad-load-table
 handoff: $(HANDOFF_VIEWS)
 	@echo "Hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 	@du -h $(HANDOFF_VIEWS)
@@ -40,6 +40,12 @@ pin-timing: flow/pin_timing.tcl
 	HANDOFF_DIR=$(HANDOFF) $(PIN_TIMING_CMD) flow/pin_timing.tcl > $(HANDOFF_WORK)/pin_timing.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/pin_timing.log; exit 1)
 	grep '^Pin timing:' $(HANDOFF_WORK)/pin_timing.log
+
+# Output pads' delay, transition and margins at the board load, from a build
+# with its whole sign-off run, into the integration guide
+PAD_LOAD_RUN ?= $(error give PAD_LOAD_RUN, the run that made the build)
+pad-load-table: scripts/pad_load_table.py scripts/pad_load_table.tcl
+	python3 scripts/pad_load_table.py $(dir $(FLOW:/=)) --run "$(PAD_LOAD_RUN)" --doc doc/integration.rst
 
 # Pad table of the integration guide, from the final DEF
 pad-table: $(FLOW)/final.def scripts/pad_table.py
