@@ -134,13 +134,19 @@ I4   A burst one sample behind another 8 dB stronger   high      The canceller r
      end over about 25 samples. The residual at the
      weaker burst's end flag was as strong as that
      burst, and its CRC failed.
-I5   Two equal bursts 100 samples apart on ASM 1 with  medium    None in this design. The likely cause, not yet    ``python3 model/pair_probe.py`` repeats the 45
-     antenna gains correlated at 0.6 to 0.9 are never            isolated in the model, is that the detector       draws. The README lists the weakness as open.
-     decoded. Each fails alone under the other, and              estimates each candidate's weights and frequency
-     no joint decode follows. In 45 draws of the                 alone over its own training sequence and start
-     later burst's gains in the model, the 27                    flag, which the other burst overlaps at equal
-     correlated ones decode neither burst, and of the            strength, and with correlated gains the four
-     18 independent ones 11 decode both alone and 7              antennas cannot separate the two. Estimating the
-     neither.                                                    two users' weights jointly would be the next
-                                                                 step.
+I5   Two equal bursts 100 samples apart on ASM 1 with  medium    None in the RTL, so the row stays open. Run 16    ``python3 model/pair_trace.py`` names the first
+     antenna gains correlated at 0.6 to 0.9 are never            traced the cause in the model. The first step     failing step of each draw. ``python3
+     decoded. Each fails alone under the other, and              that goes wrong is detection: under the first     model/pair_probe.py`` repeats the 45 draws, with
+     no joint decode follows. In 45 draws of the                 burst the later one reaches a metric of 43 to 56  ``--partner-search`` and ``--seed 2000`` for the
+     later burst's gains in the model, the 27                    against the threshold of 64, so it never becomes  fix and the new draws (Equal pair on ASM 1: run
+     correlated ones decode neither burst, and of the            a candidate and the pair is never tried           16). The README lists the weakness as open.
+     18 independent ones 11 decode both alone and 7              together. Its estimate at its true start is also
+     neither.                                                    wrong (frequency up to 491 units off, weights
+                                                                 leaning to the first burst's gains). A partner
+                                                                 search on a spatial null of the failed burst, a
+                                                                 model option that is off, decodes the later
+                                                                 burst jointly and the first alone on the
+                                                                 residual in 30 of 45 draws and in 30 of 45 new
+                                                                 draws. As modelled it exceeds the pass budget
+                                                                 with a full window, and it needs a new layout.
 ===  ================================================  ========  ================================================  ================================================

@@ -329,3 +329,66 @@ def pack_weights(weights):
     for m, (wi, wq) in enumerate(weights):
         value |= ((wi & 0xFFF) << 12 | (wq & 0xFFF)) << (24 * m)
     return value
+
+
+# Partner search on a spatial null of a failed candidate
+NULL_BITS = 12
+DECIDED_SYMBOLS = 32
+DECIDED_INIT = 192
+
+
+def pack(samples):
+    word = 0
+    for a, (i, q) in enumerate(samples):
+        word |= ((i & 0xFF) << 8 | (q & 0xFF)) << (16 * a)
+    return word
+
+
+def null_scale(weights):
+    """Shift and reciprocal that turn h^H x into h^H x / E in 1/4096."""
+    energy = sum(wi * wi + wq * wq for wi, wq in weights)
+    top = max(energy.bit_length(), NULL_BITS)
+    recip = min(((1 << (top + 10)) - 1) // max(energy, 1), (1 << 11) - 1)
+    return top, recip
+
+
+def null_word(word, weights, top, recip):
+    """One history word with the part along the weights removed, x - h (h^H x) / E."""
+    x = unpack(word)
+    acc = [0, 0]
+    for m in range(4):
+        pr, pi = cmul(x[m], weights[m], True)
+        acc[0] += pr
+        acc[1] += pi
+    c = [saturate(v >> (top - NULL_BITS), 12) for v in acc]
+    q = [saturate((v * recip) >> 10, 12) for v in c]
+    out = []
+    for m in range(4):
+        pr, pi = cmul(weights[m], q, False)
+        out.append((saturate(x[m][0] - ((pr + 2048) >> 12), 8), saturate(x[m][1] - ((pi + 2048) >> 12), 8)))
+    return pack(out)
+
+
+def null_words(words, weights, first, count):
+    """Copy of the history with words first .. first + count - 1 nulled."""
+    top, recip = null_scale(weights)
+    nulled = list(words)
+    for j in range(count):
+        n = (first + j) % HIST_SIZE
+        nulled[n] = null_word(words[n], weights, top, recip)
+    return nulled
+
+
+def decided_weights(words, start, freq, levels, symbols=DECIDED_SYMBOLS):
+    """Weight pass over a decoded burst's first symbols, with its decided levels."""
+    wacc = [[DECIDED_INIT, DECIDED_INIT] for _ in range(4)]
+    phase = 0
+    for j in range(4 * symbols):
+        y = unpack(words[(start + j) % HIST_SIZE])
+        ref = reference(phase)
+        for a in range(4):
+            pr, pi = cmul(y[a], ref, True)
+            wacc[a][0] += pr >> 4
+            wacc[a][1] += pi >> 4
+        phase = (phase + freq + 4096 * levels[j >> 2]) & 0xFFFF
+    return [(saturate(wi >> 8, 12), saturate(wq >> 8, 12)) for wi, wq in wacc]

@@ -8,6 +8,7 @@ from multiprocessing import Pool
 
 import numpy as np
 
+import receiver
 import stimulus
 
 # Lane samples that carry the ASM 1 pair of the workload through its passes
@@ -25,9 +26,9 @@ def later_gains(first, rho, rng):
     return gains
 
 
-def draw(number, random_draws):
+def pair_case(number, random_draws, seed=1000):
     # Build the workload's lanes with one draw of the later burst's gains
-    rng = np.random.default_rng(1000 + number)
+    rng = np.random.default_rng(seed + number)
     name, params, bursts, note, dense = stimulus.case_workload()
     bursts = [b for b in bursts if b.channel != 2 or b.start < stimulus.SLOT_SAMPLES]
     first = next(b for b in bursts if b.name == "asm1 first")
@@ -40,6 +41,12 @@ def draw(number, random_draws):
         rho = rng.uniform(0.6, 0.9)
         later.gains = later_gains(first.gains, rho, rng)
     first.joint = later.joint = True
+    return name, params, bursts, first, later, rho
+
+
+def draw(number, random_draws, seed=1000, partner=False):
+    name, params, bursts, first, later, rho = pair_case(number, random_draws, seed)
+    receiver.PARTNER_SEARCH = partner
 
     # Run the model and keep its verdict on the two bursts
     text = io.StringIO()
@@ -58,18 +65,25 @@ def draw(number, random_draws):
     return number, rho, outcome
 
 
+def draw_job(job):
+    return draw(*job)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw the later gains of the workload's ASM 1 pair")
     parser.add_argument("--draws", type=int, default=45)
     parser.add_argument("--random", type=int, default=18, help="draws with independent gains")
+    parser.add_argument("--seed", type=int, default=1000, help="seed of draw 0, one more for each draw")
+    parser.add_argument("--partner-search", action="store_true",
+                        help="search for a partner behind a failed candidate on a spatial null of its weights")
     parser.add_argument("--jobs", type=int, default=8)
     arguments = parser.parse_args()
 
     # Run the draws side by side
     tally = {}
     with Pool(arguments.jobs) as pool:
-        jobs = [(n, arguments.random) for n in range(arguments.draws)]
-        for number, rho, outcome in pool.starmap(draw, jobs):
+        jobs = [(n, arguments.random, arguments.seed, arguments.partner_search) for n in range(arguments.draws)]
+        for number, rho, outcome in pool.imap(draw_job, jobs):
             kind = "random" if rho is None else "rho %.2f" % rho
             print("draw %2d (%s): first %s, later %s" % (number, kind, outcome[0], outcome[1]), flush=True)
             if "joint" in outcome:
@@ -83,7 +97,9 @@ def main():
             tally[verdict] = tally.get(verdict, 0) + 1
 
     # Print the tally
-    print("probe: %d draws, %s" % (arguments.draws, ", ".join("%s %d" % item for item in sorted(tally.items()))))
+    option = "on" if arguments.partner_search else "off"
+    counts = ", ".join("%s %d" % item for item in sorted(tally.items()))
+    print("probe: %d draws from seed %d, partner search %s, %s" % (arguments.draws, arguments.seed, option, counts))
 
 
 if __name__ == "__main__":

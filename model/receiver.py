@@ -23,6 +23,14 @@ ESTIMATE_CYCLES = 225
 DEMOD_EXTRA = 40
 CANCEL_EXTRA = 40
 
+# Partner search behind a failed candidate, off in the design as built. The
+# latencies are estimates: two cycles a word while the rescan runs on nulled
+# words, three a read while the partner is estimated on them, and one a word
+# for the weight pass over the partner's decided levels.
+PARTNER_SEARCH = False
+NULL_SETUP = 40
+DECIDED_CYCLES = 4 * detector.DECIDED_SYMBOLS + 40
+
 
 def pack(samples):
     word = 0
@@ -39,12 +47,48 @@ class ModelEngine:
         self.threshold = threshold
         self.levels = None
         self.users = None
+        self.partner = False
 
     def detect(self, chan, first, count, excluded):
-        found, _ = detector.detect(self.words[chan], first, count, self.threshold, excluded)
+        found, metrics = detector.detect(self.words[chan], first, count, self.threshold, excluded)
+        cycles = count + RESCAN_EXTRA + ESTIMATE_CYCLES * len(found)
+        self.partner = False
+        if PARTNER_SEARCH and not found:
+            found, extra = self.partner_search(chan, first, count, metrics, excluded)
+            cycles += extra
         cands = [dict(start=c["start"], freq=c["freq"], polarity=c["polarity"], weight=c["weights"],
                       metric=c["metric"]) for c in found]
-        return cands, count + RESCAN_EXTRA + ESTIMATE_CYCLES * len(cands)
+        return cands, cycles
+
+    def partner_search(self, chan, first, count, metrics, excluded):
+        # Take the dominant peak only when it failed alone
+        peaks = [i for i in range(1, len(metrics) - 1) if metrics[i] >= metrics[i - 1] and metrics[i] > metrics[i + 1]]
+        if not peaks:
+            return [], 0
+        top = max(peaks, key=lambda i: metrics[i])
+        start = (first + top) % sequencer.HIST_SIZE
+        if metrics[top] < self.threshold or not excluded(start, False) or excluded(start, True):
+            return [], 0
+
+        # Estimate it, null its weights and rescan the window
+        words = self.words[chan]
+        failed = detector.estimate(words, start, metrics[top])
+        extended = count + detector.SIDELOBE_SPAN
+        nulled = detector.null_words(words, failed["weights"], first - 1, extended + 131 + detector.GUARD)
+        metrics = detector.rescan_metrics(nulled, first, extended)
+        cycles = NULL_SETUP + ESTIMATE_CYCLES + 2 * (extended + detector.GUARD) + RESCAN_EXTRA
+
+        # Take the strongest peak inside the window as the partner
+        # The rescan runs past the window's newest start, so that a partner
+        # entering the window does not put its sidelobes forward first.
+        chosen, _ = detector.select(metrics, first, self.threshold, excluded)
+        chosen = [c for c in chosen[:1] if c["index"] < count
+                  and abs(sequencer.signed11(c["start"] - failed["start"])) >= detector.MIN_SEP]
+        if not chosen:
+            return [], cycles
+        self.partner = True
+        partner = detector.estimate(nulled, chosen[0]["start"], chosen[0]["metric"])
+        return [partner, failed], cycles + ESTIMATE_CYCLES + 2 * 163
 
     def demod(self, chan, cands):
         hist = [detector.unpack(w) for w in self.words[chan]]
@@ -59,7 +103,14 @@ class ModelEngine:
                                 freq=tracked[u]))
             # Cancel with the tracked frequency
             self.users[u] = dict(self.users[u], freq=tracked[u])
-        return results, 2 * steps + DEMOD_EXTRA
+        cycles = 2 * steps + DEMOD_EXTRA
+
+        # Give a decoded partner its own weights back for the canceller
+        if self.partner and results[0]["done"] and results[0]["crc_ok"]:
+            weights = detector.decided_weights(self.words[chan], self.users[0]["start"], tracked[0], self.levels[0])
+            self.users[0] = dict(self.users[0], weight=weights)
+            cycles += DECIDED_CYCLES
+        return results, cycles
 
     def cancel(self, chan, cands, results, mask):
         hist = [detector.unpack(w) for w in self.words[chan]]
@@ -71,14 +122,14 @@ class ModelEngine:
         return 2 * words + CANCEL_EXTRA
 
 
-def receive(writes, threshold=detector.DEFAULT_THRESHOLD, run=True):
+def receive(writes, threshold=detector.DEFAULT_THRESHOLD, run=True, engine=None):
     """writes: history writes in time order, each (index, [word of channel 0..3]).
 
     Returns the messages in FIFO order (each a list of 32-bit words) and the
     figures pass_cycles (longest pass) and slot_passes (fewest passes of any
     channel in one whole slot, None before two slot ticks).
     """
-    engine = ModelEngine(threshold)
+    engine = engine or ModelEngine(threshold)
     seq = sequencer.Sequencer()
     messages = []
     slot_counts = []
