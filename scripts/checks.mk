@@ -35,3 +35,8 @@ gray-excerpt: scripts/check_gray.py
 	  python3 scripts/check_gray.py $(FLOW)/reports/9_gray.txt || echo "CHECK FAILED"; echo; \
 	  cat $(FLOW)/reports/9_gray.txt; } > $(GRAY_EXCERPT)
 	! grep -q "CHECK FAILED" $(GRAY_EXCERPT)
+
+# Each listed mutant against the unit test that must catch it
+.PHONY: mutant-tests
+mutant-tests:
+	python3 tests/mutants/run.py --jobs $(THREADS)

@@ -51,7 +51,7 @@ def exclusion_table(entries):
     return table
 
 
-def run_rtl(binary, name, words, first, count, threshold, table, refuse, seed):
+def run_rtl(binary, name, words, first, count, threshold, table, refuse, seed, passes=1):
     folder = os.path.join(BUILD, "cases", name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "hist.hex"), "w") as f:
@@ -62,28 +62,39 @@ def run_rtl(binary, name, words, first, count, threshold, table, refuse, seed):
     if COVERAGE and not isinstance(binary, list):
         command = command + [f"+verilator+coverage+file+{folder}/coverage.dat"]
     result = subprocess.run(command + [f"+hist={folder}/hist.hex", f"+excl={folder}/excl.hex", f"+first={first}",
-                             f"+count={count}", f"+threshold={threshold}", f"+refuse={refuse}", f"+seed={seed}"],
+                             f"+count={count}", f"+threshold={threshold}", f"+refuse={refuse}", f"+seed={seed}",
+                             f"+passes={passes}"],
                             capture_output=True, text=True, timeout=600)
     out = result.stdout
     if result.returncode != 0 or "CYCLES" not in out:
         raise RuntimeError(f"{name}: bench failed\n{out}\n{result.stderr}")
-    cands = []
-    info = {}
+
+    # Collect one list of candidates and one set of counts per pass
+    results = []
+    after = {}
     for line in out.splitlines():
         words_ = line.split()
+        if not words_:
+            continue
         if words_[0] == "CAND":
             v = [int(x) for x in words_[1:]]
-            cands.append({"start": v[1], "freq": v[2], "polarity": v[3], "metric": v[4],
-                          "weights": [(v[5 + 2 * m], v[6 + 2 * m]) for m in range(4)]})
+            results[-1][0].append({"start": v[1], "freq": v[2], "polarity": v[3], "metric": v[4],
+                                   "weights": [(v[5 + 2 * m], v[6 + 2 * m]) for m in range(4)]})
         elif words_[0] == "CYCLES":
-            info = {"total": int(words_[2]), "scan": int(words_[4]), "reads": int(words_[6]),
-                    "lookups": int(words_[8])}
-        elif words_[0] in ("IDLE_ERRORS", "IDLE_ERRORS_AFTER"):
-            info[words_[0]] = int(words_[1])
-            if len(words_) > 2:
-                info["wrong_chan"] = int(words_[3])
-                info["unknown"] = int(words_[5])
-    return cands, info
+            results.append(([], {"total": int(words_[2]), "scan": int(words_[4]), "reads": int(words_[6]),
+                                 "lookups": int(words_[8])}))
+        elif words_[0] == "IDLE_ERRORS":
+            results[-1][1].update(IDLE_ERRORS=int(words_[1]), wrong_chan=int(words_[3]), unknown=int(words_[5]))
+        elif words_[0] == "IDLE_ERRORS_AFTER":
+            after["IDLE_ERRORS_AFTER"] = int(words_[1])
+        elif words_[0] == "CAND_ERRORS":
+            after["order"] = int(words_[2])
+            after["masked"] = int(words_[4])
+    if len(results) != passes:
+        raise RuntimeError(f"{name}: {len(results)} passes reported, {passes} run\n{out}")
+    for _, info in results:
+        info.update(after)
+    return results
 
 
 def truth_check(cand, user):
@@ -159,6 +170,10 @@ def case_list(rng):
                       first=300, count=1017, latency=2, refuse=10, simulator="four_state"))
     cases.append(dict(name="short_window", users=[dict(start=700, amplitude=30, offset_hz=0.0, gains=g(rng))],
                       first=690, count=20, latency=2, refuse=30))
+    cases.append(dict(name="two_passes",
+                      users=[dict(start=600, amplitude=30, offset_hz=800.0, gains=GAINS_A),
+                             dict(start=900, amplitude=30, offset_hz=-1500.0, gains=GAINS_B, polarity=1)],
+                      first=400, count=1017, latency=3, refuse=15, expect=2, passes=2))
     return cases
 
 
@@ -191,10 +206,25 @@ def random_exclusions(words, case, rng):
 
 
 def main():
-    binaries = {lat: build(lat) for lat in (2, 3)}
-    binaries["four_state"] = build_four_state()
+    cases = case_list(np.random.default_rng(20261223)) + random_cases(int(os.environ.get("DET_RANDOM", "24")))
+
+    # Keep only the cases named in DET_CASES, when it is set
+    chosen = [n for n in os.environ.get("DET_CASES", "").split(",") if n]
+    if chosen:
+        unknown = sorted(set(chosen) - {c["name"] for c in cases})
+        if unknown:
+            print(f"FAILED: no case named {', '.join(unknown)}")
+            return 1
+        cases = [c for c in cases if c["name"] in chosen]
+        print(f"running {len(cases)} of the cases: {', '.join(c['name'] for c in cases)}", flush=True)
+
+    os.makedirs(BUILD, exist_ok=True)
+    kinds = {c.get("simulator", c["latency"]) for c in cases}
+    binaries = {lat: build(lat) for lat in (2, 3) if lat in kinds}
+    if "four_state" in kinds:
+        binaries["four_state"] = build_four_state()
     failures = []
-    for case in case_list(np.random.default_rng(20261223)) + random_cases(int(os.environ.get("DET_RANDOM", "24"))):
+    for case in cases:
         name = case["name"]
         threshold = case.get("threshold", detector.DEFAULT_THRESHOLD)
         rng = np.random.default_rng(case.get("seed", 1))
@@ -210,35 +240,47 @@ def main():
             return bool(table[start] & (2 if second else 1))
 
         model, _ = detector.detect(words, case["first"], case["count"], threshold, lookup)
-        cands, info = run_rtl(binaries[case.get("simulator", case["latency"])], name, words, case["first"], case["count"], threshold,
-                              table, case["refuse"], seed=len(name))
-        print(f"{name}: latency {case['latency']}, {case['refuse']}% refused, threshold {threshold}, "
-              f"{len(excluded)} failed starts, {info['lookups']} lookups, {len(cands)} candidates, "
-              f"rescan {info['scan']} cycles, total {info['total']} cycles, {info['reads']} reads", flush=True)
+        passes = case.get("passes", 1)
+        results = run_rtl(binaries[case.get("simulator", case["latency"])], name, words, case["first"], case["count"],
+                          threshold, table, case["refuse"], seed=len(name), passes=passes)
         problems = []
-        if info.get("IDLE_ERRORS", 1) or info.get("IDLE_ERRORS_AFTER", 1) or info.get("wrong_chan", 1):
-            problems.append("bus not zero while idle, or wrong channel")
-        if info.get("unknown", 1):
-            problems.append(f"outputs unknown in {info.get('unknown')} cycles")
-        if info["lookups"] != len(asked):
-            problems.append(f"{info['lookups']} failure-table lookups, the model makes {len(asked)}")
-        strip = [{k: m[k] for k in ("start", "freq", "polarity", "metric", "weights")} for m in model]
-        if cands != strip:
-            problems.append(f"RTL differs from the model\n  rtl   {cands}\n  model {strip}")
-        expect = case.get("expect", 1)
-        if expect is not None and len(cands) != expect:
-            problems.append(f"expected {expect} candidates, got {len(cands)}")
-        order = case.get("order", list(range(len(case["users"]))))
-        if case.get("truth", True):
-            for cand, u in zip(cands, order):
-                ok, summary, notes = truth_check(cand, case["users"][u])
-                print(f"  candidate at {cand['start']}: {summary}", flush=True)
-                if not ok:
-                    problems.extend(notes)
-        else:
-            for cand in cands:
-                print(f"  candidate at {cand['start']} (bursts at "
-                      f"{', '.join(str(u['start']) for u in case['users'])})", flush=True)
+
+        # Judge every pass against the same model result, since the window and table do not change
+        for number, (cands, info) in enumerate(results):
+            label = name if passes == 1 else f"{name}, pass {number + 1}"
+            print(f"{label}: latency {case['latency']}, {case['refuse']}% refused, threshold {threshold}, "
+                  f"{len(excluded)} failed starts, {info['lookups']} lookups, {len(cands)} candidates, "
+                  f"rescan {info['scan']} cycles, total {info['total']} cycles, {info['reads']} reads", flush=True)
+            if info.get("IDLE_ERRORS", 1) or info.get("IDLE_ERRORS_AFTER", 1) or info.get("wrong_chan", 1):
+                problems.append("bus not zero while idle, or wrong channel")
+            if info.get("unknown", 1):
+                problems.append(f"outputs unknown in {info.get('unknown')} cycles")
+            if info["lookups"] != len(asked):
+                problems.append(f"{info['lookups']} failure-table lookups, the model makes {len(asked)}")
+            strip = [{k: m[k] for k in ("start", "freq", "polarity", "metric", "weights")} for m in model]
+            if cands != strip:
+                problems.append(f"RTL differs from the model\n  rtl   {cands}\n  model {strip}")
+            expect = case.get("expect", 1)
+            if expect is not None and len(cands) != expect:
+                problems.append(f"expected {expect} candidates, got {len(cands)}")
+            order = case.get("order", list(range(len(case["users"]))))
+            if case.get("truth", True):
+                for cand, u in zip(cands, order):
+                    ok, summary, notes = truth_check(cand, case["users"][u])
+                    print(f"  candidate at {cand['start']}: {summary}", flush=True)
+                    if not ok:
+                        problems.extend(notes)
+            else:
+                for cand in cands:
+                    print(f"  candidate at {cand['start']} (bursts at "
+                          f"{', '.join(str(u['start']) for u in case['users'])})", flush=True)
+
+        # Check candidate 1's valid bit and masking over the whole run
+        info = results[-1][1]
+        if info.get("order", 1):
+            problems.append(f"candidate 1 valid without candidate 0 in {info.get('order')} cycles")
+        if info.get("masked", 1):
+            problems.append(f"candidate 1 fields not zero while it is not valid in {info.get('masked')} cycles")
         for p in problems:
             print(f"  FAIL {p}", flush=True)
         if problems:
@@ -246,7 +288,7 @@ def main():
     if failures:
         print(f"FAILED: {', '.join(failures)}")
         return 1
-    print("PASSED: every case")
+    print("PASSED: every case" if not chosen else f"PASSED: the {len(cases)} cases run")
     return 0
 
 

@@ -19,6 +19,7 @@ module tb_detector
   int                        threshold_arg;
   int                        refuse_percent;
   int                        seed;
+  int                        passes;
 
   // detector ports
   logic                               start;
@@ -120,6 +121,8 @@ module tb_detector
   int unknown_cycles = 0;
   int wrong_chan = 0;
   int lookups = 0;
+  int order_errors = 0;
+  int masked_errors = 0;
 
   always_ff @(posedge clk) begin
     if (!rst && u_det.state == u_det.IDLE) begin
@@ -134,6 +137,16 @@ module tb_detector
     if (query_valid) begin
       lookups <= lookups + 1;
     end
+
+    // Check candidate 1 against its valid bit in every cycle
+    if (!rst && cand_valid[1] && !cand_valid[0]) begin
+      order_errors <= order_errors + 1;
+    end
+    if (!rst && !cand_valid[1] && (cand_start[2*HIST_INDEX_BITS-1:HIST_INDEX_BITS] != '0
+        || cand_freq[2*FREQ_BITS-1:FREQ_BITS] != '0 || cand_polarity[1] || cand_weight[2*4*2*WEIGHT_BITS-1:4*2*WEIGHT_BITS] != '0
+        || cand_metric[31:16] != '0)) begin
+      masked_errors <= masked_errors + 1;
+    end
     if (!rst && $isunknown({query_valid, query_start, query_second, hist_req, hist_chan, hist_addr, cmul_valid,
                             cmul_conj_b, cmul_a, cmul_b, done, cand_valid, cand_start, cand_freq, cand_polarity,
                             cand_weight, cand_metric})) begin
@@ -141,10 +154,12 @@ module tb_detector
     end
   end
 
-  // Run one pass and report
+  // Run the passes and report each
   int cycles;
   int scan_cycles;
   int reads = 0;
+  int reads_before;
+  int lookups_before;
 
   always_ff @(posedge clk) begin
     if (hist_grant) begin
@@ -162,6 +177,7 @@ module tb_detector
     if (!$value$plusargs("threshold=%d", threshold_arg)) $fatal(1, "no +threshold");
     if (!$value$plusargs("refuse=%d", refuse_percent)) refuse_percent = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("passes=%d", passes)) passes = 1;
     void'($urandom(seed));
     $readmemh(hist_file, memory);
     $readmemh(excl_file, exclusion);
@@ -172,34 +188,46 @@ module tb_detector
     repeat (4) @(posedge clk);
     rst = 1'b0;
     repeat (3) @(posedge clk);
-    start = 1'b1;
-    @(posedge clk);
-    start = 1'b0;
-    cycles = 1;
-    scan_cycles = 0;
-    while (!done) begin
-      @(posedge clk);
-      cycles = cycles + 1;
-      if (scan_cycles == 0 && u_det.state != u_det.SCAN) begin
-        scan_cycles = cycles;
-      end
-      if (cycles > 20000) $fatal(1, "no done after 20000 cycles");
-    end
-    $display("CYCLES total %0d scan %0d reads %0d lookups %0d", cycles, scan_cycles, reads, lookups);
-    $display("IDLE_ERRORS %0d WRONG_CHAN %0d UNKNOWN %0d", idle_errors, wrong_chan, unknown_cycles);
-    $display("VALID %0d", cand_valid);
-    for (int k = 0; k < 2; k++) begin
-      if (cand_valid[k]) begin
-        $write("CAND %0d %0d %0d %0d %0d", k, cand_start[11*k +: 11], $signed(cand_freq[16*k +: 16]),
-               cand_polarity[k], cand_metric[16*k +: 16]);
-        for (int m = 0; m < 4; m++) begin
-          $write(" %0d %0d", $signed(cand_weight[96*k + 24*m + 12 +: 12]), $signed(cand_weight[96*k + 24*m +: 12]));
+    for (int p = 0; p < passes; p++) begin
+      reads_before = reads;
+      lookups_before = lookups;
+
+      // Drive start between rising edges, because a change at the edge races the detector's flops
+      @(negedge clk);
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      cycles = 0;
+      scan_cycles = 0;
+      while (!done) begin
+        @(posedge clk);
+        cycles = cycles + 1;
+        if (scan_cycles == 0 && u_det.state != u_det.SCAN) begin
+          scan_cycles = cycles;
         end
-        $write("\n");
+        if (cycles > 20000) $fatal(1, "no done after 20000 cycles");
       end
+      $display("CYCLES total %0d scan %0d reads %0d lookups %0d", cycles, scan_cycles, reads - reads_before,
+               lookups - lookups_before);
+      $display("IDLE_ERRORS %0d WRONG_CHAN %0d UNKNOWN %0d", idle_errors, wrong_chan, unknown_cycles);
+      $display("VALID %0d", cand_valid);
+      for (int k = 0; k < 2; k++) begin
+        if (cand_valid[k]) begin
+          $write("CAND %0d %0d %0d %0d %0d", k, cand_start[11*k +: 11], $signed(cand_freq[16*k +: 16]),
+                 cand_polarity[k], cand_metric[16*k +: 16]);
+          for (int m = 0; m < 4; m++) begin
+            $write(" %0d %0d", $signed(cand_weight[96*k + 24*m + 12 +: 12]), $signed(cand_weight[96*k + 24*m +: 12]));
+          end
+          $write("\n");
+        end
+      end
+
+      // Leave the detector idle for a while before the next start
+      repeat (7) @(posedge clk);
     end
     repeat (5) @(posedge clk);
     $display("IDLE_ERRORS_AFTER %0d", idle_errors);
+    $display("CAND_ERRORS order %0d masked %0d", order_errors, masked_errors);
     $finish;
   end
 

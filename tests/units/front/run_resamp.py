@@ -88,6 +88,11 @@ def check(name, blocks, gain, expect_errors):
         if int(event[2]) != (int(previous[2]) + 1) % 2048:
             fail("history index jumps from %s to %s" % (previous[2], event[2]))
 
+    # check filled at every write, counting that write (Receiver front end, History index)
+    for count, event in enumerate(writes, 1):
+        if int(event[4]) != min(count, 2048):
+            fail("filled %s at write %d (cycle %s), expected %d" % (event[4], count, event[1], min(count, 2048)))
+
     # every epoch starts a slot, alternating between the two macros
     starts = []
     for n, (index, _) in enumerate(expected):

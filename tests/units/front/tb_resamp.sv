@@ -76,7 +76,7 @@ module tb_resamp;
   // log writes, grants, read data and index events
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (wr_valid) $fdisplay(out_fd, "W %0d %0d %h", cycle, wr_index, wr_data);
+    if (wr_valid) $fdisplay(out_fd, "W %0d %0d %h %0d", cycle, wr_index, wr_data, filled);
     if (eng_req && eng_grant) $fdisplay(out_fd, "G %0d %0d %0d %0d %h", cycle, eng_write, eng_chan, eng_addr, eng_wdata);
     if (eng_req && !eng_grant) $fdisplay(out_fd, "N %0d %0d", cycle, eng_addr);
     if (eng_rvalid) $fdisplay(out_fd, "R %0d %h", cycle, eng_rdata);

@@ -131,9 +131,16 @@ class Case:
                     world.newest_abs += 1
                     filled = min(filled + 1, 2048)
                     seq.written(world.newest_abs, filled)
-            elif kind == "P":
-                for _ in range(command[1]):
+            elif kind in ("P", "Q"):
+                for _ in range(command[1] if kind == "P" else 1):
+                    # The sample written during the sweep is in the history that the detector
+                    # scans, but not in the window, which was fixed as the pass started.
+                    if kind == "Q":
+                        world.newest_abs += 1
+                        filled = min(filled + 1, 2048)
                     report = seq.run_pass(world)
+                    if kind == "Q":
+                        seq.written(world.newest_abs, filled)
                     lines.append("D %d %d %d" % (report["chan"], report["first"], report["count"]))
                     starts = report["users"] + [0] * (2 - len(report["users"]))
                     lines.append("U %d %d %d" % ((1 << len(report["users"])) - 1, starts[0], starts[1]))
@@ -266,6 +273,19 @@ def case_reset():
     return case
 
 
+# A write during the pass's expiry sweep leaves that pass's window as it was at the start and
+# counts in the next one, 33 + 128 and then 33 + 129 (Pass sequencer and message FIFO, Search window).
+def case_sweep_write():
+    case = Case("sweep_write")
+    case.burst(0, 100, metric=700)
+    case.burst(1, 150, metric=600)
+    case.do("W", 1200)
+    case.do("Q")
+    case.do("P", 1)
+    case.do("L")
+    return case
+
+
 def case_budget():
     case = Case("budget")
     case.do("T", 1700)
@@ -327,7 +347,7 @@ def case_random(seed):
 
 
 CASES = [case_evictions, case_no_repeat, case_one_apart, case_joint, case_chain, case_expiry,
-         case_reset, case_budget, case_fifo_full, case_slots]
+         case_reset, case_budget, case_fifo_full, case_slots, case_sweep_write]
 
 
 def messages_of(lines):
@@ -364,6 +384,8 @@ PROPERTIES = {
                         and starts(g) == [(0, 200), (0, 1120)],
     "fifo_full": lambda g: counters(g)[3] == 3 and len(messages_of(g)) == 6,
     "slots": lambda g: [l for l in g if l[0] == "L"][0].split()[6:] == ["2", "2", "2", "3"],
+    "sweep_write": lambda g: [l for l in g if l[0] == "D"] == ["D 0 33 128", "D 1 33 129"]
+                             and starts(g) == [(0, 100), (1, 150)],
 }
 
 

@@ -192,6 +192,17 @@ module tb_sequencer;
     end
   endtask
 
+  // start a pass and write one sample during its expiry sweep
+  task automatic run_pass_with_write();
+    fork
+      run_passes(1);
+      begin
+        repeat (4) @(negedge clk);
+        write_samples(1);
+      end
+    join
+  endtask
+
   task automatic log_counters();
     $fdisplay(u_engine.log_file, "L %0d %0d %0d %0d %0d %0d %0d %0d %0d", msg_count, fail_count, fail_evictions,
               msg_drops, pass_max, slot_passes[15:0], slot_passes[31:16], slot_passes[47:32], slot_passes[63:48]);
@@ -242,6 +253,10 @@ module tb_sequencer;
           code = $fscanf(fd, "%d", value);
           $display("run %0d passes", value);
           run_passes(value);
+        end
+        "Q": begin
+          $display("run a pass with a write in its sweep");
+          run_pass_with_write();
         end
         "S": begin
           @(negedge clk);
