@@ -92,12 +92,13 @@ include flow/handoff.mk
 
 # Checks of every landing: sign-off's lock, design, bench, coverage and mutant checks, the flow
 # through placement with its own checks and sign-off's early run, the
-# equivalence of the placed netlist, and the scan and reset checks
+# equivalence of the placed netlist, the scan and reset checks, and the unit
+# tests of the mutants that the top-level bench does not catch
 .PHONY: ci ci-flow function
 function:
 	signoff run signoff/heligoland.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-ci-flow: flow-ci equiv reset-x scan-shift
+ci-flow: flow-ci equiv reset-x scan-shift mutant-tests
 
 # Run the sign-off checks beside the flow, since neither needs the other. The
 # flow's part ends within minutes, and the mutants that follow take most of the

@@ -219,6 +219,24 @@ Routing layers
 
 Signals use Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2 (horizontal) carry only the core ring, the grid and the pad connections. The macros block Metal1 to Metal4, so over a macro only Metal5 is open to signals, between the straps of the macro grid.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates are placed in the base layers so that a later fix can be made in the metal layers alone. They are added after global placement, in groups of eleven cells in one row: a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The number of groups is 1% of the logic cells at global placement, divided by the group size, which gives 89 groups and 979 cells. Three fifths of the groups lie on a regular grid over the whole core, off the macros and their halos. The other two fifths are split evenly over the middle of the detector, demodulator, sequencer and register file, where a fix is most likely. Each unit's share lies on a regular grid over the box that holds the middle 60% of its cells in each direction.
+
+============  ======  ===  =====  ====  =====  ====  ========  ====  =====
+Region        Groups  INV  NAND2  NOR2  AOI21  MUX2  Tie pair  Flop  Cells
+============  ======  ===  =====  ====  =====  ====  ========  ====  =====
+Whole core    53      106  106    106   53     53    53        53    583
+Detector      9       18   18     18    9      9     9         9     99
+Demodulator   9       18   18     18    9      9     9         9     99
+Sequencer     9       18   18     18    9      9     9         9     99
+Registers     9       18   18     18    9      9     9         9     99
+Total         89      178  178    178   89     89    89        89    979
+============  ======  ===  =====  ====  =====  ====  ========  ====  =====
+
+Every gate input is tied to the group's low tie and every gate output is left open. The gates and ties are ``dont_touch``, so that repair neither removes nor resizes them. The flops are not ``dont_touch``, because the tree builder must connect them. Each flop's data input is tied low and its reset input high, its clock is ``core_clk``, and its scan enable is ``scan_en``. The clock tree builder therefore takes every spare flop into the ``core_clk`` tree, and the stitching puts them into the three ``core_clk`` scan chains, so that a spare flop is tested like any other. The stitch stage's log gives the count in each chain.
+
 Power grid
 ----------
 

@@ -184,7 +184,7 @@ In the detector the soft-value window and correlation take about 2,400 cells, th
 Verification
 ------------
 
-Run the unit bench with ``python3 tests/units/detector/run.py``. It builds ``tb_detector`` with Verilator for read latencies 2 and 3 and with Icarus Verilog for one four-state case, renders histories from the AIS burst generator, and checks every candidate field against the model. It also checks that the shared buses are zero while the detector is idle, that the lookups match the model's, and, in the four-state case, that no output bit is unknown in any cycle after reset. Cases with a single burst also check the estimates against the generated burst: start within one sample, frequency within 150 Hz, the right polarity and a weight correlation of at least 0.9. A check fails when the bench does not build, crashes or gives no result.
+Run the unit bench with ``python3 tests/units/detector/run.py``. It builds ``tb_detector`` with Verilator for read latencies 2 and 3 and with Icarus Verilog for one four-state case, renders histories from the AIS burst generator, and checks every candidate field against the model. It also checks that the shared buses are zero while the detector is idle, that the lookups match the model's, and, in the four-state case, that no output bit is unknown in any cycle after reset. In every cycle of every case, ``cand_valid[1]`` must not be set without ``cand_valid[0]``, and candidate 1's fields must read zero while it is not valid. Cases with a single burst also check the estimates against the generated burst: start within one sample, frequency within 150 Hz, the right polarity and a weight correlation of at least 0.9. A check fails when the bench does not build, crashes or gives no result.
 
 ================================  ===============================================================
 Case                              Checks
@@ -204,8 +204,9 @@ four state                        one burst under Icarus Verilog, outputs known 
 short window                      20 starts, 30% of reads refused
 windows of 0, 1 and 2 starts      128 to 130 reads, no peak, no candidate, and the pass ends
 random 0 to 23                    busy windows at thresholds 36 to 52 with random failures
+two passes                        the collided pair run twice, so that the second pass starts with two valid candidates
 ================================  ===============================================================
 
-``DET_RANDOM`` sets the number of random windows (24 by default). A run with 150 passed as well. With ``DET_COVERAGE=1`` in the environment the Verilator builds record line and toggle coverage in each case's folder under ``build/det/cases``. The suite covers every line of ``burst_detector.sv`` except the default of the cosine table, which no index reaches.
+``DET_RANDOM`` sets the number of random windows (24 by default), and ``DET_CASES`` runs only the named cases. A run with 150 passed as well. With ``DET_COVERAGE=1`` in the environment the Verilator builds record line and toggle coverage in each case's folder under ``build/det/cases``. The suite covers every line of ``burst_detector.sv`` except the default of the cosine table, which no index reaches.
 
 ``python3 tests/units/detector/stats.py`` prints the detection figures on this page from the model.

@@ -187,8 +187,9 @@ Test                Cases                                                       
                     from 40 to 2,047, vectors 200 and 250 cycles apart, an epoch   power meter equal to the
                     mark mid-run, the default bin selection                        model, selectivity
 ``run_resamp.py``   channel words across three epoch marks, one run with a block   every history write and index,
-                    missing in the second epoch, random engine reads and writes    slot ticks and errors, every
-                                                                                   engine read, the final memory
+                    missing in the second epoch, random engine reads and writes    ``filled`` at every write, slot
+                                                                                   ticks and errors, every engine
+                                                                                   read, the final memory
 ==================  =============================================================  ==============================
 
 Each test was seen to fail on broken RTL. Without the hold at the epoch mark, the alignment runs fail, the late lanes never join and the stopped lane does not rejoin. When lanes in reset do not hold the others, the lane whose clock starts late misses the first lockstep. When ``align_lost`` also pulses for a lane that leaves lost or in reset, the stopped-clock and framing-error cases fail. Without the pulse for a mark at the wrong index the early-mark case fails, and without the pulse for the last lane leaving the four-lane reset fails. With one twiddle entry off by one LSB, every channelizer case reports a wrong word. With the history index cleared at each epoch mark, the resampler runs report the index jump.

@@ -96,20 +96,21 @@ Verification
 
 The model (``model/sequencer.py``) keeps both tables row by row as the RTL shifts them and gives each pass's cycle count around the engine's latencies. The unit tests run with ``tests/units/sequencer/run.sh``. The FIFO bench checks every cycle against a reference queue. The sequencer bench drives the sequencer and the FIFO with behavioural stand-ins of the detector, demodulator and canceller on gated clocks. Each stand-in checks that its clock runs in every cycle of its work. The bench's log of windows, candidates, cancellations, message words and counters must equal the model's, and each case also checks its own property.
 
-==============  ======================================================================================
-Case            What it shows
-==============  ======================================================================================
-``evictions``   20 failing candidates evict entries and are counted, and the one good burst is reported once
-``no_repeat``   three bursts, each reported once, over passes before and after the cancellations
-``one_apart``   bursts one sample apart, the stronger failing, the other reported
-``joint``       A fails alone, B arrives 100 samples later, and the pair is decoded jointly
-``chain``       three overlapping bursts of falling strength all decode through a release
-``expiry``      a message expires and the same message at the same index 150 slots later is reported
-``reset``       a burst written before a reset is never reported, one written after it is
-``budget``      two users 920 samples apart fit demodulation but not a joint cancellation, so user 0 is cancelled and user 1 is cancelled as a duplicate in a later pass, within 6,500 cycles
-``fifo_full``   messages beyond the FIFO's space are dropped whole and counted
-``slots``       slot pass counts and the clearing of ``pass_max``
-``random_N``    random worlds of 40 bursts with failures, blockers and missing end flags
-==============  ======================================================================================
+================  ======================================================================================
+Case              What it shows
+================  ======================================================================================
+``evictions``     20 failing candidates evict entries and are counted, and the one good burst is reported once
+``no_repeat``     three bursts, each reported once, over passes before and after the cancellations
+``one_apart``     bursts one sample apart, the stronger failing, the other reported
+``joint``         A fails alone, B arrives 100 samples later, and the pair is decoded jointly
+``chain``         three overlapping bursts of falling strength all decode through a release
+``expiry``        a message expires and the same message at the same index 150 slots later is reported
+``reset``         a burst written before a reset is never reported, one written after it is
+``sweep_write``   a sample written four cycles into a pass's expiry sweep leaves that pass's window at 33 + 128 starts and widens the next one to 33 + 129
+``budget``        two users 920 samples apart fit demodulation but not a joint cancellation, so user 0 is cancelled and user 1 is cancelled as a duplicate in a later pass, within 6,500 cycles, and the duplicate is not reported again
+``fifo_full``     messages beyond the FIFO's space are dropped whole and counted
+``slots``         slot pass counts and the clearing of ``pass_max``
+``random_N``      random worlds of 40 bursts with failures, blockers and missing end flags
+================  ======================================================================================
 
 The design review's example of a second burst 280 symbols after the first cannot occur within one window, which spans 961 samples, so the budget case uses 230 symbols.
