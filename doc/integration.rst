@@ -286,6 +286,23 @@ The tester must hold the following:
 
 To capture, hold ``scan_en`` low and pulse one clock at a time, because the paths between clock domains are bounded only for delay and are not timed as synchronous paths. The scan shift simulation (``make scan-shift``) checks the shift through all eight chains on the final netlist. Capture and fault coverage are not checked.
 
+Spare cells
+-----------
+
+The die holds 979 spare cells for a change in the metal layers alone, in 89 groups of eleven cells in one row each. A group has a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The instances are named ``spare_G_N_CELL``, with ``G`` the group and ``N`` the cell's place in the row, and the reports of the global placement stage list the groups by region and cell.
+
+==================  ======  =====
+Region              Groups  Cells
+==================  ======  =====
+whole core, grid    53      583
+detector            9       99
+demodulator         9       99
+sequencer           9       99
+register file       9       99
+==================  ======  =====
+
+Every gate input is tied to its group's low tie, and every gate output is open. The gates and ties are ``dont_touch``, so repair has left them as placed. Each spare flop has its data input tied low, its reset input tied high and its scan enable on ``scan_en``. It is clocked by ``core_clk`` from a leaf of the core clock tree and sits in one of the three ``core_clk`` scan chains, so a flop taken into a fix keeps its clock and stays testable. To use a spare, disconnect the pins you need from the tie net, connect them and the output to the fix's nets, and route only the changed nets again. Note that a group's low tie also holds the flop's data input, and its high tie the flop's reset.
+
 Figures of the final run
 ------------------------
 
@@ -372,7 +389,7 @@ File                              How it is made                                
 
 ``CORNER`` stands for each of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
-The abstract blocks every metal layer in use across the die, since nothing may be routed across it. Its pins are the bond pads, 36 for signals and 36 for supplies, and ``VDD`` and ``VSS`` also have the core's top power straps.
+The abstract blocks every metal layer in use across the die, since nothing may be routed across it. Its pins are the bond pads, 36 for signals and 38 for supplies, each a port of its own. Up to release 1.0 the power grid had pins of its own on its top straps, and the grid generator took one bond pad pin of ``VDD`` and of ``VSS`` into that port, so two supply pads had no pin of their own. The grid now has no pins.
 
 The timing views describe functional mode, with ``scan_en`` held low, the built clock trees and the extracted wires. Each is written in a session that has read only its own corner's Liberty, because with the slow corner's Liberty loaded as well the fast view kept the slow corner's minimum period on ``core_clk``. Lines with ``set_driving_cell`` are taken out of the constraints before a view is written, because their cell would come from the slow library and its delay would be counted into every arc. The functional constraints have no such line today. Note the following limits of the timing views:
 
@@ -404,7 +421,7 @@ The figures are the sums over the 106,596 extracted nets. The calibrated file gi
 Hand-off check
 ~~~~~~~~~~~~~~
 
-At the end, ``make handoff`` reads all the views together once in OpenROAD (``flow/check_handoff.tcl``, also ``make handoff-check``): the technology and kit LEF with the abstract, each corner's kit Liberty and timing view, the netlist, each corner's SPEF and each mode's constraints, as six scenes of mode and corner. It fails on any warning while reading a view, on a netlist port without a pin in a timing view or the abstract, on a pin without a port, on a net left without parasitics, and on a mode that lacks one of the design's six clocks. The bond pads, pad fillers and pad corners have no Liberty in the kit, and their eight warnings are allowed by name. It prints each step, the worst setup and hold slack of each scene, and ends with ``Hand-off check: PASS`` or exits non-zero. The check confirms that the views belong together. The layout itself is judged by sign-off.
+At the end, ``make handoff`` reads all the views together once in OpenROAD (``flow/check_handoff.tcl``, also ``make handoff-check``): the technology and kit LEF with the abstract, each corner's kit Liberty and timing view, the netlist, each corner's SPEF and each mode's constraints, as six scenes of mode and corner. It fails on any warning while reading a view, on a netlist port without a pin in a timing view or the abstract, on a pin without a port, on a pad without a pin of its own on its bond pad in the final DEF or the abstract, on a net left without parasitics, and on a mode that lacks one of the design's six clocks. A pin of its own is a port whose one shape is the 70 um bond pad, at the bond pad's place in the final DEF. An output that drives no net, such as a spare gate's, needs no parasitics. The bond pads, pad fillers and pad corners have no Liberty in the kit, and their eight warnings are allowed by name. It prints each step, the worst setup and hold slack of each scene, and ends with ``Hand-off check: PASS`` or exits non-zero. The check confirms that the views belong together. The layout itself is judged by sign-off.
 
 Each check was seen to fail on a bad copy of its view:
 
@@ -423,6 +440,8 @@ Hand-off check               the slow timing view without pin ``spi_miso``      
 Hand-off check               ``func.sdc`` with a delay on a missing port            ``port 'spi_sclk' not found``
                              ``spi_sclk``
 Hand-off check               the fast SPEF without the net of ``irq``               one driver left unannotated
+Bond pad pins                the release 1.0 build, whose final DEF and abstract    4 faults, ``u_pad_dvdd_west9`` and
+                             have no pin of its own on two supply pads              ``u_pad_dvss_west10`` in both
 ===========================  =====================================================  ===============================================
 
 The first five rows were seen on the views of run 09, and the hand-off check rows on those of run 15. The views of run 15, made from a copy of its final database with ``make handoff`` on 4 threads, took about 2 minutes in all, of which about 90 s are the hand-off check.
