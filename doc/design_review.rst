@@ -150,3 +150,28 @@ I5   Two equal bursts 100 samples apart on ASM 1 with  medium    None in the RTL
                                                                  draws. As modelled it exceeds the pass budget
                                                                  with a full window, and it needs a new layout.
 ===  ================================================  ========  ================================================  ================================================
+
+
+Findings on release 1.0
+-----------------------
+
+Release 1.0 was read again as an integrator and a block owner would read it. These findings are not faults of the plan, and none changed the RTL.
+
+===  ================================================  ========  ================================================  ================================================
+No.  Failing case                                      Severity  Fix, or reason for none                           Test or run
+===  ================================================  ========  ================================================  ================================================
+R1   Nine mutant survivors of sign-off's draws had no  medium    Each survivor's unit bench got the check that     ``make mutant-tests`` (Mutant survivors of
+     test that caught them: 4, 23, 25, 27, 28, 30,               catches it. Mutant 4 changes no output, by an     release 1.0: run 15). Sign-off still counts them
+     104, 105 and 106.                                           argument over the channelizer's reachable         as survivors, because it runs only the top-level
+                                                                 states.                                           bench.
+R2   Two supply pads, ``u_pad_dvdd_west9`` and         medium    The power grid has no pins of its own, because    The hand-off check, which fails on the release
+     ``u_pad_dvss_west10``, had no pin of their own              the grid generator took one bond pad pin of       1.0 build with four faults and passes on release
+     in the final DEF and the abstract, so a bonding             each net into its port on the straps.             1.0.1 with a pin on all 74 pads.
+     or package tool reading the views would miss
+     them.
+R3   The integration guide gave no figures for the     low       The guide gives each output pad's delay and       ``make pad-load-table`` on the build of a whole
+     output pads at the 10 pF board load, which lies             transition at 10 pF from its own tables at every  sign-off run.
+     beyond their Liberty ``max_capacitance``, and               corner, and sign-off's margins at the pin.
+     did not say why sign-off's electrical check
+     accepts that load.
+===  ================================================  ========  ================================================  ================================================
