@@ -249,6 +249,11 @@ reported, the chip waiting for the next mark (row   ``reset``                   
 S5)
 ==================================================  ==========================================  ===========================================
 
+Mutants that the top-level bench misses
+---------------------------------------
+
+Sign-off's mutant check runs only the top-level bench. Where a mutant survives it, the unit's own bench gets a check that catches it, and ``tests/mutants/`` holds the mutant as a patch of the RTL with the unit test that must fail on it. ``make mutant-tests`` runs each listed test once on an unchanged copy of the tree, where it must pass, and once on a copy with each mutant planted, where it must fail, and CI runs it. It covers mutants 23, 25, 27, 28, 30, 104, 105 and 106 of the release 1.0 draws, and mutant 4 has an argument that it changes no output instead. The tests, the failing lines and that argument are in the run record (Mutant survivors of release 1.0: run 15).
+
 What is not checked
 -------------------
 
