@@ -117,6 +117,13 @@ ci:
 readme-picture: $(FLOW)/routed.png
 	convert $(FLOW)/routed.png -resize 480x480 -colors 32 PNG8:runs/routed_small.png
 
+# Map of the spare cell groups over the core, for the integration guide
+.PHONY: spare-map
+spare-map: $(FLOW)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py $(FLOW) --out runs/spare_cells.png \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
 # Sign-off: the whole run of the sign-off command on the routed GDS, then the
 # project's own checks of the targets that the command does not measure
 .PHONY: signoff

@@ -301,6 +301,12 @@ sequencer           9       99
 register file       9       99
 ==================  ======  =====
 
+The map below (``make spare-map``, ``scripts/spare_map.py``, from the final DEF of run 17) shows each group as a square over the die, with the macros in grey: the grid's groups in red, the detector's in blue, the demodulator's in green, the sequencer's in purple and the register file's in orange. The lane pockets in the corners hold none, because they are fenced for the lane logic, and the legalizer moved the grid's corner groups to the pockets' edges.
+
+.. image:: ../runs/spare_cells.png
+   :width: 400
+   :alt: Spare cell groups over the core
+
 Every gate input is tied to its group's low tie, and every gate output is open. The gates and ties are ``dont_touch``, so repair has left them as placed. Each spare flop has its data input tied low, its reset input tied high and its scan enable on ``scan_en``. It is clocked by ``core_clk`` from a leaf of the core clock tree and sits in one of the three ``core_clk`` scan chains, so a flop taken into a fix keeps its clock and stays testable. To use a spare, disconnect the pins you need from the tie net, connect them and the output to the fix's nets, and route only the changed nets again. Note that a group's low tie also holds the flop's data input, and its high tie the flop's reset.
 
 Figures of the final run
