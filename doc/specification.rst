@@ -222,7 +222,7 @@ Signals use Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2 (horizontal) ca
 Spare cells
 ~~~~~~~~~~~
 
-Spare gates are placed in the base layers so that a later fix can be made in the metal layers alone. They are added after global placement, in groups of eleven cells in one row: a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The number of groups is 1% of the logic cells at global placement, divided by the group size, which gives 89 groups and 979 cells. Three fifths of the groups lie on a regular grid over the whole core, off the macros and their halos. The other two fifths are split evenly over the middle of the detector, demodulator, sequencer and register file, where a fix is most likely. Each unit's share lies on a regular grid over the box that holds the middle 60% of its cells in each direction.
+Spare gates are placed in the base layers so that a later fix can be made in the metal layers alone. They are added after global placement, in groups of eleven cells in one row: a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The number of groups is 1% of the logic cells at global placement, divided by the group size, which gives 89 groups and 979 cells. Three fifths of the groups lie on a regular grid over the whole core, off the macros and their halos. The other two fifths are split evenly over the middle of the detector, demodulator, sequencer and register file, where a fix is most likely. Each unit's share lies on a regular grid over the box that holds the middle 60% of its cells in each direction. The lane pockets get none, because their regions are kept for the lane logic, and legalization moves the grid's groups at the corners to the pockets' edges.
 
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
 Region        Groups  INV  NAND2  NOR2  AOI21  MUX2  Tie pair  Flop  Cells
