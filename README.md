@@ -4,7 +4,7 @@ Heligoland-AISRX is a four-antenna AIS/VDES burst receiver chip in IHP SG13G2. F
 
 ![Routed layout](runs/routed_small.png)
 
-The picture is the routed design of run 15 (`make route-picture readme-picture`): history SRAMs in a cross with their pins facing the centre, the delay-line SRAMs in the centre, the lanes in the corners, and the pad ring.
+The picture is the routed design of run 17, the layout of release 1.0.1 (`make route-picture readme-picture`): history SRAMs in a cross with their pins facing the centre, the delay-line SRAMs in the centre, the lanes in the corners, and the pad ring.
 
 ## Status
 
@@ -79,7 +79,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check and the scan shift through all eight chains. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit 3394a0e, in a clean clone with a bare environment and an empty `HOME`, passed in 1,195 s, with a whole sign-off run on the machine for part of it.
+It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit 3394a0e, in a clean clone with a bare environment and an empty `HOME`, passed in 1,195 s, with a whole sign-off run on the machine for part of it.
 
 | Command | What it does |
 |---|---|
@@ -89,7 +89,9 @@ It runs sign-off's lock, design, bench, coverage and mutant checks beside the fl
 | `make equiv`, `make equiv-final` | equivalence of the placed or the final netlist with the RTL |
 | `make gds` | routed, ECO'd GDS with fill and seal ring |
 | `make handoff` | GDS with seal ring, fill and bond pads, LEF, Liberty and SPEF of each corner, netlist, both modes' SDC and a generated manifest with checksums in `build/flow/handoff`, then a check that reads every view together |
-| `make pin-timing`, `make pad-table` | margins at the pins of each interface, and the integration guide's pad table from the final DEF |
+| `make pin-timing`, `make pad-table`, `make pad-load-table` | margins at the pins of each interface, the integration guide's pad table from the final DEF, and the output pads at 10 pF from their tables and a whole run's margins (`PAD_LOAD_RUN` names the run) |
+| `make spare-map` | map of the spare cell groups over the core |
+| `make mutant-tests` | each listed mutant planted in a copy of the RTL, against the unit test that must catch it |
 | `make clock-report`, `make gray-routed`, `make signal-layers` | clock targets, routed Gray bits, signal layers of the final layout |
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset check |
 | `make signoff` | the whole sign-off run on the GDS, then the project's own checks |
