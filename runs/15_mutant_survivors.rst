@@ -38,6 +38,8 @@ Mutant  Change (sign-off's ``mutants.csv``)                    Test             
 
 The detector bench now drives ``start`` between rising edges. Raised at the edge, it raced the detector's flops, and with two passes in one run Icarus Verilog missed the start of the four-state case. The cycle counts of cases without refused reads are unchanged, and cases with refusals differ by 1 to 7 cycles, because the random refusals fall on other cycles.
 
+The eleventh whole run (release 1.0.1, ``runs/17_release_1_0_1.rst``) drew as round 3 did, and its survivors are 4, 23, 25 and 28 of all mutants and 104, 105 and 106 of the control draw, 86.7 % and 85 % caught. Each of them is in the table above or is mutant 4 below, so no survivor of that run is left without a test or an argument.
+
 Mutant 4
 --------
 
