@@ -52,3 +52,55 @@ global route, tracks over capacity   2,995                 2,304
 ===================================  ====================  ====================
 
 The slacks are the flow's own, at the slow corner for setup and at both corners for hold. The spare cells take 12,921 um2 (89 rows of 38.4 by 3.78 um), and the design area after the ECO stage grew by 16,571 um2. With the spares the placement differs throughout, and the flow's own setup slack at the end is 0.134 ns lower.
+
+Eleventh whole run
+------------------
+
+``make THREADS=8 signoff`` ran from a clean checkout of commit 3507983 with an empty build folder, on one machine with 15 cores and sign-off 1.6d. The layout was rebuilt from the RTL in 9 minutes, and its final netlist and DEF were byte for byte those of the working build that the checks above used. The sign-off command then ran for about 4,560 s (``build/signoff/heligoland``), with the machine otherwise idle, and the whole recipe took 88 minutes::
+
+   PASS  design, size, structure, equiv, placement, antenna, crossings, grid, parasitics, corners
+   PASS  bench        13 of 13 items passed (the runs took 61 s in all)
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  coverage     3 of 3 items passed (98.49 % of lines, 97.742 % of branches)
+   PASS  constrained, clocks (40 of 40), sdc (27 of 27), exceptions, rtl (7 of 7), lvs (26 of 26), macros
+   PASS  gatesim      10 of 10 items passed
+   PASS  drc          3 of 3 items passed (the kit's extra rules not run)
+   PASS  power        8 of 8 items passed
+   OPEN  routing      5 of 6 items passed
+           fail top_layer: 36 nets above Metal5: core_clk on TopMetal2 at 1847.000 3312.000 um, ... [open: tool
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed (26 of 30, control 17 of 20)
+   PASS  goals        3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN heligoland (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+The only open item is the routing check's ``top_layer``, the ``tool:`` row of ``signoff/pending``, which the run tried again with sign-off 1.6d and which still counts the 36 signal bond pads. The IR check fed each supply from its ten pins on the pads, one more than in release 1.0, and the drop on ``VSS`` fell from 0.51 % to 0.36 %.
+
+==========================  =====================  =====================
+Figure                      Release 1.0 (run 15)   Release 1.0.1 (run 17)
+==========================  =====================  =====================
+setup slack, func, slow     +0.584 ns              +0.568 ns
+setup slack, shift, slow    +1.127 ns              +1.341 ns
+hold slack, fast            +0.046 ns              +0.069 ns
+power, power case           47.75 mW               48.45 mW
+IR drop, VDD / VSS          0.54 / 0.51 %          0.55 / 0.36 %
+clock-pin slew, typical     123 ps                 112 ps
+wire length                 8.95 m                 9.12 m
+placed cells                105,942                107,372
+cell area                   1,892,818 um2          1,909,389 um2
+utilization                 57.2 %                 57.5 %
+timed endpoints             68,165                 68,343
+==========================  =====================  =====================
+
+The record check compares with ``runs/signoff.csv`` of release 1.0 and passed, each figure within 2 %. The wire length grew by 1.9 %, close to that bar, so the figures are recorded again below.
+
+The project's own checks that follow in the recipe passed, and ``make`` ended with status 0:
+
+- ``make clock-report``: core clock skew 0.337 ns and insertion 2.139 ns at the slow corner, lane skews 0.255 to 0.423 ns, lane insertion at most 1.921 ns; 0 failed.
+- ``make gray-routed``: every Gray bit at most 0.37 ns, spread at most 0.03 ns; 0 failed.
+- ``make signal-layers``: signal wires on Metal1 to Metal5 only, the 36 signal ports on their bond pads; 0 failed.
+- ``make reset-x``: no unknown signal after ``rst_n``; PASS.
+- ``make scan-shift SCAN_NETLIST=build/flow/final.v``: all eight chains shift on the final netlist, the core chains with their spare flops; PASS.
+
+The mutant check drew as round 3 did. Its survivors (4, 23, 25, 28, 104, 105, 106) are each caught by a unit test or argued to change no output in run record 15.

@@ -8,9 +8,9 @@ The picture is the routed design of run 17, the layout of release 1.0.1 (`make r
 
 ## Status
 
-The design is **not signed off**: the last whole run gives SIGNOFF OPEN, with one open item, a `tool:` row of the sign-off command's routing check (see below). Every other check of the whole run passes, the project's own checks pass, and CI passes with coverage and mutants in it. The verdicts and figures below come from the tenth whole run, `make THREADS=8 signoff` from a clean checkout of commit 3394a0e with an empty build folder (`runs/14_release.rst`).
+The design is **not signed off**: the last whole run gives SIGNOFF OPEN, with one open item, a `tool:` row of the sign-off command's routing check (see below). Every other check of the whole run passes, the project's own checks pass, and CI passes with coverage and mutants in it. The latest release is 1.0.1 (section Release 1.0.1 below), whose layout, run 17, adds spare cells and a pin of its own on every supply pad. The verdicts and figures of the next paragraphs and of the first target table come from the tenth whole run, `make THREADS=8 signoff` from a clean checkout of commit 3394a0e with an empty build folder (`runs/14_release.rst`). Those of release 1.0.1 are in its own section.
 
-RTL, model, testbench, constraints and the flow from synthesis through an ECO stage to a filled GDS with seal ring, and the hand-off views, are complete at full size. Run 15 is the final layout. Its outline is frozen at a 3,417.12 um die with a 2,691.36 um core, which the floorplan holds and which a later netlist must fit (54.9 % utilization at the floorplan for run 15's netlist). The open items stand in `signoff/pending`, each with its figure and cause:
+RTL, model, testbench, constraints and the flow from synthesis through an ECO stage to a filled GDS with seal ring, and the hand-off views, are complete at full size. Run 17 is the final layout, run 15's with spare cells and supply pad pins. Its outline is frozen at a 3,417.12 um die with a 2,691.36 um core, which the floorplan holds and which a later netlist must fit (54.9 % utilization at the floorplan for the frozen netlist). The open items stand in `signoff/pending`, each with its figure and cause:
 
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check (a `tool:` row), and `make signal-layers` checks the signal wiring in its place.
 - The bench's five runs take 64 to 93 s in sign-off's bench check, over the 40 s that the command asks of a bench and reports as a note, not as a failure. About 77 % of the time is in the latch models of the 213 clock gates, and the design keeps the row gates that the requirements and the plan ask for (Verification page, Run time).
@@ -18,14 +18,14 @@ RTL, model, testbench, constraints and the flow from synthesis through an ECO st
 
 Known weaknesses of the receiver, found with the model and not fixed:
 
-- Two equal bursts 100 samples apart on one channel with antenna gains correlated at 0.6 to 0.9 are never decoded. In 45 draws of the later burst's gains (`python3 model/pair_probe.py`), the 27 correlated ones decode neither burst and the 18 independent ones decode both alone (11) or neither (7). No draw decodes the pair jointly. The likely cause is that each candidate's weights and frequency are estimated alone over a training sequence that the other burst overlaps at equal strength (design-review row I5).
+- Two equal bursts 100 samples apart on one channel with antenna gains correlated at 0.6 to 0.9 are never decoded. In 45 draws of the later burst's gains (`python3 model/pair_probe.py`), the 27 correlated ones decode neither burst and the 18 independent ones decode both alone (11) or neither (7). No draw decodes the pair jointly. The model shows the cause: the later burst never becomes a candidate under the first. A partner search on a spatial null of the failed burst, tried in the model behind an option that is off, decodes the later burst jointly and the first alone in 30 of 45 draws and in 30 of 45 new ones, but as modelled it runs over the pass budget once the window is full, and it needs about 4,600 cells and a new layout (design-review row I5, `runs/16_equal_pair.rst`).
 - The detector's sidelobe candidates at the window's newest edge, a sidelobe within 15/16 pairing with its own burst, and the narrow margin of the stronger AIS 2 burst, as the unit pages of the detector and demodulator describe.
 
-The workload run now passes. It decodes every burst of its case, the ASM 1 pair 100 samples apart one burst after the other, as the specification's pass order and the bit-true model give for its nearly orthogonal gains, and a second equal pair 196 samples apart only jointly, with `joint` on both messages. Its frequencies and metrics equal the model's exactly. Checks that needed the second epoch mark, 80 ms in, moved to the unit benches (Verification page). Sign-off's coverage reaches 98.4 % of lines and 97.6 % of branches, and the mutant check catches 26 of 30 mutants and 17 of 20 in control logic (85 % and 70 % asked). Seven survivors stay without a test that catches them, each listed with its reason in the record. The changes and rounds are in `runs/13_verification_closure.rst`.
+The workload run now passes. It decodes every burst of its case, the ASM 1 pair 100 samples apart one burst after the other, as the specification's pass order and the bit-true model give for its nearly orthogonal gains, and a second equal pair 196 samples apart only jointly, with `joint` on both messages. Its frequencies and metrics equal the model's exactly. Checks that needed the second epoch mark, 80 ms in, moved to the unit benches (Verification page). Sign-off's coverage reaches 98.4 % of lines and 97.6 % of branches, and the mutant check catches 26 of 30 mutants and 17 of 20 in control logic (85 % and 70 % asked). The changes and rounds are in `runs/13_verification_closure.rst`. The mutants that survive the top-level bench are caught by their unit benches, and one is argued to change no output (`runs/15_mutant_survivors.rst`, `make mutant-tests`).
 
 RTL freeze is declared at commit d5d1a1a. One change followed, commit 2bfee5f: the canceller ramps the edges of each rebuilt burst and lets each user's weights follow the residual (design-review row I4, `runs/11_canceller_tracking.rst`). It added 5,239 cells and grew core and die from 2,661.12 and 3,386.88 um at freeze to 2,691.36 and 3,417.12 um, the outline that is now frozen.
 
-Figures from the tenth whole run (RTL of commit 2bfee5f, run 15's layout rebuilt by the flow of that checkout, whose figures equal run 15's record) and from the project's own checks on the same build. `runs/signoff.csv` holds the recorded figures that each whole run compares against.
+Figures of release 1.0, from the tenth whole run (RTL of commit 2bfee5f, run 15's layout rebuilt by the flow of that checkout, whose figures equal run 15's record) and from the project's own checks on the same build. `runs/signoff.csv` holds the recorded figures that each whole run compares against.
 
 | Target (statement of work) | Limit | Measured | Run, source |
 |---|---|---|---|
