@@ -144,22 +144,22 @@ Pins                             Reference                     Window the chip i
 ``scan_out[7:0]``                rising edge of chain's clock  valid 24 ns after a rising edge and held until the next one
 ===============================  ============================  =============================================================
 
-The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views of run 15 into OpenSTA with each corner's Liberty and parasitics and each mode's constraints. Each margin is the worst of the three corners. The output rows were timed without the 10 pF load, and `Output pads at 10 pF`_ gives sign-off's margins for them.
+The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views of run 17 into OpenSTA with each corner's Liberty and parasitics and each mode's constraints. Each margin is the worst of the three corners. The output rows were timed without the 10 pF load, and `Output pads at 10 pF`_ gives sign-off's margins for them.
 
 =================================  ======  ============  ===========  ==========================================
 Interface                          Mode    Setup margin  Hold margin  What it means at the pin
 =================================  ======  ============  ===========  ==========================================
-lane inputs                        func    48.73 ns      18.83 ns     inputs may change from about 1.2 ns after
+lane inputs                        func    48.67 ns      18.78 ns     inputs may change from about 1.2 ns after
                                                                       the rising edge
-SPI inputs                         func    20.49 ns      4.17 ns      inputs may change at the rising edge
-``spi_miso``                       func    13.05 ns      1.72 ns      valid about 6 ns after the rising edge at
+SPI inputs                         func    20.51 ns      4.14 ns      inputs may change at the rising edge
+``spi_miso``                       func    13.23 ns      1.69 ns      valid about 6 ns after the rising edge at
                                                                       the slow corner, changes no earlier than
                                                                       about 1.7 ns after it at the fast corner
-``irq``                            func    3.54 ns       2.03 ns      valid about 6.2 ns after the core clock
+``irq``                            func    3.62 ns       1.99 ns      valid about 6.2 ns after the core clock
                                                                       edge at the slow corner
-``rst_n``                          func    3.48 ns       not timed    asynchronous, hold is not checked
-``scan_in[7:0]``                   shift   19.58 ns      4.30 ns      inputs may change at the rising edge
-``scan_out[7:0]``                  shift   14.72 ns      1.79 ns      valid about 8 ns after the rising edge at
+``rst_n``                          func    3.47 ns       not timed    asynchronous, hold is not checked
+``scan_in[7:0]``                   shift   20.08 ns      4.29 ns      inputs may change at the rising edge
+``scan_out[7:0]``                  shift   14.99 ns      1.77 ns      valid about 8 ns after the rising edge at
                                                                       the slow corner
 =================================  ======  ============  ===========  ==========================================
 
@@ -203,7 +203,7 @@ To remake the tables for a new layout, run ``python3 scripts/pad_load_table.py B
 
 Note the following limits:
 
-* ``make pin-timing`` times the outputs without the 10 pF, because its session does not apply the constraints' load, so the output rows of the margin table in `Board timing`_ give too much setup margin. A session built like it on the hand-off views of release 1.0 sees 1.6 pF on each output pad and gives exactly the 13.05 ns of ``spi_miso`` and the 14.72 ns of the scan outputs, where sign-off gives 11.16 ns and 8.35 ns at 10 pF. Take the output margins from the table above.
+* ``make pin-timing`` times the outputs without the 10 pF, so the output rows of the margin table in `Board timing`_ give too much setup margin. Its session reads each mode's constraints before it defines the scenes, and defining them drops the load that ``set_load`` put on the outputs: the pads then see only the 1.6 pF of their nets, and ``spi_miso`` gets 13.23 ns on run 17's views, where sign-off gives 11.35 ns at 10 pF. A probe that set the load again after the scenes gave 11.34 ns, but reading the constraints again in that session also lost the paths of ``scan_en``, so the script was left as it is. Take the output margins from the table above.
 * The final stage's extraction gives each output's net from its pad to its bond pad 1.62 pF, which sign-off's extraction leaves out. If that capacitance is real, a scan output with 10 pF on the board loads its 4 mA pad beyond the pad's tables.
 * A heavier load on ``spi_miso`` eats directly into its setup margin, and a load above 10 pF on a scan output lies beyond the 4 mA pad's tables, where nothing times it. Keep the traces and the receivers' input capacitance small on ``spi_miso``, ``irq`` and the scan outputs.
 
@@ -280,7 +280,7 @@ The tester must hold the following:
 * ``rst_n`` high throughout, in shift and in capture.
 * The lane data and frame pins, ``spi_mosi`` and ``spi_cs_n`` steady while shifting, because the shift constraints do not time them.
 * ``spi_cs_n`` low during capture, or the SPI frame logic is cleared.
-* ``scan_en`` steady while any clock runs. Both modes hold it constant, so sign-off does not time it. ``make pin-timing`` times it alone and finds it at the last scan flop 8.4 ns after the pin at the slow corner. Change it only while the clocks are stopped, and leave at least one 40 ns period before the next edge.
+* ``scan_en`` steady while any clock runs. Both modes hold it constant, so sign-off does not time it. ``make pin-timing`` times it alone and finds it at the last scan flop 8.8 ns after the pin at the slow corner. Change it only while the clocks are stopped, and leave at least one 40 ns period before the next edge.
 
 To capture, hold ``scan_en`` low and pulse one clock at a time, because the paths between clock domains are bounded only for delay and are not timed as synchronous paths. The scan shift simulation (``make scan-shift``) checks the shift through all eight chains on the final netlist. Capture and fault coverage are not checked.
 
