@@ -104,3 +104,53 @@ The project's own checks that follow in the recipe passed, and ``make`` ended wi
 - ``make scan-shift SCAN_NETLIST=build/flow/final.v``: all eight chains shift on the final netlist, the core chains with their spare flops; PASS.
 
 The mutant check drew as round 3 did. Its survivors (4, 23, 25, 28, 104, 105, 106) are each caught by a unit test or argued to change no output in run record 15.
+
+Release run
+-----------
+
+``signoff run signoff/heligoland.toml --release -j 12 --out build/signoff/release`` judged the same build with the release bars, under which an open item fails, in 4,782 s, with the checkout at commit 3ee1028, which differs from 3507983 only in documents and run records. The record run below ran beside it on 3 threads. Its failing check and its verdict::
+
+   FAIL  routing      5 of 6 items passed, 2755 s
+           fail top_layer: 36 nets above Metal5: core_clk on TopMetal2 at 1847.000 3312.000 um, irq on TopMetal2 at 1857.000 105.000 um, ...
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL heligoland (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+28 checks passed, as in the eleventh whole run, the gate-level runs among them. The routing row of ``signoff/pending`` stays open, so release 1.0.1 is not signed off. A first attempt to run the release and the recording in one run stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``.
+
+Recorded figures
+----------------
+
+The figures moved with the spare cells, the wire length by 1.9 %, close to the 2 % that the record check allows. ``signoff run signoff/heligoland.toml --record --only placement,slack,constrained,power,routing -j 3 --out build/signoff/record`` ran on the same build beside the release run and wrote the nine figures of those checks into ``runs/signoff.csv`` (commit 8421e65). They equal the eleventh whole run's: cell area 1,909,389 um2, setup slack 0.568 ns, hold slack 0.069 ns, power 48.45 mW, 68,343 timed endpoints and 9.12 m of wire. The bench, coverage and goal figures did not move.
+
+Hand-off
+--------
+
+``make THREADS=4 handoff`` on the same build, with the checkout at commit 8421e65 so that the manifest names run 17, took 124 s. It wrote the eleven views and ``MANIFEST.csv`` into ``build/flow/handoff`` and read them back together::
+
+   Hand-off check: the final DEF and heligoland.lef have a pin on the bond pad of 74 of 74 pads
+   Hand-off check: heligoland_slow_1p08V_125C.spef leaves 0 drivers unannotated, besides 712 outputs that drive no net
+   Hand-off check: func at slow_1p08V_125C, worst setup slack 0.758 ns, hold 0.187 ns
+   Hand-off check: func at fast_1p32V_m40C, worst setup slack 3.632 ns, hold 0.073 ns
+   Hand-off check: shift at slow_1p08V_125C, worst setup slack 1.515 ns, hold 0.311 ns
+   Hand-off check: shift at fast_1p32V_m40C, worst setup slack 3.623 ns, hold 0.101 ns
+   Hand-off check: PASS
+
+The 712 outputs are those of the spare gates, eight in each of the 89 groups. ``make pin-timing`` on the same views gave the margins of the integration guide's board timing table, and ``scripts/pad_load_table.py`` on the build and the eleventh whole run gave its tables of the output pads at 10 pF.
+
+Deliverables
+------------
+
+The two deliverable excerpts were written again from this build and committed with their generators: (a) ``runs/deliverable_a_gray.txt`` (``make gray-excerpt``), every Gray pointer bit at most 0.37 ns with a spread of at most 0.03 ns, and (b) ``runs/deliverable_b_alignment.txt`` (``make align-excerpt``), every capture of both alignment cases exact on the RTL and on the synthesized and final netlists from all four start states of the eleventh whole run.
+
+CI
+--
+
+``.ci/run`` in another clean clone of commit 8421e65, with a bare environment and an empty ``HOME``, passed in 949 s, beside the release run's last check. Its flow part ended with ``MUTANT TESTS PASS``, and its sign-off part with bench, coverage and mutants passing (26 of 30, control 17 of 20, the same survivors as the eleventh whole run).
+
+Not run or not checked
+----------------------
+
+* The kit's extra rule decks, as in every whole run (``[decks]``).
+* The routing check's ``top_layer`` item stays a ``tool:`` row, and ``make signal-layers`` stands in for it.
+* No metal-only change was made with the spare cells. They were checked for placement, ties, tree, chains, equivalence, DRC and LVS, but no fix has been routed to them.
+* ``make pin-timing`` still times the outputs without the 10 pF board load (Integration guide, Output pads at 10 pF).

@@ -71,6 +71,52 @@ The target table above is that of the tenth whole run. The hand-off folder is `b
 
 Closed: every check of the whole run but one, the goals, the record, the project's own checks and the hand-off views. Open, as `signoff/pending` gives it: `heligoland:routing:top_layer`, a fault of the check that counts the bond pads on TopMetal2 as signal nets above Metal5. Because that row stays open, **release 1.0 is not signed off**: only SIGNOFF PASS is. The known weaknesses above and the seven mutant survivors listed in `runs/13_verification_closure.rst` stay open too.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit 3507983: release 1.0's RTL, bench and constraints, with the flow's two changes of run 17 (spare cells, and a power grid without pins of its own so that every supply pad keeps its pin) and the unit tests of the mutant survivors. Commits after it change only documents, run records, the deliverable excerpts and `runs/signoff.csv`. From a clean checkout of it with an empty build folder (`runs/17_release_1_0_1.rst`):
+
+| Run | Verdict |
+|---|---|
+| `make THREADS=8 signoff`: the layout rebuilt from the RTL to the filled GDS, the eleventh whole sign-off run, then the project's own checks | SIGNOFF OPEN, 28 checks passed, open: routing (the `tool:` row); own checks (clock report, routed Gray bits, signal layers, reset, scan shift) passed, make exit status 0 |
+| `signoff run signoff/heligoland.toml --release` on the same build | SIGNOFF FAIL (not signed off): 28 passed; failed: routing (the `tool:` row); not applicable: lock, frozen, rebuilt, levels, faults |
+| `make handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, hand-off check PASS (views made at commit 8421e65) |
+| `signoff run ... --record --only placement,slack,constrained,power,routing` on the same build | the nine figures of those checks written into `runs/signoff.csv` (commit 8421e65), equal to the eleventh whole run's |
+| CI, `.ci/run` in another clean clone of commit 8421e65 | passed in 949 s, with the mutant unit tests (MUTANT TESTS PASS) |
+
+Figures from the eleventh whole run and from the project's own checks on the same build:
+
+| Target (statement of work) | Limit | Measured | Run, source |
+|---|---|---|---|
+| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.568 ns (func), +1.341 ns (shift) | eleventh whole run, `slack` 36 of 36 |
+| Hold, slow, typical and fast corners | slack >= 0 | +0.069 ns (fast corner, both modes) | eleventh whole run, `slack` |
+| Slew, load and fanout limits | Liberty | met at every corner, output pads at 10 pF within their tables | eleventh whole run, `electrical` |
+| Clock-pin slew | 150 ps, typical | 112 ps | eleventh whole run, `clocks` |
+| Core clock skew, macros included | 0.6 ns | 0.337 ns (slow) | `make clock-report` on the same build |
+| Lane clock skew | 0.5 ns | 0.255 to 0.423 ns (slow) | `make clock-report` on the same build |
+| Clock insertion from the pad | 3.5 ns | 2.139 ns (core, slow), lanes at most 1.921 ns | `make clock-report` on the same build |
+| Gray bits into the core, deliverable (a) | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.03 ns, routed | `runs/deliverable_a_gray.txt` |
+| Four-lane alignment, offsets 0 to 16 samples, drifting phases, deliverable (b) | exact | every capture exact on the RTL and on both netlists from all four starts | `runs/deliverable_b_alignment.txt` |
+| Power, power case at 100 MHz | | 48.45 mW, typical corner | eleventh whole run, `power` |
+| Static IR drop | 3% per rail | 0.55 % VDD, 0.36 % VSS | eleventh whole run, `ir` |
+| DRC | clean | clean: density, front-end, well and back-end decks (extra decks left out) | eleventh whole run, `drc` |
+| LVS | clean | clean | eleventh whole run, `lvs` |
+| Final netlist against the RTL | equal | equal by `rtl` (615 of 52,490 compare points only by 64 random runs of 20,000 cycles, the rest proved) and by `equiv` | eleventh whole run |
+| Bench | every run passes | 5 of 5, 61 s in all | eleventh whole run, `bench` |
+| Gate-level runs | every run passes | all five runs on the synthesized and the final netlist from all four starts | eleventh whole run, `gatesim` |
+| Coverage | 90 % of lines and branches | 98.5 % lines, 97.7 % branches | eleventh whole run, `coverage` |
+| Mutants | 85 %, control 70 % | 86.7 %, control 85 %; every survivor caught by a unit test or argued equivalent | eleventh whole run, `mutants`; `make mutant-tests` |
+| Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 4,664 cycles | eleventh whole run, `goals` |
+| Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,234 | eleventh whole run, `goals` |
+| Die area (`die_area_um2`) | <= 11,676,800 um2 | 11,676,709 um2 (3,417.12 um square) | eleventh whole run, `goals` |
+| Starting utilization, square core | 56% | 54.9% at the floorplan, 57.5% routed | same build, `placement` |
+| Signal routing on Metal1 to Metal5 | no signal above Metal5 | open in sign-off (the bond pads counted), met by `make signal-layers` | `tool:` row in `signoff/pending` |
+| Supply pads with their own pin | every pad | 74 of 74 pads, in the final DEF and the abstract | hand-off check |
+| Cells | about 32,000 planned | 86,908 synthesized, 107,372 placed with 979 spare cells | eleventh whole run, `size`, `placement` |
+
+Spare cells: 89 groups of eleven cells (a tie pair, two inverters, two NAND2, two NOR2, an AOI21, a MUX2 and a scan flop with reset), 979 cells or 1.01 % of the logic, placed after global placement with no change of the RTL. 53 groups lie on a regular grid over the core and 9 in the middle of each of the detector, demodulator, sequencer and register file. Gate inputs are tied and outputs open, the gates and ties are `dont_touch`, and the flops are in the `core_clk` tree and the core scan chains. The specification's floorplan section and the Integration guide give the counts and a map.
+
+Closed in this release: the supply pads' pins (the hand-off check now fails on a pad without its own pin, as it does on the release 1.0 build), a test or an argument for every mutant survivor, the output pads' figures at 10 pF in the Integration guide, and the spare cells. Open, as `signoff/pending` gives it: `heligoland:routing:top_layer`, the `tool:` row of the routing check, which counts the bond pads on TopMetal2 as signal nets above Metal5. Because that row stays open, **release 1.0.1 is not signed off**: only SIGNOFF PASS is. The equal-pair weakness (design-review row I5) stays open in the RTL, with its cause and a costed fix in `runs/16_equal_pair.rst`.
+
 ## Using the repository
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off and is required. The synthesis, place-and-route, simulation and equivalence tools and the steps each runs are listed in [tools/README.rst](tools/README.rst).
@@ -79,7 +125,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit 3394a0e, in a clean clone with a bare environment and an empty `HOME`, passed in 1,195 s, with a whole sign-off run on the machine for part of it.
+It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit 8421e65, in a clean clone with a bare environment and an empty `HOME`, passed in 949 s, with the release run's last check on the machine for part of it.
 
 | Command | What it does |
 |---|---|
