@@ -8,12 +8,12 @@ The picture is the routed design of run 17, the layout of release 1.0.1 (`make r
 
 ## Status
 
-The design is **not signed off**: the last whole run gives SIGNOFF OPEN, with one open item, a `tool:` row of the sign-off command's routing check (see below). Every other check of the whole run passes, the project's own checks pass, and CI passes with coverage and mutants in it. The latest release is 1.0.1 (section Release 1.0.1 below), whose layout, run 17, adds spare cells and a pin of its own on every supply pad. The verdicts and figures of the next paragraphs and of the first target table come from the tenth whole run, `make THREADS=8 signoff` from a clean checkout of commit 3394a0e with an empty build folder (`runs/14_release.rst`). Those of release 1.0.1 are in its own section.
+The design is **not signed off**: the last whole run gives SIGNOFF OPEN, with one open item, a `tool:` row of the sign-off command's routing check (see below). Every other check of the whole run passes, the project's own checks pass, and CI passes with coverage and mutants in it. The latest release is 1.0.1 (section Release 1.0.1 below), whose layout, run 17, adds spare cells and a pin of its own on every supply pad. Its verdicts and target table come from the eleventh whole run, `make THREADS=8 signoff` from a clean checkout of commit 3507983 with an empty build folder (`runs/17_release_1_0_1.rst`). The first target table below is release 1.0's, from the tenth whole run (`runs/14_release.rst`).
 
 RTL, model, testbench, constraints and the flow from synthesis through an ECO stage to a filled GDS with seal ring, and the hand-off views, are complete at full size. Run 17 is the final layout, run 15's with spare cells and supply pad pins. Its outline is frozen at a 3,417.12 um die with a 2,691.36 um core, which the floorplan holds and which a later netlist must fit (54.9 % utilization at the floorplan for the frozen netlist). The open items stand in `signoff/pending`, each with its figure and cause:
 
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check (a `tool:` row), and `make signal-layers` checks the signal wiring in its place.
-- The bench's five runs take 64 to 93 s in sign-off's bench check, over the 40 s that the command asks of a bench and reports as a note, not as a failure. About 77 % of the time is in the latch models of the 213 clock gates, and the design keeps the row gates that the requirements and the plan ask for (Verification page, Run time).
+- The bench's five runs take 58 to 93 s in sign-off's bench check, over the 40 s that the command asks of a bench and reports as a note, not as a failure. About 77 % of the time is in the latch models of the 213 clock gates, and the design keeps the row gates that the requirements and the plan ask for (Verification page, Run time).
 - The kit's extra rule decks are left out of whole runs, as a release of this size does (`[decks]` in the configuration).
 
 Known weaknesses of the receiver, found with the model and not fixed:
@@ -25,7 +25,7 @@ The workload run now passes. It decodes every burst of its case, the ASM 1 pair 
 
 RTL freeze is declared at commit d5d1a1a. One change followed, commit 2bfee5f: the canceller ramps the edges of each rebuilt burst and lets each user's weights follow the residual (design-review row I4, `runs/11_canceller_tracking.rst`). It added 5,239 cells and grew core and die from 2,661.12 and 3,386.88 um at freeze to 2,691.36 and 3,417.12 um, the outline that is now frozen.
 
-Figures of release 1.0, from the tenth whole run (RTL of commit 2bfee5f, run 15's layout rebuilt by the flow of that checkout, whose figures equal run 15's record) and from the project's own checks on the same build. `runs/signoff.csv` holds the recorded figures that each whole run compares against.
+Figures of release 1.0, from the tenth whole run (RTL of commit 2bfee5f, run 15's layout rebuilt by the flow of that checkout, whose figures equal run 15's record) and from the project's own checks on the same build. `runs/signoff.csv` now holds release 1.0.1's recorded figures, which each whole run compares against.
 
 | Target (statement of work) | Limit | Measured | Run, source |
 |---|---|---|---|
