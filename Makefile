@@ -29,6 +29,17 @@ unit-counts:
 	$(SYNTH_CMD) $(FLOW)/synth_units $(THREADS) units $(RTL) > $(FLOW)/synth_units/synth.log 2>&1 || (tail -20 $(FLOW)/synth_units/synth.log; exit 1)
 	python3 scripts/cell_counts.py $(FLOW)/synth_units/cells.txt | tee $(FLOW)/synth_units/unit_counts.txt
 
+# Cell area by unit and by kind, every flop counted as its scan twin, from
+# the flat synthesis and the placed netlist of a build (AREA_FLOW)
+AREA_FLOW ?= $(FLOW)
+AREA_TABLE ?= $(AREA_FLOW)/reports/area_by_unit.rst
+AREA_LABEL ?= $(AREA_FLOW)
+.PHONY: area-report
+area-report:
+	python3 scripts/area_report.py $(AREA_FLOW)/synth/heligoland.v --placed $(AREA_FLOW)/5_placed.v --out $(AREA_TABLE) --label "$(AREA_LABEL)" \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
 # Layout stages, each restarting from the last one whose inputs changed
 floorplan: $(FLOW)/1_floorplan.odb
 $(FLOW)/1_floorplan.odb: $(SYNTH_DIR)/heligoland.v flow/floorplan.tcl constraints/func.sdc $(COMMON)
