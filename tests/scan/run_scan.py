@@ -4,7 +4,6 @@ import argparse
 import os
 import random
 import re
-import shutil
 import signal
 import subprocess
 import sys
@@ -14,9 +13,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CLOCKS = ["core_clk", "lane0_clk", "lane1_clk", "lane2_clk", "lane3_clk", "spi_clk"]
 CHAIN_CLOCKS = ["core_clk"] * 3 + ["lane0_clk", "lane1_clk", "lane2_clk", "lane3_clk", "spi_clk"]
 EXTRA_BITS = 512
-BUILD_SECONDS = 240
-RUN_SECONDS = 30
+SIM_SECONDS = 240
 TOTAL_SECONDS = 290
+SIMULATOR = os.path.normpath(os.path.join(HERE, "..", "..", "tools", "scan_sim.sh"))
 STARTED = time.time()
 
 
@@ -66,61 +65,60 @@ def count_flops(netlist):
     return scan, plain
 
 
-# Build cell models from Liberty and the bench in Verilator
-def build(netlist, build_dir):
+# List the kit's cell models, the bond pad, the netlist and the bench for the simulator
+def source_list(netlist, build_dir):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    libraries = {
-        "stdcell": f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
-        "pads": f"{kit}/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
-        "pad_fill": f"{kit}/sg13g2_io/lib/sg13g2_io_dummy.lib",
-        "sram_1024": f"{kit}/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib",
-        "sram_256": f"{kit}/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib",
-    }
-    for path in libraries.values():
+    sources = [
+        f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
+        f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+        f"{kit}/sg13g2_io/verilog/sg13g2_io.v",
+        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
+        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        os.path.join(HERE, "bond_pad.v"),
+        netlist,
+        os.path.join(HERE, "scan_tb.sv"),
+    ]
+    for path in sources:
         if not os.path.isfile(path):
-            fail(f"missing Liberty file {path}")
-    cells = os.path.join(build_dir, "cells.v")
-    script = "; ".join([
-        f"read_liberty -ignore_miss_func {libraries['stdcell']}",
-        f"read_liberty -ignore_miss_func {libraries['pads']}",
-        f"read_liberty -nooverwrite -ignore_miss_func {libraries['pad_fill']}",
-        f"read_liberty -lib {libraries['sram_1024']}",
-        f"read_liberty -lib {libraries['sram_256']}",
-        "setattr -mod -unset blackbox =RM_*",
-        f"write_verilog -noattr {cells}",
-    ])
-    print("scan: writing cell models from Liberty")
-    run(["yosys", "-q", "-p", script], os.path.join(build_dir, "cells.log"), 60)
-
-    print(f"scan: building the bench on {netlist} in Verilator")
-    started = time.time()
-    objects = os.path.join(build_dir, "obj")
-    shutil.rmtree(objects, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "--build-jobs", "2",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
-               "--x-initial", "unique", "--x-assign", "unique",
-               "-Mdir", objects, "--top-module", "scan_tb", "-o", "scan_sim",
-               cells, os.path.join(HERE, "cell_models.v"), netlist, os.path.join(HERE, "scan_tb.sv")]
-    run(command, os.path.join(build_dir, "build.log"), BUILD_SECONDS)
-    print(f"scan: built in {time.time() - started:.0f} s")
-    return os.path.join(objects, "scan_sim")
+            fail(f"missing source {path}")
+    files = os.path.join(build_dir, "files.f")
+    with open(files, "w") as file:
+        file.writelines(path + "\n" for path in sources)
+    return files
 
 
-# Shift random bits with the given clocks running and read back what leaves
-def shift(binary, build_dir, name, running, cycles, seed):
-    generator = random.Random(seed)
-    words = [generator.getrandbits(8) for _ in range(cycles)]
-    patterns = os.path.join(build_dir, f"{name}_in.txt")
-    leaving = os.path.join(build_dir, f"{name}_out.txt")
+# Shift random bits through every run of the plan in one simulation and read back what leaves
+def shift(files, build_dir, runs, cycles):
+    words = []
+    plan = os.path.join(build_dir, "plan.txt")
+    with open(plan, "w") as file:
+        for seed, ((_, running), count) in enumerate(zip(runs, cycles), 1):
+            generator = random.Random(seed)
+            words.append([generator.getrandbits(8) for _ in range(count)])
+            mask = "".join("1" if clock in running else "0" for clock in reversed(CLOCKS))
+            file.write(f"{mask} {count}\n")
+    patterns = os.path.join(build_dir, "patterns.txt")
     with open(patterns, "w") as file:
-        file.writelines(f"{word:08b}\n" for word in words)
-    mask = "".join("1" if clock in running else "0" for clock in reversed(CLOCKS))
-    command = [binary, "+verilator+rand+reset+2", f"+verilator+seed+{seed}", f"+cycles={cycles}",
-               f"+patterns={patterns}", f"+out={leaving}", f"+clocks={mask}"]
-    run(command, os.path.join(build_dir, f"{name}.log"), RUN_SECONDS)
-    outputs = [int(line, 2) for line in open(leaving)]
-    if len(outputs) != cycles:
-        fail(f"{name}: bench wrote {len(outputs)} of {cycles} cycles")
+        file.writelines(f"{word:08b}\n" for run_words in words for word in run_words)
+    leaving = os.path.join(build_dir, "out.txt")
+    if os.path.exists(leaving):
+        os.remove(leaving)
+
+    print(f"scan: simulating {sum(cycles)} cycles in four states, log in {build_dir}/sim.log")
+    started = time.time()
+    run([SIMULATOR, files, "1", f"+plan={plan}", f"+patterns={patterns}", f"+out={leaving}"],
+        os.path.join(build_dir, "sim.log"), SIM_SECONDS)
+    print(f"scan: simulated in {time.time() - started:.0f} s")
+    if not os.path.exists(leaving):
+        fail("the bench wrote no output")
+    lines = [line.strip() for line in open(leaving)]
+    if len(lines) != sum(cycles) or any(len(line) != 8 for line in lines):
+        fail(f"the bench wrote {len(lines)} lines of 8 bits for {sum(cycles)} cycles")
+    outputs = []
+    for count in cycles:
+        outputs.append(lines[:count])
+        lines = lines[count:]
     return words, outputs
 
 
@@ -130,17 +128,20 @@ def judge(name, chains, running, words, outputs):
     cycles = len(words)
     held = []
     for chain, (clock, length) in sorted(chains.items()):
-        sent = [(word >> chain) & 1 for word in words]
-        seen = [(word >> chain) & 1 for word in outputs]
+        sent = [str((word >> chain) & 1) for word in words]
+        seen = [line[7 - chain] for line in outputs]
         if clock not in running:
-            if len(set(seen)) == 1:
+            if len(set(seen)) == 1 and seen[0] in "01":
                 held.append(str(chain))
+            elif len(set(seen)) == 1:
+                print(f"scan: {name}: chain {chain} ({clock}) held an unknown output ({seen[0]}) with its clock stopped")
+                misses += 1
             else:
                 print(f"scan: {name}: chain {chain} ({clock}) changed its output with its clock stopped")
                 misses += 1
             continue
         if length == 0:
-            good = not any(seen)
+            good = all(bit == "0" for bit in seen)
         else:
             good = seen[length:] == sent[:cycles - length]
         if good:
@@ -149,8 +150,9 @@ def judge(name, chains, running, words, outputs):
         found = [lag for lag in range(1, cycles - 64) if seen[lag:] == sent[:cycles - lag]]
         actual = f"came out after {found[0]} cycles" if found else "never came out"
         errors = sum(a != b for a, b in zip(seen[length:], sent))
+        unknown = sum(bit not in "01" for bit in seen[length:])
         print(f"scan: {name}: chain {chain} ({clock}) expected {length} flops, the pattern {actual}, "
-              f"{errors} bits differ at the expected delay")
+              f"{errors} bits differ at the expected delay, {unknown} of them unknown")
         misses += 1
     if held:
         print(f"scan: {name}: chains {' '.join(held)} held their outputs with their clocks stopped")
@@ -165,9 +167,8 @@ def main():
     parser.add_argument("--build", required=True)
     args = parser.parse_args()
 
-    for tool in ("yosys", "verilator"):
-        if shutil.which(tool) is None:
-            fail(f"{tool} not found")
+    if not os.access(SIMULATOR, os.X_OK):
+        fail(f"missing simulator hook {SIMULATOR}")
     for path in (args.netlist, args.stitch_log):
         if not os.path.isfile(path):
             fail(f"missing input {path}")
@@ -175,6 +176,7 @@ def main():
         fail(f"{args.netlist} is older than {args.stitch_log}, so they come from different runs")
     if "PDK_ROOT" not in os.environ:
         fail("PDK_ROOT is not set")
+    args.build = os.path.abspath(args.build)
     os.makedirs(args.build, exist_ok=True)
 
     # Take the flow's chains and their clocks
@@ -193,17 +195,20 @@ def main():
     if plain or scan != stitched:
         fail("the chains do not hold every flop of the netlist")
 
-    binary = build(os.path.abspath(args.netlist), args.build)
+    files = source_list(os.path.abspath(args.netlist), args.build)
 
     # Shift with every clock, then with each clock alone
-    misses = 0
     runs = [("all", CLOCKS)] + [(clock, [clock]) for clock in CLOCKS]
-    for seed, (name, running) in enumerate(runs, 1):
+    cycles = []
+    for name, running in runs:
         longest = max(length for clock, length in chains.values() if clock in running)
-        cycles = longest + EXTRA_BITS
-        print(f"scan: {name}: shifting {cycles} cycles with {' '.join(running)} running")
-        words, outputs = shift(binary, args.build, name, running, cycles, seed)
-        misses += judge(name, chains, running, words, outputs)
+        cycles.append(longest + EXTRA_BITS)
+        print(f"scan: {name}: shifting {cycles[-1]} cycles with {' '.join(running)} running")
+    words, outputs = shift(files, args.build, runs, cycles)
+
+    misses = 0
+    for (name, running), run_words, run_outputs in zip(runs, words, outputs):
+        misses += judge(name, chains, running, run_words, run_outputs)
 
     if misses:
         fail(f"{misses} chain checks missed")

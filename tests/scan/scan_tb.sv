@@ -14,7 +14,10 @@ module scan_tb;
   wire spi_miso;
   logic [7:0] pattern [DEPTH];
   int cycles;
+  int total;
+  int plan_file;
   int out_file;
+  string plan_path;
   string pattern_path;
   string out_path;
 
@@ -44,34 +47,40 @@ module scan_tb;
   );
 
   initial begin
-    if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("patterns=%s", pattern_path) || !$value$plusargs("out=%s", out_path) || !$value$plusargs("clocks=%b", running)) begin
-      $display("scan_tb: give +cycles=N +patterns=FILE +out=FILE +clocks=MASK");
+    if (!$value$plusargs("plan=%s", plan_path) || !$value$plusargs("patterns=%s", pattern_path) || !$value$plusargs("out=%s", out_path)) begin
+      $display("scan_tb: give +plan=FILE +patterns=FILE +out=FILE");
       $fatal(1);
     end
-    if (cycles > DEPTH) begin
-      $display("scan_tb: %0d cycles exceed the bench's %0d", cycles, DEPTH);
-      $fatal(1);
-    end
-    $readmemb(pattern_path, pattern, 0, cycles - 1);
+    plan_file = $fopen(plan_path, "r");
+    if (plan_file == 0) $fatal(1, "scan_tb: cannot read %s", plan_path);
+    $readmemb(pattern_path, pattern);
     out_file = $fopen(out_path, "w");
     clocks = 6'b0;
     scan_in = 8'b0;
+    total = 0;
 
-    // Shift one bit a cycle into every chain and record what leaves
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      #10;
-      scan_in = pattern[cycle];
-      #5;
-      $fwrite(out_file, "%b\n", scan_out);
-      #5;
-      clocks = running;
-      #(PERIOD / 2);
-      clocks = 6'b0;
-      if (cycle % 1000 == 999)
-        $display("scan_tb: %0d of %0d cycles shifted", cycle + 1, cycles);
+    // Each line of the plan is a clock mask and a cycle count, run after the previous line
+    while ($fscanf(plan_file, "%b %d", running, cycles) == 2) begin
+      if (total + cycles > DEPTH) $fatal(1, "scan_tb: the plan exceeds the bench's %0d cycles", DEPTH);
+      $display("scan_tb: shifting %0d cycles with clocks %b", cycles, running);
+
+      // Shift one bit a cycle into every chain and record what leaves, unknowns included
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        #10;
+        scan_in = pattern[total + cycle];
+        #5;
+        $fwrite(out_file, "%b\n", scan_out);
+        #5;
+        clocks = running;
+        #(PERIOD / 2);
+        clocks = 6'b0;
+        if (cycle % 1000 == 999)
+          $display("scan_tb: %0d of %0d cycles shifted", cycle + 1, cycles);
+      end
+      total += cycles;
     end
     $fclose(out_file);
-    $display("scan_tb: done after %0d cycles", cycles);
+    $display("scan_tb: done after %0d cycles", total);
     $finish;
   end
 endmodule
