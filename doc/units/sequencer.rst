@@ -108,6 +108,7 @@ Case              What it shows
 ``reset``         a burst written before a reset is never reported, one written after it is
 ``sweep_write``   a sample written four cycles into a pass's expiry sweep leaves that pass's window at 33 + 128 starts and widens the next one to 33 + 129
 ``budget``        two users 920 samples apart fit demodulation but not a joint cancellation, so user 0 is cancelled and user 1 is cancelled as a duplicate in a later pass, within 6,500 cycles, and the duplicate is not reported again
+``duplicates``    the budget case on channels 0 and 1 at once, with duplicates of CRC ``4C1D`` and ``B3E2``, neither reported again. A row of the recent-message table that never takes its CRC keeps its start value, which can equal at most one of them, so the other duplicate is reported again
 ``fifo_full``     messages beyond the FIFO's space are dropped whole and counted
 ``slots``         slot pass counts and the clearing of ``pass_max``
 ``random_N``      random worlds of 40 bursts with failures, blockers and missing end flags

@@ -298,6 +298,21 @@ def case_budget():
     return case
 
 
+# Two duplicates with different CRCs, so that a table row that never takes its CRC shows
+# whatever value it starts from. It can equal at most one of them.
+def case_duplicates():
+    case = Case("duplicates")
+    case.do("T", 1700)
+    for chan, start, crc in ((0, 200, 0x4C1D), (1, 240, 0xB3E2)):
+        b_index = len(case.bursts) + 1
+        a = case.burst(chan, start, metric=900, end_symbol=256, blocker=b_index, length=192, crc=crc ^ 0xFFFF)
+        case.burst(chan, start + 920, metric=800, end_symbol=256, blocker=a, length=192, crc=crc)
+    case.do("W", 2200)
+    case.do("P", 8)
+    case.do("L")
+    return case
+
+
 def case_fifo_full():
     case = Case("fifo_full")
     for k in range(9):
@@ -347,7 +362,7 @@ def case_random(seed):
 
 
 CASES = [case_evictions, case_no_repeat, case_one_apart, case_joint, case_chain, case_expiry,
-         case_reset, case_budget, case_fifo_full, case_slots, case_sweep_write]
+         case_reset, case_budget, case_duplicates, case_fifo_full, case_slots, case_sweep_write]
 
 
 def messages_of(lines):
@@ -382,6 +397,8 @@ PROPERTIES = {
     "reset": lambda g: starts(g) == [(3, 2050 % 2048)],
     "budget": lambda g: [l for l in g if l[0] == "X"][0] == "X 1" and counters(g)[4] <= 6500
                         and starts(g) == [(0, 200), (0, 1120)],
+    "duplicates": lambda g: [l for l in g if l[0] == "X"][:2] == ["X 1", "X 1"]
+                            and starts(g) == [(0, 200), (0, 1120), (1, 240), (1, 1160)],
     "fifo_full": lambda g: counters(g)[3] == 3 and len(messages_of(g)) == 6,
     "slots": lambda g: [l for l in g if l[0] == "L"][0].split()[6:] == ["2", "2", "2", "3"],
     "sweep_write": lambda g: [l for l in g if l[0] == "D"] == ["D 0 33 128", "D 1 33 129"]
