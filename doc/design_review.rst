@@ -174,4 +174,17 @@ R3   The integration guide gave no figures for the     low       The guide gives
      beyond their Liberty ``max_capacitance``, and               corner, and sign-off's margins at the pin.
      did not say why sign-off's electrical check
      accepts that load.
+R6   Mutant 23 leaves row 5 of the recent-message      low       The sequencer case ``duplicates`` holds two       ``make mutant-tests``, all eight mutants caught.
+     table with the CRC that the simulator gives it              duplicates with different CRCs (``4C1D`` and      The sequencer cases on mutant 23 with row 5
+     at the start. Only the case ``budget`` caught               ``B3E2``), and a row that keeps its start value   preloaded in a copy of the bench: at ``2C2C``
+     it, and only because that value was random. With            matches at most one of them.                      ``budget`` passes and ``duplicates`` reports ``M
+     row 5 started at the duplicate's CRC (``2C2C``),                                                              a5000460`` again, and at ``4C1D`` and ``B3E2``
+     every sequencer case passes on the mutant.                                                                    it reports the other duplicate again. The
+                                                                                                                   unchanged RTL passes with either preload.
+R8   The scan shift check ran in two states, so an     low       The check runs the netlist in four states from    ``make scan-shift`` on release 1.0.1's final
+     unknown value on a shift path showed only as a              ``X`` on the kit's cell models, and an unknown    netlist, which passes in about 4 s. Copies with
+     wrong bit. The simulator and the synthesis tool             bit at a chain's delay or on a held chain fails   an open scan input in chain 4 and an open clock
+     that wrote its cell models were not listed for              it. The simulator's command is in ``tools/``,     pin in chain 7 fail, every missed bit unknown
+     that step on the tools page.                                whose page lists it for the step. The synthesis   (Scan shift check, Seen to fail).
+                                                                 tool is no longer used.
 ===  ================================================  ========  ================================================  ================================================

@@ -252,7 +252,7 @@ S5)
 Mutants that the top-level bench misses
 ---------------------------------------
 
-Sign-off's mutant check runs only the top-level bench. Where a mutant survives it, the unit's own bench gets a check that catches it, and ``tests/mutants/`` holds the mutant as a patch of the RTL with the unit test that must fail on it. ``make mutant-tests`` runs each listed test once on an unchanged copy of the tree, where it must pass, and once on a copy with each mutant planted, where it must fail, and CI runs it. It covers mutants 23, 25, 27, 28, 30, 104, 105 and 106 of the release 1.0 draws, and mutant 4 has an argument that it changes no output instead. The tests, the failing lines and that argument are in the run record (Mutant survivors of release 1.0: run 15).
+Sign-off's mutant check runs only the top-level bench. Where a mutant survives it, the unit's own bench gets a check that catches it, and ``tests/mutants/`` holds the mutant as a patch of the RTL with the unit test that must fail on it. ``make mutant-tests`` runs each listed test once on an unchanged copy of the tree, where it must pass, and once on a copy with each mutant planted, where it must fail, and CI runs it. It covers mutants 23, 25, 27, 28, 30, 104, 105 and 106 of the release 1.0 draws, and mutant 4 has an argument that it changes no output instead. The tests, the failing lines and that argument are in the run record (Mutant survivors of release 1.0: run 15). Mutant 23 leaves row 5 of the recent-message table with the CRC that the simulator gave it at the start. The sequencer case ``duplicates`` catches it whatever that value is, because its two duplicates have different CRCs, and it failed with the row preloaded to either CRC (design review, row R6).
 
 What is not checked
 -------------------
@@ -260,7 +260,7 @@ What is not checked
 - The top-level bench sees no second epoch mark, no burst left in the history across ``rst_n`` and no full failure table. The unit benches above check them.
 - The candidate number is only read. The frequency and metric are compared with the model only in the workload, whose case carries the model's values.
 - ``POWER_0`` to ``POWER_15`` are read once in the workload, in the middle of slot 0. The twelve bins without bursts must read exactly 0, since the lane noise gives words below 16 in such a bin and each update then adds 0. Each channel's bin must read above 0 and within the lowest and highest value that the channelizer model gives within three blocks of the read, which the case carries. The exact block of the read is not pinned down, so a fault that moves a meter by less than that spread passes; the channelizer's unit test compares every meter with the model exactly.
-- ``scan_en`` stays 0 and ``scan_in`` at 0 in every run. Scan is checked by the scan shift simulation.
+- ``scan_en`` stays 0 and ``scan_in`` at 0 in every run. Scan is checked by the scan shift simulation (``make scan-shift``), which runs a stitched netlist in four states from ``X``, so an unknown value on a shift path fails it.
 - Framing errors are sent only before the first epoch mark. A word dropped inside the lockstep takes the lane out of it, which the front-end unit test covers.
 
 Results
