@@ -168,23 +168,36 @@ Core and die
 
 The core is square and sized for 56% utilization, counting cells and macros over the core area. Until the first synthesis the cell area is an estimate. Flops are about 40% of 32,000 cells, and each becomes a scan flop (``sg13g2_sdfrbpq_1``) of 63.5 um2. The other 19,200 cells are taken at 10 um2, the size of a typical small gate in the library (``sg13g2_nand2_1`` 7.3 um2, ``sg13g2_a21oi_1`` 9.1 um2, ``sg13g2_a22oi_1`` 10.9 um2, ``sg13g2_xor2_1`` 14.5 um2).
 
-===================================================  ============================================================
-Quantity                                             Value
-===================================================  ============================================================
-Macro area, eight 1024x64 and two 256x48             2.253 mm2
-Cell area, 12,800 scan flops and 19,200 other cells  0.813 + 0.192 = 1.005 mm2 (estimate)
-Core side for 56%                                    sqrt(3.258 / 0.56) = 2,412 um
-Core step with whole rows and sites                  30.24 um, which is 8 rows of 3.78 um and 63 sites of 0.48 um
-Core side                                            80 steps = 2,419.20 um at 55.7% (estimate)
-I/O cell height and pitch                            180 um and 80 um (``sg13g2_io``)
-Bond pad and seal-ring space                         70 + 70 = 140 um outside the I/O cells
-Core ring and gap to the I/O cells                   40 um
-Margin, core to die edge                             140 + 180 + 40 = 360 um, 362.88 um on the step
-Die side                                             2,419.20 + 2 x 362.88 = 3,144.96 um (estimate)
-Pad sites per side                                   (3,144.96 - 2 x 320) / 80 = 31
-===================================================  ============================================================
+=====================================================  ==============================================================
+Quantity                                               Value
+=====================================================  ==============================================================
+Macro area, eight 1024x64 and two 256x48               2.253 mm2
+Cell area, 12,800 scan flops and 19,200 other cells    0.813 + 0.192 = 1.005 mm2 (estimate)
+Core side for 56%                                      sqrt(3.258 / 0.56) = 2,412 um
+Core step with whole rows and sites                    30.24 um, which is 8 rows of 3.78 um and 63 sites of 0.48 um
+Core side                                              80 steps = 2,419.20 um at 55.7% (estimate)
+Seal ring, die edge to its inner edge                  25 + 4.2 + 3 + 4.2 = 36.4 um
+Bond pad opening to the seal ring                      25 um
+Bond pad, outside the I/O cell                         70 um, with its opening 2.135 um inside its edge
+I/O cells from the die edge                            36.4 + 25 - 2.135 + 70 = 129.265 um
+I/O cell height and pitch                              180 um and 80 um (``sg13g2_io``)
+Core ring, core edge to its outer edge                 4.5 + 5 + 2 + 5 = 16.5 um
+Margin, core to die edge                               129.265 + 180 + 16.5 = 325.765 um, 11 steps = 332.64 um
+Die side                                               core + 2 x 332.64 = core + 665.28 um
+Pad row between the corner cells                       die - 2 x (129.265 + 180) = core + 46.75 um
+Die and pad sites per side, core of 84 steps           2,540.16 + 665.28 = 3,205.44 um, 2,586.91 / 80 = 32 sites
+Die and pad sites per side, core of 85 steps           2,570.40 + 665.28 = 3,235.68 um, 2,617.15 / 80 = 32 sites
+=====================================================  ==============================================================
 
-The step of 30.24 um is the smallest on which a square core has whole rows and whole sites. The core side is the step count nearest the exact side, which keeps the utilization within half a point of 56%. The macro cross alone needs 2 x (784.48 + 40 + 336.46 + 40) = 2,401.88 um, and the longest pad row is the south one with 22 signal pads and its supply pads, inside 31 sites. The utilization therefore sets the core, and the core sets the die. The first synthesized netlist, with every flop counted as its scan twin, replaces the estimate.
+The step of 30.24 um is the smallest on which a square core has whole rows and whole sites. The core side is the step count nearest the exact side, which keeps the utilization within half a point of 56%. The macro cross alone needs 2 x (784.48 + 40 + 336.46 + 40) = 2,401.88 um, and the longest pad row is the south one with 22 signal pads and three supply pairs, which is 28 pads in 32 sites. The utilization therefore sets the core, and the core sets the die. The first synthesized netlist, with every flop counted as its scan twin, replaces the estimate.
+
+The margin is built up from the die edge. The kit's seal ring is drawn over the whole die with a 25 um edge box, a Passiv ring of 4.2 um, a space of 3 um and a ring of 4.2 um on every layer, so its inner edge lies 36.4 um from the die edge. The opening of each bond pad keeps 25 um from the seal ring, the space that the SG13G2 Layout Rules recommend for wire bonding (Pad.dR, section 6.9 Pad Dimensions). The rule itself asks for 7.5 um (Pad.d), and both values give the same margin step. The opening lies 2.135 um inside the 70 um bond pad, and the bond pad abuts the outer edge of its I/O cell, where the cell's pad pin is. The seal ring's own widths and spaces meet section 6.10 Sealring.
+
+The core ring lies 4.5 um off the core, two rings of 5 um at 2 um spacing on TopMetal1 and TopMetal2. It needs no space of its own towards the I/O cells. The cells keep their TopMetal1 2 um and their TopMetal2 47.5 um inside their inner edge, which meets the top-metal spacings. The pad ring's own supplies are rails inside the cells, joined by abutment, and the core ring reaches the supply pads' pins through straps on the top metals. Signals leave the pad pins on Metal2 and Metal3 and pass under the ring.
+
+The margin is rounded up to the core step because it places the core's origin. The routing tracks start at the die origin and the macros are snapped to whole sites and rows counted from it, while the rows start at the core edge. The 6.875 um gained by the rounding lies between the core ring and the I/O cells, which keeps the pad rows as long as possible. The I/O cells and bond pads need only the 0.005 um manufacturing grid. The west and east rows hold 18 pads each and the north row 10, all well inside their 32 sites.
+
+Note that the bond pad's opening lies 2.135 + 6 = 8.135 um from the active ring at the outer edge of the I/O cell, under the 11.2 um that the rules recommend (Pad.d1R), because the kit's bond pad abuts the kit's I/O cell. The pad spacing rules (Pad.d, Pad.dR and Pad.d1R) belong to the kit's extra rules, which sign-off does not run, so the margin meets them by construction and they are not checked on the layout.
 
 Macro cross
 ~~~~~~~~~~~
@@ -222,20 +235,24 @@ Signals use Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2 (horizontal) ca
 Spare cells
 ~~~~~~~~~~~
 
-Spare gates are placed in the base layers so that a later fix can be made in the metal layers alone. They are added after global placement, in groups of eleven cells in one row: a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The number of groups is 1% of the logic cells at global placement, divided by the group size, which gives 89 groups and 979 cells. Three fifths of the groups lie on a regular grid over the whole core, off the macros and their halos. The other two fifths are split evenly over the middle of the detector, demodulator, sequencer and register file, where a fix is most likely. Each unit's share lies on a regular grid over the box that holds the middle 60% of its cells in each direction. The lane pockets get none, because their regions are kept for the lane logic, and legalization moves the grid's groups at the corners to the pockets' edges.
+Spare gates are placed in the base layers so that a later fix can be made in the metal layers alone. They are added after global placement, in groups of eleven cells in one row: a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The number of groups is 1% of the logic cells at global placement, divided by the group size, which gives 89 groups and 979 cells. Two fifths of the groups are split evenly over the middle of the detector, demodulator, sequencer and register file, where a fix is most likely. Each unit's share lies on a regular grid over the box that holds the middle 60% of its cells in each direction. Each lane pocket holds one group at its centre, which is about 1% of the pocket's 998 cells. The remaining groups lie on a regular grid over the whole core, off the macros, their halos and the lane pockets. A pocket's group joins the lane's region, so that legalization keeps it inside the pocket. The grid stays out of the pockets because legalization would push a grid group there out to the pocket's edge.
 
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
 Region        Groups  INV  NAND2  NOR2  AOI21  MUX2  Tie pair  Flop  Cells
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
-Whole core    53      106  106    106   53     53    53        53    583
+Whole core    49      98   98     98    49     49    49        49    539
 Detector      9       18   18     18    9      9     9         9     99
 Demodulator   9       18   18     18    9      9     9         9     99
 Sequencer     9       18   18     18    9      9     9         9     99
 Registers     9       18   18     18    9      9     9         9     99
+Lane 0        1       2    2      2     1      1     1         1     11
+Lane 1        1       2    2      2     1      1     1         1     11
+Lane 2        1       2    2      2     1      1     1         1     11
+Lane 3        1       2    2      2     1      1     1         1     11
 Total         89      178  178    178   89     89    89        89    979
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
 
-Every gate input is tied to the group's low tie and every gate output is left open. The gates and ties are ``dont_touch``, so that repair neither removes nor resizes them. The flops are not ``dont_touch``, because the tree builder must connect them. Each flop's data input is tied low and its reset input high, its clock is ``core_clk``, and its scan enable is ``scan_en``. The clock tree builder therefore takes every spare flop into the ``core_clk`` tree, and the stitching puts them into the three ``core_clk`` scan chains, so that a spare flop is tested like any other. The stitch stage's log gives the count in each chain.
+Every gate input is tied to the group's low tie and every gate output is left open. The gates and ties are ``dont_touch``, so that repair neither removes nor resizes them. The flops are not ``dont_touch``, because the tree builder must connect them. Each flop's data input is tied low, its reset input high and its scan enable to ``scan_en``. A flop in a lane pocket is clocked by that lane's clock (``lane0_clk`` to ``lane3_clk``), and every other flop by ``core_clk``. A fix in a lane receiver that needs a register needs one on the lane clock, and no other spare flop has that clock, while the grid's ``core_clk`` groups lie just outside every pocket for the read port. The clock tree builder takes each spare flop into the tree of its clock, and the stitching puts it into a chain of that clock, the grid and unit flops into the three ``core_clk`` chains and each pocket's flop into its lane's chain. A spare flop is therefore tested like any other. The stitch stage's log gives the count in each chain.
 
 Power grid
 ----------

@@ -11,8 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # gets no pins of its own: pdngen would take one of the bond pads' pins of each
 # net for its own pin on the grid, and the die's supply pins are its bond pads.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
-  -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::core_ring_width -spacings $::core_ring_spacing \
+  -core_offsets $::core_ring_offset -connect_to_pads
 
 # Cell rails and the top-metal mesh
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

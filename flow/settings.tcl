@@ -5,9 +5,21 @@ set ::util_target 0.56
 
 # Core of the frozen outline, 3,417.12 um die; a later netlist must fit inside it
 set ::core_fixed 2691.36
+
+# Pad ring from the die edge inwards: seal ring, bond pad, I/O cell, core ring.
+# The bond pad's opening keeps the kit's recommended 25 um from the seal ring
+# for wire bonding, which costs no margin step over the 7.5 um minimum.
+set ::seal_ring_depth 36.4
+set ::pad_seal_space 25.0
+set ::bond_pad_inset 2.135
+set ::bond_pad_size 70.0
+set ::pad_ring_offset [expr {$::seal_ring_depth + $::pad_seal_space - $::bond_pad_inset + $::bond_pad_size}]
 set ::pad_height 180.0
-set ::pad_ring_offset 140.0
-set ::ring_gap 40.0
+set ::core_ring_offset 4.5
+set ::core_ring_width 5.0
+set ::core_ring_spacing 2.0
+set ::ring_gap [expr {$::core_ring_offset + 2 * $::core_ring_width + $::core_ring_spacing}]
+
 set ::macro_channel 80.0
 set ::macro_halo 40.0
 set ::macro_side_halo 10.0
@@ -44,9 +56,10 @@ set ::place_density 0.6
 set ::dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 
 # Spare cells, about 1% of the logic, with two fifths of the groups in the
-# units that a metal-only fix is most likely to touch
+# units that a metal-only fix is most likely to touch and one in each lane pocket
 set ::spare_fraction 0.01
 set ::spare_unit_share 0.4
+set ::spare_lane_groups 1
 set ::spare_units {u_core.u_det.* detector u_core.u_dem.* demodulator u_core.u_seq.* sequencer u_core.u_regs.* registers}
 set ::spare_group {sg13g2_tielo sg13g2_tiehi sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1
                    sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
