@@ -4,8 +4,8 @@
 # group is one row of gates, a tie pair and a scan flop. The gates' inputs go to
 # the group's low tie and the flop's reset to its high tie, and every output but
 # the flop's stays open. The gates and ties are dont_touch. The flop is left free,
-# because the tree builder must take it into the core clock tree, and its scan
-# input is left for the stitching that follows, which puts it into a chain.
+# because the tree builder must take it into its clock tree, and its scan input
+# is left for the stitching that follows, which puts it into a chain.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -23,7 +23,17 @@ set group_size [llength $::spare_group]
 set group_count [expr {round($::spare_fraction * $logic_cells / $group_size)}]
 set unit_count [expr {[llength $::spare_units] / 2}]
 set unit_groups [expr {round($group_count * $::spare_unit_share / $unit_count)}]
-set grid_groups [expr {$group_count - $unit_groups * $unit_count}]
+
+# Find the lane pockets
+set pockets {}
+foreach region [$block getRegions] {
+  if {![regexp {^lane(\d)$} [$region getName] -> lane]} continue
+  set box [lindex [$region getBoundaries] 0]
+  lappend pockets [list $lane [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[llength $pockets] != 4} { error "found [llength $pockets] lane regions, not 4" }
+set pockets [lsort -index 0 $pockets]
+set grid_groups [expr {$group_count - $unit_groups * $unit_count - [llength $pockets] * $::spare_lane_groups}]
 
 # Keep groups off the macros and their halos
 set keep_out {}
@@ -39,12 +49,12 @@ set group_width 0
 foreach master_name $::spare_group {
   incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
 }
-proc spare_free {x y} {
-  global keep_out core group_width row_height
+proc spare_free {x y keep} {
+  global core group_width row_height
   if {$x < [$core xMin] || $x + $group_width > [$core xMax] || $y < [$core yMin] || $y + $row_height > [$core yMax]} {
     return 0
   }
-  foreach box $keep_out {
+  foreach box $keep {
     lassign $box x0 y0 x1 y1
     if {$x + $group_width > $x0 && $x < $x1 && $y + $row_height > $y0 && $y < $y1} { return 0 }
   }
@@ -52,14 +62,14 @@ proc spare_free {x y} {
 }
 
 # Place points of a regular grid over a box, as many as asked, off the macros
-proc spare_points {x0 y0 x1 y1 wanted} {
+proc spare_points {x0 y0 x1 y1 wanted keep} {
   for {set steps 1} {$steps < 100} {incr steps} {
     set points {}
     for {set row 0} {$row < $steps} {incr row} {
       for {set column 0} {$column < $steps} {incr column} {
         set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $steps)}]
         set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $steps)}]
-        if {[spare_free $x $y]} { lappend points [list $x $y] }
+        if {[spare_free $x $y $keep]} { lappend points [list $x $y] }
       }
     }
     if {[llength $points] >= $wanted} break
@@ -75,9 +85,12 @@ proc spare_points {x0 y0 x1 y1 wanted} {
   return $kept
 }
 
-# Spread most groups over the whole core
+# Spread most groups over the whole core. The grid keeps out of the lane
+# pockets too, because legalization would push a group there out to the edge.
+set grid_keep_out $keep_out
+foreach pocket $pockets { lappend grid_keep_out [lrange $pocket 1 end] }
 set places {}
-foreach point [spare_points [$core xMin] [$core yMin] [$core xMax] [$core yMax] $grid_groups] {
+foreach point [spare_points [$core xMin] [$core yMin] [$core xMax] [$core yMax] $grid_groups $grid_keep_out] {
   lappend places [list spread {*}$point]
 }
 
@@ -97,8 +110,16 @@ foreach {prefix region} $::spare_units {
   set ys [lsort -integer $ys]
   set low [expr {[llength $xs] / 5}]
   set high [expr {[llength $xs] * 4 / 5}]
-  foreach point [spare_points [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high] $unit_groups] {
+  foreach point [spare_points [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high] $unit_groups $grid_keep_out] {
     lappend places [list $region {*}$point]
+  }
+}
+
+# Add groups in each lane pocket, clocked by the lane's clock
+foreach pocket $pockets {
+  lassign $pocket lane x0 y0 x1 y1
+  foreach point [spare_points $x0 $y0 $x1 $y1 $::spare_lane_groups $keep_out] {
+    lappend places [list lane$lane {*}$point]
   }
 }
 
@@ -109,7 +130,7 @@ proc pad_net {block port pin} {
   }
   error "no pad on port $port"
 }
-set clock_net [pad_net $block $::spare_clock p2c]
+set core_clock [pad_net $block $::spare_clock p2c]
 set scan_enable [pad_net $block scan_en p2c]
 
 # Make each group in one row, snapped to the sites
@@ -117,6 +138,12 @@ set report {}
 set group 0
 foreach place $places {
   lassign $place region x y
+  set clock_net $core_clock
+  set pocket_group NULL
+  if {[regexp {^lane(\d)$} $region -> lane]} {
+    set clock_net [pad_net $block lane${lane}_clk p2c]
+    set pocket_group [$block findGroup $region]
+  }
   set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
   set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
   set low [odb::dbNet_create $block "spare_${group}_low"]
@@ -127,6 +154,7 @@ foreach place $places {
     set inst [odb::dbInst_create $block $master "spare_${group}_${index}_[string range $master_name 7 end]"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    if {$pocket_group ne "NULL"} { $pocket_group addInst $inst }
     incr x [$master getWidth]
     incr index
     dict incr report "$region $master_name"

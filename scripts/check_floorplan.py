@@ -18,6 +18,7 @@ SIDES = {"north": ["core_clk", "rst_n"],
 ORIENTATION = {0: "N", 1: "E", 2: "FS", 3: "W"}
 HISTORY_SIDE = {0: "north", 1: "east", 2: "south", 3: "west"}
 CHAIN_UNITS = {3: "u_core.u_lane0.", 4: "u_core.u_lane1.", 5: "u_core.u_lane2.", 6: "u_core.u_lane3.", 7: "u_core.u_spi."}
+CHAIN_CLOCKS = {3: "lane0_clk", 4: "lane1_clk", 5: "lane2_clk", 6: "lane3_clk", 7: "spi_clk"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
 failures = []
@@ -172,6 +173,11 @@ def reached(net, pin_name):
     return found
 
 
+# Spare flops take the clock of their place, so a spare belongs to the chain of its clock
+spares_on = {chain: {inst for inst in reached(net_of.get((pin_of.get(clock), "p2c")), "CLK") if inst.startswith("spare_")}
+             for chain, clock in CHAIN_CLOCKS.items()}
+other_spares = set().union(*spares_on.values())
+
 chained = set()
 for chain in range(8):
     pad = pin_of.get(f"scan_in[{chain}]")
@@ -189,8 +195,8 @@ for chain in range(8):
     if members:
         check("stage1" not in members[-1], f"chain {chain} ends on {members[-1]}, no synchronizer's first stage")
         unit = CHAIN_UNITS.get(chain)
-        strays = [inst for inst in members if (unit and not inst.startswith(unit))
-                  or (not unit and any(inst.startswith(other) for other in CHAIN_UNITS.values()))]
+        strays = [inst for inst in members if (unit and not inst.startswith(unit) and inst not in spares_on[chain])
+                  or (not unit and (inst in other_spares or any(inst.startswith(other) for other in CHAIN_UNITS.values())))]
         check(not strays, f"chain {chain} holds only flops of its clock" + (f", not {strays[:3]}" if strays else ""))
     chained |= set(members)
 check(chained == flops, f"{len(chained)} of {len(flops)} scan flops are on a chain")

@@ -8,7 +8,8 @@ import sys
 
 # Region colours, in the order in which the placement stage makes the groups
 COLOURS = {"spread": "#d62728", "detector": "#1f77b4", "demodulator": "#2ca02c",
-           "sequencer": "#9467bd", "registers": "#ff7f0e"}
+           "sequencer": "#9467bd", "registers": "#ff7f0e",
+           "lane0": "#8c564b", "lane1": "#8c564b", "lane2": "#8c564b", "lane3": "#8c564b"}
 
 
 def fail(message):
@@ -38,6 +39,7 @@ def read_def(path, sizes):
     core_rows = []
     macros = []
     spares = {}
+    pockets = {}
     with open(path) as def_file:
         for line in def_file:
             found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
@@ -46,6 +48,9 @@ def read_def(path, sizes):
             found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if found:
                 die = [int(value) / units for value in found.groups()]
+            found = re.match(r"\s*- (lane\d) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                pockets[found.group(1)] = [int(value) / units for value in found.groups()[1:]]
             found = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", line)
             if found:
                 site, x, y, count, step = found.groups()
@@ -70,7 +75,7 @@ def read_def(path, sizes):
         fail(f"{path} has no units or die area")
     if not macros or not spares:
         fail(f"{path} has no macros or no spare cells")
-    return die, core_rows, macros, spares
+    return die, core_rows, macros, spares, pockets
 
 
 def read_regions(report):
@@ -91,17 +96,30 @@ def read_regions(report):
 def main():
     parser = argparse.ArgumentParser(description="Draw the spare cell groups over the core")
     parser.add_argument("flow", help="layout folder with final.def and reports/3_spares.txt")
+    parser.add_argument("--def", dest="def_name", default="final.def", help="DEF in the layout folder")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--pixels", type=int, default=600)
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    die, rows, macros, spares = read_def(f"{args.flow}/final.def", sizes)
+    die, rows, macros, spares, pockets = read_def(f"{args.flow}/{args.def_name}", sizes)
     regions = read_regions(f"{args.flow}/reports/3_spares.txt")
     if len(regions) != len(spares):
         fail(f"the report gives {len(regions)} groups and the DEF holds {len(spares)}")
-    print(f"Spare map: {len(spares)} groups, {len(macros)} macros")
+    print(f"Spare map: {len(spares)} groups, {len(macros)} macros, {len(pockets)} lane pockets")
+
+    # Check that every lane group lies inside its pocket
+    for group, region in zip(sorted(spares), regions):
+        if not region.startswith("lane"):
+            continue
+        if region not in pockets:
+            fail(f"group {group} belongs to {region}, which the DEF does not hold")
+        x0, y0, x1, y1 = spares[group]
+        px0, py0, px1, py1 = pockets[region]
+        if x0 < px0 or y0 < py0 or x1 > px1 or y1 > py1:
+            fail(f"group {group} at ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) lies outside pocket {region}")
+        print(f"Spare map: group {group} inside pocket {region} at ({x0:.2f}, {y0:.2f})")
 
     # Scale the die to the picture, y upwards
     scale = args.pixels / (die[2] - die[0])
@@ -115,6 +133,9 @@ def main():
             max(row[2] for row in rows), max(row[3] for row in rows))
     draw = ["-fill", "none", "-stroke", "#444444", "-draw",
             f"rectangle {point(core[0], core[3])} {point(core[2], core[1])}"]
+    draw += ["-stroke", "#8c564b"]
+    for box in pockets.values():
+        draw += ["-draw", f"rectangle {point(box[0], box[3])} {point(box[2], box[1])}"]
     draw += ["-fill", "#bbbbbb", "-stroke", "none"]
     for box in macros:
         draw += ["-draw", f"rectangle {point(box[0], box[3])} {point(box[2], box[1])}"]
