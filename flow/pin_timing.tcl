@@ -50,6 +50,48 @@ foreach corner $corners {
 }
 puts "Pin timing: views read, [llength [get_scenes *]] scenes"
 
+# Put each mode's board load back on the outputs of each of its scenes.
+# Defining the scenes clears the loads that set_load gave the ports, and
+# set_load then applies to the current scene alone. Reading the constraints
+# again instead loses the paths of scan_en. The set_scene command calls a
+# command that this timer lacks, so the scene is set through the timer's own
+# namespace.
+foreach mode $modes {
+  set file [open $handoff/$mode.sdc]
+  set loads [lsearch -all -inline -regexp [split [read $file] \n] {^\s*set_load\s}]
+  close $file
+  if {$loads eq ""} {
+    puts "Pin timing: FAIL, no set_load in $mode.sdc"
+    exit 1
+  }
+  foreach corner $corners {
+    sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
+    foreach command $loads {
+      eval $command
+    }
+  }
+}
+
+# Check the load on every output in every scene that times outputs
+foreach mode $modes {
+  foreach corner $corners {
+    sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
+    foreach port [get_ports [all_outputs]] {
+      foreach delay {max min} {
+        set load [expr {[sta::port_ext_pin_cap $port $delay] * 1e12}]
+        if {$load <= 0.0} {
+          puts "Pin timing: FAIL, no board load on [get_full_name $port] in scene ${mode}_$corner"
+          exit 1
+        }
+        dict set board_loads [format %.2f $load] ${mode}_$corner 1
+      }
+    }
+  }
+}
+dict for {load scenes} $board_loads {
+  puts "Pin timing: board load $load pF on the outputs in [llength [dict keys $scenes]] scenes"
+}
+
 # Interfaces: name, mode, and the ports that paths start or end at
 set interfaces {
   "lane inputs"       func  from {lane*_data lane*_frame}
