@@ -6,6 +6,7 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SLOW := $(HANDOFF)/heligoland_slow_1p08V_125C.lib
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/heligoland_$(corner).lib)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/heligoland_$(corner).spef)
+HANDOFF_EXTRACTION := $(HANDOFF_WORK)/heligoland.spef
 HANDOFF_NETLIST := $(addprefix $(HANDOFF)/,heligoland.v func.sdc shift.sdc)
 HANDOFF_VIEWS := $(HANDOFF)/heligoland.gds $(HANDOFF)/heligoland.lef $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_NETLIST)
 
@@ -88,11 +89,23 @@ $(HANDOFF)/heligoland_%.lib: $(FINAL_DB) flow/timing_model.tcl flow/check_view.t
 	mv $(HANDOFF_WORK)/$(@F) $@
 	$(HANDOFF_DONE)
 
-# Parasitics of each corner. The kit's calibrated rule file is the only
-# one for the router's extractor, so every corner gets the final extraction.
-$(HANDOFF)/heligoland_%.spef: $(FINAL_DB)
+# Parasitics of each corner, from an extraction of the final database in a
+# session of its own, checked on the nets from the pads to their bond pads.
+# The kit's calibrated rule file is the only one for the router's extractor,
+# so every corner gets the same file.
+$(HANDOFF_EXTRACTION): $(FINAL_DB) flow/handoff_parasitics.tcl scripts/check_pad_parasitics.py
 	$(HANDOFF_START)
-	cp $(FLOW)/final.spef $@
+	HANDOFF_SPEF=$(CURDIR)/$@.part $(HANDOFF_STAGE) flow/handoff_parasitics.tcl \
+	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || (tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1)
+	python3 scripts/check_pad_parasitics.py $@.part $(FLOW)/final.def \
+	  > $(HANDOFF_WORK)/pad_parasitics.log 2>&1 || (cat $(HANDOFF_WORK)/pad_parasitics.log; exit 1)
+	grep '^Pad parasitics:' $(HANDOFF_WORK)/pad_parasitics.log
+	mv $@.part $@
+	$(HANDOFF_DONE)
+
+$(HANDOFF)/heligoland_%.spef: $(HANDOFF_EXTRACTION)
+	$(HANDOFF_START)
+	cp $< $@
 	$(HANDOFF_DONE)
 
 # Netlist and both modes' constraints

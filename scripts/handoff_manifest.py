@@ -45,7 +45,7 @@ def expected_views():
     for corner in CORNERS:
         views[f"heligoland_{corner}.lib"] = ("timing view of the die, functional mode", corner, "func",
                                              "9_final.odb and final.spef")
-        views[f"heligoland_{corner}.spef"] = ("parasitics", corner, "", "final.spef")
+        views[f"heligoland_{corner}.spef"] = ("parasitics", corner, "", "9_final.odb")
     for mode in MODES:
         views[f"{mode}.sdc"] = ("constraints", "", mode, f"constraints/{mode}.sdc")
     return views
