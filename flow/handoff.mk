@@ -76,7 +76,7 @@ $(HANDOFF)/heligoland.lef: $(FINAL_DB) flow/abstract.tcl flow/check_view.tcl
 # fast views must be faster than the slow one, which they are not when the
 # slow corner's libraries leak into their session.
 $(filter-out $(HANDOFF_SLOW),$(HANDOFF_LIBERTY)): $(HANDOFF_SLOW)
-$(HANDOFF)/heligoland_%.lib: $(FINAL_DB) flow/timing_model.tcl flow/check_view.tcl constraints/func.sdc
+$(HANDOFF)/heligoland_%.lib: $(FINAL_DB) $(HANDOFF_EXTRACTION) flow/timing_model.tcl flow/check_view.tcl constraints/func.sdc
 	$(HANDOFF_START)
 	HANDOFF_CORNER=$* $(HANDOFF_STAGE) flow/timing_model.tcl \
 	  > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)

@@ -44,7 +44,7 @@ def expected_views():
     }
     for corner in CORNERS:
         views[f"heligoland_{corner}.lib"] = ("timing view of the die, functional mode", corner, "func",
-                                             "9_final.odb and final.spef")
+                                             "9_final.odb and its hand-off extraction")
         views[f"heligoland_{corner}.spef"] = ("parasitics", corner, "", "9_final.odb")
     for mode in MODES:
         views[f"{mode}.sdc"] = ("constraints", "", mode, f"constraints/{mode}.sdc")
