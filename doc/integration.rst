@@ -144,23 +144,24 @@ Pins                             Reference                     Window the chip i
 ``scan_out[7:0]``                rising edge of chain's clock  valid 24 ns after a rising edge and held until the next one
 ===============================  ============================  =============================================================
 
-The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views of run 17 into OpenSTA with each corner's Liberty and parasitics and each mode's constraints. Each margin is the worst of the three corners. The output rows were timed without the 10 pF load, and `Output pads at 10 pF`_ gives sign-off's margins for them.
+The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. The parasitics and timing views were made again from run 17's final database by the present ``make handoff`` (see `Parasitics`_). Each margin is the worst of the three corners. At the outputs, sign-off's setup margins in `Output pads at 10 pF`_ are smaller by 0.26 to 0.44 ns at the slow corner. Most of the difference comes from the wire capacitance, which sign-off's parasitics raise by 12 % at the slow corner, while the hand-off uses one extraction at every corner. With sign-off's parasitics in place of the views', the script gives sign-off's margins to within 1 ps.
 
 =================================  ======  ============  ===========  ==========================================
 Interface                          Mode    Setup margin  Hold margin  What it means at the pin
 =================================  ======  ============  ===========  ==========================================
-lane inputs                        func    48.67 ns      18.78 ns     inputs may change from about 1.2 ns after
+lane inputs                        func    48.68 ns      18.78 ns     inputs may change from about 1.2 ns after
                                                                       the rising edge
-SPI inputs                         func    20.51 ns      4.14 ns      inputs may change at the rising edge
-``spi_miso``                       func    13.23 ns      1.69 ns      valid about 6 ns after the rising edge at
-                                                                      the slow corner, changes no earlier than
-                                                                      about 1.7 ns after it at the fast corner
-``irq``                            func    3.62 ns       1.99 ns      valid about 6.2 ns after the core clock
+SPI inputs                         func    20.52 ns      4.14 ns      inputs may change at the rising edge
+``spi_miso``                       func    11.63 ns      2.29 ns      valid about 7.2 ns after the rising edge
+                                                                      at the slow corner, changes no earlier
+                                                                      than about 2.3 ns after it at the fast
+                                                                      corner
+``irq``                            func    2.02 ns       2.59 ns      valid about 7.7 ns after the core clock
                                                                       edge at the slow corner
-``rst_n``                          func    3.47 ns       not timed    asynchronous, hold is not checked
-``scan_in[7:0]``                   shift   20.08 ns      4.29 ns      inputs may change at the rising edge
-``scan_out[7:0]``                  shift   14.99 ns      1.77 ns      valid about 8 ns after the rising edge at
-                                                                      the slow corner
+``rst_n``                          func    3.48 ns       not timed    asynchronous, hold is not checked
+``scan_in[7:0]``                   shift   20.09 ns      4.29 ns      inputs may change at the rising edge
+``scan_out[7:0]``                  shift   9.12 ns       4.21 ns      valid about 13.7 ns after the rising edge
+                                                                      at the slow corner
 =================================  ======  ============  ===========  ==========================================
 
 Sign-off guarantees the windows of the first table and no more. The margins show how far the board may stray from them before the chip's own timing fails in this layout, and they shrink for any layout that follows. Note that a host that shifts ``spi_mosi`` on the falling edge of ``spi_clk`` changes it 20 ns plus its own output delay after the rising edge at 25 MHz, which is outside the window. The setup margin covers that case at this layout, but sign-off does not time it.
@@ -203,8 +204,7 @@ To remake the tables for a new layout, run ``python3 scripts/pad_load_table.py B
 
 Note the following limits:
 
-* ``make pin-timing`` times the outputs without the 10 pF, so the output rows of the margin table in `Board timing`_ give too much setup margin. Its session reads each mode's constraints before it defines the scenes, and defining them drops the load that ``set_load`` put on the outputs: the pads then see only the 1.6 pF of their nets, and ``spi_miso`` gets 13.23 ns on run 17's views, where sign-off gives 11.35 ns at 10 pF. A probe that set the load again after the scenes gave 11.34 ns, but reading the constraints again in that session also lost the paths of ``scan_en``, so the script was left as it is. Take the output margins from the table above.
-* The final stage's extraction gives each output's net from its pad to its bond pad 1.62 pF, which sign-off's extraction leaves out. If that capacitance is real, a scan output with 10 pF on the board loads its 4 mA pad beyond the pad's tables.
+* The net from each pad to its bond pad has no wire, because the pad cell's ``pad`` pin abuts its bond pad. Sign-off's extraction leaves the net out, so the tables above take the board load alone. The bond pad has a capacitance of its own, 0.02 pF in the hand-off parasitics and at most about 0.1 pF as a plate on Metal2, so a scan output with 10 pF on the board lies just past the end of the 4 mA pad's tables, where the timer extrapolates (10.02 pF in ``make pin-timing``).
 * A heavier load on ``spi_miso`` eats directly into its setup margin, and a load above 10 pF on a scan output lies beyond the 4 mA pad's tables, where nothing times it. Keep the traces and the receivers' input capacitance small on ``spi_miso``, ``irq`` and the scan outputs.
 
 The input pads present about 0.22 pF each in the typical Liberty.
@@ -328,7 +328,7 @@ spare cells                             979 in 89 groups                        
 DRC, LVS                                clean (extra rule decks not run)        clean (extra rule decks not run)        whole sign-off run
 ======================================  ======================================  ======================================  ========================================
 
-Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views of run 17 and times each mode at each corner on the final SPEF:
+Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views of run 17 and times each mode at each corner on their parasitics. The figures are the same with ``final.spef`` and with the hand-off's own extraction, since the two differ only on the pad nets:
 
 ================  ===================  ===================  ===================
 Mode              Slow, setup / hold   Typical              Fast
@@ -384,8 +384,8 @@ File                              How it is made                                
                                   cell, pad and SRAM Liberty                       shorter ``core_clk`` minimum period and
                                                                                    ``core_clk`` to ``irq`` delay than the slow
                                                                                    view
-``heligoland_CORNER.spef``        copy of the final SPEF, one for each corner      the hand-off check
-                                  (see `Parasitics`_)
+``heligoland_CORNER.spef``        extraction of the final database, one copy for   no pad net without parasitics or above
+                                  each corner (see `Parasitics`_)                  0.1 pF, and the hand-off check
 ``heligoland.v``                  copy of the final netlist                        OpenSTA links it with the slow Liberty, with
                                                                                    the DEF's ports and cell count
 ``func.sdc``, ``shift.sdc``       copies of the two modes' constraints             the hand-off check
@@ -421,7 +421,11 @@ open-tool nominal           3,740 pF             5.69 MOhm
 open-tool maximum           4,169 pF             6.37 MOhm
 ==========================  ===================  ====================
 
-The figures are the sums over the 106,596 extracted nets. The calibrated file gives about 0.16 fF/um over the 8.95 m of routed wire, close to the platform's own per-layer wire model, while the open-tool nominal gives 2.56 times as much. Taking the open-tool minimum and maximum for the fast and slow corners would give the fast corner 2.3 times the typical corner's wire load, so the hand-off uses the calibrated file alone. Each corner's SPEF is the final stage's extraction, the three files are identical, and the manifest says so. Note that the rules have no temperature coefficient, so the wire resistance is the same at -40 C and at 125 C.
+The figures are the sums over the 106,596 extracted nets. The calibrated file gives about 0.16 fF/um over the 8.95 m of routed wire, close to the platform's own per-layer wire model, while the open-tool nominal gives 2.56 times as much. Taking the open-tool minimum and maximum for the fast and slow corners would give the fast corner 2.3 times the typical corner's wire load, so the hand-off uses the calibrated file alone. Each corner's SPEF is one extraction of the final database, the three files are identical, and the manifest says so. Note that the rules have no temperature coefficient, so the wire resistance is the same at -40 C and at 125 C.
+
+The hand-off extracts the final database again in a session of its own (``flow/handoff_parasitics.tcl``) and does not copy the final stage's ``final.spef``. With the timing libraries loaded, as they are in the final stage, the extractor gives each of the 36 nets from a pad cell to its bond pad 1.62 pF, inputs and outputs alike. Those nets have no wire, because each pad cell's ``pad`` pin, a 70 by 3 um strip on Metal2 to TopMetal2, abuts its bond pad, and their other shapes are the bond pad's 70 um square and the port on it. The same database extracted without the libraries gives each of them 0.02 pF and every other net exactly the capacitance of ``final.spef``. On run 17 the sum over all nets falls from 1,464.0 to 1,406.6 pF, and the pin capacitance of ``spi_miso`` in the slow timing view from 1.62 to 0.02 pF. The timing views read the same extraction.
+
+``make handoff`` checks the extraction with ``scripts/check_pad_parasitics.py``, which finds the signal nets of the final DEF that reach a bond pad and fails when one of them has no parasitics or more than 0.1 pF, about the capacitance of a 70 um square of Metal2 over the substrate. It passes on the hand-off extraction of run 17 and fails on that run's ``final.spef``, with 36 nets at 1.62 pF.
 
 Hand-off check
 ~~~~~~~~~~~~~~
