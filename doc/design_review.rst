@@ -152,10 +152,10 @@ I5   Two equal bursts 100 samples apart on ASM 1 with  medium    None in the RTL
 ===  ================================================  ========  ================================================  ================================================
 
 
-Findings on release 1.0
------------------------
+Findings on releases 1.0 and 1.0.1
+----------------------------------
 
-Release 1.0 was read again as an integrator and a block owner would read it. These findings are not faults of the plan, and none changed the RTL.
+Release 1.0 was read again as an integrator and a block owner would read it, and release 1.0.1 as an integrator. These findings are not faults of the plan, and none changed the RTL.
 
 ===  ================================================  ========  ================================================  ================================================
 No.  Failing case                                      Severity  Fix, or reason for none                           Test or run
@@ -174,6 +174,22 @@ R3   The integration guide gave no figures for the     low       The guide gives
      beyond their Liberty ``max_capacitance``, and               corner, and sign-off's margins at the pin.
      did not say why sign-off's electrical check
      accepts that load.
+R4   ``make pin-timing`` timed the outputs without     low       The script sets each mode's loads again on every  ``make pin-timing``, which prints the load and
+     the 10 pF board load, because defining the                  scene once the scenes exist. On run 17's views    fails on constraints without ``set_load`` or an
+     scenes dropped the loads that ``set_load`` had              ``spi_miso`` gets 11.34 ns, and on sign-off's     output left without a load (seen to fail on run
+     set, so ``spi_miso`` got 13.23 ns of setup                  parasitics 11.352 ns, which is sign-off's         17's views with the line taken out of
+     margin on run 17's views against sign-off's                 figure.                                           ``func.sdc``).
+     11.35 ns. Reading the constraints again after
+     the scenes lost the paths of ``scan_en``.
+R5   The final stage's extraction gave each of the 36  medium    The hand-off extracts the final database in a     ``scripts/check_pad_parasitics.py`` in ``make
+     nets from a pad cell to its bond pad 1.62 pF,               session of its own without the libraries, and     handoff``, which fails above 0.1 pF and was seen
+     which sign-off leaves out, and the hand-off                 the timing views read that extraction. The pads   to fail on run 17's ``final.spef`` with 36 nets
+     copied it into its parasitics and timing views.             keep their drive, since the 1.62 pF is not        at 1.62 pF. The hand-off check passes on the
+     The nets have no wire, because the pad cell's               physical.                                         views made again from run 17.
+     pin abuts the bond pad, and the figure appears
+     only with the timing libraries in the
+     extraction's session. Without them the nets get
+     0.02 pF.
 R6   Mutant 23 leaves row 5 of the recent-message      low       The sequencer case ``duplicates`` holds two       ``make mutant-tests``, all eight mutants caught.
      table with the CRC that the simulator gives it              duplicates with different CRCs (``4C1D`` and      The sequencer cases on mutant 23 with row 5
      at the start. Only the case ``budget`` caught               ``B3E2``), and a row that keeps its start value   preloaded in a copy of the bench: at ``2C2C``
