@@ -76,7 +76,7 @@ $(HANDOFF)/heligoland.lef: $(FINAL_DB) flow/abstract.tcl flow/check_view.tcl
 # fast views must be faster than the slow one, which they are not when the
 # slow corner's libraries leak into their session.
 $(filter-out $(HANDOFF_SLOW),$(HANDOFF_LIBERTY)): $(HANDOFF_SLOW)
-$(HANDOFF)/heligoland_%.lib: $(FINAL_DB) $(HANDOFF_EXTRACTION) flow/timing_model.tcl flow/check_view.tcl constraints/func.sdc
+$(HANDOFF)/heligoland_%.lib: $(FINAL_DB) $(HANDOFF)/heligoland_%.spef flow/timing_model.tcl flow/check_view.tcl constraints/func.sdc
 	$(HANDOFF_START)
 	HANDOFF_CORNER=$* $(HANDOFF_STAGE) flow/timing_model.tcl \
 	  > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)
@@ -89,23 +89,33 @@ $(HANDOFF)/heligoland_%.lib: $(FINAL_DB) $(HANDOFF_EXTRACTION) flow/timing_model
 	mv $(HANDOFF_WORK)/$(@F) $@
 	$(HANDOFF_DONE)
 
-# Parasitics of each corner, from an extraction of the final database in a
-# session of its own, checked on the nets from the pads to their bond pads.
-# The kit's calibrated rule file is the only one for the router's extractor,
-# so every corner gets the same file.
-$(HANDOFF_EXTRACTION): $(FINAL_DB) flow/handoff_parasitics.tcl scripts/check_pad_parasitics.py
+# Nominal parasitics, from an extraction of the final database in a session
+# of its own
+$(HANDOFF_EXTRACTION): $(FINAL_DB) flow/handoff_parasitics.tcl
 	$(HANDOFF_START)
 	HANDOFF_SPEF=$(CURDIR)/$@.part $(HANDOFF_STAGE) flow/handoff_parasitics.tcl \
 	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || (tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1)
-	python3 scripts/check_pad_parasitics.py $@.part $(FLOW)/final.def \
-	  > $(HANDOFF_WORK)/pad_parasitics.log 2>&1 || (cat $(HANDOFF_WORK)/pad_parasitics.log; exit 1)
-	grep '^Pad parasitics:' $(HANDOFF_WORK)/pad_parasitics.log
+	grep '^Parasitics:' $(HANDOFF_WORK)/parasitics.log
 	mv $@.part $@
 	$(HANDOFF_DONE)
 
-$(HANDOFF)/heligoland_%.spef: $(HANDOFF_EXTRACTION)
+# Parasitics of each corner, checked on the nets from the pads to their bond
+# pads. The kit's calibrated extraction rules are nominal only, and its other
+# rule sets put the slow corner's maximum capacitance 12 % above them and the
+# fast corner's minimum 12 % below, with the same resistance. Each corner
+# therefore scales the nominal extraction's capacitance unit, as sign-off does.
+HANDOFF_CAPACITANCE := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
+capacitance_scale = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_CAPACITANCE))),$(error no capacitance scale for corner $(1)))
+
+$(HANDOFF)/heligoland_%.spef: $(HANDOFF_EXTRACTION) scripts/check_pad_parasitics.py
 	$(HANDOFF_START)
-	cp $< $@
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(call capacitance_scale,$*) PF/' $< > $(HANDOFF_WORK)/$(@F)
+	head -40 $(HANDOFF_WORK)/$(@F) | grep -qx '\*C_UNIT $(call capacitance_scale,$*) PF' \
+	  || (echo "Hand-off: $< has no '*C_UNIT 1 PF' line to scale"; exit 1)
+	python3 scripts/check_pad_parasitics.py $(HANDOFF_WORK)/$(@F) $(FLOW)/final.def \
+	  > $(HANDOFF_WORK)/pad_parasitics_$*.log 2>&1 || (cat $(HANDOFF_WORK)/pad_parasitics_$*.log; exit 1)
+	grep '^Pad parasitics:' $(HANDOFF_WORK)/pad_parasitics_$*.log
+	mv $(HANDOFF_WORK)/$(@F) $@
 	$(HANDOFF_DONE)
 
 # Netlist and both modes' constraints

@@ -33,9 +33,9 @@ close $sdc_file
 puts "Timing view: $corner, [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out"
 read_sdc $view_sdc
 
-# Time the built clock trees on the hand-off's extracted wires
+# Time the built clock trees on this corner's hand-off parasitics
 set_propagated_clock [all_clocks]
-read_spef $build/handoff_work/heligoland.spef
+read_spef $build/handoff/heligoland_$corner.spef
 
 write_timing_model -library_name heligoland_$corner -cell_name heligoland \
   $build/handoff_work/heligoland_$corner.lib
