@@ -11,8 +11,8 @@ import sys
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = ["func", "shift"]
 MANIFEST = "MANIFEST.csv"
-SPEF_NOTE = ("one extraction serves every corner: the kit's calibrated rule file is its only one "
-             "for the router's extractor (Integration guide, Parasitics)")
+SPEF_NOTE = ("one nominal extraction with its capacitance unit scaled by 1.12 at the slow corner and "
+             "0.88 at the fast one (Integration guide, Parasitics)")
 
 
 def fail(message):
