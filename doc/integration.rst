@@ -144,23 +144,39 @@ Pins                             Reference                     Window the chip i
 ``scan_out[7:0]``                rising edge of chain's clock  valid 24 ns after a rising edge and held until the next one
 ===============================  ============================  =============================================================
 
-The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. The parasitics and timing views were made again from run 17's final database by the present ``make handoff`` (see `Parasitics`_). Each margin is the worst of the three corners. At the outputs, sign-off's setup margins in `Output pads at 10 pF`_ are smaller by 0.26 to 0.44 ns at the slow corner. Most of the difference comes from the wire capacitance, which sign-off's parasitics raise by 12 % at the slow corner, while the hand-off uses one extraction at every corner. With sign-off's parasitics in place of the views', the script gives sign-off's margins to within 1 ps.
+The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. The parasitics and timing views were made again from run 17's final database by the present ``make handoff`` (see `Parasitics`_). Each margin is the worst of the three corners. At every corner the output margins agree with sign-off's slacks (the margins of `Output pads at 10 pF`_) to within 0.035 ns, and those of ``spi_miso`` to within 0.01 ns:
+
+=================  ===============  ==========================  =========================
+Pins               Corner           Setup, pins / sign-off, ns  Hold, pins / sign-off, ns
+=================  ===============  ==========================  =========================
+``spi_miso``       slow_1p08V_125C  11.359 / 11.352             6.030 / 6.029
+``spi_miso``       typ_1p20V_25C    14.222 / 14.22              3.502 / 3.502
+``spi_miso``       fast_1p32V_m40C  15.676 / 15.67              2.317 / 2.317
+``irq``            slow_1p08V_125C  1.729 / 1.762               6.837 / 6.81
+``irq``            typ_1p20V_25C    4.779 / 4.793               4.010 / 4.00
+``irq``            fast_1p32V_m40C  6.313 / 6.320               2.651 / 2.64
+``scan_out[7:0]``  slow_1p08V_125C  8.658 / 8.679               10.197 / 10.179
+``scan_out[7:0]``  typ_1p20V_25C    14.074 / 14.082             6.179 / 6.168
+``scan_out[7:0]``  fast_1p32V_m40C  16.942 / 16.961             4.214 / 4.207
+=================  ===============  ==========================  =========================
+
+Before the hand-off parasitics were made per corner, one extraction served every corner and its vias had a tenth of the kit's resistance, so ``spi_miso`` had 11.625 ns of setup margin at the slow corner, 0.27 ns more than sign-off gives.
 
 =================================  ======  ============  ===========  ==========================================
 Interface                          Mode    Setup margin  Hold margin  What it means at the pin
 =================================  ======  ============  ===========  ==========================================
-lane inputs                        func    48.68 ns      18.78 ns     inputs may change from about 1.2 ns after
+lane inputs                        func    48.70 ns      18.72 ns     inputs may change from about 1.3 ns after
                                                                       the rising edge
-SPI inputs                         func    20.52 ns      4.14 ns      inputs may change at the rising edge
-``spi_miso``                       func    11.63 ns      2.29 ns      valid about 7.2 ns after the rising edge
+SPI inputs                         func    20.45 ns      4.10 ns      inputs may change at the rising edge
+``spi_miso``                       func    11.36 ns      2.32 ns      valid about 7.5 ns after the rising edge
                                                                       at the slow corner, changes no earlier
                                                                       than about 2.3 ns after it at the fast
                                                                       corner
-``irq``                            func    2.02 ns       2.59 ns      valid about 7.7 ns after the core clock
+``irq``                            func    1.73 ns       2.65 ns      valid about 8.0 ns after the core clock
                                                                       edge at the slow corner
-``rst_n``                          func    3.48 ns       not timed    asynchronous, hold is not checked
-``scan_in[7:0]``                   shift   20.09 ns      4.29 ns      inputs may change at the rising edge
-``scan_out[7:0]``                  shift   9.12 ns       4.21 ns      valid about 13.7 ns after the rising edge
+``rst_n``                          func    3.45 ns       not timed    asynchronous, hold is not checked
+``scan_in[7:0]``                   shift   20.14 ns      4.22 ns      inputs may change at the rising edge
+``scan_out[7:0]``                  shift   8.66 ns       4.21 ns      valid about 14.2 ns after the rising edge
                                                                       at the slow corner
 =================================  ======  ============  ===========  ==========================================
 
@@ -421,11 +437,13 @@ open-tool nominal           3,740 pF             5.69 MOhm
 open-tool maximum           4,169 pF             6.37 MOhm
 ==========================  ===================  ====================
 
-The figures are the sums over the 106,596 extracted nets. The calibrated file gives about 0.16 fF/um over the 8.95 m of routed wire, close to the platform's own per-layer wire model, while the open-tool nominal gives 2.56 times as much. Taking the open-tool minimum and maximum for the fast and slow corners would give the fast corner 2.3 times the typical corner's wire load, so the hand-off uses the calibrated file alone. Each corner's SPEF is one extraction of the final database, the three files are identical, and the manifest says so. Note that the rules have no temperature coefficient, so the wire resistance is the same at -40 C and at 125 C.
+The figures are the sums over the 106,596 extracted nets. The calibrated file gives about 0.16 fF/um over the 8.95 m of routed wire, close to the platform's own per-layer wire model, while the open-tool nominal gives 2.56 times as much. Taking the open-tool minimum and maximum for the fast and slow corners would give the fast corner 2.3 times the typical corner's wire load, so the hand-off extracts with the calibrated file alone and takes only the spread of the open-tool set from it. The slow corner's SPEF is that extraction with its capacitance unit at 1.12 pF, the typical corner's at 1 pF and the fast corner's at 0.88 pF, so every ground and coupling capacitance scales and the resistance does not, which is also how sign-off makes its corners. The manifest says so. Note that the rules have no temperature coefficient, so the wire resistance is the same at -40 C and at 125 C.
 
-The hand-off extracts the final database again in a session of its own (``flow/handoff_parasitics.tcl``) and does not copy the final stage's ``final.spef``. With the timing libraries loaded, as they are in the final stage, the extractor gives each of the 36 nets from a pad cell to its bond pad 1.62 pF, inputs and outputs alike. Those nets have no wire, because each pad cell's ``pad`` pin, a 70 by 3 um strip on Metal2 to TopMetal2, abuts its bond pad, and their other shapes are the bond pad's 70 um square and the port on it. The same database extracted without the libraries gives each of them 0.02 pF and every other net exactly the capacitance of ``final.spef``. On run 17 the sum over all nets falls from 1,464.0 to 1,406.6 pF, and the pin capacitance of ``spi_miso`` in the slow timing view from 1.62 to 0.02 pF. The timing views read the same extraction.
+The extraction takes each via's resistance from the cut layers of the database, where the flow's layer estimates leave a tenth of the technology LEF's value (2 ohm a cut on Via1 to Via4 instead of 20). ``flow/handoff_parasitics.tcl`` therefore sets every cut layer to its LEF resistance before it extracts. On run 17 the resistance of each net then agrees with sign-off's to within 1 %, where it was a median 5.8 times lower, and the total capacitance over all nets is 1,405.7 pF against sign-off's 1,362.4 pF at the typical corner.
 
-``make handoff`` checks the extraction with ``scripts/check_pad_parasitics.py``, which finds the signal nets of the final DEF that reach a bond pad and fails when one of them has no parasitics or more than 0.1 pF, about the capacitance of a 70 um square of Metal2 over the substrate. It passes on the hand-off extraction of run 17 and fails on that run's ``final.spef``, with 36 nets at 1.62 pF.
+The hand-off extracts the final database again in a session of its own (``flow/handoff_parasitics.tcl``) and does not copy the final stage's ``final.spef``. With the timing libraries loaded, as they are in the final stage, the extractor gives each of the 36 nets from a pad cell to its bond pad 1.62 pF, inputs and outputs alike. Those nets have no wire, because each pad cell's ``pad`` pin, a 70 by 3 um strip on Metal2 to TopMetal2, abuts its bond pad, and their other shapes are the bond pad's 70 um square and the port on it. The same database extracted without the libraries gives each of them 0.02 pF and every other net exactly the capacitance of ``final.spef``. On run 17 the sum over all nets falls from 1,464.0 to 1,406.6 pF, and the pin capacitance of ``spi_miso`` in the slow timing view from 1.62 to 0.02 pF. Each timing view reads its own corner's SPEF.
+
+``make handoff`` checks each corner's SPEF with ``scripts/check_pad_parasitics.py``, which finds the signal nets of the final DEF that reach a bond pad and fails when one of them has no parasitics or more than 0.1 pF, about the capacitance of a 70 um square of Metal2 over the substrate. It passes on the three hand-off SPEFs of run 17 (0.026 pF at most, at the slow corner) and fails on that run's ``final.spef``, with 36 nets at 1.62 pF.
 
 Hand-off check
 ~~~~~~~~~~~~~~
