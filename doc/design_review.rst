@@ -175,12 +175,12 @@ R3   The integration guide gave no figures for the     low       The guide gives
      did not say why sign-off's electrical check
      accepts that load.
 R4   ``make pin-timing`` timed the outputs without     low       The script sets each mode's loads again on every  ``make pin-timing``, which prints the load and
-     the 10 pF board load, because defining the                  scene once the scenes exist. On run 17's views    fails on constraints without ``set_load`` or an
-     scenes dropped the loads that ``set_load`` had              ``spi_miso`` gets 11.34 ns, and on sign-off's     output left without a load (seen to fail on run
-     set, so ``spi_miso`` got 13.23 ns of setup                  parasitics 11.352 ns, which is sign-off's         17's views with the line taken out of
-     margin on run 17's views against sign-off's                 figure.                                           ``func.sdc``).
-     11.35 ns. Reading the constraints again after
-     the scenes lost the paths of ``scan_en``.
+     the 10 pF board load, because defining the                  scene once the scenes exist. The hand-off's       fails on constraints without ``set_load`` or an
+     scenes dropped the loads that ``set_load`` had              parasitics are made per corner as sign-off        output left without a load (seen to fail on run
+     set, so ``spi_miso`` got 13.23 ns of setup                  makes them, with the vias' resistance from the    17's views with the line taken out of
+     margin on run 17's views against sign-off's                 technology LEF. On run 17 ``spi_miso`` then gets  ``func.sdc``). The integration guide's table
+     11.35 ns. Reading the constraints again after               11.359 ns of setup at the slow corner against     beside sign-off's margins at every corner.
+     the scenes lost the paths of ``scan_en``.                   sign-off's 11.352 ns.
 R5   The final stage's extraction gave each of the 36  medium    The hand-off extracts the final database in a     ``scripts/check_pad_parasitics.py`` in ``make
      nets from a pad cell to its bond pad 1.62 pF,               session of its own without the libraries, and     handoff``, which fails above 0.1 pF and was seen
      which sign-off leaves out, and the hand-off                 the timing views read that extraction. The pads   to fail on run 17's ``final.spef`` with 36 nets
