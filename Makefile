@@ -135,6 +135,20 @@ spare-map: $(FLOW)/final.def scripts/spare_map.py
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
 	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
+# The kit's extra rule decks, which whole runs leave out, in a drc run of its
+# own on the routed GDS of a build (DRC_LAYOUT). Its configuration is the
+# project's with the extra rules turned on, written into the run's folder.
+DRC_LAYOUT ?= $(FLOW)
+DRC_EXTRA_OUT ?= build/signoff/drc_extra
+DRC_EXTRA_THREADS ?= 4
+.PHONY: drc-extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA_OUT)_config
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/heligoland.toml > $(DRC_EXTRA_OUT)_config/heligoland_extra_rules.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_OUT)_config/heligoland_extra_rules.toml
+	signoff run $(DRC_EXTRA_OUT)_config/heligoland_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) \
+	  -D layout=$(DRC_LAYOUT) --out $(DRC_EXTRA_OUT)
+
 # Sign-off: the whole run of the sign-off command on the routed GDS, then the
 # project's own checks of the targets that the command does not measure
 .PHONY: signoff
