@@ -90,6 +90,9 @@ S3   A lane that comes back late could not rejoin      high      The aligner pop
      cycle, faster than the channelizer takes                                                                      samples late. ``+test=align`` with
      samples.                                                                                                      ``+case=align_a`` and ``+case=align_b`` for the
                                                                                                                    four-lane alignment result.
+                                                                                                                   ``tests/units/front/run_chan.py``, case
+                                                                                                                   ``rejoin``, a hold of 17 sample times and two
+                                                                                                                   runs of 128 vectors 200 cycles apart.
 
 S4   Recent-message entries never expired. A station   medium    An entry is deleted when its start leaves the     ``tests/units/sequencer/run.sh``, case
      that repeats a message an even number of slots              window.                                           ``expiry``, the same message and start index

@@ -28,7 +28,8 @@ module channelizer
 
   localparam int FILTER_BITS = 28;
   localparam int ACC_BITS = 21;
-  localparam int RING = 5 * LANES * 2;
+  localparam logic [7:0] ACC_READ = 8'd12;
+  localparam logic [7:0] ACC_WRITE = 8'd13;
   localparam logic [6:0] DFT_FIRST = 7'd68;
   localparam logic [6:0] DFT_END = 7'd108;
   localparam logic [6:0] POWER_STEP = 7'd118;
@@ -212,34 +213,34 @@ module channelizer
   logic                           running;
   logic [6:0]                     step;
   logic                           filter_op;
-  logic                           dft_op;
-  logic [5:0]                     dft_index;
   logic [1:0]                     op_ant;
   logic [3:0]                     op_tap;
-  logic [2:0]                     op_bin;
-  logic                           op_half;
   logic [7:0]                     tap_index;
   logic [3:0]                     bin_number;
 
   // delay lines
   logic                           dline_enable [2];
   logic                           dline_write;
-  logic [7:0]                     dline_addr;
+  logic                           dline_we [2];
+  logic [7:0]                     dline_addr [2];
+  logic                           acc_read [2];
+  logic                           acc_write [2];
+  logic [7:0]                     acc_read_addr;
+  logic [7:0]                     acc_write_addr;
   logic [47:0]                    dline_wdata [2];
   logic [47:0]                    dline_rdata [2];
   logic [47:0]                    x_word [2];
 
   // pipeline
-  logic [5:1]                     filter_stage;
-  logic [5:1]                     dft_stage;
+  logic [6:1]                     filter_stage;
+  logic [6:1]                     dft_stage;
   logic [1:0]                     ant_stage [1:6];
   logic [2:0]                     bin_stage [1:6];
   logic [6:1]                     half_stage;
-  logic [4:1]                     first_tap_stage;
-  logic [5:1]                     last_tap_stage;
-  logic signed [15:0]             coef [1:2];
-  logic signed [11:0]             cosine [1:2];
-  logic signed [11:0]             sine [1:2];
+  logic [3:0]                     tap_stage [1:6];
+  logic signed [15:0]             coef;
+  logic signed [11:0]             cosine;
+  logic signed [11:0]             sine;
   logic [23:0]                    sample;
   logic signed [15:0]             operand_a0;
   logic signed [11:0]             operand_b0;
@@ -253,9 +254,13 @@ module channelizer
   logic signed [15:0]             branch_q [LANES];
   logic signed [28:0]             product_sum;
   logic signed [ACC_BITS-1:0]     term;
-  logic signed [ACC_BITS-1:0]     ring [RING];
-  logic signed [ACC_BITS-1:0]     ring_next;
-  logic                           ring_clk;
+  logic [47:0]                    acc_word;
+  logic signed [ACC_BITS-1:0]     acc_old;
+  logic signed [ACC_BITS-1:0]     acc_next;
+  logic signed [ACC_BITS-1:0]     acc_i;
+  logic signed [ACC_BITS-1:0]     acc_q;
+  logic                           acc_i_clk;
+  logic                           acc_q_clk;
   logic signed [17:0]             head_scaled;
   logic signed [15:0]             value;
   logic                           word_stage;
@@ -325,29 +330,57 @@ module channelizer
     end
   end
 
+`ifdef FORMAL
+  // check that the step rests only where no stage decodes an operation
+  always_comb begin
+    if (!rst) begin
+      assert (running || (step == 7'd0) || (step == POWER_STEP + 7'd1));
+    end
+  end
+`endif
+
   assign filter_op = running & (step < 7'd64);
-  assign dft_op = running & (step >= DFT_FIRST) & (step < DFT_END);
-  assign dft_index = 6'(step - DFT_FIRST);
-  assign op_ant = filter_op ? step[5:4] : dft_index[2:1];
+  assign op_ant = step[5:4];
   assign op_tap = step[3:0];
-  assign op_bin = dft_index[5:3];
-  assign op_half = dft_index[0];
-  assign tap_index = {op_tap, ~phase};
-  assign bin_number = (op_bin < 3'd5) ? block_bins[op_bin] : '0;
+
+  // place the bin accumulators in the stale words
+  // The filter reads only words newest - 240 to newest, so the 15 words above
+  // newest are free. Each antenna pair keeps its ten accumulators there, word
+  // 2 x bin + antenna at newest + 12 - word while it is read and at
+  // newest + 13 - word when it is written back, so the group moves up one word
+  // with every arrival. A write lands on the word that the accumulator before
+  // it was read from, and that read is always the earlier one.
+  assign acc_read_addr = newest + ACC_READ - 8'({bin_stage[3], ant_stage[3][0]});
+  assign acc_write_addr = newest + ACC_WRITE - 8'({bin_stage[6], ant_stage[6][0]});
 
   // write and read the delay lines
   assign dline_write = init_busy | arrival;
-  assign dline_addr = dline_write ? (init_busy ? newest : newest + 1'b1) : newest - {op_tap, 4'd0};
-  assign dline_wdata[0] = init_busy ? '0 : vec_data[47:0];
-  assign dline_wdata[1] = init_busy ? '0 : vec_data[95:48];
-  assign dline_enable[0] = dline_write | (filter_op & ~op_ant[1]);
-  assign dline_enable[1] = dline_write | (filter_op & op_ant[1]);
+
+  for (genvar m = 0; m < 2; m++) begin : g_dline
+    assign acc_read[m] = dft_stage[3] & ~half_stage[3] & (ant_stage[3][1] == 1'(m));
+    assign acc_write[m] = dft_stage[6] & half_stage[6] & (ant_stage[6][1] == 1'(m));
+    assign dline_we[m] = dline_write | acc_write[m];
+    assign dline_enable[m] = dline_we[m] | acc_read[m] | (filter_op & (op_ant[1] == 1'(m)));
+    assign dline_wdata[m] = init_busy ? '0 : arrival ? vec_data[48*m +: 48] : {6'd0, acc_i, acc_q};
+
+    always_comb begin
+      if (dline_write) begin
+        dline_addr[m] = init_busy ? newest : newest + 1'b1;
+      end else if (acc_write[m]) begin
+        dline_addr[m] = acc_write_addr;
+      end else if (acc_read[m]) begin
+        dline_addr[m] = acc_read_addr;
+      end else begin
+        dline_addr[m] = newest - {op_tap, 4'd0};
+      end
+    end
+  end
 
   sram_256x48 u_dline0 (
     .clk(clk),
     .enable(dline_enable[0]),
-    .write(dline_write),
-    .addr(dline_addr),
+    .write(dline_we[0]),
+    .addr(dline_addr[0]),
     .wdata(dline_wdata[0]),
     .rdata(dline_rdata[0])
   );
@@ -355,20 +388,17 @@ module channelizer
   sram_256x48 u_dline1 (
     .clk(clk),
     .enable(dline_enable[1]),
-    .write(dline_write),
-    .addr(dline_addr),
+    .write(dline_we[1]),
+    .addr(dline_addr[1]),
     .wdata(dline_wdata[1]),
     .rdata(dline_rdata[1])
   );
 
-  // look up coefficient and twiddle
-  always_ff @(posedge clk) begin
-    coef[1] <= coefficient(tap_index[7] ? ~tap_index[6:0] : tap_index[6:0]);
-    {cosine[1], sine[1]} <= twiddle(4'(bin_number * phase));
-    coef[2] <= coef[1];
-    cosine[2] <= cosine[1];
-    sine[2] <= sine[1];
-  end
+  // look up coefficient and twiddle as the operands are selected
+  assign tap_index = {tap_stage[2], ~phase};
+  assign bin_number = (bin_stage[2] < 3'd5) ? block_bins[bin_stage[2]] : '0;
+  assign coef = coefficient(tap_index[7] ? ~tap_index[6:0] : tap_index[6:0]);
+  assign {cosine, sine} = twiddle(4'(bin_number * phase));
 
   // Register the delay-line words at the macro pins, with no logic in front.
   always_ff @(posedge clk) begin
@@ -376,43 +406,34 @@ module channelizer
     x_word[1] <= dline_rdata[1];
   end
 
-  // carry the operation down the pipeline
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      filter_stage <= '0;
-      dft_stage <= '0;
-    end else begin
-      filter_stage <= {filter_stage[4:1], filter_op};
-      dft_stage <= {dft_stage[4:1], dft_op};
-    end
-  end
+  // decode the operation of each pipeline stage from the step
+  // Stage k holds the operation of step - k. Between vectors the step rests
+  // at 0 or POWER_STEP + 1, and neither decodes an operation in any stage.
+  for (genvar k = 1; k <= 6; k++) begin : g_stage
+    logic [6:0] at;
+    logic [5:0] index;
 
-  always_ff @(posedge clk) begin
-    ant_stage[1] <= op_ant;
-    bin_stage[1] <= op_bin;
-    half_stage[1] <= op_half;
-    first_tap_stage[1] <= (op_tap == 4'd0);
-    last_tap_stage[1] <= (op_tap == 4'd15);
-    for (int s = 2; s <= 6; s++) begin
-      ant_stage[s] <= ant_stage[s-1];
-      bin_stage[s] <= bin_stage[s-1];
-    end
-    half_stage[6:2] <= half_stage[5:1];
-    first_tap_stage[4:2] <= first_tap_stage[3:1];
-    last_tap_stage[5:2] <= last_tap_stage[4:1];
+    assign at = step - 7'(k);
+    assign index = 6'(at - DFT_FIRST);
+    assign filter_stage[k] = (at < 7'd64);
+    assign dft_stage[k] = (at >= DFT_FIRST) & (at < DFT_END);
+    assign ant_stage[k] = filter_stage[k] ? at[5:4] : index[2:1];
+    assign tap_stage[k] = at[3:0];
+    assign bin_stage[k] = index[5:3];
+    assign half_stage[k] = index[0];
   end
 
   // select the multiplier operands
   // In the first arrival of a block every twiddle is one, so the branch
   // output passes through multiplier 0 unscaled, and multiplier 1 is free to
-  // square the finished block's metered bin as it leaves the ring.
+  // square the finished block's metered bin as it is read.
   assign sample = ant_stage[2][0] ? x_word[ant_stage[2][1]][47:24] : x_word[ant_stage[2][1]][23:0];
 
   always_ff @(posedge clk) begin
     if (filter_stage[2]) begin
-      operand_a0 <= coef[2];
+      operand_a0 <= coef;
       operand_b0 <= sample[23:12];
-      operand_a1 <= coef[2];
+      operand_a1 <= coef;
       operand_b1 <= sample[11:0];
     end else if (phase == 4'd0) begin
       operand_a0 <= half_stage[2] ? branch_q[ant_stage[2]] : branch_i[ant_stage[2]];
@@ -421,9 +442,9 @@ module channelizer
       operand_b1 <= 12'(value >>> 4);
     end else begin
       operand_a0 <= half_stage[2] ? branch_q[ant_stage[2]] : branch_i[ant_stage[2]];
-      operand_b0 <= cosine[2];
+      operand_b0 <= cosine;
       operand_a1 <= half_stage[2] ? branch_i[ant_stage[2]] : branch_q[ant_stage[2]];
-      operand_b1 <= half_stage[2] ? -sine[2] : sine[2];
+      operand_b1 <= half_stage[2] ? -sine : sine;
     end
   end
 
@@ -436,8 +457,8 @@ module channelizer
   // accumulate the branch filter
   always_ff @(posedge clk) begin
     if (filter_stage[4]) begin
-      filter_i <= (first_tap_stage[4] ? FILTER_BITS'(2048) : filter_i) + FILTER_BITS'(product0);
-      filter_q <= (first_tap_stage[4] ? FILTER_BITS'(2048) : filter_q) + FILTER_BITS'(product1);
+      filter_i <= ((tap_stage[4] == 4'd0) ? FILTER_BITS'(2048) : filter_i) + FILTER_BITS'(product0);
+      filter_q <= ((tap_stage[4] == 4'd0) ? FILTER_BITS'(2048) : filter_q) + FILTER_BITS'(product1);
     end
   end
 
@@ -445,7 +466,7 @@ module channelizer
   // The branch sum stays below 2^26 for any input, so bits 27 to 12 hold it
   // without saturation.
   always_ff @(posedge clk) begin
-    if (filter_stage[5] & last_tap_stage[5]) begin
+    if (filter_stage[5] & (tap_stage[5] == 4'd15)) begin
       branch_i[ant_stage[5]] <= filter_i[27:12];
       branch_q[ant_stage[5]] <= filter_q[27:12];
     end
@@ -460,25 +481,37 @@ module channelizer
     end
   end
 
-  // rotate the bin accumulators
-  assign ring_next = ((phase == 4'd0) ? ACC_BITS'(4) : ring[0]) + term;
+  // update the bin accumulator read two steps before
+  // The pair's macro sees no access in the cycle after the read, so x_word
+  // still holds the pair when its second half is updated.
+  assign acc_word = x_word[ant_stage[5][1]];
+  assign acc_old = half_stage[5] ? acc_word[ACC_BITS-1:0] : acc_word[2*ACC_BITS-1:ACC_BITS];
+  assign acc_next = ((phase == 4'd0) ? ACC_BITS'(4) : acc_old) + term;
 
-  clock_gate u_ring_gate (
+  clock_gate u_acc_i_gate (
     .clk(clk),
-    .enable(dft_stage[5] | rst),
+    .enable((dft_stage[5] & ~half_stage[5]) | rst),
     .test_enable(scan_en),
-    .gated_clk(ring_clk)
+    .gated_clk(acc_i_clk)
   );
 
-  always_ff @(posedge ring_clk) begin
-    for (int e = 0; e < RING - 1; e++) begin
-      ring[e] <= ring[e+1];
-    end
-    ring[RING-1] <= ring_next;
+  clock_gate u_acc_q_gate (
+    .clk(clk),
+    .enable((dft_stage[5] & half_stage[5]) | rst),
+    .test_enable(scan_en),
+    .gated_clk(acc_q_clk)
+  );
+
+  always_ff @(posedge acc_i_clk) begin
+    acc_i <= acc_next;
   end
 
-  // scale the finished value leaving the ring
-  assign head_scaled = 18'(ring[0] >>> 3);
+  always_ff @(posedge acc_q_clk) begin
+    acc_q <= acc_next;
+  end
+
+  // scale the finished value as it is read
+  assign head_scaled = 18'(acc_old >>> 3);
 
   always_ff @(posedge clk) begin
     if (head_scaled > 18'sd32767) begin

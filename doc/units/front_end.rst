@@ -82,7 +82,7 @@ The vectors are paced by the latest lane in the lockstep. When that lane leaves,
 Channelizer
 -----------
 
-The channelizer is a 16-branch polyphase filter bank with 16 taps per branch, followed by a 16-point transform per antenna. It filters every branch as soon as the branch's newest sample arrives, so the delay line needs only the last 241 samples and a new sample never overwrites one that is still in use.
+The channelizer is a 16-branch polyphase filter bank with 16 taps per branch, followed by a 16-point transform per antenna. It filters every branch as soon as the branch's newest sample arrives, so the delay line needs only the last 241 samples and a new sample never overwrites one that is still in use. Ten of the other 15 words of each delay line hold the bin accumulators of its two antennas.
 
 Prototype and bins
 ~~~~~~~~~~~~~~~~~~
@@ -116,14 +116,17 @@ When a block is finished, the meter of its metered bin ``b`` is updated with the
 Schedule and timing
 ~~~~~~~~~~~~~~~~~~~
 
-A vector takes 119 cycles. The 64 filter steps read one delay-line word each, the 40 transform steps each form one half of one bin of one antenna on the two 16 x 12 multipliers, and the power update follows once the last square is summed. Vectors must therefore be at least 120 cycles apart, and the aligner keeps them at 200 or more. In the first vector of a block every twiddle is one, so the branch output passes multiplier 0 unscaled. The finished block's 40 bin sums leave the ring of accumulators during that vector. The 16 channel words come out one every second cycle, starting 77 cycles after the vector, and multiplier 1 squares the metered bin. A block's words therefore leave with the first vector of the next block, and ``out_epoch`` marks the first word of a block that began with an epoch mark. A block cut short by an epoch mark is dropped.
+A vector takes 119 cycles. The 64 filter steps read one delay-line word each, the 40 transform steps each form one half of one bin of one antenna on the two 16 x 12 multipliers, and the power update follows once the last square is summed. Vectors must therefore be at least 120 cycles apart, and the aligner keeps them at 200 or more. In the first vector of a block every twiddle is one, so the branch output passes multiplier 0 unscaled. The finished block's 40 bin sums are read from the delay lines during that vector. The 16 channel words come out one every second cycle, starting 77 cycles after the vector, and multiplier 1 squares the metered bin. A block's words therefore leave with the first vector of the next block, and ``out_epoch`` marks the first word of a block that began with an epoch mark. A block cut short by an epoch mark is dropped.
 
 =================  ======================================================================
 Memory             Content
 =================  ======================================================================
-``u_dline0``       antennas 0 (bits 23:0) and 1 (bits 47:24), one sample time per word
-``u_dline1``       antennas 2 and 3
+``u_dline0``       antennas 0 (bits 23:0) and 1 (bits 47:24), one sample time per word,
+                   and the bin accumulators of antennas 0 and 1
+``u_dline1``       antennas 2 and 3, and their bin accumulators
 =================  ======================================================================
+
+An accumulator word holds the I sum of one bin and antenna in bits 41:21 and the Q sum in bits 20:0. The word of bin slot ``b`` (0 to 4) and antenna ``a`` is number ``w = 2b + (a mod 2)`` of its delay line. A transform step reads it from address ``newest + 12 - w`` two cycles before the I half is summed, and the word is written back to ``newest + 13 - w`` after the Q half, where ``newest`` is the address of the vector just written. The ten words therefore move up one address with every vector and always lie between ``newest + 3`` and ``newest + 13``, clear of the 241 samples in use and of the next vector's word. Each write lands on the address that the previous word of the same delay line was read from, and that read comes first. Between the read and the Q half the macro sees no other access, so its read register still holds both sums.
 
 After reset the channelizer writes zeros to all 256 words of both delay lines, which takes 256 cycles. The model starts from the same zeros, so the first outputs after reset match it. Vectors that arrive in those 256 cycles are dropped, which cannot happen behind the aligner.
 
@@ -154,14 +157,14 @@ The history index counts written samples modulo 2,048 from the first output afte
 
 If the lockstep is lost on every lane and formed again, the vectors stop and restart at an epoch vector, so the history index usually stands off a slot boundary at that epoch block. ``slot_error`` then pulses, and the index runs on without a correction, so the slots no longer match the AIS slots until the next chip reset.
 
-A block's rows are written in the cycles after its last word, the second row (when there is one) in the next cycle. Channel words may come at most one every second cycle, as the channelizer sends them.
+A block's rows are written in the cycles after its last word, the second row (when there is one) in the next cycle. Both rows are collected in one 512-bit shift register. Each word shifts in its first sample and then its second, and the first write shifts once more, which moves the second row into the fields that ``wr_data`` takes. Channel words may come at most one every second cycle, as the channelizer sends them, and the first word of a block must come at least three cycles after the last word of the one before. The channelizer sends blocks more than a thousand cycles apart.
 
 History
 -------
 
 The history holds eight ``sram_1024x64`` macros, ``u_ram_c0_s0`` to ``u_ram_c3_s1``, for channel ``c`` and slot ``s``, where ``s`` is bit 10 of the history index and bits 9 to 0 address the word. A resampler write goes to the ``s`` macro of all four channels in one cycle.
 
-The engine's request is granted in the cycle it is made unless the resampler writes the same slot in that cycle (``eng_grant`` low). A refused request is simply repeated. A granted read returns ``eng_rvalid`` with ``eng_rdata`` exactly two cycles later. The macro's output goes straight into a 64-bit register at each macro, and ``eng_rdata`` is the selected register, zero while ``eng_rvalid`` is low. A granted write takes effect at the end of its cycle. The canceller's read-modify-write is an engine read followed by an engine write of the same word. The pass window keeps the engine eight samples away from the resampler's newest word, so no resampler write lands between the two.
+The engine's request is granted in the cycle it is made unless the resampler writes the same slot in that cycle (``eng_grant`` low). A refused request is simply repeated. A granted read returns ``eng_rvalid`` with ``eng_rdata`` exactly two cycles later. The two macros of a channel share one 64-bit read register, which takes the ``s1`` macro's output in the cycle after a granted read of ``s1`` and the ``s0`` macro's output otherwise. The engine is granted at most one macro a cycle, so the two never compete for the register. ``eng_rdata`` is the register of the channel last read, zero while ``eng_rvalid`` is low. A granted write takes effect at the end of its cycle. The canceller's read-modify-write is an engine read followed by an engine write of the same word. The pass window keeps the engine eight samples away from the resampler's newest word, so no resampler write lands between the two.
 
 Reference model
 ---------------
@@ -185,14 +188,32 @@ Test                Cases                                                       
                     comes early, all four lanes in soft reset at once              against the model
 ``run_chan.py``     a tone in every one of the 16 bins on every antenna, levels    every channel word and every
                     from 40 to 2,047, vectors 200 and 250 cycles apart, an epoch   power meter equal to the
-                    mark mid-run, the default bin selection                        model, selectivity
+                    mark mid-run, the default bin selection, a rejoin (a hold of   model, selectivity
+                    17 sample times before an epoch mark, then 128 vectors 200
+                    cycles apart, and a second run of 128 in mid-epoch)
 ``run_resamp.py``   channel words across three epoch marks, one run with a block   every history write and index,
                     missing in the second epoch, random engine reads and writes    ``filled`` at every write, slot
                                                                                    ticks and errors, every engine
                                                                                    read, the final memory
 ==================  =============================================================  ==============================
 
-Each test was seen to fail on broken RTL. Without the hold at the epoch mark, the alignment runs fail, the late lanes never join and the stopped lane does not rejoin. When lanes in reset do not hold the others, the lane whose clock starts late misses the first lockstep. When ``align_lost`` also pulses for a lane that leaves lost or in reset, the stopped-clock and framing-error cases fail. Without the pulse for a mark at the wrong index the early-mark case fails, and without the pulse for the last lane leaving the four-lane reset fails. With one twiddle entry off by one LSB, every channelizer case reports a wrong word. With the history index cleared at each epoch mark, the resampler runs report the index jump.
+Each test was seen to fail on broken RTL. Without the hold at the epoch mark, the alignment runs fail, the late lanes never join and the stopped lane does not rejoin. When lanes in reset do not hold the others, the lane whose clock starts late misses the first lockstep. When ``align_lost`` also pulses for a lane that leaves lost or in reset, the stopped-clock and framing-error cases fail. Without the pulse for a mark at the wrong index the early-mark case fails, and without the pulse for the last lane leaving the four-lane reset fails. With one twiddle entry off by one LSB, every channelizer case reports a wrong word. With the accumulators written back one address low, every channelizer case fails, and with a schedule of 205 cycles a vector, the rejoin case and every case at 200 cycles lose vectors. With the history index cleared at each epoch mark, the resampler runs report the index jump.
+
+The rejoin case is longer than any backlog. A rejoin leaves at most 17 vectors of backlog, which the aligner sheds at 200 cycles a vector over 17 x 250 / 50 = 85 vectors, and the case keeps that spacing for 128.
+
+Two formal checks cover what the simulations cannot. Run them from the top of the repository with ``sby -f -d build/formal/NAME tests/formal/NAME.sby``.
+
+====================  ==================================================================  ========================================
+Check                 Property, proved by induction                                       Seen to fail
+====================  ==================================================================  ========================================
+``history_pair``      the history grants the engine at most one macro in any cycle,       with the slot bit left out of the grant
+                      which the shared read registers rely on
+``chan_block_gap``    channel words are at least two cycles apart, and no word follows    with the metered bin's words sent too
+                      a block's last word within three cycles, which the resampler's
+                      single row register relies on
+====================  ==================================================================  ========================================
+
+``chan_block_gap`` replaces the delay-line macros by free read data and the clock gates by the plain clock. No gated register feeds the output strobes, so the gating does not change the result. A check that ends without a proof counts as failed.
 
 The lane testbench uses epochs of 100 samples (the aligner's ``EPOCH_SAMPLES`` parameter) to keep the runs short. The chip uses 32,000.
 
@@ -213,3 +234,5 @@ history                     2,038      524         1,200           2.44 ns
 ==========================  =========  ==========  ==============  ==========
 
 The channelizer is about twice its plan. The 40 bin accumulators (840 flops), the 16 power meters (384 flops with their 16-way read multiplexer), the two 16 x 12 multipliers (about 700 cells each) and the operand multiplexers make up most of it. Its slowest path is the branch filter's 28-bit accumulate. The resampler and the history are over their plans by the 512 flops of the two row registers and the 512 read registers that the plan itself asks for, and by the multiplexers in front of ``wr_data`` and the macros' data inputs.
+
+These counts predate release 1.1, which keeps the bin accumulators in the delay lines, decodes the channelizer's pipeline stages from the step count, collects the resampler's two rows in one shift register without the ``wr_data`` multiplexer, and gives each pair of history macros one read register.

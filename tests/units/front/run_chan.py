@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Channelizer unit test: single tones in every bin against the model."""
+"""Channelizer unit test: single tones in every bin against the model, and a rejoin backlog."""
 
 import math
 import os
@@ -11,6 +11,13 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 BUILD = os.path.join(ROOT, "build", "front", "chan")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import front  # noqa: E402
+
+# The running lanes hold for up to 17 sample times at a rejoin epoch, and the
+# aligner sheds that backlog at one vector per 200 cycles, 50 cycles a vector
+# faster than the lanes deliver, so a drain lasts 17 x 250 / 50 = 85 vectors.
+HOLD = 17
+DRAIN = HOLD * 250 // 50
+DRAIN_RUN = 128
 
 PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 SOURCES = [os.path.join(ROOT, "rtl", f) for f in ("heligoland_pkg.sv", "clock_gate.sv", "sram_256x48.sv", "channelizer.sv")]
@@ -45,12 +52,31 @@ def tone_vectors(rng, bins, blocks, epoch_at):
     return vectors
 
 
-def run_case(name, vectors, select, spacing):
+def rejoin_gaps(count, rejoin, release):
+    """Cycles after each vector: a hold before the rejoin epoch, then two drains at the minimum spacing."""
+    gaps = [250] * count
+    gaps[rejoin - 1] = 250 + HOLD * 250
+    for start in (rejoin, release):
+        for n in range(start, min(count, start + DRAIN_RUN)):
+            gaps[n] = 200
+    return gaps
+
+
+def longest_run(gaps, spacing):
+    best = 0
+    run = 0
+    for gap in gaps:
+        run = run + 1 if gap == spacing else 0
+        best = max(best, run)
+    return best
+
+
+def run_case(name, vectors, select, spacing, gaps=None):
     stimulus = os.path.join(BUILD, name + ".in")
     result = os.path.join(BUILD, name + ".out")
     with open(stimulus, "w") as handle:
-        for data, epoch in vectors:
-            handle.write("%d %024x\n" % (int(epoch), data))
+        for n, (data, epoch) in enumerate(vectors):
+            handle.write("%d %024x %d\n" % (int(epoch), data, gaps[n] if gaps else 0))
     command = [os.path.join(BUILD, "obj", "tb_chan"), "+in=" + stimulus, "+out=" + result,
                "+select=%04x" % select, "+spacing=%d" % spacing]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL, timeout=120)
@@ -80,11 +106,27 @@ def main():
         select = k | ((k + 1) % 16) << 4 | ((k + 5) % 16) << 8 | ((k + 11) % 16) << 12
         cases.append(("bin%02d" % k, bins, select, 200 if k % 2 else 250))
     cases.append(("default", [15, 1, 14, 0], 0x0E1F, 200))
+    cases.append(("rejoin", [15, 1, 14, 0], 0x0E1F, 0))
     for name, bins, select, spacing in cases:
-        vectors = tone_vectors(rng, bins, 40, epoch_at={16 * 20 + 3})
-        words, power, unknown = run_case(name, vectors, select, spacing)
+        gaps = None
+        if name == "rejoin":
+            vectors = tone_vectors(rng, bins, 40, epoch_at=set())
+            offset = next(n for n, (_, epoch) in enumerate(vectors) if epoch)
+            rejoin = offset + 16 * 10
+            release = offset + 16 * 25 + 5
+            vectors[rejoin] = (vectors[rejoin][0], True)
+            gaps = rejoin_gaps(len(vectors), rejoin, release)
+        else:
+            vectors = tone_vectors(rng, bins, 40, epoch_at={16 * 20 + 3})
+        words, power, unknown = run_case(name, vectors, select, spacing, gaps)
         expected, _, model, _ = front.run_front(vectors, chan_select=select)
         errors = []
+        if gaps:
+            run = longest_run(gaps, 200)
+            print("%-8s %d vectors 200 cycles apart after a hold of %d sample times, against a drain of %d" %
+                  (name, run, HOLD, DRAIN), flush=True)
+            if min(gaps) != 200 or run <= DRAIN:
+                errors.append("the case does not drain a full backlog at 200 cycles")
         if unknown:
             errors.append("unknown output")
         if len(words) != len(expected):
@@ -107,8 +149,8 @@ def main():
                 errors.append("antenna %d leaks into channel %d (level %.0f)" % (lane, c, level))
         peak = max(abs(w[2]) + abs(w[3]) for w in expected[-16:])
         status = "PASS" if not errors else "FAIL"
-        print("%-8s bins %s select %04x spacing %d: %d words, peak %d, %s" %
-              (name, bins, select, spacing, len(words), peak, status), flush=True)
+        print("%-8s bins %s select %04x spacing %s: %d words, peak %d, %s" %
+              (name, bins, select, "mixed" if gaps else spacing, len(words), peak, status), flush=True)
         for error in errors:
             print("    " + error)
         failures += bool(errors)

@@ -55,6 +55,7 @@ module tb_chan;
     string out_name;
     int in_fd;
     int spacing;
+    int gap;
     int epoch;
     logic [95:0] data;
     logic [15:0] select;
@@ -67,13 +68,14 @@ module tb_chan;
     repeat (300) @(posedge clk);
     rst <= 1'b0;
     repeat (300) @(posedge clk);
-    while ($fscanf(in_fd, "%d %h", epoch, data) == 2) begin
+    // take the cycles to the next vector from the line, or +spacing
+    while ($fscanf(in_fd, "%d %h %d", epoch, data, gap) == 3) begin
       vec_valid <= 1'b1;
       vec_epoch <= epoch[0];
       vec_data <= data;
       @(posedge clk);
       vec_valid <= 1'b0;
-      repeat (spacing - 1) @(posedge clk);
+      repeat ((gap > 0 ? gap : spacing) - 1) @(posedge clk);
     end
     repeat (300) @(posedge clk);
     for (int k = 0; k < BINS; k++) begin
