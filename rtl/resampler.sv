@@ -59,9 +59,8 @@ module resampler
   logic signed [LEVEL_BITS-1:0]  base_q [2];
   logic signed [19:0]            product_i;
   logic signed [19:0]            product_q;
-  logic [SAMPLE_BITS-1:0]        first_sample;
   logic [SAMPLE_BITS-1:0]        interpolated;
-  logic [ROW_BITS-1:0]           row [2];
+  logic [2*ROW_BITS-1:0]         row;
   logic                          row_clk;
 
   // write sequence
@@ -175,27 +174,29 @@ module resampler
 
   assign interpolated = {to_sample(base_i[~stage[3]], product_i), to_sample(base_q[~stage[3]], product_q)};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_sample <= '0;
-    end else if (stage[3]) begin
-      first_sample <= interpolated;
-    end
-  end
-
-  // collect the rows, antenna A of channel C at bits 64C + 16A
-  // The row gate stays open in reset and zeros are shifted in, so the rows,
-  // and with them wr_data, are known before the first block.
+  // collect both rows in one shift register
+  // Every word shifts in its first sample and then its second, so after a
+  // block the first row lies in the even 16-bit fields and the second in the
+  // odd ones. The first write shifts once more, which moves the second row
+  // into the even fields, so wr_data always takes the even fields. A block's
+  // first word must therefore come three or more cycles after the last word
+  // before it, which the channelizer's block spacing gives by far. The row
+  // gate stays open in reset and zeros are shifted in, which clears the row
+  // in 32 cycles, well inside the shortest core reset.
   clock_gate u_row_gate (
     .clk(clk),
-    .enable(stage[4] | rst),
+    .enable(stage[3] | stage[4] | (wr_valid & ~second_write) | rst),
     .test_enable(scan_en),
     .gated_clk(row_clk)
   );
 
   always_ff @(posedge row_clk) begin
-    row[0] <= {first_sample, row[0][ROW_BITS-1:SAMPLE_BITS]};
-    row[1] <= {rst ? '0 : interpolated, row[1][ROW_BITS-1:SAMPLE_BITS]};
+    row <= {rst ? '0 : interpolated, row[2*ROW_BITS-1:SAMPLE_BITS]};
+  end
+
+  // place antenna A of channel C at bits 64C + 16A
+  for (genvar f = 0; f < STREAMS; f++) begin : g_field
+    assign wr_data[SAMPLE_BITS*f +: SAMPLE_BITS] = row[2*SAMPLE_BITS*f +: SAMPLE_BITS];
   end
 
   // write the rows and keep the history index
@@ -249,7 +250,5 @@ module resampler
       end
     end
   end
-
-  assign wr_data = second_write ? row[1] : row[0];
 
 endmodule
