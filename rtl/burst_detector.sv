@@ -96,16 +96,6 @@ module burst_detector
     widen = {{(CI-8){sample[15]}}, sample[15:8], {(CI-8){sample[7]}}, sample[7:0]};
   endfunction
 
-  // Compare a weaker metric with seven eighths of a stronger one
-  function automatic logic ratio_ok(input logic [METRIC_BITS-1:0] lesser, input logic [METRIC_BITS-1:0] greater);
-    ratio_ok = {lesser, 3'b000} > ({greater, 3'b000} - {3'b000, greater});
-  endfunction
-
-  // Compare a weaker metric with fifteen sixteenths of a stronger one
-  function automatic logic ratio_fine(input logic [METRIC_BITS-1:0] lesser, input logic [METRIC_BITS-1:0] greater);
-    ratio_fine = {lesser, 4'b0000} > ({greater, 4'b0000} - {4'b0000, greater});
-  endfunction
-
   // Look up cosine and sine times 512 over the first octant
   function automatic logic [19:0] table_entry(input logic [5:0] t);
     case (t)
@@ -152,6 +142,34 @@ module burst_detector
   logic [IW-1:0] count_reg;
   logic          cand_sel;
 
+  // The soft-value window is needed only during the rescan. From the end of
+  // the rescan until the next start its flops hold the estimation's sums and
+  // candidate 0's results.
+  localparam int ACC_RE_AT = 0;
+  localparam int ACC_IM_AT = ACC_RE_AT + 4*ACC_BITS;
+  localparam int PLUS_RE_AT = ACC_IM_AT + 4*ACC_BITS;
+  localparam int PLUS_IM_AT = PLUS_RE_AT + LAG_BITS;
+  localparam int MINUS_RE_AT = PLUS_IM_AT + LAG_BITS;
+  localparam int MINUS_IM_AT = MINUS_RE_AT + LAG_BITS;
+  localparam int HELD_AT = MINUS_IM_AT + LAG_BITS;
+  localparam int HELD_BITS = IW + FREQ_BITS + 1 + 8*WB + METRIC_BITS;
+
+  logic [3*SPAN-1:0] window;
+
+  // The line of the last four words is needed only during the rescan and
+  // the differential pass. In the other steps its flops hold the CORDIC,
+  // the chosen offset and angle, the polarity and the reference phase.
+  localparam int CORDIC_X_AT = 0;
+  localparam int CORDIC_Y_AT = CORDIC_X_AT + CORDIC_BITS;
+  localparam int CORDIC_Z_AT = CORDIC_Y_AT + CORDIC_BITS;
+  localparam int BEST_MAG_AT = CORDIC_Z_AT + 16;
+  localparam int BEST_ANGLE_AT = BEST_MAG_AT + CORDIC_BITS;
+  localparam int BEST_RESIDUE_AT = BEST_ANGLE_AT + 16;
+  localparam int POLARITY_AT = BEST_RESIDUE_AT + 2;
+  localparam int PHASE_AT = POLARITY_AT + 1;
+
+  logic [4*HIST_WORD_BITS-1:0] line;
+
   // read request
   logic                  read_load;
   logic [IW-1:0]         read_base;
@@ -179,7 +197,6 @@ module burst_detector
   logic                      receiving;
   logic                      rx;
   logic [COUNT_BITS-1:0]     recv_count;
-  logic [HIST_WORD_BITS-1:0] line [4];
 
   assign receiving = state == SCAN || state == DIFF || state == WEIGHT;
   assign rx = hist_rvalid && receiving;
@@ -192,14 +209,9 @@ module burst_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rx) begin
-      line[0] <= hist_rdata;
-      for (int j = 1; j < 4; j++) begin
-        line[j] <= line[j-1];
-      end
-    end
-  end
+  logic line_shift;
+
+  assign line_shift = rx && (state == SCAN || state == DIFF);
 
   // Sum the lag-one sign products by pattern level
   logic                       lag1_step;
@@ -211,40 +223,54 @@ module burst_detector
   logic signed [LAG_BITS-1:0] plus_im;
   logic signed [LAG_BITS-1:0] minus_re;
   logic signed [LAG_BITS-1:0] minus_im;
+  logic signed [LAG_BITS-1:0] plus_re_next;
+  logic signed [LAG_BITS-1:0] plus_im_next;
+  logic signed [LAG_BITS-1:0] minus_re_next;
+  logic signed [LAG_BITS-1:0] minus_im_next;
+
+  assign plus_re = window[PLUS_RE_AT +: LAG_BITS];
+  assign plus_im = window[PLUS_IM_AT +: LAG_BITS];
+  assign minus_re = window[MINUS_RE_AT +: LAG_BITS];
+  assign minus_im = window[MINUS_IM_AT +: LAG_BITS];
 
   assign lag1_step = rx && state == DIFF && recv_count >= 2 && recv_count <= 129;
   assign lag1_symbol = 5'((recv_count - COUNT_BITS'(2)) >> 2);
   assign lag1_neg = PATTERN_NEG[lag1_symbol];
 
+  // Count sign changes, because half of sign(x) conj(sign(y)) is
+  // 1 - (xI ^ yI) - (xQ ^ yQ) in I and (xI ^ yQ) - (xQ ^ yI) in Q
   always_comb begin
-    lag1_re = '0;
+    lag1_re = 4'sd4;
     lag1_im = '0;
     for (int m = 0; m < 4; m++) begin
-      if (hist_rdata[16*m+15] == line[0][16*m+15] && hist_rdata[16*m+7] == line[0][16*m+7]) begin
-        lag1_re = lag1_re + 4'sd1;
-      end else if (hist_rdata[16*m+15] != line[0][16*m+15] && hist_rdata[16*m+7] != line[0][16*m+7]) begin
-        lag1_re = lag1_re - 4'sd1;
-      end
-      if (hist_rdata[16*m+7] == line[0][16*m+15] && hist_rdata[16*m+15] != line[0][16*m+7]) begin
-        lag1_im = lag1_im + 4'sd1;
-      end else if (hist_rdata[16*m+7] != line[0][16*m+15] && hist_rdata[16*m+15] == line[0][16*m+7]) begin
-        lag1_im = lag1_im - 4'sd1;
-      end
+      lag1_re = lag1_re - 4'(hist_rdata[16*m+15] ^ line[16*m+15]) - 4'(hist_rdata[16*m+7] ^ line[16*m+7]);
+      lag1_im = lag1_im + 4'(hist_rdata[16*m+15] ^ line[16*m+7]) - 4'(hist_rdata[16*m+7] ^ line[16*m+15]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Add into the sum of the symbol's level
+  logic signed [LAG_BITS-1:0] lag1_sum_re;
+  logic signed [LAG_BITS-1:0] lag1_sum_im;
+
+  assign lag1_sum_re = (lag1_neg ? minus_re : plus_re) + LAG_BITS'(lag1_re);
+  assign lag1_sum_im = (lag1_neg ? minus_im : plus_im) + LAG_BITS'(lag1_im);
+
+  always_comb begin
+    plus_re_next = plus_re;
+    plus_im_next = plus_im;
+    minus_re_next = minus_re;
+    minus_im_next = minus_im;
     if (read_load) begin
-      plus_re <= '0;
-      plus_im <= '0;
-      minus_re <= '0;
-      minus_im <= '0;
+      plus_re_next = '0;
+      plus_im_next = '0;
+      minus_re_next = '0;
+      minus_im_next = '0;
     end else if (lag1_step && lag1_neg) begin
-      minus_re <= minus_re + LAG_BITS'(lag1_re);
-      minus_im <= minus_im + LAG_BITS'(lag1_im);
+      minus_re_next = lag1_sum_re;
+      minus_im_next = lag1_sum_im;
     end else if (lag1_step) begin
-      plus_re <= plus_re + LAG_BITS'(lag1_re);
-      plus_im <= plus_im + LAG_BITS'(lag1_im);
+      plus_re_next = lag1_sum_re;
+      plus_im_next = lag1_sum_im;
     end
   end
 
@@ -263,6 +289,12 @@ module burst_detector
   logic signed [CI-1:0] ref_q;
   logic              weight_issue;
   logic              level_neg;
+  logic              polarity_next;
+  logic [15:0]       phase_next;
+
+  assign polarity_reg = line[POLARITY_AT];
+  assign best_angle = line[BEST_ANGLE_AT +: 16];
+  assign phase = line[PHASE_AT +: 16];
 
   assign theta = best_angle + (polarity_reg ? 16'h4000 : 16'hC000);
   assign freq_word = FREQ_BITS'($signed(theta) >>> 2);
@@ -299,11 +331,12 @@ module burst_detector
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    phase_next = phase;
     if (read_load) begin
-      phase <= '0;
+      phase_next = '0;
     end else if (weight_issue) begin
-      phase <= phase + freq_word + (level_neg ? 16'hF000 : 16'h1000);
+      phase_next = phase + freq_word + (level_neg ? 16'hF000 : 16'h1000);
     end
   end
 
@@ -326,7 +359,7 @@ module burst_detector
         cmul_a[2*CI*k +: 2*CI] = widen(hist_rdata[16*k +: 16]);
       end
       if (lag_issue) begin
-        cmul_b[2*CI*k +: 2*CI] = widen(line[3][16*k +: 16]);
+        cmul_b[2*CI*k +: 2*CI] = widen(line[3*HIST_WORD_BITS + 16*k +: 16]);
       end
       if (weight_issue) begin
         cmul_b[2*CI*k +: 2*CI] = {ref_i, ref_q};
@@ -367,18 +400,9 @@ module burst_detector
   logic signed [D_BITS-1:0] d_re;
   logic signed [D_BITS-1:0] d_im;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      d_valid <= 1'b0;
-    end else begin
-      d_valid <= prod_valid && state != WEIGHT;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    d_re <= D_BITS'(prod_re[0]) + D_BITS'(prod_re[1]) + D_BITS'(prod_re[2]) + D_BITS'(prod_re[3]);
-    d_im <= D_BITS'(prod_im[0]) + D_BITS'(prod_im[1]) + D_BITS'(prod_im[2]) + D_BITS'(prod_im[3]);
-  end
+  assign d_valid = prod_valid && state != WEIGHT;
+  assign d_re = D_BITS'(prod_re[0]) + D_BITS'(prod_re[1]) + D_BITS'(prod_re[2]) + D_BITS'(prod_re[3]);
+  assign d_im = D_BITS'(prod_im[0]) + D_BITS'(prod_im[1]) + D_BITS'(prod_im[2]) + D_BITS'(prod_im[3]);
 
   // Accumulate the one-symbol correlations and then the weights
   logic [COUNT_BITS-1:0]      acc_count;
@@ -388,6 +412,15 @@ module burst_detector
   logic signed [ACC_BITS-1:0] add_re [4];
   logic signed [ACC_BITS-1:0] add_im [4];
   logic                       add_negate [4];
+  logic signed [ACC_BITS-1:0] acc_re_next [4];
+  logic signed [ACC_BITS-1:0] acc_im_next [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      acc_re[k] = window[ACC_RE_AT + ACC_BITS*k +: ACC_BITS];
+      acc_im[k] = window[ACC_IM_AT + ACC_BITS*k +: ACC_BITS];
+    end
+  end
 
   assign diff_neg = PATTERN_NEG[acc_count[6:2]];
 
@@ -415,14 +448,14 @@ module burst_detector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (read_load) begin
-        acc_re[k] <= state == POLARITY ? ACC_BITS'(WEIGHT_INIT) : '0;
-        acc_im[k] <= state == POLARITY ? ACC_BITS'(WEIGHT_INIT) : '0;
+        acc_re_next[k] = state == POLARITY ? ACC_BITS'(WEIGHT_INIT) : '0;
+        acc_im_next[k] = state == POLARITY ? ACC_BITS'(WEIGHT_INIT) : '0;
       end else begin
-        acc_re[k] <= acc_re[k] + add_re[k] + ACC_BITS'(add_negate[k]);
-        acc_im[k] <= acc_im[k] + add_im[k] + ACC_BITS'(add_negate[k]);
+        acc_re_next[k] = acc_re[k] + add_re[k] + ACC_BITS'(add_negate[k]);
+        acc_im_next[k] = acc_im[k] + add_im[k] + ACC_BITS'(add_negate[k]);
       end
     end
   end
@@ -435,7 +468,6 @@ module burst_detector
   logic [D_BITS-1:0]        abs_im;
 
   // Compare magnitudes in one's complement, which is good enough for the octant
-  logic [2:0]               window [SPAN];
   logic                     window_ready;
 
   assign soft_neg_re = d_re[D_BITS-1];
@@ -444,12 +476,23 @@ module burst_detector
   assign abs_im = d_im ^ {D_BITS{soft_neg_im}};
   assign soft_big = abs_re > abs_im;
 
+  // Shift a new soft value in during the rescan, else load the estimation's
+  // registers that share the window
+  logic [HELD_BITS-1:0] held_next;
+
   always_ff @(posedge clk) begin
     if (d_valid && state == SCAN) begin
-      window[0] <= {soft_neg_re, soft_neg_im, soft_big};
-      for (int j = 1; j < SPAN; j++) begin
-        window[j] <= window[j-1];
+      window <= {window[3*SPAN-4:0], soft_neg_re, soft_neg_im, soft_big};
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        window[ACC_RE_AT + ACC_BITS*k +: ACC_BITS] <= acc_re_next[k];
+        window[ACC_IM_AT + ACC_BITS*k +: ACC_BITS] <= acc_im_next[k];
       end
+      window[PLUS_RE_AT +: LAG_BITS] <= plus_re_next;
+      window[PLUS_IM_AT +: LAG_BITS] <= plus_im_next;
+      window[MINUS_RE_AT +: LAG_BITS] <= minus_re_next;
+      window[MINUS_IM_AT +: LAG_BITS] <= minus_im_next;
+      window[HELD_AT +: HELD_BITS] <= held_next;
     end
   end
 
@@ -461,17 +504,16 @@ module burst_detector
     end
   end
 
-  // Count the soft-value bits that the correlation needs. A term is
-  // (1 - 2 sign)(1 + 2 big), so each sum follows from three popcounts.
+  // Count the soft-value bits that the correlation needs. An I term is
+  // (1 - 2 sign)(1 + 2 big), which is 2 (2 - 2 sign + (sign ^ big)) - 3,
+  // so each part of the sum follows from two popcounts.
   logic [31:0] term_sign_re;
   logic [31:0] term_sign_im;
   logic [31:0] term_big;
-  logic        count_valid;
-  logic [5:0]  count_big;
   logic [5:0]  count_sign_re;
   logic [5:0]  count_sign_im;
-  logic [5:0]  count_both_re;
-  logic [5:0]  count_both_im;
+  logic [5:0]  count_cross_re;
+  logic [5:0]  count_cross_im;
 
   // Count the ones of a 32-bit word
   function automatic logic [5:0] popcount(input logic [31:0] bits);
@@ -483,24 +525,16 @@ module burst_detector
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      term_sign_re[k] = window[SPAN-1-4*k][2] ^ PATTERN_NEG[k];
-      term_sign_im[k] = window[SPAN-1-4*k][1] ^ PATTERN_NEG[k];
-      term_big[k] = window[SPAN-1-4*k][0];
+      term_sign_re[k] = window[3*(SPAN-1-4*k)+2] ^ PATTERN_NEG[k];
+      term_sign_im[k] = window[3*(SPAN-1-4*k)+1] ^ PATTERN_NEG[k];
+      term_big[k] = window[3*(SPAN-1-4*k)];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count_valid <= 1'b0;
-    end else begin
-      count_valid <= window_ready;
-    end
-    count_big <= popcount(term_big);
-    count_sign_re <= popcount(term_sign_re);
-    count_sign_im <= popcount(term_sign_im);
-    count_both_re <= popcount(term_sign_re & term_big);
-    count_both_im <= popcount(term_sign_im & ~term_big);
-  end
+  assign count_sign_re = popcount(term_sign_re);
+  assign count_sign_im = popcount(term_sign_im);
+  assign count_cross_re = popcount(term_sign_re ^ term_big);
+  assign count_cross_im = popcount(term_sign_im ^ term_big);
 
   // Combine the counts into the complex correlation
   logic              corr_valid;
@@ -511,10 +545,10 @@ module burst_detector
     if (rst) begin
       corr_valid <= 1'b0;
     end else begin
-      corr_valid <= count_valid;
+      corr_valid <= window_ready;
     end
-    corr_re <= 8'd32 + {1'b0, count_big, 1'b0} - {1'b0, count_sign_re, 1'b0} - {count_both_re, 2'b00};
-    corr_im <= 8'd96 - {1'b0, count_big, 1'b0} - {1'b0, count_sign_im, 1'b0} - {count_both_im, 2'b00};
+    corr_re <= 8'd32 - {count_sign_re, 2'b00} + {1'b0, count_cross_re, 1'b0};
+    corr_im <= 8'd96 - {count_sign_im, 2'b00} - {1'b0, count_cross_im, 1'b0};
   end
 
   // Form the metric, the larger magnitude plus half the smaller
@@ -559,18 +593,16 @@ module burst_detector
     end
   end
 
-  // Look each peak up twice, first alone and then as a second candidate
+  // Look each peak up twice, first alone and then as a second candidate.
+  // The peak's fields are loaded only with a peak and serve both lookups,
+  // because no peak follows another in the next cycle (proved formally).
   logic                   q1_valid;
-  logic                   q1_above;
-  logic [IW-1:0]          q1_index;
-  logic [IW-1:0]          q1_start;
-  logic [METRIC_BITS-1:0] q1_metric;
   logic                   q2_valid;
-  logic                   q2_above;
+  logic                   peak_above;
+  logic [IW-1:0]          peak_index;
+  logic [IW-1:0]          peak_start;
+  logic [METRIC_BITS-1:0] peak_metric;
   logic                   q2_ex_alone;
-  logic [IW-1:0]          q2_index;
-  logic [IW-1:0]          q2_start;
-  logic [METRIC_BITS-1:0] q2_metric;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -580,20 +612,36 @@ module burst_detector
       q1_valid <= peak_now;
       q2_valid <= q1_valid;
     end
-    q1_above <= {8'h00, metric_mid} >= threshold;
-    q1_index <= metric_count - 1'b1;
-    q1_start <= first_reg + metric_count - 1'b1;
-    q1_metric <= metric_mid;
-    q2_above <= q1_above;
-    q2_index <= q1_index;
-    q2_start <= q1_start;
-    q2_metric <= q1_metric;
+    if (peak_now) begin
+      peak_above <= {8'h00, metric_mid} >= threshold;
+      peak_index <= metric_count - 1'b1;
+      peak_start <= first_reg + metric_count - 1'b1;
+      peak_metric <= metric_mid;
+    end
     q2_ex_alone <= query_excluded;
   end
 
-  assign query_valid = (q1_valid && q1_above) || (q2_valid && q2_above);
-  assign query_second = q2_valid && q2_above;
-  assign query_start = query_valid ? (q2_valid ? q2_start : q1_start) : '0;
+`ifdef FORMAL
+  // Check from the first reset on that a peak never follows another in the
+  // next cycle
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (reset_seen) begin
+      assert (!(q1_valid && peak_now));
+    end
+  end
+`endif
+
+  assign query_valid = (q1_valid || q2_valid) && peak_above;
+  assign query_second = q2_valid && peak_above;
+  assign query_start = query_valid ? peak_start : '0;
 
   // Choose the candidates
   peak_t dom;
@@ -637,38 +685,45 @@ module burst_detector
     sidelobe_gap = gap >= (IW+1)'(7) && gap <= (IW+1)'(SIDELOBE_SPAN) && (gap[2:0] == 3'd7 || gap[2:0] <= 3'd1);
   endfunction
 
-  // Check that a weaker peak is not a sidelobe of a stronger one
+  // Check that a weaker peak is not a sidelobe of a stronger one. The
+  // weaker metric passes the ratio test when 8 weaker > 7 stronger, which is
+  // 8 (stronger - weaker) < stronger, or with 16 in place of 8 at a
+  // sidelobe gap. One subtraction then serves both orders and both ratios.
   function automatic logic clear_of(input logic far, input logic side, input logic [METRIC_BITS-1:0] a, input logic [METRIC_BITS-1:0] b);
-    if (a > b) begin
-      clear_of = far || (side ? ratio_fine(b, a) : ratio_ok(b, a));
+    logic [METRIC_BITS-1:0] stronger;
+    logic [METRIC_BITS-1:0] spread;
+    stronger = a > b ? a : b;
+    spread = a > b ? a - b : b - a;
+    if (side) begin
+      clear_of = far || {spread, 4'b0000} < {4'b0000, stronger};
     end else begin
-      clear_of = far || (side ? ratio_fine(a, b) : ratio_ok(a, b));
+      clear_of = far || {1'b0, spread, 3'b000} < {4'b0000, stronger};
     end
   endfunction
 
   assign peak.valid = q2_valid;
-  assign peak.index = q2_index;
-  assign peak.metric = q2_metric;
+  assign peak.index = peak_index;
+  assign peak.metric = peak_metric;
   assign peak.first_ok = !q2_ex_alone;
   assign ex_second = query_excluded;
 
   // Compare the peak with the chosen ones during its first lookup, which
   // keeps the failure table's answer off these paths. The chosen ones
   // cannot change in that cycle, because peaks are at least two apart.
-  assign dist1 = distance(cand1.index, q1_index);
-  assign dist2 = distance(cand2.index, q1_index);
-  assign dist_dom = distance(dom.index, q1_index);
+  assign dist1 = distance(cand1.index, peak_index);
+  assign dist2 = distance(cand2.index, peak_index);
+  assign dist_dom = distance(dom.index, peak_index);
   assign far1 = dist1 >= (IW+1)'(GUARD);
   assign far2 = dist2 >= (IW+1)'(GUARD);
   assign far_dom = dist_dom >= (IW+1)'(GUARD);
   assign sep1 = dist1 >= (IW+1)'(MIN_SEP);
   assign sep2 = dist2 >= (IW+1)'(MIN_SEP);
-  assign clear1 = clear_of(far1, sidelobe_gap(dist1), cand1.metric, q1_metric);
-  assign clear2 = clear_of(far2, sidelobe_gap(dist2), cand2.metric, q1_metric);
+  assign clear1 = clear_of(far1, sidelobe_gap(dist1), cand1.metric, peak_metric);
+  assign clear2 = clear_of(far2, sidelobe_gap(dist2), cand2.metric, peak_metric);
 
   always_ff @(posedge clk) begin
-    q2_new_dom <= q1_metric > dom.metric;
-    q2_clear_dom <= clear_of(far_dom, sidelobe_gap(dist_dom), dom.metric, q1_metric);
+    q2_new_dom <= peak_metric > dom.metric;
+    q2_clear_dom <= clear_of(far_dom, sidelobe_gap(dist_dom), dom.metric, peak_metric);
     q2_clear1 <= clear1;
     q2_clear2 <= clear2;
     q2_sep1 <= sep1;
@@ -678,7 +733,7 @@ module burst_detector
   // Decide during the second lookup
   assign new_dom = q2_new_dom;
   assign next_dom = new_dom ? peak : dom;
-  assign eligible = q2_above && (new_dom || q2_clear_dom);
+  assign eligible = peak_above && (new_dom || q2_clear_dom);
 
   always_comb begin
     // Drop the sidelobes of a new dominant peak
@@ -738,6 +793,18 @@ module burst_detector
   logic signed [CORDIC_BITS-1:0] best_mag;
   logic [1:0]                    best_residue;
   logic [15:0]                   cordic_angle;
+  logic signed [CORDIC_BITS-1:0] cordic_x_next;
+  logic signed [CORDIC_BITS-1:0] cordic_y_next;
+  logic [15:0]                   cordic_z_next;
+  logic signed [CORDIC_BITS-1:0] best_mag_next;
+  logic [1:0]                    best_residue_next;
+  logic [15:0]                   best_angle_next;
+
+  assign cordic_x = line[CORDIC_X_AT +: CORDIC_BITS];
+  assign cordic_y = line[CORDIC_Y_AT +: CORDIC_BITS];
+  assign cordic_z = line[CORDIC_Z_AT +: 16];
+  assign best_mag = line[BEST_MAG_AT +: CORDIC_BITS];
+  assign best_residue = line[BEST_RESIDUE_AT +: 2];
 
   assign cordic_residue = cordic_run == 2'd0 ? 2'd1 : (cordic_run == 2'd1 ? 2'd0 : 2'd2);
   assign load_x = CORDIC_BITS'(acc_re[cordic_residue] >>> 2);
@@ -770,41 +837,67 @@ module burst_detector
     end else if (cordic_load) begin
       cordic_load <= 1'b0;
       cordic_step <= '0;
-      if (load_x < 0) begin
-        cordic_x <= -load_x;
-        cordic_y <= -load_y;
-        cordic_z <= 16'h8000;
-      end else begin
-        cordic_x <= load_x;
-        cordic_y <= load_y;
-        cordic_z <= 16'h0000;
-      end
     end else if (cordic_step != 4'(CORDIC_STEPS)) begin
       cordic_step <= cordic_step + 1'b1;
-      if (cordic_y >= 0) begin
-        cordic_x <= cordic_x + (cordic_y >>> cordic_step);
-        cordic_y <= cordic_y - (cordic_x >>> cordic_step);
-        cordic_z <= cordic_z + cordic_angle;
-      end else begin
-        cordic_x <= cordic_x - (cordic_y >>> cordic_step);
-        cordic_y <= cordic_y + (cordic_x >>> cordic_step);
-        cordic_z <= cordic_z - cordic_angle;
-      end
     end else begin
-      if (cordic_run == 2'd0 || cordic_x > best_mag) begin
-        best_mag <= cordic_x;
-        best_residue <= cordic_residue;
-        best_angle <= cordic_z;
-      end
       cordic_run <= cordic_run + 1'b1;
       cordic_load <= 1'b1;
     end
   end
 
+  always_comb begin
+    cordic_x_next = cordic_x;
+    cordic_y_next = cordic_y;
+    cordic_z_next = cordic_z;
+    best_mag_next = best_mag;
+    best_residue_next = best_residue;
+    best_angle_next = best_angle;
+    if (state == ANGLE) begin
+      if (cordic_load) begin
+        if (load_x < 0) begin
+          cordic_x_next = -load_x;
+          cordic_y_next = -load_y;
+          cordic_z_next = 16'h8000;
+        end else begin
+          cordic_x_next = load_x;
+          cordic_y_next = load_y;
+          cordic_z_next = 16'h0000;
+        end
+      end else if (cordic_step != 4'(CORDIC_STEPS)) begin
+        if (cordic_y >= 0) begin
+          cordic_x_next = cordic_x + (cordic_y >>> cordic_step);
+          cordic_y_next = cordic_y - (cordic_x >>> cordic_step);
+          cordic_z_next = cordic_z + cordic_angle;
+        end else begin
+          cordic_x_next = cordic_x - (cordic_y >>> cordic_step);
+          cordic_y_next = cordic_y + (cordic_x >>> cordic_step);
+          cordic_z_next = cordic_z - cordic_angle;
+        end
+      end else if (cordic_run == 2'd0 || cordic_x > best_mag) begin
+        best_mag_next = cordic_x;
+        best_residue_next = cordic_residue;
+        best_angle_next = cordic_z;
+      end
+    end
+  end
+
   // Take the polarity from the sign of the lag-one cross product
+  assign polarity_next = state == POLARITY && cmul_out_valid ? cmul_p[CO-1] : polarity_reg;
+
+  // Shift a new word into the line for the lags, else load the registers
+  // that share it
   always_ff @(posedge clk) begin
-    if (state == POLARITY && cmul_out_valid) begin
-      polarity_reg <= cmul_p[CO-1];
+    if (line_shift) begin
+      line <= {line[3*HIST_WORD_BITS-1:0], hist_rdata};
+    end else begin
+      line[CORDIC_X_AT +: CORDIC_BITS] <= cordic_x_next;
+      line[CORDIC_Y_AT +: CORDIC_BITS] <= cordic_y_next;
+      line[CORDIC_Z_AT +: 16] <= cordic_z_next;
+      line[BEST_MAG_AT +: CORDIC_BITS] <= best_mag_next;
+      line[BEST_ANGLE_AT +: 16] <= best_angle_next;
+      line[BEST_RESIDUE_AT +: 2] <= best_residue_next;
+      line[POLARITY_AT] <= polarity_next;
+      line[PHASE_AT +: 16] <= phase_next;
     end
   end
 
@@ -923,26 +1016,42 @@ module burst_detector
     end
   end
 
-  // Hold the first candidate's results until the next start. The second
-  // candidate is the last one estimated, so its results stay in the estimator
-  // and are shown from there, masked by its valid bit.
-  logic                 valid_reg;
-  logic                 second_reg;
-  logic [IW-1:0]        start_reg;
-  logic [FREQ_BITS-1:0] freq_reg;
-  logic                 sign_reg;
-  logic [8*WB-1:0]      weight_reg;
-  logic [METRIC_BITS-1:0] metric_reg;
+  // Hold the first candidate's results in the window until the next start,
+  // shown only while it is valid. The second candidate is the last one
+  // estimated, so its results stay in the estimator and are shown from
+  // there, masked by its valid bit.
+  logic                   valid_reg;
+  logic                   second_reg;
+  logic [HELD_BITS-1:0]   held;
+  logic [8*WB-1:0]        weight_bus;
+  logic [HELD_BITS-1:0]   shown0;
+  logic [IW-1:0]          start0;
+  logic [FREQ_BITS-1:0]   freq0;
+  logic                   sign0;
+  logic [8*WB-1:0]        weight0;
+  logic [METRIC_BITS-1:0] metric0;
+
+  assign held = window[HELD_AT +: HELD_BITS];
+  assign shown0 = valid_reg ? held : '0;
+  assign {start0, freq0, sign0, weight0, metric0} = shown0;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      weight_bus[2*WB*m +: 2*WB] = weight_word[m];
+    end
+  end
+
+  always_comb begin
+    held_next = held;
+    if (state == STORE && !cand_sel) begin
+      held_next = {fine_start, freq_word, polarity_reg, weight_bus, current_metric};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_reg <= 1'b0;
       second_reg <= 1'b0;
-      start_reg <= '0;
-      freq_reg <= '0;
-      sign_reg <= 1'b0;
-      weight_reg <= '0;
-      metric_reg <= '0;
     end else begin
       if (state == IDLE && start) begin
         valid_reg <= 1'b0;
@@ -951,25 +1060,16 @@ module burst_detector
         valid_reg <= cand1.valid;
         second_reg <= cand1.valid && cand2.valid;
       end
-      if (state == STORE && !cand_sel) begin
-        start_reg <= fine_start;
-        freq_reg <= freq_word;
-        sign_reg <= polarity_reg;
-        metric_reg <= current_metric;
-        for (int m = 0; m < 4; m++) begin
-          weight_reg[2*WB*m +: 2*WB] <= weight_word[m];
-        end
-      end
     end
   end
 
   always_comb begin
     cand_valid = {second_reg, valid_reg};
-    cand_start = {second_reg ? fine_start : '0, start_reg};
-    cand_freq = {second_reg ? freq_word : '0, freq_reg};
-    cand_polarity = {second_reg && polarity_reg, sign_reg};
-    cand_metric = {8'h00, second_reg ? cand2.metric : '0, 8'h00, metric_reg};
-    cand_weight[8*WB-1:0] = weight_reg;
+    cand_start = {second_reg ? fine_start : '0, start0};
+    cand_freq = {second_reg ? freq_word : '0, freq0};
+    cand_polarity = {second_reg && polarity_reg, sign0};
+    cand_metric = {8'h00, second_reg ? cand2.metric : '0, 8'h00, metric0};
+    cand_weight[8*WB-1:0] = weight0;
     for (int m = 0; m < 4; m++) begin
       cand_weight[8*WB + 2*WB*m +: 2*WB] = second_reg ? weight_word[m] : '0;
     end

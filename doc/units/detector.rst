@@ -37,7 +37,7 @@ The correlation of start ``s`` is
 
    C(s) = \sum_{k=0}^{31} a_k \, v(D(s + 4 + 4k))
 
-where ``a_k`` is the reference pattern and ``v`` the octant's vector. A level of -1 flips both signs. Each part of ``C`` follows from popcounts of the 32 sign bits, the 32 octant bits and their conjunctions, so ``C_I`` and ``C_Q`` lie between -96 and 96. The metric is the larger magnitude plus half the smaller, 0 to 144.
+where ``a_k`` is the reference pattern and ``v`` the octant's vector. A level of -1 flips both signs. Each part of ``C`` follows from two popcounts, of the 32 sign bits and of the sign bits exclusive-ORed with the octant bits, so ``C_I`` and ``C_Q`` lie between -96 and 96. The metric is the larger magnitude plus half the smaller, 0 to 144.
 
 The rescan makes one metric a cycle while reads are granted. A start is a peak when its metric is at least that of the start before it and greater than that of the start after it. The first and last start of the window are never peaks. A burst whose true start lies at the window's newest edge is found one pass later.
 
@@ -148,7 +148,24 @@ done                     out  one-cycle pulse at the end of the pass
 cand_*                   out  results, from ``done`` until the next ``start``
 =======================  ===  =========================================================
 
-``cand_valid[1]`` is set only with ``cand_valid[0]``. Candidate 0's results are copied into output registers. Candidate 1 is the last one estimated, so its results are shown straight from the estimator's registers, masked by ``cand_valid[1]``. Both hold while the detector's clock is stopped, as long as the clock runs in the cycle of ``done``. Candidate 1's fields read as zero while it is not valid. Candidate 0's fields are zero from reset until its first estimate and keep their last values after a pass without candidates.
+``cand_valid[1]`` is set only with ``cand_valid[0]``. Candidate 0's results are copied into flops of the soft-value window, masked by ``cand_valid[0]``. Candidate 1 is the last one estimated, so its results are shown straight from the estimator's registers, masked by ``cand_valid[1]``. Both hold while the detector's clock is stopped, as long as the clock runs in the cycle of ``done``. The fields of either candidate read as zero while it is not valid, so candidate 0's fields are zero from reset, from every ``start`` and after a pass without candidates.
+
+Shared flops
+~~~~~~~~~~~~
+
+The soft-value window (375 flops) is used only during the rescan, and the line of the last four words (256 flops) only during the rescan and the differential pass. In the other steps their flops hold the estimator's registers, so these registers have no flops of their own. The window shifts only on a new ``D`` in the rescan and the line only on a word received in the rescan or the differential pass. In every other cycle each shared field loads its own next value and the remaining flops hold.
+
+===========  ==============================================================================  =====
+Flops        Fields in the other steps                                                       Bits
+===========  ==============================================================================  =====
+window       four weight accumulators, I and Q (the timing accumulators are the first three)  160
+window       ``S+`` and ``S-``, I and Q                                                        44
+window       candidate 0's start, frequency, polarity, weights and metric                     132
+line         CORDIC x, y and angle, the best magnitude, angle and offset                       94
+line         polarity and reference phase                                                      17
+===========  ==============================================================================  =====
+
+The rescan rewrites all 125 soft values before the first correlation, so whatever the estimator left in the window is never used. The line is refilled at the start of each pass over the history before its lags are read.
 
 ``DET_THRESHOLD`` resets to 64. On noise alone the model gives 0.05 peaks at or above 60 per 1,024 starts, and none at 64 in 38,000 starts. A burst at about 3 dB signal-to-noise ratio per sample and antenna gives a metric of 83 to 98, and one at about -2 dB gives 57 to 86.
 
@@ -160,12 +177,12 @@ The unit bench measures these counts for a window of 1,017 starts, the plan's fi
 ===================================  ==============  ======
 Step                                 History reads   Cycles
 ===================================  ==============  ======
-Rescan, start to last candidate      1,145           1,157
-Estimation of one candidate          163             228
-Estimation of two candidates         326             456
+Rescan, start to last candidate      1,145           1,155
+Estimation of one candidate          163             227
+Estimation of two candidates         326             454
 ===================================  ==============  ======
 
-Of the 228 cycles of one candidate, 48 are the three CORDIC runs and about 17 are pipeline latency.
+Of the 227 cycles of one candidate, 48 are the three CORDIC runs and about 16 are pipeline latency.
 
 Size
 ----
@@ -181,10 +198,12 @@ Complex multiplier array   3,000        8,948          602
 
 In the detector the soft-value window and correlation take about 2,400 cells, the CORDIC 1,200, the accumulators 900, the candidate rule 1,060 (260 of them for the sidelobe ratio), the four-word delay line 600, the antenna sum 470 and candidate 0's output registers 400. The array's twelve 12-by-13 products take about 8,000 cells, nearly three times the plan's figure for the whole array.
 
+Sharing the window's and the line's flops with the estimator, summing ``D`` and counting the soft-value bits without their own registers, and keeping one copy of each peak's fields for both lookups leave the detector with 9,768 cells and 1,015 registers, 146,664 um2 with every flop counted as its scan twin, against 183,416 um2 before (synthesis with units kept apart, at the revision that introduced them).
+
 Verification
 ------------
 
-Run the unit bench with ``python3 tests/units/detector/run.py``. It builds ``tb_detector`` with Verilator for read latencies 2 and 3 and with Icarus Verilog for one four-state case, renders histories from the AIS burst generator, and checks every candidate field against the model. It also checks that the shared buses are zero while the detector is idle, that the lookups match the model's, and, in the four-state case, that no output bit is unknown in any cycle after reset. In every cycle of every case, ``cand_valid[1]`` must not be set without ``cand_valid[0]``, and candidate 1's fields must read zero while it is not valid. Cases with a single burst also check the estimates against the generated burst: start within one sample, frequency within 150 Hz, the right polarity and a weight correlation of at least 0.9. A check fails when the bench does not build, crashes or gives no result.
+Run the unit bench with ``python3 tests/units/detector/run.py``. It builds ``tb_detector`` with Verilator for read latencies 2 and 3 and with Icarus Verilog for one four-state case, renders histories from the AIS burst generator, and checks every candidate field against the model. It also checks that the shared buses are zero while the detector is idle, that the lookups match the model's, and, in the four-state case, that no output bit is unknown in any cycle after reset. In every cycle of every case, ``cand_valid[1]`` must not be set without ``cand_valid[0]``, and the fields of each candidate must read zero while it is not valid. Cases with a single burst also check the estimates against the generated burst: start within one sample, frequency within 150 Hz, the right polarity and a weight correlation of at least 0.9. A check fails when the bench does not build, crashes or gives no result.
 
 ================================  ===============================================================
 Case                              Checks
@@ -208,5 +227,7 @@ two passes                        the collided pair run twice, so that the secon
 ================================  ===============================================================
 
 ``DET_RANDOM`` sets the number of random windows (24 by default), and ``DET_CASES`` runs only the named cases. A run with 150 passed as well. With ``DET_COVERAGE=1`` in the environment the Verilator builds record line and toggle coverage in each case's folder under ``build/det/cases``. The suite covers every line of ``burst_detector.sv`` except the default of the cosine table, which no index reaches.
+
+The peak's fields are loaded only with a peak and serve both of its lookups, which is correct only because no peak follows another in the next cycle. ``tests/formal/detector_peaks.sby`` proves this by induction from the first reset. Run it with ``sby -f detector_peaks.sby`` in ``tests/formal``. With the peak test relaxed to accept an equal following metric, the induction step finds a counterexample and the proof does not pass.
 
 ``python3 tests/units/detector/stats.py`` prints the detection figures on this page from the model.

@@ -280,7 +280,7 @@ def main():
         if info.get("order", 1):
             problems.append(f"candidate 1 valid without candidate 0 in {info.get('order')} cycles")
         if info.get("masked", 1):
-            problems.append(f"candidate 1 fields not zero while it is not valid in {info.get('masked')} cycles")
+            problems.append(f"candidate fields not zero while not valid in {info.get('masked')} cycles")
         for p in problems:
             print(f"  FAIL {p}", flush=True)
         if problems:

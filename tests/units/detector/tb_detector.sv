@@ -138,13 +138,17 @@ module tb_detector
       lookups <= lookups + 1;
     end
 
-    // Check candidate 1 against its valid bit in every cycle
+    // Check both candidates against their valid bits in every cycle
     if (!rst && cand_valid[1] && !cand_valid[0]) begin
       order_errors <= order_errors + 1;
     end
     if (!rst && !cand_valid[1] && (cand_start[2*HIST_INDEX_BITS-1:HIST_INDEX_BITS] != '0
         || cand_freq[2*FREQ_BITS-1:FREQ_BITS] != '0 || cand_polarity[1] || cand_weight[2*4*2*WEIGHT_BITS-1:4*2*WEIGHT_BITS] != '0
         || cand_metric[31:16] != '0)) begin
+      masked_errors <= masked_errors + 1;
+    end
+    if (!rst && !cand_valid[0] && (cand_start[HIST_INDEX_BITS-1:0] != '0 || cand_freq[FREQ_BITS-1:0] != '0
+        || cand_polarity[0] || cand_weight[4*2*WEIGHT_BITS-1:0] != '0 || cand_metric[15:0] != '0)) begin
       masked_errors <= masked_errors + 1;
     end
     if (!rst && $isunknown({query_valid, query_start, query_second, hist_req, hist_chan, hist_addr, cmul_valid,
