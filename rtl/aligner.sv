@@ -7,6 +7,7 @@ module aligner
 ) (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
 
   input  logic [LANES-1:0]                   lane_reset,
   input  logic [LANES-1:0]                   lane_lost,
@@ -56,6 +57,7 @@ module aligner
   logic               spacing_ok;
   logic [4:0]         offset [LANES];
   logic [4:0]         reference_near;
+  logic               vector_clk;
 
   // classify the lanes
   for (genvar k = 0; k < LANES; k++) begin : g_class
@@ -173,17 +175,28 @@ module aligner
   always_ff @(posedge clk) begin
     if (rst) begin
       vec_valid <= 1'b0;
+    end else begin
+      vec_valid <= vector_pop;
+    end
+  end
+
+  clock_gate u_cg_vector (
+    .clk(clk),
+    .enable(vector_pop | rst),
+    .test_enable(scan_en),
+    .gated_clk(vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    if (rst) begin
       vec_epoch <= 1'b0;
       vec_index <= '0;
       vec_data <= '0;
     end else begin
-      vec_valid <= vector_pop;
-      if (vector_pop) begin
-        vec_epoch <= next_epoch;
-        vec_index <= next_epoch ? 15'd0 : vec_index + 1'b1;
-        for (int k = 0; k < LANES; k++) begin
-          vec_data[k*DATA_BITS +: DATA_BITS] <= in_vector[k] ? word[k*LANE_WORD_BITS +: DATA_BITS] : '0;
-        end
+      vec_epoch <= next_epoch;
+      vec_index <= next_epoch ? 15'd0 : vec_index + 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        vec_data[k*DATA_BITS +: DATA_BITS] <= in_vector[k] ? word[k*LANE_WORD_BITS +: DATA_BITS] : '0;
       end
     end
   end

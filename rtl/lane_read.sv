@@ -6,6 +6,7 @@ module lane_read
   input  logic                               clk,
   input  logic                               rst,
   input  logic                               soft_reset,
+  input  logic                               scan_en,
 
   // reset handshake with the lane
   output logic                               rst_req,
@@ -41,6 +42,7 @@ module lane_read
   logic [LANE_PTR_BITS-1:0]   rd_bin_next;
   logic                       empty;
   logic                       load;
+  logic                       load_clk;
   logic                       armed;
   logic [8:0]                 idle_cycles;
   logic                       frame_error_sync;
@@ -96,25 +98,37 @@ module lane_read
   // overflow while it waits for its soft reset.
   assign empty = (wr_gray == rd_gray);
   assign load = ~empty & (~word_valid | pop | lost);
+
+  for (genvar b = 0; b < LANE_PTR_BITS; b++) begin : g_rd_bin
+    assign rd_bin[b] = ^rd_gray[LANE_PTR_BITS-1:b];
+  end
+
   assign rd_bin_next = rd_bin + 1'b1;
+
+  clock_gate u_cg_load (
+    .clk(clk),
+    .enable(load | lane_reset),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    if (lane_reset) begin
+      rd_gray <= '0;
+      word <= '0;
+    end else begin
+      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      word <= storage_async[rd_bin[LANE_PTR_BITS-2:0]*LANE_WORD_BITS +: LANE_WORD_BITS];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (lane_reset) begin
-      rd_bin <= '0;
-      rd_gray <= '0;
       word_valid <= 1'b0;
-      word <= '0;
-    end else begin
-      if (load) begin
-        rd_bin <= rd_bin_next;
-        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
-        word <= storage_async[rd_bin[LANE_PTR_BITS-2:0]*LANE_WORD_BITS +: LANE_WORD_BITS];
-      end
-      if (load) begin
-        word_valid <= ~lost;
-      end else if (pop) begin
-        word_valid <= 1'b0;
-      end
+    end else if (load) begin
+      word_valid <= ~lost;
+    end else if (pop) begin
+      word_valid <= 1'b0;
     end
   end
 

@@ -30,11 +30,10 @@ module lane_rx
   logic                         frame_prev;
   logic [4:0]                   bit_count;
   logic                         epoch;
-  logic [WORD_BITS-2:0]         shift;
+  logic [WORD_BITS-1:0]         shift;
   logic                         word_start;
   logic                         word_last;
   logic                         frame_error;
-  logic [LANE_WORD_BITS-1:0]    write_word;
   logic                         write_pending;
   logic [LANE_PTR_BITS-1:0]     wr_bin;
   logic [LANE_PTR_BITS-1:0]     wr_bin_next;
@@ -100,22 +99,22 @@ module lane_rx
   end
 
   // shift in the bits
-  always_ff @(posedge lane_clk) begin
-    shift <= {shift[WORD_BITS-3:0], data_in};
-  end
-
-  // hold the finished word for the buffer write
-  // write_word is cleared in reset while every row clock runs, so the rows
-  // load zero without a reset term of their own.
+  // The rows load the shift register in the cycle after the last bit, when
+  // it still holds the whole word. It is cleared in reset while every row
+  // clock runs, so the rows load zero without a reset term of their own.
   always_ff @(posedge lane_clk) begin
     if (rst) begin
-      write_word <= '0;
+      shift <= '0;
+    end else begin
+      shift <= {shift[WORD_BITS-2:0], data_in};
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
       write_pending <= 1'b0;
     end else begin
       write_pending <= word_last;
-      if (word_last) begin
-        write_word <= {epoch, shift, data_in};
-      end
     end
   end
 
@@ -131,15 +130,18 @@ module lane_rx
   // compare Gray pointers for full
   assign full = (wr_gray == {~rd_gray[LANE_PTR_BITS-1:LANE_PTR_BITS-2], rd_gray[LANE_PTR_BITS-3:0]});
   assign write_row = write_pending & ~full;
+
+  // advance the write pointer, kept in Gray code only
+  for (genvar b = 0; b < LANE_PTR_BITS; b++) begin : g_wr_bin
+    assign wr_bin[b] = ^wr_gray[LANE_PTR_BITS-1:b];
+  end
+
   assign wr_bin_next = wr_bin + 1'b1;
 
-  // advance the write pointer
   always_ff @(posedge lane_clk) begin
     if (rst) begin
-      wr_bin <= '0;
       wr_gray <= '0;
     end else if (write_row) begin
-      wr_bin <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
@@ -173,7 +175,7 @@ module lane_rx
     logic [LANE_WORD_BITS-1:0] row;
 
     always_ff @(posedge row_clk[r]) begin
-      row <= write_word;
+      row <= {epoch, shift};
     end
 
     assign storage[r*LANE_WORD_BITS +: LANE_WORD_BITS] = row;

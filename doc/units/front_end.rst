@@ -17,7 +17,7 @@ history               history rows, engine requests       engine read data, two 
 Lane receiver
 -------------
 
-The receiver registers the data and frame pins on the rising lane clock and works from those registers. A rise of the frame pin starts a word. The receiver counts the bits of the open word and, after the 24th, hands ``{epoch, I[11:0], Q[11:0]}`` to the buffer in the next lane cycle. ``epoch`` is set when the frame pin is still high on the second bit.
+The receiver registers the data and frame pins on the rising lane clock and works from those registers. A rise of the frame pin starts a word. The receiver counts the bits of the open word and shifts them into a 24-bit register. After the 24th bit the word stays whole in that register for one more lane cycle, in which the buffer row loads ``{epoch, I[11:0], Q[11:0]}`` from it. ``epoch`` is set when the frame pin is still high on the second bit.
 
 Any other frame pattern is a framing error. The receiver then flips ``frame_error_toggle`` and drops the open word.
 
@@ -29,14 +29,14 @@ frame high on a third consecutive bit     error, the receiver waits for the next
 frame low after 24 bits                   error, the receiver waits for the next rise
 ========================================  =================================================
 
-The elastic buffer holds 32 words of 25 bits in flops, one clock gate per row. The write pointer is six bits, binary inside the receiver and Gray coded at the output, updated in the same lane cycle as the row. The read pointer from the core passes through one ``sync_bit`` per bit. The buffer is full when the two Gray pointers differ only in their top two bits. A word that meets a full buffer is dropped and ``overflow_toggle`` flips.
+The elastic buffer holds 32 words of 25 bits in flops, one clock gate per row. The write pointer is six bits and is kept in Gray code only. The row select and the increment use its binary value, decoded with a chain of exclusive-ORs, and the pointer moves in the same lane cycle as the row is written. The read pointer from the core passes through one ``sync_bit`` per bit. The buffer is full when the two Gray pointers differ only in their top two bits. A word that meets a full buffer is dropped and ``overflow_toggle`` flips.
 
-The lane reset is the core's request after ``sync_bit``, and it is also returned as ``rst_ack``. While it is high every row gate is open and the word register that feeds the rows is zero, so the whole buffer is cleared without a reset term on its 800 flops. The pointers and the error toggles are cleared too.
+The lane reset is the core's request after ``sync_bit``, and it is also returned as ``rst_ack``. While it is high every row gate is open and the shift register that feeds the rows is zero from the second cycle on, so the whole buffer is cleared without a reset term on its 800 flops. Every lane reset lasts at least two lane clocks, because the core holds the request until the acknowledgement has risen. The pointers and the error toggles are cleared too.
 
 Lane read port
 --------------
 
-The read port synchronizes the Gray write pointer, the acknowledgement and the two error toggles with ``sync_bit``. It reads the row behind its own read pointer into the head register whenever the buffer is not empty and the head is free or being popped. Because a row is written in the lane cycle in which the pointer moves, and the pointer takes two core cycles through its synchronizer, the row has been stable for at least two core cycles when it is read. The row bus is timed as a crossing with its own maximum delay. The head register is loaded in the cycle after the synchronized pointer shows a new word, and after a pop the next word is in the head one cycle later.
+The read port synchronizes the Gray write pointer, the acknowledgement and the two error toggles with ``sync_bit``. It reads the row behind its own read pointer into the head register whenever the buffer is not empty and the head is free or being popped. Like the write pointer, the read pointer is kept in Gray code only, and the head register and the pointer sit behind one clock gate that opens on a read and in reset. Because a row is written in the lane cycle in which the pointer moves, and the pointer takes two core cycles through its synchronizer, the row has been stable for at least two core cycles when it is read. The row bus is timed as a crossing with its own maximum delay. The head register is loaded in the cycle after the synchronized pointer shows a new word, and after a pop the next word is in the head one cycle later.
 
 ``rst_req`` is ``rst | soft_reset``, and it stays high after both have fallen until the acknowledgement has been seen, so a short request, or a request sent while the lane clock is stopped, still resets the lane once its clock runs. ``lane_reset`` rises with the request and falls only when the acknowledgement has risen and then fallen with the request low. The read pointer, the head register and the watchdog are held in reset while ``lane_reset`` is high. An error toggle that flips during the reset is absorbed, so no error pulse leaves a reset.
 
@@ -49,7 +49,7 @@ Aligner
 
 A lane takes part when it is out of reset and not lost. It is in the lockstep (``lane_active``) or out of it. A lane out of the lockstep hunts: it pops and drops every head word that is not an epoch mark, and it stops at a mark that may join. Lanes join only together with an epoch vector, so every lane in the lockstep delivers the sample of the same index.
 
-The aligner pops one vector when every lane in the lockstep has a head word and at least 200 cycles have passed since the last vector. The vector carries ``vec_index``, counted from the epoch vector (0) to 31,999, and ``vec_epoch`` on index 0. Lanes out of the lockstep read as zero in ``vec_data``. ``aligned`` is high while any lane is in the lockstep.
+The aligner pops one vector when every lane in the lockstep has a head word and at least 200 cycles have passed since the last vector. The vector carries ``vec_index``, counted from the epoch vector (0) to 31,999, and ``vec_epoch`` on index 0. Lanes out of the lockstep read as zero in ``vec_data``. The vector registers sit behind a clock gate that opens on a pop and in reset. ``aligned`` is high while any lane is in the lockstep.
 
 Reference count and join window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

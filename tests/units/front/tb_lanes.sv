@@ -133,6 +133,7 @@ module tb_lanes;
       .clk(clk),
       .rst(rst),
       .soft_reset(soft_reset[k]),
+      .scan_en(1'b0),
       .rst_req(rst_req[k]),
       .rst_ack_async(rst_ack[k]),
       .lane_reset(lane_reset[k]),
@@ -155,6 +156,7 @@ module tb_lanes;
   ) u_align (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .lane_reset(lane_reset),
     .lane_lost(lost),
     .word_valid(word_valid),

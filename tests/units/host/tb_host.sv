@@ -85,6 +85,7 @@ module tb_host;
   registers u_regs (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .read_toggle_async(read_toggle),
     .commit_toggle_async(commit_toggle),
     .req_write_async(req_write),
@@ -722,8 +723,36 @@ module tb_host;
     scan_en = 1'b0;
     #5;
     expect_equal("bit count after scan enable falls", 32'(u_spi.bit_count), 32'd0);
+
+    // Reset the core before the next test, because every clock gate is open
+    // while scan_en is high and the gated registers load their inputs.
+    core_reset();
     #100;
     check_reg(REG_ID, CHIP_ID);
+  endtask
+
+  // Test: write data taken from the SPI shift register while the next frame
+  // follows at the minimum gap and the fastest clock
+  task automatic test_write_hold;
+    logic [31:0] rdata;
+    logic [31:0] first;
+    logic [31:0] second;
+    $display("write data held into the next frame");
+    for (int k = 0; k < 8; k++) begin
+      first = $urandom();
+      second = ~first;
+      spi_frame(1'b1, REG_SCRATCH, first, FRAME_BITS, 5.0, rdata);
+      $fdisplay(log_file, "frame 1 %02x %08x 48 %08x", REG_SCRATCH, first, rdata);
+      spi_frame(1'b1, REG_DET_THRESHOLD, second, FRAME_BITS, 5.0, rdata);
+      $fdisplay(log_file, "frame 1 %02x %08x 48 %08x", REG_DET_THRESHOLD, second, rdata);
+      spi_frame(1'b0, REG_SCRATCH, 32'd0, FRAME_BITS, 5.0, rdata);
+      $fdisplay(log_file, "frame 0 %02x %08x 48 %08x", REG_SCRATCH, 32'd0, rdata);
+      expect_equal("SCRATCH written just before another write", rdata, first);
+      spi_frame(1'b0, REG_DET_THRESHOLD, 32'd0, FRAME_BITS, 5.0, rdata);
+      $fdisplay(log_file, "frame 0 %02x %08x 48 %08x", REG_DET_THRESHOLD, 32'd0, rdata);
+      expect_equal("DET_THRESHOLD written just after another write", rdata, {16'd0, second[15:0]});
+    end
+    log_outputs();
   endtask
 
   // Test: random traffic at random SPI rates, checked against the model
@@ -808,6 +837,7 @@ module tb_host;
     test_messages();
     test_chip_select_timing();
     test_reset_crossing();
+    test_write_hold();
     test_scan_hold();
     test_random(400);
 
