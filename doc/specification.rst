@@ -118,7 +118,7 @@ Resets
 
 Every functional reset is synchronous, and every clock-gate enable is forced on while its domain is in reset, so that flops behind a closed gate still see the reset. ``rst_n`` passes a two-flop synchronizer and one more register into the core domain. Each lane domain is reset by a level request from the core, raised by the chip reset or by that lane's soft-reset bit in ``CTRL``, synchronized into the lane domain and acknowledged back. The core holds the lane's read port and the aligner's view of that lane in reset until the acknowledgement has risen and fallen. A lane whose clock is absent therefore stays out of the lockstep and never stalls the others.
 
-The SPI bit counter is cleared while ``spi_cs_n`` is high. This is the design's one asynchronous clear. It is timed as recovery and removal against ``spi_clk`` and is blocked while ``scan_en`` is high. The request toggles, the held address and the shift register, which holds the write data, have no reset and are outside the clear, because ``spi_cs_n`` may rise 5 ns after the last edge, before the core has seen the toggle. While the core is in reset, it loads its last-seen copy of each toggle from the synchronizer on every cycle, so a frame that ended before or during the reset is never carried out afterwards.
+The SPI frame logic (bit counter and shift register) is cleared while ``spi_cs_n`` is high. This is the design's one asynchronous clear. It is timed as recovery and removal against ``spi_clk`` and is blocked while ``scan_en`` is high. The request toggles and the held address and data have no reset and are outside the clear, because ``spi_cs_n`` may rise 5 ns after the last edge, before the core has seen the toggle. While the core is in reset, it loads its last-seen copy of each toggle from the synchronizer on every cycle, so a frame that ended before or during the reset is never carried out afterwards.
 
 The minimum lengths are given in `Interface, Resets <interface.rst#resets>`_ and are derived here. The core reset needs three core cycles to pass its synchronizer and register, and the SPI toggles need three more to reload their last-seen copies. A lane reset needs up to three lane clocks to synchronize the request, one lane clock in reset and three core cycles to return the acknowledgement, about 0.45 us in all. The 2 us minimum for ``rst_n`` and for a soft lane reset is 200 core cycles and 19 lane clock periods, more than four times the longest of these.
 

@@ -6,7 +6,7 @@ The host reaches the chip through two units. The SPI port (``u_spi``) runs on ``
 SPI port
 --------
 
-A 6-bit counter numbers the rising edges of ``spi_clk`` inside a frame, and a 32-bit register shifts ``spi_mosi`` in on every edge. The counter is cleared while ``spi_cs_n`` is high, unless ``scan_en`` is high. It stops at 48, and the shift register stops with it, so extra edges after a full frame start nothing. The shift register has no clear, so after edge 48 it holds the last 32 bits of the frame as ``req_wdata`` until the next frame begins. Three edges of the frame do the work:
+A 6-bit counter numbers the rising edges of ``spi_clk`` inside a frame, and a 32-bit register shifts ``spi_mosi`` in on every edge. Both are cleared while ``spi_cs_n`` is high, unless ``scan_en`` is high. The counter stops at 48, so extra edges after a full frame start nothing. Three edges of the frame do the work:
 
 ======  ====================  ================================================================================
 Edge    Bits received         Action
@@ -14,13 +14,12 @@ Edge    Bits received         Action
 8       47 to 40              ``req_write`` and ``req_addr`` are loaded. For a read, ``read_toggle`` flips.
 16      39 to 32              For a read whose response has arrived, the shift register loads the read data and
                               ``spi_miso`` starts with bit 31.
-48      31 to 0               The shift register holds ``req_wdata`` and ``commit_toggle`` flips, for reads and writes
-                              alike.
+48      31 to 0               ``req_wdata`` is loaded and ``commit_toggle`` flips, for reads and writes alike.
 ======  ====================  ================================================================================
 
 The response has arrived when the synchronized ``resp_toggle`` equals ``read_toggle``. From edge 16 on, ``spi_miso`` is bit 31 of the shift register, which moves one place on every rising edge, so the host samples bit 31 on edge 17 and bit 0 on edge 48. Before edge 16, throughout a write frame, and in a read whose response is late, ``spi_miso`` is 0.
 
-``read_toggle``, ``commit_toggle``, ``req_write``, ``req_addr`` and the shift register have no reset and sit outside the chip-select clear. The host may raise ``spi_cs_n`` 5 ns after edge 48, which is before the core has seen the new ``commit_toggle``. A toggle under the clear would fall back at that moment, and the core would see one request, none or two, depending on the phase.
+``read_toggle``, ``commit_toggle``, ``req_write``, ``req_addr`` and ``req_wdata`` have no reset and sit outside the chip-select clear. The host may raise ``spi_cs_n`` 5 ns after edge 48, which is before the core has seen the new ``commit_toggle``. A toggle under the clear would fall back at that moment, and the core would see one request, none or two, depending on the phase.
 
 Crossings
 ---------
@@ -34,7 +33,7 @@ Signal               Direction      Qualified by                    Held stable
 ``commit_toggle``    SPI to core    two-flop synchronizer           until edge 48 of the next frame
 ``req_write``,       SPI to core    change of either toggle         from edge 8 to edge 8 of the next frame
 ``req_addr``
-``req_wdata``        SPI to core    change of ``commit_toggle``     from edge 48 to edge 1 of the next frame
+``req_wdata``        SPI to core    change of ``commit_toggle``     from edge 48 to edge 48 of the next frame
 ``resp_toggle``      core to SPI    two-flop synchronizer           until the next read event
 ``resp_rdata``       core to SPI    ``resp_toggle`` equal to        until the next read event
                                     ``read_toggle`` at edge 16
