@@ -51,15 +51,10 @@ module joint_demod
   localparam int DEPTH = 16;
   localparam int USER_SYMBOLS = 256;
   localparam int METRIC_BITS = 12;
-  localparam int BM_BITS = 11;
   localparam int SUM_BITS = CMUL_OUT_BITS + 2;
   localparam int PROJ_BITS = 9;
   localparam int SCALE_LOW = 10;
   localparam logic LAST_GROUP = GROUPS == 2;
-
-  // cosine and sine of k pi/8 in 1/256
-  localparam int COS8 [8] = '{256, 237, 181, 98, 0, -98, -181, -237};
-  localparam int SIN8 [8] = '{0, 98, 181, 237, 256, 237, 181, 98};
 
   // training and start flag as levels, bit j set for +1
   localparam logic [31:0] KNOWN_LEVELS = 32'h80CC_CCCC;
@@ -73,27 +68,14 @@ module joint_demod
     FLUSH
   } state_t;
 
-  // projection of z onto exp(j k pi/8), k = 0 to 7
-  function automatic logic signed [PROJ_BITS-1:0] project(input logic signed [7:0] zi,
-                                                          input logic signed [7:0] zq,
-                                                          input logic [2:0] k);
-    logic signed [17:0] cosine;
-    logic signed [17:0] sine;
-    logic signed [17:0] sum;
-    cosine = 18'(zi) * 18'(COS8[k]);
-    sine = 18'(zq) * 18'(SIN8[k]);
-    sum = cosine + sine;
-    return PROJ_BITS'(sum >>> 8);
-  endfunction
-
-  // projections 4m + r, m = 0 to 3, of a table of eight, or zeros
-  function automatic logic [4*PROJ_BITS-1:0] quarter(input logic [8*PROJ_BITS-1:0] table8,
+  // projections 4m + r, m = 0 to 3, from the four of the parity of r, or zeros
+  function automatic logic [4*PROJ_BITS-1:0] quarter(input logic [4*PROJ_BITS-1:0] table4,
                                                      input logic [1:0] r,
                                                      input logic on);
     logic signed [PROJ_BITS-1:0] near;
     logic signed [PROJ_BITS-1:0] far;
-    near = on ? table8[{1'b0, r}*PROJ_BITS +: PROJ_BITS] : '0;
-    far = on ? table8[{1'b1, r}*PROJ_BITS +: PROJ_BITS] : '0;
+    near = on ? table4[{1'b0, r[1]}*PROJ_BITS +: PROJ_BITS] : '0;
+    far = on ? table4[{1'b1, r[1]}*PROJ_BITS +: PROJ_BITS] : '0;
     return {-far, -near, far, near};
   endfunction
 
@@ -136,7 +118,7 @@ module joint_demod
   logic signed [7:0]                 z_q;
   logic                              z_valid;
   logic                              z_user;
-  logic [8*PROJ_BITS-1:0]            proj;
+  logic [4*PROJ_BITS-1:0]            proj;
   logic                              proj_valid;
   logic                              proj_user;
   logic [8*PROJ_BITS-1:0]            rho8;
@@ -151,43 +133,37 @@ module joint_demod
   logic signed [24:0]                drift [2];
   logic signed [PROJ_BITS-1:0]       error [2];
   logic [1:0]                        error_forced;
-  logic signed [PROJ_BITS-1:0]       track_x [2];
-  logic signed [PROJ_BITS-1:0]       track_y [2];
-  logic signed [PROJ_BITS-1:0]       track_known;
+  logic signed [PROJ_BITS-1:0]       track_error;
   logic                              track_valid;
   logic                              track_user;
   logic                              track_forced;
 
   // per-user and cross terms of one step
-  logic signed [PROJ_BITS-1:0]       term_hold [4][2];
-  logic signed [PROJ_BITS-1:0]       term0 [4][2];
-  logic signed [PROJ_BITS-1:0]       term1 [4][2];
-  logic signed [PROJ_BITS-1:0]       coupling_near [2][2];
-  logic signed [PROJ_BITS-1:0]       coupling_far [2][2];
+  logic signed [PROJ_BITS-1:0]       hold_near [2];
+  logic signed [PROJ_BITS-1:0]       hold_far [2];
+  logic signed [PROJ_BITS-1:0]       term_near [2][2];
+  logic signed [PROJ_BITS-1:0]       term_far [2][2];
+  logic [1:0]                        term_turn [2][2];
+  logic [1:0]                        coupling_place [2][2];
   logic [1:0]                        coupling_turn [2][2];
+  logic                              coupling_on;
   logic [1:0]                        bm_forced;
   logic [1:0]                        bm_known;
   logic [1:0]                        bm_q [2];
 
-  // branch metrics, eight states a cycle
-  logic                              bm_busy;
-  logic                              bm_group;
-  logic [BM_BITS-1:0]                bm_half [HALF][4];
-  logic [BM_BITS-1:0]                bm_prev [HALF][4];
-  logic [3:0]                        bm_enable;
-
   // add-compare-select and survivors
   logic                              acs_go;
   logic                              acs_group;
+  logic                              updated;
   logic                              committed;
   logic [METRIC_BITS-1:0]            metric [STATES];
   logic [DEPTH-1:0]                  path [2][4];
   logic [1:0]                        live_choice [4];
   logic [9:0]                        commit_step;
+  logic signed [10:0]                first_symbol [2];
   logic signed [10:0]                commit_symbol [2];
-  logic [1:0]                        final_slot;
+  logic [1:0]                        best_held;
   logic [4:0]                        flush_left;
-  logic [4:0]                        flush_entry;
   logic [USER_SYMBOLS-1:0]           sym_bits [2];
 
   // plan the union of the two bursts
@@ -208,6 +184,15 @@ module joint_demod
       phase[u] = 2'(2 - offset[u]);
     end
     steps = 10'(({1'b0, offset[0] > offset[1] ? offset[0] : offset[1]} + 13'd1021) >> 2) + 10'd1;
+  end
+
+  // Count each user's symbols from its first step, at the term stage and
+  // at the committed step, which is -1 before the first.
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      first_symbol[u] = 11'(($signed(13'd2) - $signed({1'b0, offset[u]})) >>> 2);
+      commit_symbol[u] = first_symbol[u] + 11'($signed(commit_step));
+    end
   end
 
   // multiplier operands
@@ -269,12 +254,60 @@ module joint_demod
     scaled_q = saturate(sum_q >>> shift_amount);
   end
 
-  // project a scaled value onto the eight directions
+  // Project a scaled value onto exp(j k pi/8), k = 0 to 7, with the cosine
+  // and sine in 1/256. The eight share four products and two sums.
   logic [8*PROJ_BITS-1:0] projected;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      projected[k*PROJ_BITS +: PROJ_BITS] = project(z_i, z_q, 3'(k));
+    logic signed [16:0] i_237;
+    logic signed [16:0] i_98;
+    logic signed [16:0] q_237;
+    logic signed [16:0] q_98;
+    logic signed [16:0] sum_181;
+    logic signed [16:0] difference_181;
+    i_237 = 17'(z_i) * 17'sd237;
+    i_98 = 17'(z_i) * 17'sd98;
+    q_237 = 17'(z_q) * 17'sd237;
+    q_98 = 17'(z_q) * 17'sd98;
+    sum_181 = (17'(z_i) + 17'(z_q)) * 17'sd181;
+    difference_181 = (17'(z_q) - 17'(z_i)) * 17'sd181;
+    projected[0*PROJ_BITS +: PROJ_BITS] = PROJ_BITS'(z_i);
+    projected[1*PROJ_BITS +: PROJ_BITS] = PROJ_BITS'((i_237 + q_98) >>> 8);
+    projected[2*PROJ_BITS +: PROJ_BITS] = PROJ_BITS'(sum_181 >>> 8);
+    projected[3*PROJ_BITS +: PROJ_BITS] = PROJ_BITS'((i_98 + q_237) >>> 8);
+    projected[4*PROJ_BITS +: PROJ_BITS] = PROJ_BITS'(z_q);
+    projected[5*PROJ_BITS +: PROJ_BITS] = PROJ_BITS'((q_237 - i_98) >>> 8);
+    projected[6*PROJ_BITS +: PROJ_BITS] = PROJ_BITS'(difference_181 >>> 8);
+    projected[7*PROJ_BITS +: PROJ_BITS] = PROJ_BITS'((q_98 - i_237) >>> 8);
+  end
+
+  // Turn the phase by the step and the last error, with more gain over the
+  // known symbols. The phase from the first symbol on starts at f i + 2048.
+  logic [FREQ_BITS-1:0] theta_next [2];
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      theta_next[u] = theta[u];
+      if (state == PROJECT) begin
+        theta_next[u] = (phase[u][0] ? user_freq[u*16 +: 16] : '0)
+                        + (phase[u][1] ? {user_freq[u*16 +: 15], 1'b0} : '0) + 16'd2048;
+      end
+      if (proj_valid && proj_user && !symbol[u][10]) begin
+        theta_next[u] = theta[u] + turn[u]
+                        + (FREQ_BITS'(error[u]) << (error_forced[u] ? 5 : 4));
+      end
+    end
+  end
+
+  // Keep the four projections of the parity that the user's phase will have
+  // at the projection stage, which are all the terms and the error use.
+  logic [4*PROJ_BITS-1:0] projected_half;
+
+  always_comb begin
+    logic odd;
+    odd = theta_next[z_user][12] ^ sub[z_user][0];
+    for (int m = 0; m < 4; m++) begin
+      projected_half[m*PROJ_BITS +: PROJ_BITS] = projected[(2*m + odd)*PROJ_BITS +: PROJ_BITS];
     end
   end
 
@@ -294,8 +327,9 @@ module joint_demod
     end
   end
 
-  // select the terms of the user at the projection stage
-  logic signed [PROJ_BITS-1:0] term_next [4][2];
+  // select the two projections of each level at the projection stage
+  logic signed [PROJ_BITS-1:0] near_next [2];
+  logic signed [PROJ_BITS-1:0] far_next [2];
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
@@ -303,11 +337,8 @@ module joint_demod
       logic [4*PROJ_BITS-1:0] four;
       b = base[proj_user][a];
       four = quarter(proj, b[1:0], active[proj_user]);
-      for (int p = 0; p < 4; p++) begin
-        logic [1:0] e;
-        e = forced[proj_user] ? true_q[proj_user] : 2'(p);
-        term_next[p][a] = four[2'(e + b[3:2])*PROJ_BITS +: PROJ_BITS];
-      end
+      near_next[a] = four[0 +: PROJ_BITS];
+      far_next[a] = four[PROJ_BITS +: PROJ_BITS];
     end
   end
 
@@ -333,7 +364,7 @@ module joint_demod
 
   // Find the phase error at the nearest point of the eight, compared by
   // ones' complement magnitude, or at the known point of a forced step.
-  logic signed [PROJ_BITS-1:0] track_error;
+  logic signed [PROJ_BITS-1:0] error_next;
 
   always_comb begin
     logic [PROJ_BITS-2:0] size [2];
@@ -341,22 +372,22 @@ module joint_demod
     for (int a = 0; a < 2; a++) begin
       logic [PROJ_BITS-2:0] mag_x;
       logic [PROJ_BITS-2:0] mag_y;
-      mag_x = track_x[a][PROJ_BITS-2:0] ^ {(PROJ_BITS-1){track_x[a][PROJ_BITS-1]}};
-      mag_y = track_y[a][PROJ_BITS-2:0] ^ {(PROJ_BITS-1){track_y[a][PROJ_BITS-1]}};
+      mag_x = point_x[a][PROJ_BITS-2:0] ^ {(PROJ_BITS-1){point_x[a][PROJ_BITS-1]}};
+      mag_y = point_y[a][PROJ_BITS-2:0] ^ {(PROJ_BITS-1){point_y[a][PROJ_BITS-1]}};
       if (mag_x >= mag_y) begin
         size[a] = mag_x;
-        found[a] = track_x[a][PROJ_BITS-1] ? -track_y[a] : track_y[a];
+        found[a] = point_x[a][PROJ_BITS-1] ? -point_y[a] : point_y[a];
       end else begin
         size[a] = mag_y;
-        found[a] = track_y[a][PROJ_BITS-1] ? track_x[a] : -track_x[a];
+        found[a] = point_y[a][PROJ_BITS-1] ? point_x[a] : -point_x[a];
       end
     end
-    if (track_forced) begin
-      track_error = track_known;
+    if (forced[proj_user]) begin
+      error_next = point_known;
     end else if (size[1] > size[0]) begin
-      track_error = found[1];
+      error_next = found[1];
     end else begin
-      track_error = found[0];
+      error_next = found[0];
     end
   end
 
@@ -371,57 +402,75 @@ module joint_demod
     end
   end
 
-  // branch metrics of one half of the states
-  logic [BM_BITS-1:0] bm_next [HALF][4];
-  logic [3:0]         enable_next;
+  // Form the eight terms of each user from its two projections per level,
+  // the projection at 4 e + b being near, far, -near or -far for e + b[3:2].
+  logic signed [PROJ_BITS-1:0] term [2][4][2];
 
   always_comb begin
-    for (int a = 0; a < HALF; a++) begin
-      for (int c = 0; c < 4; c++) begin
-        logic [1:0] p0;
-        logic [1:0] p1;
-        logic [1:0] e0;
-        logic [1:0] e1;
-        logic [1:0] d;
-        logic signed [PROJ_BITS-1:0] coupling;
-        logic flip;
-        // term1 turns by two quadrants for the second half
-        p0 = c[0] ? 2'(a) + 2'd1 : 2'(a) - 2'd1;
-        p1 = c[1] ? {1'b0, a[2]} + 2'd1 : {1'b0, a[2]} - 2'd1;
-        e0 = bm_forced[0] ? bm_q[0] : p0;
-        e1 = bm_forced[1] ? bm_q[1] : p1 + {bm_group, 1'b0};
-        d = e0 - e1 + coupling_turn[c[0]][c[1]];
-        coupling = d[0] ? coupling_far[c[0]][c[1]] : coupling_near[c[0]][c[1]];
-        // Subtract the cross term, or add it past half a turn, by
-        // inverting it and carrying one in.
-        flip = ~d[1];
-        bm_next[a][c] = BM_BITS'(term0[p0][c[0]]) + BM_BITS'(term1[p1][c[1]])
-                        + BM_BITS'($signed(coupling ^ {PROJ_BITS{flip}})) + BM_BITS'(flip);
+    for (int u = 0; u < 2; u++) begin
+      for (int a = 0; a < 2; a++) begin
+        logic signed [PROJ_BITS-1:0] values [4];
+        values[0] = term_near[u][a];
+        values[1] = term_far[u][a];
+        values[2] = -term_near[u][a];
+        values[3] = -term_far[u][a];
+        for (int p = 0; p < 4; p++) begin
+          logic [1:0] e;
+          e = bm_forced[u] ? bm_q[u] : 2'(p);
+          term[u][p][a] = values[2'(e + term_turn[u][a])];
+        end
       end
-    end
-    for (int c = 0; c < 4; c++) begin
-      enable_next[c] = !(bm_forced[0] && (c[0] == bm_known[0]))
-                       && !(bm_forced[1] && (c[1] == bm_known[1]));
     end
   end
 
-  // add, compare and select
+  // enabled levels of a step
+  logic [3:0] bm_enable;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      bm_enable[c] = !(bm_forced[0] && (c[0] == bm_known[0]))
+                     && !(bm_forced[1] && (c[1] == bm_known[1]));
+    end
+  end
+
+  // Add, compare and select. The branch metric is summed into the candidate
+  // with the path metric; the three terms of 9 bits and the carry always fit
+  // the 11 bits of a branch metric, so no wrap is lost.
   logic [METRIC_BITS-1:0] acs_metric [ACS_COUNT];
   logic [1:0]             acs_choice [ACS_COUNT];
+  logic [METRIC_BITS-1:0] acs_old [ACS_COUNT][4];
 
   always_comb begin
     for (int a = 0; a < ACS_COUNT; a++) begin
       logic [3:0] s;
       logic [METRIC_BITS-1:0] cand [4];
       logic [3:0] win;
-      s = 4'({acs_group, 3'd0} + a);
+      s = GROUPS == 2 ? {a[2], acs_group, a[1:0]} : 4'(a);
       for (int c = 0; c < 4; c++) begin
         logic [3:0] pred;
-        logic [BM_BITS-1:0] branch;
+        logic [1:0] e0;
+        logic [1:0] e1;
+        logic [1:0] d;
+        logic signed [PROJ_BITS-1:0] near;
+        logic signed [PROJ_BITS-1:0] far;
+        logic signed [PROJ_BITS-1:0] coupling;
+        logic signed [PROJ_BITS-1:0] cross_term;
+        logic flip;
         pred[1:0] = c[0] ? s[1:0] + 2'd1 : s[1:0] - 2'd1;
         pred[3:2] = c[1] ? s[3:2] + 2'd1 : s[3:2] - 2'd1;
-        branch = a < HALF && GROUPS == 1 ? bm_prev[a % HALF][c] : bm_half[a % HALF][c];
-        cand[c] = metric[pred] + METRIC_BITS'($signed(branch));
+        e0 = bm_forced[0] ? bm_q[0] : pred[1:0];
+        e1 = bm_forced[1] ? bm_q[1] : pred[3:2];
+        d = e0 - e1 + coupling_turn[c[0]][c[1]];
+        near = rho8[{1'b0, coupling_place[c[0]][c[1]]}*PROJ_BITS +: PROJ_BITS];
+        far = rho8[{1'b1, coupling_place[c[0]][c[1]]}*PROJ_BITS +: PROJ_BITS];
+        coupling = coupling_on ? (d[0] ? far : near) : '0;
+        // Subtract the cross term, or add it past half a turn, by
+        // inverting it and carrying one in.
+        flip = ~d[1];
+        cross_term = coupling ^ {PROJ_BITS{flip}};
+        cand[c] = acs_old[a][c] + METRIC_BITS'(term[0][pred[1:0]][c[0]])
+                  + METRIC_BITS'(term[1][pred[3:2]][c[1]])
+                  + METRIC_BITS'(cross_term) + METRIC_BITS'(flip);
       end
       for (int c = 0; c < 4; c++) begin
         win[c] = bm_enable[c];
@@ -448,32 +497,81 @@ module joint_demod
     end
   end
 
-  // metrics and choices of all states at the end of a step
-  logic [METRIC_BITS-1:0] new_metric [STATES];
-  logic [1:0]             new_choice [STATES];
+  // path metrics and the choices of the reachable states
+  logic                   choice_go;
+  logic [1:0]             choice_next [4];
 
-  if (GROUPS == 2) begin : g_held
-    logic [METRIC_BITS-1:0] held_metric [HALF];
-    logic [1:0]             held_choice [HALF];
+  if (GROUPS == 2) begin : g_banks
+    // Each half of the states comes only from the other half, of the other
+    // parity of qB. A half therefore goes into the bank that held the half it
+    // came from, and the banks swap their halves at every step. State qA + 4 qB
+    // is in bank qB[0] ^ swap, at qA + 4 (qB[1] ^ qB[0]).
+    logic [METRIC_BITS-1:0] bank [2][HALF];
+    logic                   swap;
+    logic                   active_bank;
+
+    assign active_bank = ~acs_group ^ swap;
 
     always_ff @(posedge clk) begin
-      if (acs_go && !acs_group) begin
-        held_metric <= acs_metric;
-        held_choice <= acs_choice;
+      if (state == PROJECT) begin
+        for (int b = 0; b < 2; b++) begin
+          bank[b] <= '{default: '0};
+        end
+        swap <= 1'b0;
+      end
+      if (acs_go) begin
+        for (int a = 0; a < HALF; a++) begin
+          bank[active_bank][{a[2] ^ acs_group, a[1:0]}] <= acs_metric[a];
+        end
+        if (acs_group) begin
+          swap <= ~swap;
+        end
       end
     end
 
     always_comb begin
-      for (int s = 0; s < HALF; s++) begin
-        new_metric[s] = held_metric[s];
-        new_choice[s] = held_choice[s];
-        new_metric[s + HALF] = acs_metric[s];
-        new_choice[s + HALF] = acs_choice[s];
+      for (int a = 0; a < HALF; a++) begin
+        for (int c = 0; c < 4; c++) begin
+          logic [1:0] from;
+          from = c[0] ? 2'(a) + 2'd1 : 2'(a) - 2'd1;
+          acs_old[a][c] = bank[active_bank][{c[1] ^ a[2], from}];
+        end
+      end
+      for (int q = 0; q < STATES; q++) begin
+        metric[q] = bank[q[2] ^ swap][{q[3] ^ q[2], q[1:0]}];
       end
     end
+
+    // The reachable states share the parity of qB, so all four are in one half.
+    assign choice_go = acs_go && acs_group == commit_symbol[1][0];
+    for (genvar c = 0; c < 4; c++) begin : g_choice
+      assign choice_next[c] = acs_choice[{c[1], c[0], commit_symbol[0][0]}];
+    end
   end else begin : g_direct
-    assign new_metric = acs_metric;
-    assign new_choice = acs_choice;
+    always_ff @(posedge clk) begin
+      if (state == PROJECT) begin
+        metric <= '{default: '0};
+      end
+      if (acs_go) begin
+        metric <= acs_metric;
+      end
+    end
+
+    always_comb begin
+      for (int a = 0; a < ACS_COUNT; a++) begin
+        for (int c = 0; c < 4; c++) begin
+          logic [3:0] pred;
+          pred[1:0] = c[0] ? 2'(a) + 2'd1 : 2'(a) - 2'd1;
+          pred[3:2] = c[1] ? 2'(a >> 2) + 2'd1 : 2'(a >> 2) - 2'd1;
+          acs_old[a][c] = metric[pred];
+        end
+      end
+    end
+
+    assign choice_go = acs_go;
+    for (genvar c = 0; c < 4; c++) begin : g_choice
+      assign choice_next[c] = acs_choice[{c[1], commit_symbol[1][0], c[0], commit_symbol[0][0]}];
+    end
   end
 
   // best of the four reachable states after a step
@@ -620,7 +718,7 @@ module joint_demod
     z_i <= scaled_i;
     z_q <= scaled_q;
     z_user <= sum_user;
-    proj <= projected;
+    proj <= projected_half;
     proj_user <= z_user;
   end
 
@@ -632,9 +730,7 @@ module joint_demod
       track_valid <= proj_valid;
     end
     if (proj_valid) begin
-      track_x <= point_x;
-      track_y <= point_y;
-      track_known <= point_known;
+      track_error <= error_next;
       track_user <= proj_user;
       track_forced <= forced[proj_user];
     end
@@ -650,34 +746,39 @@ module joint_demod
 
   // term stage
   always_ff @(posedge clk) begin
+    theta <= theta_next;
     if (state == PROJECT) begin
       for (int u = 0; u < 2; u++) begin
-        symbol[u] <= 11'(($signed(13'd2) - $signed({1'b0, offset[u]})) >>> 2);
+        symbol[u] <= first_symbol[u];
         true_q[u] <= 2'd0;
         sub[u] <= phase[u];
-        theta[u] <= (phase[u][0] ? user_freq[u*16 +: 16] : '0)
-                    + (phase[u][1] ? {user_freq[u*16 +: 15], 1'b0} : '0) + 16'd2048;
         turn[u] <= {user_freq[u*16 +: 14], 2'b00};
         drift[u] <= '0;
       end
     end
-    // Hold the first user's terms, so that both stay stable while the
-    // branch metrics of both halves are formed.
+    // Hold the first user's projections, so that both users' terms stay
+    // stable while the two halves of the states are compared.
     if (proj_valid && !proj_user) begin
-      term_hold <= term_next;
+      hold_near <= near_next;
+      hold_far <= far_next;
     end
     if (proj_valid && proj_user) begin
-      term0 <= term_hold;
-      term1 <= term_next;
+      term_near[0] <= hold_near;
+      term_far[0] <= hold_far;
+      term_near[1] <= near_next;
+      term_far[1] <= far_next;
+      for (int u = 0; u < 2; u++) begin
+        for (int a = 0; a < 2; a++) begin
+          term_turn[u][a] <= base[u][a][3:2];
+        end
+      end
       for (int a0 = 0; a0 < 2; a0++) begin
         for (int a1 = 0; a1 < 2; a1++) begin
-          logic [1:0] r;
-          r = coupling_index[a0][a1][1:0];
-          coupling_near[a0][a1] <= active == 2'b11 ? rho8[{1'b0, r}*PROJ_BITS +: PROJ_BITS] : '0;
-          coupling_far[a0][a1] <= active == 2'b11 ? rho8[{1'b1, r}*PROJ_BITS +: PROJ_BITS] : '0;
+          coupling_place[a0][a1] <= coupling_index[a0][a1][1:0];
           coupling_turn[a0][a1] <= coupling_index[a0][a1][3:2];
         end
       end
+      coupling_on <= active == 2'b11;
       bm_forced <= forced;
       bm_known <= known;
       bm_q <= true_q;
@@ -686,11 +787,8 @@ module joint_demod
         if (forced[u]) begin
           true_q[u] <= true_q[u] + (known[u] ? 2'd1 : 2'd3);
         end
-        // Turn the phase by the step and the last error, and the step by
-        // the error, with more gain over the known symbols.
+        // Turn the step by the error, with more gain over the known symbols.
         if (!symbol[u][10]) begin
-          theta[u] <= theta[u] + turn[u]
-                      + (FREQ_BITS'(error[u]) << (error_forced[u] ? 5 : 4));
           turn[u] <= turn[u] + (FREQ_BITS'(error[u]) << (error_forced[u] ? 1 : 0));
         end
         // Sum the loop's turn beyond the frequency word over the user's symbols
@@ -699,66 +797,54 @@ module joint_demod
                       + (25'(error[u]) <<< (error_forced[u] ? 5 : 4));
         end
       end
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        term1[p] <= term1[(p + 2) % 4];
-      end
     end
   end
 
-  // branch-metric stage
+  // step control, one half of the states a cycle
+  logic step_busy;
+  logic step_half;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      bm_busy <= 1'b0;
-      bm_group <= 1'b0;
-      acs_go <= 1'b0;
-      acs_group <= 1'b0;
+      step_busy <= 1'b0;
+      step_half <= 1'b0;
+    end else if (proj_valid && proj_user) begin
+      step_busy <= 1'b1;
+      step_half <= 1'b0;
     end else begin
-      acs_go <= bm_busy && (GROUPS == 2 || bm_group);
-      acs_group <= bm_group && GROUPS == 2;
-      if (proj_valid && proj_user) begin
-        bm_busy <= 1'b1;
-        bm_group <= 1'b0;
-      end else begin
-        if (bm_group) begin
-          bm_busy <= 1'b0;
-        end
-        bm_group <= bm_busy && !bm_group;
+      if (step_half) begin
+        step_busy <= 1'b0;
       end
+      step_half <= step_busy && !step_half;
     end
-    bm_half <= bm_next;
-    bm_prev <= bm_half;
-    bm_enable <= enable_next;
   end
+
+  assign acs_go = step_busy && (GROUPS == 2 || step_half);
+  assign acs_group = step_half && GROUPS == 2;
 
   // path metrics and survivor paths
   always_ff @(posedge clk) begin
     if (rst) begin
+      updated <= 1'b0;
       committed <= 1'b0;
     end else begin
-      committed <= acs_go && acs_group == LAST_GROUP;
+      updated <= acs_go && acs_group == LAST_GROUP;
+      committed <= updated;
     end
     if (state == PROJECT) begin
-      metric <= '{default: '0};
       commit_step <= '1;
-      for (int u = 0; u < 2; u++) begin
-        commit_symbol[u] <= 11'(($signed(-13'sd2) - $signed({1'b0, offset[u]})) >>> 2);
-      end
+    end
+    if (choice_go) begin
+      live_choice <= choice_next;
     end
     if (acs_go && acs_group == LAST_GROUP) begin
-      metric <= new_metric;
-      for (int c = 0; c < 4; c++) begin
-        live_choice[c] <= new_choice[{c[1], commit_symbol[1][0], c[0], commit_symbol[0][0]}];
-      end
       commit_step <= commit_step + 10'd1;
-      for (int u = 0; u < 2; u++) begin
-        commit_symbol[u] <= commit_symbol[u] + 11'sd1;
-      end
     end
     // Extend the survivors a cycle after the metrics, off the compare-select
-    // path. Only the four reachable states keep one, in slot c = 2 c1 + c0
-    // for quadrant 2 c + parity of each user.
-    if (committed) begin
+    // path, and before the next step's first half overwrites the choices.
+    // Only the four reachable states keep one, in slot c = 2 c1 + c0 for
+    // quadrant 2 c + parity of each user.
+    if (updated) begin
       for (int c = 0; c < 4; c++) begin
         for (int u = 0; u < 2; u++) begin
           path[u][c] <= {path[u][live_from[c]][DEPTH-2:0], ~live_choice[c][u]};
@@ -784,29 +870,33 @@ module joint_demod
         sym_bits[0] <= '0;
         sym_bits[1] <= '0;
       end
+      // Take the best state while both banks still hold the step.
+      if (updated) begin
+        best_held <= best_slot;
+      end
       if (committed) begin
-        final_slot <= best_slot;
         if (commit_step == steps - 10'd1) begin
           flush_left <= commit_step >= 10'(DEPTH - 1) ? 5'(DEPTH - 1) : 5'(commit_step + 10'd1);
-          flush_entry <= commit_step >= 10'(DEPTH - 1) ? 5'(DEPTH - 2) : 5'(commit_step);
         end
       end
       for (int u = 0; u < 2; u++) begin
         logic signed [10:0] j;
         logic emit;
         logic value;
+        logic [4:0] flush_entry;
         emit = 1'b0;
         value = 1'b0;
         j = '0;
+        flush_entry = flush_left - 5'd1;
         if (committed && commit_step >= 10'(DEPTH - 1)) begin
           emit = 1'b1;
           j = commit_symbol[u] - 11'(DEPTH - 1);
-          value = path[u][live_from[best_slot]][DEPTH-2];
+          value = path[u][best_held][DEPTH-1];
         end
         if (state == FLUSH && flush_left != 5'd0) begin
           emit = 1'b1;
           j = commit_symbol[u] - 11'(flush_entry);
-          value = path[u][final_slot][flush_entry[3:0]];
+          value = path[u][best_held][flush_entry[3:0]];
         end
         // Shift the levels in from the top; a user always gets all 256.
         if (emit && user_valid[u] && j >= 11'sd0 && j < 11'(USER_SYMBOLS)) begin
@@ -818,7 +908,6 @@ module joint_demod
       end
       if (state == FLUSH && flush_left != 5'd0) begin
         flush_left <= flush_left - 5'd1;
-        flush_entry <= flush_entry - 5'd1;
       end
     end
   end

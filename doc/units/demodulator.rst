@@ -29,7 +29,7 @@ The detector's frequency word is good to about 150 Hz, and a residual of only 10
 
 The loop's error ``e`` is the quadrature projection of ``z_U`` at a reference point, 9 bits signed. On a known symbol the point is the known branch ``4q + a i + r``. Otherwise it is the nearest of the eight points ``4p + a i + r``. For each level ``a`` the decoder takes the projections ``X`` at ``a i + r`` and ``Y`` a quarter turn later, keeps the larger by ones' complement magnitude and takes the projection a quarter turn past that point, which is ``Y``, ``-X``, ``-Y`` or ``X``. The level whose magnitude is strictly larger wins, else ``a = +1``. A user that is not active has ``e = 0``.
 
-The error of step ``k`` is formed a cycle after the user's projections and is applied at the end of step ``k + 1``, so it first turns the branches of step ``k + 2``.
+The error of step ``k`` is formed with the user's projections, taken a cycle later and applied at the end of step ``k + 1``, so it first turns the branches of step ``k + 2``.
 
 ==========================  =======================  ==========================
 Update at each step         known symbol             free symbol
@@ -71,11 +71,11 @@ After each step the best of the four live states is found, and its oldest level 
 Pipeline and cycles
 -------------------
 
-``start`` loads nothing. The user inputs must stay stable until ``done``, which is a one-cycle pulse after the last level. Setup issues three products to the array (the two energies and ``ρ``), scales and projects ``ρ``, and clears the metrics, about 10 cycles. A step then reads one word and sends it to the array twice (user A, then user B). Each user's sum is scaled and projected onto the eight directions, and the projections are registered.
+``start`` loads nothing. The user inputs must stay stable until ``done``, which is a one-cycle pulse after the last level. Setup issues three products to the array (the two energies and ``ρ``), scales and projects ``ρ``, and clears the metrics, about 10 cycles. A step then reads one word and sends it to the array twice (user A, then user B). Each user's sum is scaled and projected onto the eight directions. Only the four projections whose parity matches the user's phase index at the next stage are registered, because the terms and the phase error use no others.
 
-From these the term stage forms the step's eight terms of each user, the projection at index ``4p + a i + r`` for every predecessor quadrant ``p`` and level ``a``. A forced user gets its known quadrant in all four places. The cross term of each pair of levels is kept as the two projections of ``ρ`` at ``b`` and ``b + 4``, with ``b`` the index difference without the quadrants, and a quarter turn. A branch then only picks its terms by its own quadrants and adds them, negating the cross term past half a turn by inverting it and carrying one in.
+From these the term stage keeps, for each user and level ``a``, the two projections at ``b`` and ``b + 4`` with ``b = a i + r``, and the quarter turn of ``b``. The term at index ``4p + a i + r`` for a predecessor quadrant ``p`` is one of the two or its negative, picked by ``p`` plus that quarter turn. A forced user uses its known quadrant for every ``p``. The cross term of each pair of levels is kept as the place of ``b`` among the eight projections of ``ρ``, with ``b`` the index difference without the quadrants, and a quarter turn. The compare-select adds a path metric and the three terms of its branch in one sum, negating the cross term past half a turn by inverting it and carrying one in. The three terms and the carry always fit 11 bits, so the sum equals that of an 11-bit branch metric.
 
-The branch metrics of eight states are formed in each of two cycles. With ``ACS_COUNT`` 8 the compare-select handles each half in the cycle after its branch metrics. With 16 it handles all states in one cycle after the second half. A step takes two cycles at 8 and 16 alike, and both counts finish in the same cycle. Only 8 and 16 are supported. A read is issued at most every other cycle and is retried while ``hist_grant`` is low. Data is taken on ``hist_rvalid``.
+With ``ACS_COUNT`` 8 the compare-select handles the eight states of even ``qB`` in the first cycle after the terms and those of odd ``qB`` in the second. Every state comes from states of the other parity of ``qB``, so a half is written into the bank of eight metrics that held the half it came from, and the two banks swap halves at every step. State ``qA + 4 qB`` is in bank ``qB[0]`` exclusive-or the swap flag, at place ``qA + 4 (qB[1] ^ qB[0])``. With 16 it handles all states in the second cycle. The survivors follow a cycle after the last metrics, while both banks still hold the step, and the levels a cycle later. A step takes two cycles at 8 and 16 alike, and both counts finish in the same cycle. Only 8 and 16 are supported. A read is issued at most every other cycle and is retried while ``hist_grant`` is low. Data is taken on ``hist_rvalid``.
 
 ================================================  =======  ================
 Case                                              Steps    Cycles to done
@@ -84,6 +84,7 @@ one burst                                         256      548
 two bursts 1 to 6 samples apart                   256-257  548-566
 two bursts 280 samples apart                      326      723
 two bursts 1,000 samples apart                    506      1,080
+two bursts 1,024 samples apart                    512      1,060
 canceller, one burst of 944 words                 944      1,896
 ================================================  =======  ================
 
@@ -189,4 +190,4 @@ A synthesis at 10 ns gives 4,478 cells, 410 of them registers, against 1,200 pla
 Verification
 ------------
 
-``tests/units/demod`` holds the unit benches. ``test_frame_decoder.py`` checks ten level streams. ``test_joint_demod.py [ACS_COUNT...]`` runs nine synthetic scenarios from the shared AIS burst generator at both counts. It compares every step's 16 path metrics, every level and the stored levels with the model, checks that ``done`` lasts one cycle, and decodes both users through two frame decoders. A scenario with a weaker user 6 dB down and 57 samples apart leaves that user with four level errors and a bad CRC, as the model predicts. The canceller's residual power is checked in the model only.
+``tests/units/demod`` holds the unit benches. ``test_frame_decoder.py`` checks ten level streams, and that ``crc_ok`` and ``end_symbol`` stay zero until ``done``. ``test_joint_demod.py [ACS_COUNT...]`` runs ten synthetic scenarios from the shared AIS burst generator at both counts. The tenth, two bursts 1,024 samples apart, is the longest pair of 512 steps and must take 1,060 cycles to ``done`` with a read latency of 2 and no refusal. It compares every step's 16 path metrics, every level and the stored levels with the model, checks that ``done`` lasts one cycle, and decodes both users through two frame decoders. A scenario with a weaker user 6 dB down and 57 samples apart leaves that user with four level errors and a bad CRC, as the model predicts. The canceller's residual power is checked in the model only.

@@ -84,7 +84,7 @@ module tb_joint_demod;
   // levels and idle checks
   always @(posedge clk) begin
     // path metrics after every step
-    if (!rst && dut.committed && $test$plusargs("trace")) begin
+    if (!rst && dut.updated && $test$plusargs("trace")) begin
       $write("TRACE %0d", dut.commit_step);
       for (int s = 0; s < 16; s++) $write(" %0d", dut.metric[s]);
       $write("\n");
@@ -98,6 +98,7 @@ module tb_joint_demod;
                     || cmul_a != 0 || cmul_b != 0)) begin
         $display("ERROR shared outputs not zero while idle");
       end
+      if (!busy && level_valid != 0) $display("ERROR level while idle");
     end
   end
 
@@ -140,6 +141,11 @@ module tb_joint_demod;
                dec_end[u*10 +: 10], dec_crc[u*16 +: 16]);
       $display("SYMBOLS %0d %0128h", u, sym_levels[u*MAX_SYMBOLS +: MAX_SYMBOLS]);
     end
+    // reset again with the step counts of the run still held; no level may follow
+    rst <= 1'b1;
+    repeat (2) @(posedge clk);
+    rst <= 1'b0;
+    repeat (4) @(posedge clk);
     $finish;
   end
 

@@ -23,6 +23,11 @@ CASES = [
     ('offset 280 symbols', (40, 40), 1120, 3.0, 2, 0),
 ]
 
+# longest pair, 512 steps without refusals, and its cycles to done
+LONGEST = ('offset 1,024 samples, 512 steps', (40, 40), 1024, 3.0, 2, 0)
+LONGEST_STEPS = 512
+LONGEST_CYCLES = 1060
+
 
 def scenario(seed, amps, gap, noise):
     rng = np.random.default_rng(seed)
@@ -74,7 +79,7 @@ def main():
         binary = common.build('tb_joint_demod', [
             'rtl/cmul_array.sv', 'rtl/frame_decoder.sv', 'rtl/joint_demod.sv',
             'tests/units/demod/tb_joint_demod.sv'], [('ACS_COUNT', count)])
-        for seed, (name, amps, gap, noise, latency, refuse) in enumerate(CASES):
+        for seed, (name, amps, gap, noise, latency, refuse) in enumerate(CASES + [LONGEST]):
             hist, users, made = scenario(seed, amps, gap, noise)
             tag = 'acs%d_case%d' % (count, seed)
             hpath, spath = write_inputs(tag, hist, users)
@@ -108,6 +113,9 @@ def main():
                     check.expect('%s %s' % (name, line), 'no error', line)
             print('ACS_COUNT %2d  %-38s steps %3d  cycles %4d' % (count, name, steps, cycles),
                   flush=True)
+            if name == LONGEST[0]:
+                check.expect('%s steps' % name, steps, LONGEST_STEPS)
+                check.expect('%s cycles' % name, cycles, LONGEST_CYCLES)
             for u in range(2):
                 check.expect('%s user %d levels' % (name, u), got[u], want[u])
                 check.expect('%s user %d count' % (name, u), counts[u], len(want[u]))
