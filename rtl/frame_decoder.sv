@@ -68,14 +68,14 @@ module frame_decoder
       register_crc <= 16'hFFFF;
       symbol <= 10'd1;
       done <= 1'b0;
-      crc_ok <= 1'b0;
       payload_len <= '0;
       crc <= 16'd0;
-      end_symbol <= 10'd0;
     end else if (take) begin
       have_level <= 1'b1;
       last_level <= level_bit;
-      symbol <= symbol + 10'd1;
+      if (!end_flag) begin
+        symbol <= symbol + 10'd1;
+      end
 
       // hunt the start flag
       if (have_level && !in_frame) begin
@@ -114,12 +114,15 @@ module frame_decoder
       // close the frame
       if (end_flag) begin
         done <= 1'b1;
-        crc_ok <= (register_crc == CRC_RESIDUE) && (fill == FULL)
-                  && (payload_len <= PAYLOAD_LEN_BITS'(PAYLOAD_BITS));
-        end_symbol <= symbol;
       end
     end
   end
+
+  // Read the result from the registers that stop with done, because no
+  // level is taken after the end flag and the end flag takes no data.
+  assign crc_ok = done && (register_crc == CRC_RESIDUE) && (fill == FULL)
+                  && (payload_len <= PAYLOAD_LEN_BITS'(PAYLOAD_BITS));
+  assign end_symbol = done ? symbol : 10'd0;
 
   // Set the ones of the payload in place, the first bit in the top bit.
   // Each place is written once after a clear, so zeros need no write, and a

@@ -22,6 +22,13 @@ module tb_frame_decoder;
 
   always #5 clk = ~clk;
 
+  // check the results stay zero until done
+  always @(posedge clk) begin
+    if (!rst && !done && (crc_ok || end_symbol != 0)) begin
+      $display("ERROR crc_ok %0d end_symbol %0d before done", crc_ok, end_symbol);
+    end
+  end
+
   // Each word is {report, clear, valid, level}, one a cycle.
   initial begin
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no vectors");

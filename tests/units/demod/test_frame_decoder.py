@@ -49,9 +49,10 @@ def main():
     path = os.path.join(common.BUILD, 'frame_decoder.hex')
     with open(path, 'w') as f:
         f.write('\n'.join('%x' % w for w in words) + '\n')
-    lines = [x for x in common.run(binary, ['+vectors=' + path, '+count=%d' % len(words)])
-             if x.startswith('REPORT')]
+    out = common.run(binary, ['+vectors=' + path, '+count=%d' % len(words)])
+    lines = [x for x in out if x.startswith('REPORT')]
     check = common.Checker()
+    check.expect('results before done', [x for x in out if x.startswith('ERROR')], [])
     check.expect('report count', len(lines), len(expect))
     for (name, want), line in zip(expect, lines):
         f = line.split()
