@@ -20,40 +20,38 @@ module cmul_array
 
   logic [1:0] valid_pipe;
 
-  // Split operands and conjugate b
-  logic signed [W:0] a_i [4];
-  logic signed [W:0] a_q [4];
-  logic signed [W:0] b_i [4];
-  logic signed [W:0] b_q [4];
+  // Register the operands as driven. The users drive zero while idle, so the
+  // datapath settles to known values during reset without a reset of its own.
+  logic                conj_b;
+  logic signed [W-1:0] a_i [4];
+  logic signed [W-1:0] a_q [4];
+  logic signed [W-1:0] b_i [4];
+  logic signed [W-1:0] b_q [4];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    conj_b <= in_conj_b;
     for (int k = 0; k < 4; k++) begin
-      a_i[k] = (W+1)'($signed(in_a[2*W*k+W +: W]));
-      a_q[k] = (W+1)'($signed(in_a[2*W*k +: W]));
-      b_i[k] = (W+1)'($signed(in_b[2*W*k+W +: W]));
-      b_q[k] = in_conj_b ? -(W+1)'($signed(in_b[2*W*k +: W])) : (W+1)'($signed(in_b[2*W*k +: W]));
+      a_i[k] <= in_a[2*W*k+W +: W];
+      a_q[k] <= in_a[2*W*k +: W];
+      b_i[k] <= in_b[2*W*k+W +: W];
+      b_q[k] <= in_b[2*W*k +: W];
     end
   end
 
-  // Register the pre-added operands of three real products per multiplier.
-  // The difference takes one more bit, because a conjugated b of -2048 on both
-  // parts reaches 4096. The users drive zero while idle, so the datapath
-  // settles to known values during reset without a reset of its own.
-  logic signed [W-1:0] reg_a_i [4];
-  logic signed [W-1:0] reg_a_q [4];
-  logic signed [W-1:0] reg_b_i [4];
+  // Conjugate b and pre-add for three real products per multiplier. The
+  // difference takes one more bit, because a conjugated b of -2048 on both
+  // parts reaches 4096.
+  logic signed [W:0]   b_q_conj [4];
   logic signed [W:0]   sum_a [4];
   logic signed [W+1:0] diff_b [4];
   logic signed [W:0]   sum_b [4];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      reg_a_i[k] <= W'(a_i[k]);
-      reg_a_q[k] <= W'(a_q[k]);
-      reg_b_i[k] <= W'(b_i[k]);
-      sum_a[k] <= a_i[k] + a_q[k];
-      diff_b[k] <= (W+2)'(b_q[k]) - (W+2)'(b_i[k]);
-      sum_b[k] <= b_i[k] + b_q[k];
+      b_q_conj[k] = conj_b ? -(W+1)'(b_q[k]) : (W+1)'(b_q[k]);
+      sum_a[k] = (W+1)'(a_i[k]) + (W+1)'(a_q[k]);
+      diff_b[k] = (W+2)'(b_q_conj[k]) - (W+2)'(b_i[k]);
+      sum_b[k] = (W+1)'(b_i[k]) + b_q_conj[k];
     end
   end
 
@@ -62,19 +60,29 @@ module cmul_array
   logic signed [O-1:0] k2 [4];
   logic signed [O-1:0] k3 [4];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      k1[k] <= reg_b_i[k] * sum_a[k];
-      k2[k] <= reg_a_i[k] * diff_b[k];
-      k3[k] <= reg_a_q[k] * sum_b[k];
+      k1[k] = O'(b_i[k] * sum_a[k]);
+      k2[k] = O'(a_i[k] * diff_b[k]);
+      k3[k] = O'(a_q[k] * sum_b[k]);
     end
   end
 
-  // Combine into I and Q
+  // Combine into I and Q and register them
+  logic signed [O-1:0] product_i [4];
+  logic signed [O-1:0] product_q [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      product_i[k] <= k1[k] - k3[k];
+      product_q[k] <= k1[k] + k2[k];
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      out_p[2*O*k+O +: O] = k1[k] - k3[k];
-      out_p[2*O*k +: O] = k1[k] + k2[k];
+      out_p[2*O*k+O +: O] = product_i[k];
+      out_p[2*O*k +: O] = product_q[k];
     end
   end
 
