@@ -88,6 +88,8 @@ module canceller
   logic [FREQ_BITS-1:0]   theta [2];
   logic [8:0]             phase [2];
   logic [2*PB-1:0]        phasor [2];
+  logic [5:0]             phasor_entry [2];
+  logic [4:0]             phasor_taper [2];
   logic [1:0]             phasor_full;
   logic [1:0]             finished;
   logic                   phasor_last;
@@ -103,6 +105,7 @@ module canceller
 
   logic signed [REFERENCE_BITS-1:0] reference [4];
   logic signed [REFERENCE_BITS-1:0] reference_new [4];
+  logic signed [OB-12:0]            rounded [4];
   logic [SB*8-1:0]            result;
 
   logic signed [WB-1:0]   weight [2][4][2];
@@ -243,6 +246,8 @@ module canceller
     logic signed [IB-1:0] past;
     logic [3:0]           beyond;
     logic [4:0]           amplitude;
+    logic [255:0]         hits;
+    logic                 level;
 
     // Judge activity on the 11-bit index difference, which wraps as the
     // history does, and find the last word on the 12-bit count, which does not.
@@ -267,6 +272,15 @@ module canceller
       end
     end
 
+    // Pick the level of the symbol as an AND-OR over a decoded index, which
+    // maps smaller than a mux tree.
+    always_comb begin
+      for (int k = 0; k < 256; k++) begin
+        hits[k] = sym_levels[MAX_SYMBOLS*u + k] && symbol == 8'(k);
+      end
+      level = |hits;
+    end
+
     // Weigh the levels of the seven samples around the step by 1, 3, 7, 10,
     // 7, 3 and 1, a Gaussian frequency pulse near the transmitter's, so that
     // the rebuilt phase follows GMSK rather than MSK.
@@ -278,7 +292,7 @@ module canceller
     always_ff @(posedge clk) begin
       word_active[u] <= user_mask[u] && here >= RAMP_FIRST
                         && (here[IB-1] || {3'b000, here[9:2]} < {1'b0, last} + 11'd4);
-      ahead_level[u] <= ahead[RB-1] ? ~sym_levels[MAX_SYMBOLS*u] : sym_levels[MAX_SYMBOLS*u + int'(symbol)];
+      ahead_level[u] <= ahead[RB-1] ? ~sym_levels[MAX_SYMBOLS*u] : level;
       word_before[u] <= here == RAMP_BEFORE;
       word_end[u] <= position[u] == RB'({last, 2'b11} + 12'd12);
       taper[u] <= amplitude;
@@ -320,33 +334,37 @@ module canceller
     endcase
   endfunction
 
-  // Look up both users' phasors in the first half before each step and taper
-  // them in the step, when the taper of the next word has settled.
-  logic            look_up;
-  logic [2*PB-1:0] staged [2];
-  logic [2*PB-1:0] tapered [2];
+  // Hold each user's table entry from the first half before each step and
+  // its taper from the step, when the taper of the next word has settled.
+  // An idle word holds a taper of zero, so its phasor is zero.
+  logic       look_up;
+  logic [5:0] staged_entry [2];
 
   assign look_up = state == STAGE || first_half;
-
-  always_comb begin
-    for (int u = 0; u < 2; u++) begin
-      for (int c = 0; c < 2; c++) begin
-        logic signed [PB+4:0] scaled;
-        scaled = $signed(staged[u][PB*c +: PB]) * $signed({1'b0, taper[u]});
-        tapered[u][PB*c +: PB] = PB'(scaled >>> 4);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 2; u++) begin
       if (look_up) begin
-        staged[u] <= table_phasor(index[u]);
+        staged_entry[u] <= index[u];
       end
       if (advance) begin
-        phasor[u] <= word_active[u] ? tapered[u] : '0;
-        phasor_full[u] <= word_active[u] && taper[u] == 5'd16;
+        phasor_entry[u] <= staged_entry[u];
+        phasor_taper[u] <= word_active[u] ? taper[u] : 5'd0;
       end
+    end
+  end
+
+  // taper the phasors
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      logic [2*PB-1:0] entry;
+      entry = table_phasor(phasor_entry[u]);
+      for (int c = 0; c < 2; c++) begin
+        logic signed [PB+4:0] scaled;
+        scaled = $signed(entry[PB*c +: PB]) * $signed({1'b0, phasor_taper[u]});
+        phasor[u][PB*c +: PB] = PB'(scaled >>> 4);
+      end
+      phasor_full[u] = phasor_taper[u] == 5'd16;
     end
   end
 
@@ -365,11 +383,12 @@ module canceller
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int c = 0; c < 2; c++) begin
-        logic signed [OB:0] sum;
-        sum = (OB+1)'($signed(cmul_p[2*OB*(2*a) + OB*c +: OB]))
-              + (OB+1)'($signed(cmul_p[2*OB*(2*a+1) + OB*c +: OB]))
-              + (OB+1)'(1 << 13);
-        reference_new[2*a+c] = REFERENCE_BITS'(sum >>> 14);
+        logic signed [OB+1:0] sum;
+        sum = (OB+2)'($signed(cmul_p[2*OB*(2*a) + OB*c +: OB]))
+              + (OB+2)'($signed(cmul_p[2*OB*(2*a+1) + OB*c +: OB]))
+              + (OB+2)'(1 << 13);
+        rounded[2*a+c] = (OB-11)'(sum >>> 14);
+        reference_new[2*a+c] = REFERENCE_BITS'(rounded[2*a+c]);
       end
     end
   end
@@ -383,24 +402,17 @@ module canceller
   end
 
   // Subtract from the returned word with saturation. The second half takes
-  // its products unregistered, so its rounding folds into one sum: a sample
-  // less the rounded reference equals (sample * 2^14 - products + 2^13 - 1)
-  // shifted down by 14.
+  // its products as they land, rounded but not cut to the reference width.
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       for (int c = 0; c < 2; c++) begin
         logic signed [SB-1:0]              sample;
-        logic signed [OB+2:0]              exact;
         logic signed [DIFFERENCE_BITS-1:0] diff;
         sample = $signed(hist_rdata[16*a + SB*c +: SB]);
         if (a < 2) begin
           diff = DIFFERENCE_BITS'(sample) - DIFFERENCE_BITS'(reference[2*(a%2)+c]);
         end else begin
-          exact = ((OB+3)'(sample) <<< 14)
-                  - (OB+3)'($signed(cmul_p[2*OB*(2*(a%2)) + OB*c +: OB]))
-                  - (OB+3)'($signed(cmul_p[2*OB*(2*(a%2)+1) + OB*c +: OB]))
-                  + (OB+3)'((1 << 13) - 1);
-          diff = DIFFERENCE_BITS'(exact >>> 14);
+          diff = DIFFERENCE_BITS'(sample) - DIFFERENCE_BITS'(rounded[2*(a%2)+c]);
         end
         if (diff > SAMPLE_MAX) begin
           result[16*a + SB*c +: SB] = 8'h7F;
@@ -447,21 +459,22 @@ module canceller
       sum = (SB+1)'(error_i) + (SB+1)'(error_q);
       difference = (SB+1)'(error_i) - (SB+1)'(error_q);
       for (int u = 0; u < 2; u++) begin
-        logic signed [SB+1:0] step [2];
-        logic signed [WB:0]   total;
-        if (track_old[u][1] == track_old[u][0]) begin
-          step[1] = (SB+2)'(sum);
-          step[0] = -(SB+2)'(difference);
-        end else begin
-          step[1] = (SB+2)'(difference);
-          step[0] = (SB+2)'(sum);
-        end
+        logic               same;
+        logic signed [SB:0] step [2];
+        logic               negate [2];
+        logic signed [WB:0] total;
+        same = track_old[u][1] == track_old[u][0];
+        step[1] = same ? sum : difference;
+        step[0] = same ? difference : sum;
+        negate[1] = track_old[u][1];
+        negate[0] = same ^ track_old[u][1];
+
+        // Negate a step as its complement plus one, so that one adder serves
+        // both signs.
         for (int c = 0; c < 2; c++) begin
-          if (track_old[u][1]) begin
-            total = (WB+1)'(weight[u][m][c]) - ((WB+1)'(step[c]) <<< (WEIGHT_FRACTION - TRACK_SHIFT));
-          end else begin
-            total = (WB+1)'(weight[u][m][c]) + ((WB+1)'(step[c]) <<< (WEIGHT_FRACTION - TRACK_SHIFT));
-          end
+          total = (WB+1)'(weight[u][m][c])
+                  + ((WB+1)'($signed(step[c] ^ {(SB+1){negate[c]}})) <<< (WEIGHT_FRACTION - TRACK_SHIFT))
+                  + (WB+1)'({negate[c], 1'b0});
           if (!(first_half && track_old[u][2])) begin
             weight_next[u][m][c] = weight[u][m][c];
           end else if (total[WB] != total[WB-1]) begin

@@ -163,7 +163,7 @@ Input                             Use
 ``user_polarity``, ``sym_count``  not used, because the levels carry the polarity and ``E`` the length
 ================================  =====================================================================
 
-The inputs must stay stable from ``start`` to ``done``. Every word takes one read and one write on the history port, and the multiplier array computes its reference in two issues. Each issue carries antennas ``m`` and ``m + 1`` of both users on the four multipliers, so the two users' products of an antenna leave the array together. A word's first issue (antennas 0 and 1) follows the cycle that grants the previous word's read, and its products are rounded into 10-bit references. Its second issue (antennas 2 and 3) is made as its own read is granted, and its products land with the returned word and go into the subtraction unregistered, with the rounding folded into one sum. The canceller therefore relies on the history's read latency equalling the array's latency of two cycles. A word's weight step is applied in the first issue of the word two later, and is passed straight to the multipliers there. That issue always follows the second issue of the word in between, so refusals never change which steps a word sees. The canceller takes the returned word on ``hist_rvalid``, subtracts the references and keeps the result in one of two result registers until its write is granted. Writes take the port before reads, and a read is made only while both result registers are empty. A request refused any number of times therefore delays the stream but never loses a word. ``done`` is a one-cycle pulse after the last write, and the history and multiplier outputs are zero outside ``start`` to ``done``.
+The inputs must stay stable from ``start`` to ``done``. Every word takes one read and one write on the history port, and the multiplier array computes its reference in two issues. Each issue carries antennas ``m`` and ``m + 1`` of both users on the four multipliers, so the two users' products of an antenna leave the array together. A word's first issue (antennas 0 and 1) follows the cycle that grants the previous word's read, and its products are rounded into 10-bit references. Its second issue (antennas 2 and 3) is made as its own read is granted, and its products land with the returned word and go into the subtraction unregistered, rounded by the same adders but not cut to 10 bits. The canceller therefore relies on the history's read latency equalling the array's latency of two cycles. A word's weight step is applied in the first issue of the word two later, and is passed straight to the multipliers there. That issue always follows the second issue of the word in between, so refusals never change which steps a word sees. The canceller takes the returned word on ``hist_rvalid``, subtracts the references and keeps the result in one of two result registers until its write is granted. Writes take the port before reads, and a read is made only while both result registers are empty. A request refused any number of times therefore delays the stream but never loses a word. ``done`` is a one-cycle pulse after the last write, and the history and multiplier outputs are zero outside ``start`` to ``done``.
 
 Without refusals the canceller takes ``2W + 8`` cycles from ``start`` to ``done`` for a span of ``W`` words, and a refused request costs one or two cycles.
 
@@ -185,7 +185,7 @@ The stronger burst of that pair decodes alone only narrowly. With the other chan
 
 A synthesis at 10 ns gives 4,478 cells, 410 of them registers, against 1,200 planned, and meets the clock with 1.0 ns to spare. The smoothed phase, which selects the level three samples ahead and keeps six more, adds about 330 cells to the first design's 4,146. Selecting each user's level from its 256 in ``sym_levels`` takes about 900 cells. The phasor table takes about 280, the four rounding adders about 330, and the eight subtractors with saturation about 200. The two result registers, the references and the phasors hold 280 of the registers. Levels handed over serially, or kept in a shift register by the demodulator, would remove most of the level selection. With the tapered edges and the weight steps the canceller takes 10,158 cells in ``make unit-counts`` (commit 2bfee5f), 660 of them registers. The 256 weight bits with their saturating adders, the four taper products and the four-operand sums of the second issue make most of the growth.
 
-``test_canceller.py`` builds ``canceller_tb.sv`` with the multiplier array and a behavioural history that returns reads two cycles after the grant and refuses requests at random. It runs the nine scenarios of the demodulator bench and three more (equal starts, a span across index 0 and a burst at the end of the history), with the mask of both users and with the two single masks in turn on the same history, at 0 to 30 percent refusals. Every read address and every written word must equal the model's, ``done`` must last one cycle, the shared outputs must be zero outside ``start`` to ``done``, and a run without refusals must take ``2W + 8`` cycles.
+``test_canceller.py`` builds ``canceller_tb.sv`` with the multiplier array and a behavioural history that returns reads two cycles after the grant and refuses requests at random. It runs the nine scenarios of the demodulator bench and four more (equal starts, a span across index 0, a burst at the end of the history and two users with half the requests refused), with the mask of both users and with the two single masks in turn on the same history, at 0 to 50 percent refusals. Every read address and every written word must equal the model's, ``done`` must last one cycle, the shared outputs must be zero outside ``start`` to ``done``, and a run without refusals must take ``2W + 8`` cycles.
 
 Verification
 ------------

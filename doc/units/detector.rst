@@ -18,7 +18,7 @@ out_valid     out  ``in_valid`` delayed by ``CMUL_LATENCY`` (2) cycles
 out_p         out  four products, valid in the cycle of ``out_valid``
 ============  ===  ==================================================================
 
-Each multiplier forms three real products from pre-added operands, ``bI (aI + aQ)``, ``aI (bQ - bI)`` and ``aQ (bI + bQ)``, with the conjugate applied to ``bQ`` first. The pre-adds and the operands are registered in the cycle of ``in_valid``, the products in the next cycle, and ``out_p`` is the final add and subtract of the product registers. Register ``out_p`` before any further arithmetic. The difference ``bQ - bI`` has 14 bits, because a conjugated ``b`` of -2048 on both parts reaches 4096.
+Each multiplier forms three real products from pre-added operands, ``bI (aI + aQ)``, ``aI (bQ - bI)`` and ``aQ (bI + bQ)``, with the conjugate applied to ``bQ`` first. The operands are registered in the cycle of ``in_valid``. The pre-adds, the products and the final add and subtract follow in the next cycle, and ``out_p`` comes straight from the registers of the complex products. Register ``out_p`` before any further arithmetic. The difference ``bQ - bI`` has 14 bits, because a conjugated ``b`` of -2048 on both parts reaches 4096.
 
 The three users drive zero on every input while idle and the core ORs them. Only ``out_valid`` is reset. The operand and product registers load every cycle, so they hold known values two cycles into any reset.
 

@@ -12,6 +12,7 @@ EXTRA = [
     ('same start, both users', 700, 0, (40, 30), 10, [[3]]),
     ('span across index 0', 20, 9, (40, 34), 20, [[3], [2, 1]]),
     ('one user at the end of the history', 1900, 0, (40, 0), 30, [[1]]),
+    ('both users, half the port refused', 500, 40, (40, 36), 50, [[3]]),
 ]
 
 
