@@ -116,7 +116,6 @@ module pass_sequencer
   logic        user;
   logic        pass_on;
   logic        written_pending;
-  logic        written_clk;
   logic [1:0]  chan;
   logic [IB-1:0] newest;
   logic [IB:0]   filled;
@@ -159,11 +158,6 @@ module pass_sequencer
   logic [IB-1:0]      ft_start [ENTRIES];
   logic [ENTRIES-1:0] ft_match;
   logic [IB-1:0]      ft_key;
-  logic [IB-3:0]      ft_base_group;
-  logic [IB-3:0]      ft_next_group;
-  logic [1:0]         ft_base_low;
-  logic [3:0]         ft_same_ok;
-  logic [3:0]         ft_next_ok;
   logic               ft_full;
   logic               ft_hole;
   logic               ft_delete;
@@ -261,26 +255,11 @@ module pass_sequencer
   // match the failure table within one sample
   assign ft_key = det_clock_enable ? det_query_start : start_u;
 
-  // An entry matches when it lies 0 to 2 above the key less one. Split the
-  // starts into groups of four, so that each entry needs two equality tests
-  // on the upper bits instead of a subtraction. Both groups are formed from
-  // the key in parallel to keep the carry chains off the path in series.
-  assign ft_base_group = ft_key[IB-1:2] - (IB-2)'(ft_key[1:0] == 2'd0);
-  assign ft_next_group = ft_key[IB-1:2] + (IB-2)'(ft_key[1:0] != 2'd0);
-  assign ft_base_low = ft_key[1:0] - 2'd1;
-
-  for (genvar v = 0; v < 4; v++) begin : g_near
-    assign ft_same_ok[v] = (2'(v) >= ft_base_low) & (2'(v) - ft_base_low <= 2'd2);
-    assign ft_next_ok[v] = 3'(v) + 3'd2 <= {1'b0, ft_base_low};
-  end
-
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
-    logic same_group;
-    logic next_group;
+    logic [IB-1:0] distance;
 
-    assign same_group = (ft_start[i][IB-1:2] == ft_base_group) & ft_same_ok[ft_start[i][1:0]];
-    assign next_group = (ft_start[i][IB-1:2] == ft_next_group) & ft_next_ok[ft_start[i][1:0]];
-    assign ft_match[i] = ft_valid[i] & (ft_chan[i] == chan) & (same_group | next_group);
+    assign distance = ft_start[i] - ft_key + 1'b1;
+    assign ft_match[i] = ft_valid[i] & (ft_chan[i] == chan) & (distance <= IB'(2));
   end
 
   // A candidate that failed alone may still be tried as the second of a pair.
@@ -608,30 +587,21 @@ module pass_sequencer
   end
 
   // note history writes and sweep the tables after them
-  clock_gate u_cg_written (
-    .clk(clk),
-    .enable(hist_written | rst),
-    .test_enable(scan_en),
-    .gated_clk(written_clk)
-  );
-
-  always_ff @(posedge written_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       newest <= '0;
       filled <= '0;
+      written_pending <= 1'b0;
     end else begin
-      newest <= hist_newest;
-      filled <= hist_filled;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      written_pending <= 1'b0;
-    end else if (hist_written) begin
-      written_pending <= 1'b1;
-    end else if (state == IDLE) begin
-      written_pending <= 1'b0;
+      if (hist_written) begin
+        newest <= hist_newest;
+        filled <= hist_filled;
+      end
+      if (hist_written) begin
+        written_pending <= 1'b1;
+      end else if (state == IDLE) begin
+        written_pending <= 1'b0;
+      end
     end
   end
 
