@@ -159,7 +159,7 @@ Chain   Clock                           Flops             Shift time at 40 ns
 7       ``spi_clk``                     about 80          about 3 us
 ======  ==============================  ================  ===================
 
-Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` on the test enable, so every gate is open during shift. They gate the elastic-buffer words, the message FIFO rows, the sequencer's tables, and the detector, demodulator and canceller while the sequencer does not use them. Smaller gates hold the read ports' head registers, the aligner's vector, the sequencer's copy of the history index and the wide registers of the register file, in place of a hold multiplexer on each flop. SRAMs, clock gates, synchronizers and pads are instantiated only through their wrappers.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` on the test enable, so every gate is open during shift. They gate the elastic-buffer words, the message FIFO rows, the sequencer's tables, and the detector, demodulator and canceller while the sequencer does not use them. Smaller gates hold the read ports' head registers and the aligner's vector, in place of a hold multiplexer on each flop. SRAMs, clock gates, synchronizers and pads are instantiated only through their wrappers.
 
 Floorplan
 ---------

@@ -662,7 +662,6 @@ module heligoland_core
   registers u_regs (
     .clk(core_clk),
     .rst(rst),
-    .scan_en(scan_en),
     .read_toggle_async(spi_read_toggle),
     .commit_toggle_async(spi_commit_toggle),
     .req_write_async(spi_req_write),

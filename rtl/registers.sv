@@ -5,7 +5,6 @@ module registers
 (
   input  logic                               clk,
   input  logic                               rst,
-  input  logic                               scan_en,
 
   // SPI requests, asynchronous
   input  logic                               read_toggle_async,
@@ -78,16 +77,11 @@ module registers
   logic                  blocked;
   logic                  read_pending;
   logic                  commit_pending;
+  logic                  held_write;
   logic [6:0]            held_addr;
+  logic [31:0]           held_wdata;
   logic                  msg_held;
   logic                  write_strobe;
-  logic                  response_clk;
-  logic                  scratch_clk;
-  logic                  chan_select_clk;
-  logic                  threshold_clk;
-  logic                  capture_index_clk;
-  logic                  capture_clk;
-  logic                  capture_hit;
 
   logic [IRQ_BITS-1:1]   irq_sticky;
   logic [IRQ_BITS-1:0]   irq_status;
@@ -150,30 +144,26 @@ module registers
     end
   end
 
-  // Sample the held address only after its toggle has been synchronized.
-  // The write flag and data are used straight from the SPI port, which holds
-  // them into the next frame, at least 65 ns beyond the write strobe.
+  // Sample the held request only after its toggle has been synchronized.
   always_ff @(posedge clk) begin
-    if (!blocked && (read_sync != read_seen || commit_sync != commit_seen)) begin
+    if (!blocked && read_sync != read_seen) begin
       held_addr <= req_addr_async;
+    end
+    if (!blocked && commit_sync != commit_seen) begin
+      held_write <= req_write_async;
+      held_addr <= req_addr_async;
+      held_wdata <= req_wdata_async;
     end
   end
 
-  assign write_strobe = commit_pending & req_write_async;
+  assign write_strobe = commit_pending & held_write;
 
   // read response
-  clock_gate u_cg_response (
-    .clk(clk),
-    .enable(read_pending | blocked),
-    .test_enable(scan_en),
-    .gated_clk(response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
+  always_ff @(posedge clk) begin
     if (blocked) begin
       resp_rdata <= '0;
       msg_held <= 1'b0;
-    end else begin
+    end else if (read_pending) begin
       resp_rdata <= read_value;
       msg_held <= held_addr == REG_MSG_DATA && msg_level != '0;
     end
@@ -186,7 +176,7 @@ module registers
   end
 
   // FIFO pop at the end of a read frame
-  assign msg_pop = commit_pending & ~req_write_async & msg_held;
+  assign msg_pop = commit_pending & ~held_write & msg_held;
 
   // PASS_MAX clear
   assign pass_max_clear = write_strobe && held_addr == REG_PASS_MAX;
@@ -197,63 +187,23 @@ module registers
       run <= 1'b1;
       lane_soft_reset <= '0;
       irq_enable <= '0;
+      chan_select <= CHAN_SELECT_RESET;
       gain_shift <= RESAMP_GAIN_RESET;
+      det_threshold <= DET_THRESHOLD_RESET;
+      scratch <= '0;
     end else if (write_strobe) begin
       case (held_addr)
         REG_CTRL: begin
-          run <= req_wdata_async[0];
-          lane_soft_reset <= req_wdata_async[7:4];
+          run <= held_wdata[0];
+          lane_soft_reset <= held_wdata[7:4];
         end
-        REG_IRQ_ENABLE: irq_enable <= req_wdata_async[IRQ_BITS-1:0];
-        REG_RESAMP_GAIN: gain_shift <= req_wdata_async[3:0];
+        REG_IRQ_ENABLE: irq_enable <= held_wdata[IRQ_BITS-1:0];
+        REG_CHAN_SELECT: chan_select <= held_wdata[15:0];
+        REG_RESAMP_GAIN: gain_shift <= held_wdata[3:0];
+        REG_DET_THRESHOLD: det_threshold <= held_wdata[15:0];
+        REG_SCRATCH: scratch <= held_wdata;
         default: ;
       endcase
-    end
-  end
-
-  // wide registers behind their own clock gates
-  clock_gate u_cg_chan_select (
-    .clk(clk),
-    .enable((write_strobe && held_addr == REG_CHAN_SELECT) | rst),
-    .test_enable(scan_en),
-    .gated_clk(chan_select_clk)
-  );
-
-  always_ff @(posedge chan_select_clk) begin
-    if (rst) begin
-      chan_select <= CHAN_SELECT_RESET;
-    end else begin
-      chan_select <= req_wdata_async[15:0];
-    end
-  end
-
-  clock_gate u_cg_threshold (
-    .clk(clk),
-    .enable((write_strobe && held_addr == REG_DET_THRESHOLD) | rst),
-    .test_enable(scan_en),
-    .gated_clk(threshold_clk)
-  );
-
-  always_ff @(posedge threshold_clk) begin
-    if (rst) begin
-      det_threshold <= DET_THRESHOLD_RESET;
-    end else begin
-      det_threshold <= req_wdata_async[15:0];
-    end
-  end
-
-  clock_gate u_cg_scratch (
-    .clk(clk),
-    .enable((write_strobe && held_addr == REG_SCRATCH) | rst),
-    .test_enable(scan_en),
-    .gated_clk(scratch_clk)
-  );
-
-  always_ff @(posedge scratch_clk) begin
-    if (rst) begin
-      scratch <= '0;
-    end else begin
-      scratch <= req_wdata_async;
     end
   end
 
@@ -274,7 +224,7 @@ module registers
       drops_lsb_prev <= 1'b0;
     end else begin
       if (write_strobe && held_addr == REG_IRQ_STATUS) begin
-        irq_sticky <= (irq_sticky & ~req_wdata_async[IRQ_BITS-1:1]) | irq_events;
+        irq_sticky <= (irq_sticky & ~held_wdata[IRQ_BITS-1:1]) | irq_events;
       end else begin
         irq_sticky <= irq_sticky | irq_events;
       end
@@ -309,44 +259,24 @@ module registers
   end
 
   // capture index and done
-  assign capture_hit = vec_valid && vec_index == capture_index;
-
-  clock_gate u_cg_capture_index (
-    .clk(clk),
-    .enable((write_strobe && held_addr == REG_CAPTURE_INDEX) | rst),
-    .test_enable(scan_en),
-    .gated_clk(capture_index_clk)
-  );
-
-  always_ff @(posedge capture_index_clk) begin
-    if (rst) begin
-      capture_index <= '0;
-    end else begin
-      capture_index <= req_wdata_async[14:0];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
+      capture_index <= '0;
       capture_done <= 1'b0;
     end else if (write_strobe && held_addr == REG_CAPTURE_INDEX) begin
+      capture_index <= held_wdata[14:0];
       capture_done <= 1'b0;
-    end else if (capture_hit) begin
+    end else if (vec_valid && vec_index == capture_index) begin
       capture_done <= 1'b1;
     end
   end
 
   // Capture the samples once per index. The capture registers read as zero
   // until the done bit is set, so they need no reset.
-  clock_gate u_cg_capture (
-    .clk(clk),
-    .enable(capture_hit && !capture_done),
-    .test_enable(scan_en),
-    .gated_clk(capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_data <= vec_data;
+  always_ff @(posedge clk) begin
+    if (vec_valid && vec_index == capture_index && !capture_done) begin
+      capture_data <= vec_data;
+    end
   end
 
   // read multiplexer

@@ -46,7 +46,7 @@ Handshake timing
 
 When the synchronized ``read_toggle`` differs from the core's last-seen copy, the core takes the new value, loads ``req_addr`` into its own address register, and in the next cycle loads the addressed register into ``resp_rdata`` and flips ``resp_toggle``. The toggle reaches the core's synchronizer output 10 to 20 ns after edge 8 and ``resp_toggle`` flips 20 ns later, so it flips at most 40 ns after edge 8. The SPI port needs it in the first synchronizer stage by edge 14, 240 ns after edge 8 at 25 MHz, which leaves about 200 ns of margin.
 
-A change of either toggle loads ``req_addr`` into the core's held address. The cycle after a change of ``commit_toggle`` performs the write with ``req_write`` and ``req_wdata`` taken straight from the SPI port, or for a read pulses ``msg_pop`` if the read of ``MSG_DATA`` found a word in the FIFO. Reading ``MSG_DATA`` with an empty FIFO returns 0 and arms no pop, so a word that arrives later in the same frame stays in the FIFO. A frame aborted before edge 48 flips no ``commit_toggle`` and changes nothing. The write or pop comes 30 to 40 ns after edge 48, at least 65 ns before the next frame's first edge can change the shift register. The response register, the capture registers, ``SCRATCH``, ``CHAN_SELECT``, ``DET_THRESHOLD`` and ``CAPTURE_INDEX`` sit behind clock gates that open only when they load and in reset. Note that every gate is open while ``scan_en`` is high, so these registers load their inputs then.
+A change of ``commit_toggle`` loads ``req_write``, ``req_addr`` and ``req_wdata`` into the core's registers. The next cycle performs the write, or for a read pulses ``msg_pop`` if the read of ``MSG_DATA`` found a word in the FIFO. Reading ``MSG_DATA`` with an empty FIFO returns 0 and arms no pop, so a word that arrives later in the same frame stays in the FIFO. A frame aborted before edge 48 flips no ``commit_toggle`` and changes nothing. The write or pop comes 30 to 40 ns after edge 48, at least 100 ns before the next frame's first request.
 
 Reset
 -----

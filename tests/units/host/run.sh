@@ -3,15 +3,14 @@
 set -e
 cd "$(dirname "$0")/../../.."
 OUT=build/host/sim
-CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SEEDS="${SEEDS:-1 2 3 4}"
 mkdir -p $OUT
 
 echo "building the bench"
-verilator --binary --timing -j 2 --x-initial unique -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+verilator --binary --timing -j 2 --x-initial unique -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module tb_host -Mdir $OUT/obj \
-  rtl/heligoland_pkg.sv rtl/sync_bit.sv rtl/clock_gate.sv rtl/spi_port.sv rtl/registers.sv \
-  tests/units/host/tb_host.sv $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v > $OUT/build.log 2>&1 || { cat $OUT/build.log; echo "FAIL: build"; exit 1; }
+  rtl/heligoland_pkg.sv rtl/sync_bit.sv rtl/spi_port.sv rtl/registers.sv \
+  tests/units/host/tb_host.sv > $OUT/build.log 2>&1 || { cat $OUT/build.log; echo "FAIL: build"; exit 1; }
 
 status=0
 for seed in $SEEDS; do

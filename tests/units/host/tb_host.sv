@@ -85,7 +85,6 @@ module tb_host;
   registers u_regs (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
     .read_toggle_async(read_toggle),
     .commit_toggle_async(commit_toggle),
     .req_write_async(req_write),
@@ -724,15 +723,12 @@ module tb_host;
     #5;
     expect_equal("bit count after scan enable falls", 32'(u_spi.bit_count), 32'd0);
 
-    // Reset the core before the next test, because every clock gate is open
-    // while scan_en is high and the gated registers load their inputs.
-    core_reset();
     #100;
     check_reg(REG_ID, CHIP_ID);
   endtask
 
-  // Test: write data taken from the SPI shift register while the next frame
-  // follows at the minimum gap and the fastest clock
+  // Test: write data held while the next frame follows at the minimum gap
+  // and the fastest clock
   task automatic test_write_hold;
     logic [31:0] rdata;
     logic [31:0] first;
