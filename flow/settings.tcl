@@ -3,8 +3,8 @@
 # Floorplan
 set ::util_target 0.56
 
-# Core of the frozen outline, 3,417.12 um die; a later netlist must fit inside it
-set ::core_fixed 2691.36
+# Core of the frozen outline of release 1.1, 3,265.92 um die; a later netlist must fit inside it
+set ::core_fixed 2600.64
 
 # Pad ring from the die edge inwards: seal ring, bond pad, I/O cell, core ring.
 # The bond pad's opening keeps the kit's recommended 25 um from the seal ring
