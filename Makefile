@@ -109,7 +109,7 @@ include flow/handoff.mk
 function:
 	signoff run signoff/heligoland.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-ci-flow: flow-ci equiv reset-x scan-shift mutant-tests
+ci-flow: flow-ci equiv reset-x scan-shift mutant-tests formal
 
 # Run the sign-off checks beside the flow, since neither needs the other. The
 # flow's part ends within minutes, and the mutants that follow take most of the
@@ -134,6 +134,19 @@ spare-map: $(FLOW)/final.def scripts/spare_map.py
 	python3 scripts/spare_map.py $(FLOW) --out runs/spare_cells.png \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
 	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+# Formal proofs behind the area changes of release 1.1, each to a pass
+.PHONY: formal
+formal:
+	mkdir -p build/formal
+	for proof in tests/formal/*.sby; do \
+	  name=$$(basename $$proof .sby); \
+	  [ $$name = canceller ] && continue; \
+	  sby -f -d build/formal/$$name $$proof > build/formal/$$name.log 2>&1 || { tail -5 build/formal/$$name.log; echo "formal: $$name FAIL"; exit 1; }; \
+	  echo "formal: $$name PASS"; \
+	done
+	sh tests/formal/run_canceller.sh $(CURDIR)/build/formal/canceller > build/formal/canceller.log 2>&1 || { tail -5 build/formal/canceller.log; echo "formal: canceller FAIL"; exit 1; }
+	echo "formal: canceller PASS"
 
 # The kit's extra rule decks, which whole runs leave out, in a drc run of its
 # own on the routed GDS of a build (DRC_LAYOUT). Its configuration is the

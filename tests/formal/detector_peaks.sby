@@ -12,5 +12,5 @@ read_slang -D FORMAL heligoland_pkg.sv burst_detector.sv
 prep -top burst_detector
 
 [files]
-../../rtl/heligoland_pkg.sv
-../../rtl/burst_detector.sv
+rtl/heligoland_pkg.sv
+rtl/burst_detector.sv

@@ -5,7 +5,7 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${1:-$root/build/formal}
-reference=dad92e9
+reference=3507983
 
 # take the reference from release 1.0.1 under its own name
 mkdir -p "$work"
