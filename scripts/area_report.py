@@ -34,9 +34,10 @@ UNITS = [
 STORAGE = r"(g_row(\[\d+\])?\.row|u_msgq\.row_data|u_chan\.ring|u_resamp\.(row|previous)|u_seq\.(rt|ft)_\w+|u_dem\.sym_bits|u_det\.(window|line))\b"
 
 # Registers that hold a product, sum or accumulation
-ARITHMETIC = (r"u_cmul\.(k\d|sum_|diff_)|u_det\.(acc_|prod_|cordic_|d_re|d_im|plus_|minus_|best_mag)"
-              r"|u_dem\.(bm_half|metric|g_held\.held_metric|term|proj|rho8|sum_|drift|turn|theta|coupling|track_|error)"
-              r"|u_chan\.(g_power|power_|product|filter_|branch_|term|out_|held_)"
+ARITHMETIC = (r"u_cmul\.(k\d|sum_|diff_|product_)"
+              r"|u_det\.(acc_|prod_|cordic_|d_re|d_im|plus_|minus_|best_mag|corr_|metric(_old|_mid)?\b|peak_metric)"
+              r"|u_dem\.(bm_half|metric|g_held\.held_metric|g_banks|term|hold_|proj|rho8|sum_|drift|turn|theta|coupling|track_|error)"
+              r"|u_chan\.(g_power|power_|product|filter_|branch_|term|out_|held_|acc_)"
               r"|u_canc\.(staged|phasor|weight|theta|reference|phase|track_)"
               r"|u_resamp\.(product_|base_|diff_|current_)")
 
