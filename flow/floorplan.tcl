@@ -230,6 +230,32 @@ foreach macro [concat $history_macros $delay_macros] {
 }
 puts "Floorplan: [llength [concat $history_macros $delay_macros]] SRAM delay pins tied high on their own"
 
+# Tie each SRAM's byte-mask pins high the same way, eight pins to a tie cell
+# for the fanout limit. On the shared constant net the channelizer's delay-line
+# mask pins reached 1.2 ns of slew at the slow corner (trial of release 1.1).
+set mask_ties 0
+foreach macro [concat $history_macros $delay_macros] {
+  set mask_pins {}
+  foreach iterm [$macro getITerms] {
+    if {[regexp {^A_BM\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} { lappend mask_pins [list $bit $iterm] }
+  }
+  foreach pair [lsort -integer -index 0 $mask_pins] {
+    lassign $pair bit iterm
+    set group [expr {$bit / 8}]
+    set net_name "[$macro getName]_mask_high$group"
+    set tie_net [$block findNet $net_name]
+    if {$tie_net eq "NULL"} {
+      set tie [odb::dbInst_create $block $tie_high "[$macro getName]_mask_tie$group"]
+      set tie_net [odb::dbNet_create $block $net_name]
+      [$tie findITerm L_HI] connect $tie_net
+      incr mask_ties
+    }
+    $iterm disconnect
+    $iterm connect $tie_net
+  }
+}
+puts "Floorplan: SRAM byte-mask pins tied high by $mask_ties tie cells of their own"
+
 # Swap every flop for its scan twin and tie its scan enable to the scan_en pad
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   if {[[[$iterm getInst] getMaster] isPad]} { set scan_en_pad [$iterm getInst] }
