@@ -151,3 +151,9 @@ reason = "chip reset from its pad, into the core reset synchronizer"
 workload = "+test=workload +case=power +power_ns=35700000"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Die target of release 1.1: at most 10,500,000 um2, 10 % below release 1.0.1's
+# 11,676,709 um2, at the outline that release 1.1 freezes (3,265.92 um square)
+[[goal]]
+figure = "die_area_um2"
+max = 10500000
