@@ -97,7 +97,7 @@ Sequencing and report            none                           200             
 Total, limit 6,500                                              5,140                               5,504
 ===============================  =============================  ==================================  ================================
 
-The cycle counts hold at every ``ACS_COUNT`` from 8 to 16, because a trellis step takes two cycles either way. The estimation reads each candidate's pattern twice, 259 reads a candidate. The sequencer reckons a cancellation at 17/8 cycles a word plus 64, over the span that the canceller touches (four samples before the first start to eight after the last end), and keeps 40 cycles for the release sweeps. Cancelling both users of a 512-step union would touch up to 2,052 words, take about 4,465 cycles and bring the pass to about 7,660. After the other steps of such a pass, 6,500 - 3,198 = 3,302 cycles are left. The sequencer therefore cancels both users when they fit in the cycles left, else user 0 alone, else user 1 alone. A good user that is not cancelled is still reported, and the next pass finds it again, cancels it and does not report it twice. The bench reports the longest pass as ``FIGURE pass_cycles`` and the fewest passes that any channel completed in a whole slot as ``FIGURE slot_passes``.
+The table holds for the RTL of release 1.1, whose area changes add no cycle to any step. The detector's rescan takes 1,155 cycles over 1,017 starts and its estimation 227 cycles a candidate in the detector's unit bench, two and one cycles fewer than before. The demodulator takes exactly 1,060 cycles over a 512-step pair in its unit bench, and the canceller still takes two cycles a word. The cycle counts hold at every ``ACS_COUNT`` from 8 to 16, because a trellis step takes two cycles either way. The estimation reads each candidate's pattern twice, 259 reads a candidate. The sequencer reckons a cancellation at 17/8 cycles a word plus 64, over the span that the canceller touches (four samples before the first start to eight after the last end), and keeps 40 cycles for the release sweeps. Cancelling both users of a 512-step union would touch up to 2,052 words, take about 4,465 cycles and bring the pass to about 7,660. After the other steps of such a pass, 6,500 - 3,198 = 3,302 cycles are left. The sequencer therefore cancels both users when they fit in the cycles left, else user 0 alone, else user 1 alone. A good user that is not cancelled is still reported, and the next pass finds it again, cancels it and does not report it twice. The bench reports the longest pass as ``FIGURE pass_cycles`` and the fewest passes that any channel completed in a whole slot as ``FIGURE slot_passes``.
 
 Clocks, resets and crossings
 ----------------------------
