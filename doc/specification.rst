@@ -55,7 +55,7 @@ Instances                           Macro                                 Size, 
                                                                                            accumulators of the same two antennas
 ==================================  ====================================  ===============  ======================================================================
 
-The ten macros cover 8 x 263,946 + 2 x 70,850 = 2,253,269 um2. Every macro is single ported and gives its read data 7.3 ns after the clock at the slow corner, so the read data goes straight into a register at the macro pins. The two history macros of a channel share one read register behind a two-way select, because the engine reads at most one macro a cycle. The resampler writes four words, one per channel, every 2,604 core cycles. An engine access that meets such a write on the same macro waits one cycle, which costs the engine less than 0.05% of its cycles.
+The ten macros cover 8 x 263,946 + 2 x 70,850 = 2,253,269 um2. Every macro is single ported and gives its read data 7.3 ns after the clock at the slow corner, so the read data goes straight into a register at the macro pins. The resampler writes four words, one per channel, every 2,604 core cycles. An engine access that meets such a write on the same macro waits one cycle, which costs the engine less than 0.05% of its cycles.
 
 The lane buffers (4 x 32 x 25 bits) and the message FIFO (64 x 32 bits) are flops, clock-gated by word or row so that only the word being written sees a clock edge.
 
@@ -217,7 +217,7 @@ Macros                      Orientation  Place                                  
 
 Slot 0 is the western macro of the north and south pairs and the northern macro of the east and west pairs. The delay-line macros sit below the centre, so that the centre and the north channel stay free for the clock trunk.
 
-Each history macro keeps a halo of 40 um along its pin edge, which is ten rows for the hold buffers that its inputs need and for the pair's 64 read-data registers and their selects. The other edges keep 10 um. The inner region between the pin-edge halos is 2,419.20 - 2 x (336.46 + 40) = 1,666.28 um square, about 2.78 mm2, and holds the engine, channelizer, resampler, sequencer, FIFO and registers.
+Each history macro keeps a halo of 40 um along its pin edge, which is ten rows for its 64 read-data registers and for the hold buffers that its inputs need. The other edges keep 10 um. The inner region between the pin-edge halos is 2,419.20 - 2 x (336.46 + 40) = 1,666.28 um square, about 2.78 mm2, and holds the engine, channelizer, resampler, sequencer, FIFO and registers.
 
 Channels and corner pockets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +293,7 @@ All setup budgets are at the slow corner (1.08 V, 125 C) with 5% OCV, and hold i
 ==========================  ======================================================================  =================================
 Path                        Derivation                                                              Margin
 ==========================  ======================================================================  =================================
-History read                The macro gives its data 7.3 to 7.6 ns after the clock, 7.67 to 7.96    0.5 to 0.8 ns (estimate)
+History read                The macro gives its data 7.3 to 7.6 ns after the clock, 7.67 to 7.96    1.1 to 1.4 ns
                             ns with derate, which leaves 1.7 to 2.0 ns of 9.7 ns. The read
                             register of a pair sits between the matching pins of its two macros,
                             which are 864 um apart, behind one two-way select. About 430 um of

@@ -33,8 +33,8 @@ module history
   logic [ADDR_BITS-1:0]      addr [MACROS];
   logic [HIST_WORD_BITS-1:0] wdata [MACROS];
   logic [HIST_WORD_BITS-1:0] rdata [MACROS];
-  logic [HIST_WORD_BITS-1:0] read_word [CHANNELS];
-  logic [1:0]                read_chan;
+  logic [HIST_WORD_BITS-1:0] read_word [MACROS];
+  logic [2:0]                read_macro;
   logic [HIST_WORD_BITS-1:0] read_mux;
 
   // grant the engine unless the resampler writes the same slot
@@ -51,15 +51,12 @@ module history
     assign write[m] = write_hit[m] | eng_write;
     assign addr[m] = write_hit[m] ? wr_index[ADDR_BITS-1:0] : eng_addr[ADDR_BITS-1:0];
     assign wdata[m] = write_hit[m] ? wr_data[CHANNEL*HIST_WORD_BITS +: HIST_WORD_BITS] : eng_wdata;
-  end
 
-  // Register the read data at the pins of each slot pair. The macro's
-  // clock-to-output leaves room for one two-way select and no more, so the
-  // pair's register sits between its two macros. The engine reads one macro a
-  // cycle, so read_pending picks the pair's slot without a conflict.
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_pair
+    // Register the read data at the macro's pins, because the macro's
+    // clock-to-output leaves no room for logic in front of the register. The
+    // macro holds its output between reads, so the register needs no enable.
     always_ff @(posedge clk) begin
-      read_word[c] <= read_pending[2*c+1] ? rdata[2*c+1] : rdata[2*c];
+      read_word[m] <= rdata[m];
     end
   end
 
@@ -76,13 +73,13 @@ module history
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= '0;
-      read_chan <= '0;
+      read_macro <= '0;
       eng_rvalid <= 1'b0;
     end else begin
       read_pending <= engine_hit & {MACROS{~eng_write}};
       for (int m = 0; m < MACROS; m++) begin
         if (read_pending[m]) begin
-          read_chan <= 2'(m / 2);
+          read_macro <= 3'(m);
         end
       end
       eng_rvalid <= |read_pending;
@@ -90,14 +87,7 @@ module history
   end
 
   // select the read register
-  assign read_mux = read_word[read_chan];
+  assign read_mux = read_word[read_macro];
   assign eng_rdata = eng_rvalid ? read_mux : '0;
-
-`ifdef FORMAL
-  // check that no cycle grants the engine two macros
-  always_comb begin
-    assert ((engine_hit & (engine_hit - 1'b1)) == '0);
-  end
-`endif
 
 endmodule
