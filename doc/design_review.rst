@@ -200,10 +200,52 @@ R6   Mutant 23 leaves row 5 of the recent-message      low       The sequencer c
      row 5 started at the duplicate's CRC (``2C2C``),                                                              a5000460`` again, and at ``4C1D`` and ``B3E2``
      every sequencer case passes on the mutant.                                                                    it reports the other duplicate again. The
                                                                                                                    unchanged RTL passes with either preload.
+R7   The lane pockets held no spare cells, because     low       One spare group sits at the centre of each lane   reports/3_spares.txt of each layout (a group in
+     their regions are kept for the lane logic, so a             pocket, in the lane's placement region, so        each pocket), the spare map (make spare-map),
+     metal-only fix in a lane receiver or read port              legalization keeps it inside. Its flop runs on    which fails when a lane group lies outside its
+     had no spare within reach.                                  the lane's clock and joins the lane's scan        pocket, and the floorplan check, which puts each
+                                                                 chain. The grid's groups keep out of the          spare flop in its clock's chain.
+                                                                 pockets.
 R8   The scan shift check ran in two states, so an     low       The check runs the netlist in four states from    ``make scan-shift`` on release 1.0.1's final
      unknown value on a shift path showed only as a              ``X`` on the kit's cell models, and an unknown    netlist, which passes in about 4 s. Copies with
      wrong bit. The simulator and the synthesis tool             bit at a chain's delay or on a held chain fails   an open scan input in chain 4 and an open clock
      that wrote its cell models were not listed for              it. The simulator's command is in ``tools/``,     pin in chain 7 fail, every missed bit unknown
      that step on the tools page.                                whose page lists it for the step. The synthesis   (Scan shift check, Seen to fail).
                                                                  tool is no longer used.
+===  ================================================  ========  ================================================  ================================================
+
+Area recovery of release 1.1
+----------------------------
+
+The plan to cut the area of release 1.1 was reviewed against its budgets by reading the Size, Floorplan and cycle tables of the specification.
+
+===  ================================================  ========  ================================================  ================================================
+Row  Failing case                                      Severity  Fix                                               Covered by
+===  ================================================  ========  ================================================  ================================================
+A1   20% off the 1.723 mm2 of cells leaves 1.379 mm2,  high      The margin is derived part by part from the       The derivation in the specification, and the
+     a core of 84 steps and, with the 362.88 um                  kit's seal ring, pad rules, bond pad, I/O cell    goal on die_area_um2 of 10,500,000 um2 in the
+     margin, a die of 10,666,233 um2, 1.6% over the              and core ring, 325.77 um, 332.64 um on the step   sign-off configuration, judged by every whole
+     10,500,000 um2 target. The logic target alone               (Specification, Core and die). The die target     run. Release 1.1's cells, 1,512,667 um2, take a
+     does not reach the die target.                              then needs at most 1,446,626 um2 of cells, a      core of 86 steps and a die of 10,666,234 um2,
+                                                                 core of 85 steps.                                 which the goal fails and signoff/pending lists.
+A2   The pad-to-seal-ring and pad spacing rules are    high      One drc run with the extra rules on the new       make drc-extra on the build of release 1.1, its
+     among the kit's extra rules, which whole runs               layout, in a run of its own (make drc-extra).     verdict in the release record
+     leave out, so a ring cut past them would pass                                                                 (runs/18_release_1_1.rst).
+     the run's drc.
+A3   The worst pass is 5,504 cycles on the             high      Every change was costed on the specification's    tests/units/demod/test_joint_demod.py, the
+     specification's table, not the bench's 4,664, so            cycle table. None adds a cycle: the rescan is 2   512-step pair, exactly 1,060 cycles to done;
+     an idea costed on the bench could leave too few             cycles and each estimation 1 cycle shorter,       tests/units/demod/test_canceller.py, 2 cycles a
+     cycles to cancel one user.                                  demodulation and cancellation are unchanged, and  word; the detector's unit bench, rescan and
+                                                                 the worst pass stays at most 5,504 cycles with    estimation cycles; the bench's pass_cycles
+                                                                 one user's cancellation of 2,306 cycles in it.    (4,660) and slot_passes (1,241).
+A4   After a rejoin the aligner drains its backlog at  medium    The channelizer's new schedule, with its ring in  tests/units/front/run_chan.py, case rejoin: a
+     one vector per 200 core cycles, so a channelizer            the delay-line words, keeps the 119-cycle step    hold of 17 sample times, then 128 vectors 200
+     schedule sized for 250 cycles overruns there.               and takes a vector every 200 cycles.              cycles apart from an epoch mark and 128 more
+                                                                                                                   mid-epoch, every word and power meter against
+                                                                                                                   the model. Stretched to 205 cycles, the schedule
+                                                                                                                   fails it.
+A5   Four joint states are live at a step, so          medium    The demodulator keeps its 16 states on ACS_COUNT  tests/units/demod/test_joint_demod.py at
+     dropping the other twelve would leave the                   units (8). Hardware removed because a value       ACS_COUNT 8 and 16, sign-off's equiv and rtl
+     compare-select array at four units, below the               cannot occur has a formal proof (make formal),    checks in the whole run, and make formal.
+     range of 8 to 16.                                           and no state was dropped.
 ===  ================================================  ========  ================================================  ================================================
