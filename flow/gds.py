@@ -93,9 +93,10 @@ def fill_cell(name, layers):
 
 # Lay fill cells tile by tile as the tiles' free area comes in, one tile at a time
 class FillReceiver(pya.TileOutputReceiver):
-    def __init__(self, cell, footprint):
+    def __init__(self, cell, footprint, repeat):
         self.cell = cell
         self.footprint = footprint
+        self.repeat = repeat
         self.count = 0
         self.moved = 0
         self.scratch_layout = pya.Layout()
@@ -107,7 +108,13 @@ class FillReceiver(pya.TileOutputReceiver):
     # cell on the manufacturing grid
     def put(self, ix, iy, tile, region, dbu, clip):
         scratch = self.scratch
-        scratch.fill_region(region, self.scratch_fill.cell_index(), self.footprint, None)
+        footprint = self.footprint
+        if self.repeat:
+            scratch.fill_region_multi(region, self.scratch_fill.cell_index(), footprint,
+                                      pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
+                                      pya.Vector(0, 0), None, pya.Box())
+        else:
+            scratch.fill_region(region, self.scratch_fill.cell_index(), footprint, None)
         for instance in scratch.each_inst():
             array = instance.cell_inst
             array.cell_index = self.cell.cell_index()
@@ -139,41 +146,37 @@ top.fill_region(front_end, cell.cell_index(), box(0, 0, 5.0, 6.6), pya.Point(0, 
 say(f"active and poly: {top.child_instances() - before} fill cells in {front_end.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
 
 # Fill the metals wherever they leave room, 1.0 um from other metal on
-# Metal1 to Metal5 and 4.9 um on the top metals. A second pass puts small
-# squares on Metal2 between the via pads of the core, 0.5 um from other metal
-# and 0.6 um apart, above the 0.42 um of rule MFil.c: the first pass alone left
-# Metal2 at 32 % against the 35 % minimum. A last pass on Metal2 to Metal5
-# puts 0.8 um squares 0.45 um from other metal between the routes of the
-# core, where the larger fill left 800 um windows at 13 to 21 % against the
-# 25 % of rules M2Fil.h to M5Fil.h (run 11). Strips 0.4 um wide along the
-# preferred direction then fit between routes two free tracks apart, which
-# lifts Metal2 and Metal3 further (the squares left Metal2 at 22 %). The
-# first pass on Metal2 to Metal5 packs its rectangles 0.6 um apart, the fill
-# space of the kit's rules, because the open channels and halos of the macro
-# cross are what is left to raise the core centre's windows above 25 %
-# (23.5 % on Metal2 in run 13, by estimate). The small passes keep exactly
-# the 0.42 um of rule MFil.c, and every metal pass aligns its pattern to each
-# free polygon rather than to one grid, because the gaps between routes fall
-# on the track grid and a fixed fill grid meets few of them. That and the
-# 0.38 um strips added about 2 % to Metal2 in the core centre (run 14).
-passes = [("Metal1", 8, 2.0, 5.0, 1.2, 1.0), ("Metal2", 10, 5.0, 2.0, 0.6, 1.0),
-          ("Metal2", 10, 1.0, 1.0, 0.6, 0.5),
-          ("Metal3", 30, 2.0, 5.0, 0.6, 1.0), ("Metal4", 50, 5.0, 2.0, 0.6, 1.0),
-          ("Metal5", 67, 2.0, 5.0, 0.6, 1.0), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
-          ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),
-          ("Metal2", 10, 0.8, 0.8, 0.3, 0.42), ("Metal3", 30, 0.8, 0.8, 0.3, 0.42),
-          ("Metal4", 50, 0.8, 0.8, 0.3, 0.42), ("Metal5", 67, 0.8, 0.8, 0.3, 0.42),
-          ("Metal2", 10, 0.38, 1.6, 0.3, 0.42), ("Metal3", 30, 1.6, 0.38, 0.3, 0.42),
-          ("Metal2", 10, 0.38, 0.8, 0.3, 0.42), ("Metal2", 10, 0.8, 0.38, 0.3, 0.42)]
+# Metal1 to Metal5 and 4.9 um on the top metals, with rectangles 0.6 um apart
+# on Metal2 to Metal5, the fill space the kit recommends.
+#
+# The core's routes leave narrow gaps that this first pass cannot use, and
+# 800 um windows there fell to 13 to 21 % on Metal2 to Metal5 against the
+# 25 % minimum (run 11). Strips 1.0 um wide along the preferred direction,
+# then 1.0 um squares, go into those gaps 0.42 um from metal and 0.43 um
+# apart. Each of these passes repeats with a new pattern origin until nothing
+# more fits, so that gaps on the track grid are filled wherever they fall.
+# Every fill shape is 1.0 um or more on each side and 0.42 um or more from
+# other fill, the minimum width and space of the kit's fill rules, so no
+# narrower fill is drawn even where it would raise the density. On the trial
+# layout the lowest window is then 29.8 % on Metal2 and 32.1 % on Metal3.
+passes = [("Metal1", 8, 2.0, 5.0, 1.2, 1.0, False), ("Metal2", 10, 5.0, 2.0, 0.6, 1.0, False),
+          ("Metal3", 30, 2.0, 5.0, 0.6, 1.0, False), ("Metal4", 50, 5.0, 2.0, 0.6, 1.0, False),
+          ("Metal5", 67, 2.0, 5.0, 0.6, 1.0, False), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9, False),
+          ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9, False),
+          ("Metal2", 10, 1.0, 3.0, 0.43, 0.42, True), ("Metal3", 30, 3.0, 1.0, 0.43, 0.42, True),
+          ("Metal4", 50, 1.0, 3.0, 0.43, 0.42, True), ("Metal5", 67, 3.0, 1.0, 0.43, 0.42, True),
+          ("Metal2", 10, 1.0, 1.0, 0.43, 0.42, True), ("Metal3", 30, 1.0, 1.0, 0.43, 0.42, True),
+          ("Metal4", 50, 1.0, 1.0, 0.43, 0.42, True), ("Metal5", 67, 1.0, 1.0, 0.43, 0.42, True)]
 # Fill aligned to each free polygon lands off the 5 nm grid. Every placement
 # is snapped to it after its pass, so the keep-out holds 3 nm more, which
-# covers the largest shift.
+# covers the largest shift, and the repeated passes space their shapes 10 nm
+# above the rule for the same reason.
 grid = round(0.005 / dbu)
 snap_margin = 3
-for name, layer, width, height, spacing, clearance in passes:
+for name, layer, width, height, spacing, clearance, repeat in passes:
     half = spacing / 2
     cell = fill_cell(f"FILL_{name.upper()}_{width:g}X{height:g}", [((layer, 22), box(half, half, half + width, half + height))])
-    receiver = FillReceiver(cell, box(0, 0, width + spacing, height + spacing))
+    receiver = FillReceiver(cell, box(0, 0, width + spacing, height + spacing), repeat)
     keep_out = round((clearance - half) / dbu) + 1 + snap_margin
     processor = pya.TilingProcessor()
     processor.threads = threads
