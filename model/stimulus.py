@@ -358,6 +358,31 @@ def case_spi(seed=41):
     return "spi", params, [], "register port", None
 
 
+def case_recent(seed=67):
+    rng = np.random.default_rng(seed)
+    offsets = [int(x) for x in rng.integers(0, 17, LANES)]
+    params = lane_timing(rng, {"lead": 8, "seed": seed, "gain_shift": GAIN_SHIFT}, offsets)
+    bursts = []
+
+    # On each channel a burst, then a stronger one 860 samples later that
+    # overlaps its end, so the first fails alone and is decoded jointly with
+    # the second. Cancelling both does not fit the pass budget, so the second
+    # is cancelled alone and the first is decoded again on its own, which the
+    # recent-message table must hold back on channels 0 and 3. Channels 1
+    # and 2 decode both alone.
+    for channel in range(LANES):
+        for name, start, amplitude, gains in (("first", 60, 100.0, None),
+                                              ("860 later", 920, 170.0, [0.9, 0.9j, -0.9, -0.9j])):
+            offset_hz = rng.uniform(-500.0, 500.0)
+            bursts.append(Burst("chan%d %s" % (channel, name), channel, start, rng, amplitude,
+                                length=184, offset_hz=offset_hz, gains=gains, joint=channel in (0, 3)))
+
+    # The model fails the first burst of channel 2 even after its partner is
+    # cancelled, so it stays interference
+    bursts[4].expect = False
+    return "recent", params, bursts, "repeated decodes held back by the recent-message table", None
+
+
 CASES = {
     "workload": case_workload,
     "power": case_power,
@@ -365,6 +390,7 @@ CASES = {
     "align_b": lambda: case_align("align_b", 52, [16, 3, 0, 9]),
     "resets": case_resets,
     "spi": case_spi,
+    "recent": case_recent,
 }
 
 
@@ -458,7 +484,7 @@ def model_check(name, params, bursts, samples):
 
 # Cases whose expected messages carry the model's estimates, with the lane
 # samples that the model needs to decode every burst
-MODEL_SAMPLES = {"workload": 25500}
+MODEL_SAMPLES = {"workload": 25500, "recent": 21800}
 
 
 def main():
