@@ -81,7 +81,8 @@
       "+test=align +case=align_a",
       "+test=align +case=align_b",
       "+test=resets",
-      "+test=spi"
+      "+test=spi",
+      "+test=workload +case=recent +power_ns=53200000"
     ]
   },
   "spec": "doc/specification.rst",

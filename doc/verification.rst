@@ -28,20 +28,25 @@ The sign-off command builds the bench with Verilator (``--binary --timing``) and
 Runs
 ----
 
-==============================  ===============  ===============================================================
-Plusargs                        Simulated time   Content
-==============================  ===============  ===============================================================
-``+test=workload``              62 ms            traffic on all four channels for two slots, the pass figures,
-                                                 the design-review collision cases, an equal pair that decodes
-                                                 only jointly, lane 2's clock stopped and restarted, and soft
-                                                 resets of lanes 2 and 1
-``+test=align +case=align_a``   2.7 ms           four-lane alignment, offsets 0, 16, 5 and 11 samples
-``+test=align +case=align_b``   2.7 ms           four-lane alignment, offsets 16, 3, 0 and 9 samples
-``+test=resets``                1.8 ms           ``rst_n`` and lane soft resets at their minimum length, alone
-                                                 and together, across SPI transfers, from a random state
-``+test=spi``                   1.1 ms           register reset values and bits, chip-select timing, aborted
-                                                 frames, a framing error, reads and writes in reset
-==============================  ===============  ===============================================================
+==================================================  ===============  ===============================================================
+Plusargs                                            Simulated time   Content
+==================================================  ===============  ===============================================================
+``+test=workload``                                  62 ms            traffic on all four channels for two slots, the pass figures,
+                                                                     the design-review collision cases, an equal pair that decodes
+                                                                     only jointly, lane 2's clock stopped and restarted, and soft
+                                                                     resets of lanes 2 and 1
+``+test=align +case=align_a``                       2.7 ms           four-lane alignment, offsets 0, 16, 5 and 11 samples
+``+test=align +case=align_b``                       2.7 ms           four-lane alignment, offsets 16, 3, 0 and 9 samples
+``+test=resets``                                    1.8 ms           ``rst_n`` and lane soft resets at their minimum length, alone
+                                                                     and together, across SPI transfers, from a random state
+``+test=spi``                                       1.1 ms           register reset values and bits, chip-select timing, aborted
+                                                                     frames, a framing error, reads and writes in reset
+``+test=workload +case=recent +power_ns=53200000``  53 ms            on each channel a burst and a stronger one 860 samples later.
+                                                                     On channels 0 and 3 the pair is decoded together, cancelling
+                                                                     both does not fit the pass budget, and the earlier burst is
+                                                                     decoded again alone, so the recent-message table must hold back
+                                                                     two repeats with different CRCs
+==================================================  ===============  ===============================================================
 
 The workload run ends once the last expected burst is due, 40 history samples after it has entered the pass window (history index 2,357, 62 ms). Lane 2 is stopped and the lanes are soft-reset after the last burst is in the history, so the loss touches no burst that the bench judges.
 
