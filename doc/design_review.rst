@@ -225,7 +225,7 @@ Row  Failing case                                      Severity  Fix            
 A1   20% off the 1.723 mm2 of cells leaves 1.379 mm2,  high      The margin is derived part by part from the       The derivation in the specification, and the
      a core of 84 steps and, with the 362.88 um                  kit's seal ring, pad rules, bond pad, I/O cell    goal on die_area_um2 of 10,500,000 um2 in the
      margin, a die of 10,666,233 um2, 1.6% over the              and core ring, 325.77 um, 332.64 um on the step   sign-off configuration, judged by every whole
-     10,500,000 um2 target. The logic target alone               (Specification, Core and die). The die target     run. Release 1.1's cells, 1,512,667 um2, take a
+     10,500,000 um2 target. The logic target alone               (Specification, Core and die). The die target     run. Release 1.1's cells, 1,524,349 um2, take a
      does not reach the die target.                              then needs at most 1,446,626 um2 of cells, a      core of 86 steps and a die of 10,666,234 um2,
                                                                  core of 85 steps.                                 which the goal fails and signoff/pending lists.
 A2   The pad-to-seal-ring and pad spacing rules are    high      One drc run with the extra rules on the new       make drc-extra on the build of release 1.1, its

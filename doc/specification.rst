@@ -188,9 +188,12 @@ Die side                                               core + 2 x 332.64 = core 
 Pad row between the corner cells                       die - 2 x (129.265 + 180) = core + 46.75 um
 Die and pad sites per side, core of 84 steps           2,540.16 + 665.28 = 3,205.44 um, 2,586.91 / 80 = 32 sites
 Die and pad sites per side, core of 85 steps           2,570.40 + 665.28 = 3,235.68 um, 2,617.15 / 80 = 32 sites
+Cells of release 1.1, scan twins counted              1,524,349 um2 (``make area-report``, run 18)
+Core of release 1.1                                   sqrt(3.778 / 0.56) = 2,597 um, 86 steps = 2,600.64 um at 55.9%
+Die of release 1.1                                    2,600.64 + 665.28 = 3,265.92 um, 10,666,234 um2, 33 sites a side
 =====================================================  ==============================================================
 
-The step of 30.24 um is the smallest on which a square core has whole rows and whole sites. The core side is the step count nearest the exact side, which keeps the utilization within half a point of 56%. The macro cross alone needs 2 x (784.48 + 40 + 336.46 + 40) = 2,401.88 um, and the longest pad row is the south one with 22 signal pads and three supply pairs, which is 28 pads in 32 sites. The utilization therefore sets the core, and the core sets the die. The first synthesized netlist, with every flop counted as its scan twin, replaces the estimate.
+The step of 30.24 um is the smallest on which a square core has whole rows and whole sites. The core side is the step count nearest the exact side, which keeps the utilization within half a point of 56%. The macro cross alone needs 2 x (784.48 + 40 + 336.46 + 40) = 2,401.88 um, and the longest pad row is the south one with 22 signal pads and three supply pairs, which is 28 pads in 32 sites. The utilization therefore sets the core, and the core sets the die. The first synthesized netlist, with every flop counted as its scan twin, replaces the estimate. The outline of release 1.1 is frozen at the core and die above. Its die misses the target of 10,500,000 um2, which needs a core of 85 steps and so at most 1,446,626 um2 of cells.
 
 The margin is built up from the die edge. The kit's seal ring is drawn over the whole die with a 25 um edge box, a Passiv ring of 4.2 um, a space of 3 um and a ring of 4.2 um on every layer, so its inner edge lies 36.4 um from the die edge. The opening of each bond pad keeps 25 um from the seal ring, the space that the SG13G2 Layout Rules recommend for wire bonding (Pad.dR, section 6.9 Pad Dimensions). The rule itself asks for 7.5 um (Pad.d), and both values give the same margin step. The opening lies 2.135 um inside the 70 um bond pad, and the bond pad abuts the outer edge of its I/O cell, where the cell's pad pin is. The seal ring's own widths and spaces meet section 6.10 Sealring.
 
@@ -387,3 +390,9 @@ The flat netlist names only its registers, so a gate is given to the units whose
 .. include:: area_release_1_0_1.rst
 
 Flops, with their scan twins, take 1.05 mm2 of the 1.72 mm2, which is 61%. Over half of that is storage: the lane buffers alone are 0.20 mm2 and the message FIFO 0.13 mm2. The five largest items are the lane buffers' flops, the FIFO's flops, the demodulator's branch-metric and path-metric arithmetic (0.12 mm2), the demodulator's other flops (0.11 mm2) and the products of the multiplier array (0.10 mm2). The flow adds 0.115 mm2 of buffers and inverters in repair and the clock trees, 0.013 mm2 of spare cells and 0.012 mm2 of tie cells, which the floorplan's figure does not include.
+
+Release 1.1 takes the same receiver to 1,524,349 um2 of cells, 11.5 % less, with its outputs unchanged bit for bit. The table below is generated in the same way from the build of run 18. The demodulator, detector, channelizer and canceller give most of the saving. The flat netlist gives each gate to the units whose registers it feeds, so the multiplier array, whose operands are now registered as the users drive them, takes over gates that sat in its users' cones before, and its total moves little although its own synthesis lost 15,000 um2.
+
+.. include:: area_release_1_1.rst
+
+The storage of the lane buffers and the message FIFO is now 0.33 mm2 of the 1.52 mm2. The FIFO's depth is seen through ``MSG_LEVEL``, and the lane buffers' 32 words hold the 16 samples of arrival spread and the rejoin hold of the Lane rejoin section. The cells need a core of 86 steps, 2,600.64 um, at 55.7 % (Core and die).
