@@ -252,17 +252,26 @@ foreach corner $corners {
   }
   set listed 0
   set open_outputs 0
+  set unloaded {}
   set unannotated {}
   foreach {line pin_name} [regexp -all -inline -line {^ (\S+)$} $report] {
     incr listed
     set pin [get_pins -quiet $pin_name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && $net in {"" NULL}} {
       incr open_outputs
+    } elseif {$pin ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+              && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      # A net that nothing reads has no wire and lies on no timing path
+      lappend unloaded $pin_name
     } else {
       lappend unannotated $pin_name
     }
   }
-  puts "Hand-off check: heligoland_$corner.spef leaves [llength $unannotated] drivers unannotated, besides $open_outputs outputs that drive no net"
+  puts "Hand-off check: heligoland_$corner.spef leaves [llength $unannotated] drivers unannotated, besides $open_outputs outputs that drive no net and [llength $unloaded] nets that nothing reads"
+  foreach pin_name $unloaded {
+    puts "Hand-off check: heligoland_$corner.spef: $pin_name drives a net that nothing reads"
+  }
   if {$listed != $found} {
     lappend faults "heligoland_$corner.spef: the report counts $found unannotated drivers and lists $listed"
   }
