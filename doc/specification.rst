@@ -239,24 +239,24 @@ Signals use Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2 (horizontal) ca
 Spare cells
 ~~~~~~~~~~~
 
-Spare gates are placed in the base layers so that a later fix can be made in the metal layers alone. They are added after global placement, in groups of eleven cells in one row: a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The number of groups is 1% of the logic cells at global placement, divided by the group size, which gives 89 groups and 979 cells. Two fifths of the groups are split evenly over the middle of the detector, demodulator, sequencer and register file, where a fix is most likely. Each unit's share lies on a regular grid over the box that holds the middle 60% of its cells in each direction. Each lane pocket holds one group at its centre, which is about 1% of the pocket's 998 cells. The remaining groups lie on a regular grid over the whole core, off the macros, their halos and the lane pockets. A pocket's group joins the lane's region, so that legalization keeps it inside the pocket. The grid stays out of the pockets because legalization would push a grid group there out to the pocket's edge.
+Spare gates are placed in the base layers so that a later fix can be made in the metal layers alone. They are added after global placement, in groups of eleven cells in one row: a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The number of groups is 1% of the logic cells at global placement, divided by the group size, which gives 82 groups and 902 cells for the 90,643 logic cells of release 1.1 (89 groups and 979 cells in release 1.0.1). Two fifths of the groups are split evenly over the middle of the detector, demodulator, sequencer and register file, where a fix is most likely. Each unit's share lies on a regular grid over the box that holds the middle 60% of its cells in each direction. Each lane pocket holds one group at its centre, which is about 1% of the pocket's 963 cells. The remaining groups lie on a regular grid over the whole core, off the macros, their halos and the lane pockets. A pocket's group joins the lane's region, so that legalization keeps it inside the pocket. The grid stays out of the pockets because legalization would push a grid group there out to the pocket's edge.
 
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
 Region        Groups  INV  NAND2  NOR2  AOI21  MUX2  Tie pair  Flop  Cells
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
-Whole core    49      98   98     98    49     49    49        49    539
-Detector      9       18   18     18    9      9     9         9     99
-Demodulator   9       18   18     18    9      9     9         9     99
-Sequencer     9       18   18     18    9      9     9         9     99
-Registers     9       18   18     18    9      9     9         9     99
+Whole core    46      92   92     92    46     46    46        46    506
+Detector      8       16   16     16    8      8     8         8     88
+Demodulator   8       16   16     16    8      8     8         8     88
+Sequencer     8       16   16     16    8      8     8         8     88
+Registers     8       16   16     16    8      8     8         8     88
 Lane 0        1       2    2      2     1      1     1         1     11
 Lane 1        1       2    2      2     1      1     1         1     11
 Lane 2        1       2    2      2     1      1     1         1     11
 Lane 3        1       2    2      2     1      1     1         1     11
-Total         89      178  178    178   89     89    89        89    979
+Total         82      164  164    164   82     82    82        82    902
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
 
-Every gate input is tied to the group's low tie and every gate output is left open. The gates and ties are ``dont_touch``, so that repair neither removes nor resizes them. The flops are not ``dont_touch``, because the tree builder must connect them. Each flop's data input is tied low, its reset input high and its scan enable to ``scan_en``. A flop in a lane pocket is clocked by that lane's clock (``lane0_clk`` to ``lane3_clk``), and every other flop by ``core_clk``. A fix in a lane receiver that needs a register needs one on the lane clock, and no other spare flop has that clock, while the grid's ``core_clk`` groups lie just outside every pocket for the read port. The clock tree builder takes each spare flop into the tree of its clock, and the stitching puts it into a chain of that clock, the grid and unit flops into the three ``core_clk`` chains and each pocket's flop into its lane's chain. A spare flop is therefore tested like any other. The stitch stage's log gives the count in each chain.
+Every gate input is tied to the group's low tie and every gate output is left open. The gates and ties are ``dont_touch``, so that repair neither removes nor resizes them. The flops are not ``dont_touch``, because the tree builder must connect them. Each flop's data input is tied low, its reset input high and its scan enable to ``scan_en``. A flop in a lane pocket is clocked by that lane's clock (``lane0_clk`` to ``lane3_clk``), and every other flop by ``core_clk``. A fix in a lane receiver that needs a register needs one on the lane clock, and no other spare flop has that clock, while the grid's ``core_clk`` groups lie just outside every pocket for the read port. The clock tree builder takes each spare flop into the tree of its clock, and the stitching puts it into a chain of that clock, the grid and unit flops into the three ``core_clk`` chains and each pocket's flop into its lane's chain. A spare flop is therefore tested like any other. The stitch stage's log gives the count in each chain. The table gives release 1.1's counts (run 18, ``reports/3_spares.txt``).
 
 Power grid
 ----------
