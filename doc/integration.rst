@@ -1,95 +1,95 @@
 Integration guide
 =================
 
-Heligoland-AISRX is a single die that sits on a payload board between four antenna digitizers and a host processor. Each digitizer drives one serial lane with its own forwarded clock, the payload synthesizer drives ``core_clk``, and the host programs the chip and reads decoded AIS and ASM messages over SPI, with a level interrupt. This page is for you if you bond the die into a package, lay out the board or write the tester program. Every figure comes from the final layout of run 17, release 1.0.1 (the RTL of commit 2bfee5f built by the flow of commit 3507983), unless a table names another run. The registers, the SPI frame and the message format are specified in `Interface <interface.rst>`_, and the design itself in `Specification <specification.rst>`_.
+Heligoland-AISRX is a single die that sits on a payload board between four antenna digitizers and a host processor. Each digitizer drives one serial lane with its own forwarded clock, the payload synthesizer drives ``core_clk``, and the host programs the chip and reads decoded AIS and ASM messages over SPI, with a level interrupt. This page is for you if you bond the die into a package, lay out the board or write the tester program. Every figure comes from the final layout of run 18, release 1.1 (built at commit d9999cc), unless a table names another run. The registers, the SPI frame and the message format are specified in `Interface <interface.rst>`_, and the design itself in `Specification <specification.rst>`_.
 
 Die and pads
 ------------
 
-The die is 3,417.12 um square, with a core of 2,691.36 um inside a ring of I/O cells from the kit's I/O library. Every pad is an I/O cell 180 um deep with a 70 um square bond pad on TopMetal2 outside it, whose centre lies 105 um from the die edge. The ring holds 74 pads: 36 signal pads and 38 supply pads. Every signal is 3.3 V CMOS on the I/O supply.
+The die is 3,265.92 um square, with a core of 2,600.64 um inside a ring of I/O cells from the kit's I/O library. Every pad is an I/O cell 180 um deep with a 70 um square bond pad on TopMetal2 outside it. On the south and west sides the I/O cells lie 129.265 um from the die edge, so the bond pads span 59.265 um to 129.265 um from it and their centres lie 94.265 um from it. On the north and east sides the ring ends 0.39 um further in, at 129.655 um, and the bond pad centres lie 94.655 um from the edge. The ring holds 74 pads: 36 signal pads and 38 supply pads. Every signal is 3.3 V CMOS on the I/O supply.
 
-The table below is generated from ``build/flow/final.def`` by ``make pad-table`` (``scripts/pad_table.py``), so rerun that target after a new layout rather than editing it. Pads are numbered counterclockwise from the south-west corner, with the die face up. X and Y are the bond-pad centres from the die's lower-left corner. Drive is the output current of the pad cell, and input pads have none.
+The table below is generated from ``build/flow/final.def`` by ``make pad-table`` (``scripts/pad_table.py``), so rerun that target after a new layout rather than editing it. Pads are numbered counterclockwise from the south-west corner, with the die face up. X and Y are the bond-pad centres from the die's lower-left corner, on the 0.005 um grid. Drive is the output current of the pad cell, and input pads have none.
 
 .. Pad table begins, written by scripts/pad_table.py
 
-===  =====  =====  ===============  ======  =======  =======  =======================  =====
-Pad  Side   Order  Signal           Dir     X, um    Y, um    Cell                     Drive
-===  =====  =====  ===============  ======  =======  =======  =======================  =====
-1    south  1      ``VDD``          power   370.00   105.00   ``sg13g2_IOPadVdd``
-2    south  2      ``VSS``          ground  469.00   105.00   ``sg13g2_IOPadVss``
-3    south  3      ``scan_in[0]``   in      568.00   105.00   ``sg13g2_IOPadIn``
-4    south  4      ``scan_in[1]``   in      667.00   105.00   ``sg13g2_IOPadIn``
-5    south  5      ``scan_in[2]``   in      766.00   105.00   ``sg13g2_IOPadIn``
-6    south  6      ``scan_in[3]``   in      866.00   105.00   ``sg13g2_IOPadIn``
-7    south  7      ``scan_in[4]``   in      965.00   105.00   ``sg13g2_IOPadIn``
-8    south  8      ``scan_in[5]``   in      1064.00  105.00   ``sg13g2_IOPadIn``
-9    south  9      ``scan_in[6]``   in      1163.00  105.00   ``sg13g2_IOPadIn``
-10   south  10     ``scan_in[7]``   in      1262.00  105.00   ``sg13g2_IOPadIn``
-11   south  11     ``scan_en``      in      1361.00  105.00   ``sg13g2_IOPadIn``
-12   south  12     ``spi_clk``      in      1461.00  105.00   ``sg13g2_IOPadIn``
-13   south  13     ``spi_cs_n``     in      1560.00  105.00   ``sg13g2_IOPadIn``
-14   south  14     ``spi_mosi``     in      1659.00  105.00   ``sg13g2_IOPadIn``
-15   south  15     ``spi_miso``     out     1758.00  105.00   ``sg13g2_IOPadOut16mA``  16 mA
-16   south  16     ``irq``          out     1857.00  105.00   ``sg13g2_IOPadOut16mA``  16 mA
-17   south  17     ``IOVDD``        power   1957.00  105.00   ``sg13g2_IOPadIOVdd``
-18   south  18     ``IOVSS``        ground  2056.00  105.00   ``sg13g2_IOPadIOVss``
-19   south  19     ``scan_out[0]``  out     2155.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
-20   south  20     ``scan_out[1]``  out     2254.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
-21   south  21     ``scan_out[2]``  out     2353.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
-22   south  22     ``scan_out[3]``  out     2452.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
-23   south  23     ``scan_out[4]``  out     2552.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
-24   south  24     ``scan_out[5]``  out     2651.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
-25   south  25     ``scan_out[6]``  out     2750.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
-26   south  26     ``scan_out[7]``  out     2849.00  105.00   ``sg13g2_IOPadOut4mA``   4 mA
-27   south  27     ``VDD``          power   2948.00  105.00   ``sg13g2_IOPadVdd``
-28   south  28     ``VSS``          ground  3048.00  105.00   ``sg13g2_IOPadVss``
-29   east   1      ``VDD``          power   3312.00  397.00   ``sg13g2_IOPadVdd``
-30   east   2      ``VSS``          ground  3312.00  551.00   ``sg13g2_IOPadVss``
-31   east   3      ``IOVDD``        power   3312.00  706.00   ``sg13g2_IOPadIOVdd``
-32   east   4      ``IOVSS``        ground  3312.00  860.00   ``sg13g2_IOPadIOVss``
-33   east   5      ``lane3_clk``    in      3312.00  1014.00  ``sg13g2_IOPadIn``
-34   east   6      ``lane3_data``   in      3312.00  1169.00  ``sg13g2_IOPadIn``
-35   east   7      ``lane3_frame``  in      3312.00  1323.00  ``sg13g2_IOPadIn``
-36   east   8      ``VDD``          power   3312.00  1477.00  ``sg13g2_IOPadVdd``
-37   east   9      ``VSS``          ground  3312.00  1631.00  ``sg13g2_IOPadVss``
-38   east   10     ``IOVDD``        power   3312.00  1786.00  ``sg13g2_IOPadIOVdd``
-39   east   11     ``IOVSS``        ground  3312.00  1940.00  ``sg13g2_IOPadIOVss``
-40   east   12     ``lane2_clk``    in      3312.00  2094.00  ``sg13g2_IOPadIn``
-41   east   13     ``lane2_data``   in      3312.00  2249.00  ``sg13g2_IOPadIn``
-42   east   14     ``lane2_frame``  in      3312.00  2403.00  ``sg13g2_IOPadIn``
-43   east   15     ``VDD``          power   3312.00  2557.00  ``sg13g2_IOPadVdd``
-44   east   16     ``VSS``          ground  3312.00  2711.00  ``sg13g2_IOPadVss``
-45   east   17     ``IOVDD``        power   3312.00  2866.00  ``sg13g2_IOPadIOVdd``
-46   east   18     ``IOVSS``        ground  3312.00  3020.00  ``sg13g2_IOPadIOVss``
-47   north  1      ``IOVSS``        ground  2958.00  3312.00  ``sg13g2_IOPadIOVss``
-48   north  2      ``IOVDD``        power   2681.00  3312.00  ``sg13g2_IOPadIOVdd``
-49   north  3      ``VSS``          ground  2403.00  3312.00  ``sg13g2_IOPadVss``
-50   north  4      ``VDD``          power   2125.00  3312.00  ``sg13g2_IOPadVdd``
-51   north  5      ``core_clk``     in      1847.00  3312.00  ``sg13g2_IOPadIn``
-52   north  6      ``rst_n``        in      1570.00  3312.00  ``sg13g2_IOPadIn``
-53   north  7      ``IOVSS``        ground  1292.00  3312.00  ``sg13g2_IOPadIOVss``
-54   north  8      ``IOVDD``        power   1014.00  3312.00  ``sg13g2_IOPadIOVdd``
-55   north  9      ``VSS``          ground  737.00   3312.00  ``sg13g2_IOPadVss``
-56   north  10     ``VDD``          power   459.00   3312.00  ``sg13g2_IOPadVdd``
-57   west   1      ``IOVSS``        ground  105.00   3020.00  ``sg13g2_IOPadIOVss``
-58   west   2      ``IOVDD``        power   105.00   2866.00  ``sg13g2_IOPadIOVdd``
-59   west   3      ``VSS``          ground  105.00   2711.00  ``sg13g2_IOPadVss``
-60   west   4      ``VDD``          power   105.00   2557.00  ``sg13g2_IOPadVdd``
-61   west   5      ``lane0_frame``  in      105.00   2403.00  ``sg13g2_IOPadIn``
-62   west   6      ``lane0_data``   in      105.00   2249.00  ``sg13g2_IOPadIn``
-63   west   7      ``lane0_clk``    in      105.00   2094.00  ``sg13g2_IOPadIn``
-64   west   8      ``IOVSS``        ground  105.00   1940.00  ``sg13g2_IOPadIOVss``
-65   west   9      ``IOVDD``        power   105.00   1786.00  ``sg13g2_IOPadIOVdd``
-66   west   10     ``VSS``          ground  105.00   1631.00  ``sg13g2_IOPadVss``
-67   west   11     ``VDD``          power   105.00   1477.00  ``sg13g2_IOPadVdd``
-68   west   12     ``lane1_frame``  in      105.00   1323.00  ``sg13g2_IOPadIn``
-69   west   13     ``lane1_data``   in      105.00   1169.00  ``sg13g2_IOPadIn``
-70   west   14     ``lane1_clk``    in      105.00   1014.00  ``sg13g2_IOPadIn``
-71   west   15     ``IOVSS``        ground  105.00   860.00   ``sg13g2_IOPadIOVss``
-72   west   16     ``IOVDD``        power   105.00   706.00   ``sg13g2_IOPadIOVdd``
-73   west   17     ``VSS``          ground  105.00   551.00   ``sg13g2_IOPadVss``
-74   west   18     ``VDD``          power   105.00   397.00   ``sg13g2_IOPadVdd``
-===  =====  =====  ===============  ======  =======  =======  =======================  =====
+===  =====  =====  ===============  ======  ========  ========  =======================  =====
+Pad  Side   Order  Signal           Dir     X, um     Y, um     Cell                     Drive
+===  =====  =====  ===============  ======  ========  ========  =======================  =====
+1    south  1      ``VDD``          power   357.265   94.265    ``sg13g2_IOPadVdd``
+2    south  2      ``VSS``          ground  451.265   94.265    ``sg13g2_IOPadVss``
+3    south  3      ``scan_in[0]``   in      546.265   94.265    ``sg13g2_IOPadIn``
+4    south  4      ``scan_in[1]``   in      640.265   94.265    ``sg13g2_IOPadIn``
+5    south  5      ``scan_in[2]``   in      735.265   94.265    ``sg13g2_IOPadIn``
+6    south  6      ``scan_in[3]``   in      829.265   94.265    ``sg13g2_IOPadIn``
+7    south  7      ``scan_in[4]``   in      924.265   94.265    ``sg13g2_IOPadIn``
+8    south  8      ``scan_in[5]``   in      1018.265  94.265    ``sg13g2_IOPadIn``
+9    south  9      ``scan_in[6]``   in      1113.265  94.265    ``sg13g2_IOPadIn``
+10   south  10     ``scan_in[7]``   in      1207.265  94.265    ``sg13g2_IOPadIn``
+11   south  11     ``scan_en``      in      1302.265  94.265    ``sg13g2_IOPadIn``
+12   south  12     ``spi_clk``      in      1397.265  94.265    ``sg13g2_IOPadIn``
+13   south  13     ``spi_cs_n``     in      1491.265  94.265    ``sg13g2_IOPadIn``
+14   south  14     ``spi_mosi``     in      1586.265  94.265    ``sg13g2_IOPadIn``
+15   south  15     ``spi_miso``     out     1680.265  94.265    ``sg13g2_IOPadOut16mA``  16 mA
+16   south  16     ``irq``          out     1775.265  94.265    ``sg13g2_IOPadOut16mA``  16 mA
+17   south  17     ``IOVDD``        power   1869.265  94.265    ``sg13g2_IOPadIOVdd``
+18   south  18     ``IOVSS``        ground  1964.265  94.265    ``sg13g2_IOPadIOVss``
+19   south  19     ``scan_out[0]``  out     2058.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+20   south  20     ``scan_out[1]``  out     2153.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+21   south  21     ``scan_out[2]``  out     2248.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+22   south  22     ``scan_out[3]``  out     2342.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+23   south  23     ``scan_out[4]``  out     2437.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+24   south  24     ``scan_out[5]``  out     2531.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+25   south  25     ``scan_out[6]``  out     2626.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+26   south  26     ``scan_out[7]``  out     2720.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+27   south  27     ``VDD``          power   2815.265  94.265    ``sg13g2_IOPadVdd``
+28   south  28     ``VSS``          ground  2909.265  94.265    ``sg13g2_IOPadVss``
+29   east   1      ``VDD``          power   3171.265  383.265   ``sg13g2_IOPadVdd``
+30   east   2      ``VSS``          ground  3171.265  530.265   ``sg13g2_IOPadVss``
+31   east   3      ``IOVDD``        power   3171.265  677.265   ``sg13g2_IOPadIOVdd``
+32   east   4      ``IOVSS``        ground  3171.265  824.265   ``sg13g2_IOPadIOVss``
+33   east   5      ``lane3_clk``    in      3171.265  971.265   ``sg13g2_IOPadIn``
+34   east   6      ``lane3_data``   in      3171.265  1118.265  ``sg13g2_IOPadIn``
+35   east   7      ``lane3_frame``  in      3171.265  1265.265  ``sg13g2_IOPadIn``
+36   east   8      ``VDD``          power   3171.265  1412.265  ``sg13g2_IOPadVdd``
+37   east   9      ``VSS``          ground  3171.265  1559.265  ``sg13g2_IOPadVss``
+38   east   10     ``IOVDD``        power   3171.265  1706.265  ``sg13g2_IOPadIOVdd``
+39   east   11     ``IOVSS``        ground  3171.265  1854.265  ``sg13g2_IOPadIOVss``
+40   east   12     ``lane2_clk``    in      3171.265  2001.265  ``sg13g2_IOPadIn``
+41   east   13     ``lane2_data``   in      3171.265  2148.265  ``sg13g2_IOPadIn``
+42   east   14     ``lane2_frame``  in      3171.265  2295.265  ``sg13g2_IOPadIn``
+43   east   15     ``VDD``          power   3171.265  2442.265  ``sg13g2_IOPadVdd``
+44   east   16     ``VSS``          ground  3171.265  2589.265  ``sg13g2_IOPadVss``
+45   east   17     ``IOVDD``        power   3171.265  2736.265  ``sg13g2_IOPadIOVdd``
+46   east   18     ``IOVSS``        ground  3171.265  2883.265  ``sg13g2_IOPadIOVss``
+47   north  1      ``IOVSS``        ground  2824.265  3171.265  ``sg13g2_IOPadIOVss``
+48   north  2      ``IOVDD``        power   2560.265  3171.265  ``sg13g2_IOPadIOVdd``
+49   north  3      ``VSS``          ground  2295.265  3171.265  ``sg13g2_IOPadVss``
+50   north  4      ``VDD``          power   2030.265  3171.265  ``sg13g2_IOPadVdd``
+51   north  5      ``core_clk``     in      1765.265  3171.265  ``sg13g2_IOPadIn``
+52   north  6      ``rst_n``        in      1501.265  3171.265  ``sg13g2_IOPadIn``
+53   north  7      ``IOVSS``        ground  1236.265  3171.265  ``sg13g2_IOPadIOVss``
+54   north  8      ``IOVDD``        power   971.265   3171.265  ``sg13g2_IOPadIOVdd``
+55   north  9      ``VSS``          ground  706.265   3171.265  ``sg13g2_IOPadVss``
+56   north  10     ``VDD``          power   442.265   3171.265  ``sg13g2_IOPadVdd``
+57   west   1      ``IOVSS``        ground  94.265    2883.265  ``sg13g2_IOPadIOVss``
+58   west   2      ``IOVDD``        power   94.265    2736.265  ``sg13g2_IOPadIOVdd``
+59   west   3      ``VSS``          ground  94.265    2589.265  ``sg13g2_IOPadVss``
+60   west   4      ``VDD``          power   94.265    2442.265  ``sg13g2_IOPadVdd``
+61   west   5      ``lane0_frame``  in      94.265    2295.265  ``sg13g2_IOPadIn``
+62   west   6      ``lane0_data``   in      94.265    2148.265  ``sg13g2_IOPadIn``
+63   west   7      ``lane0_clk``    in      94.265    2001.265  ``sg13g2_IOPadIn``
+64   west   8      ``IOVSS``        ground  94.265    1854.265  ``sg13g2_IOPadIOVss``
+65   west   9      ``IOVDD``        power   94.265    1706.265  ``sg13g2_IOPadIOVdd``
+66   west   10     ``VSS``          ground  94.265    1559.265  ``sg13g2_IOPadVss``
+67   west   11     ``VDD``          power   94.265    1412.265  ``sg13g2_IOPadVdd``
+68   west   12     ``lane1_frame``  in      94.265    1265.265  ``sg13g2_IOPadIn``
+69   west   13     ``lane1_data``   in      94.265    1118.265  ``sg13g2_IOPadIn``
+70   west   14     ``lane1_clk``    in      94.265    971.265   ``sg13g2_IOPadIn``
+71   west   15     ``IOVSS``        ground  94.265    824.265   ``sg13g2_IOPadIOVss``
+72   west   16     ``IOVDD``        power   94.265    677.265   ``sg13g2_IOPadIOVdd``
+73   west   17     ``VSS``          ground  94.265    530.265   ``sg13g2_IOPadVss``
+74   west   18     ``VDD``          power   94.265    383.265   ``sg13g2_IOPadVdd``
+===  =====  =====  ===============  ======  ========  ========  =======================  =====
 
 .. Pad table ends
 

@@ -56,7 +56,7 @@ def read_def(path):
                 placed = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
                 if placed and (placed.group(2) in PAD_CELLS or placed.group(2) == BOND_PAD):
                     name = placed.group(1).replace("\\", "")
-                    x, y = int(placed.group(3)) / units, int(placed.group(4)) / units
+                    x, y = int(placed.group(3)), int(placed.group(4))
                     cells[name] = (placed.group(2), x, y)
             elif section == "pins":
                 start = re.match(r"\s*- (\S+) \+ NET \S+(.*)", line)
@@ -68,12 +68,17 @@ def read_def(path):
                     pins[pin]["use"] = use.group(1)
                 place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
                 if place and pin:
-                    pins[pin]["places"].append((int(place.group(1)) / units, int(place.group(2)) / units))
+                    pins[pin]["places"].append((int(place.group(1)), int(place.group(2))))
     if units is None or die is None:
         fail(f"{path} has no UNITS or DIEAREA line")
     if not pins:
         fail(f"{path} has no PINS section")
-    return die, cells, pins
+    return units, die, cells, pins
+
+
+# Convert database units to um
+def um(point, units):
+    return point[0] / units, point[1] / units
 
 
 # Side of a bond pad, from its nearest die edge
@@ -88,7 +93,7 @@ def main():
     parser.add_argument("--doc", help="document whose pad table is replaced")
     args = parser.parse_args()
 
-    die, cells, pins = read_def(args.def_path)
+    units, die, cells, pins = read_def(args.def_path)
     print(f"Pad table: die {die[0]:.2f} x {die[1]:.2f} um, {len(cells)} pad and bond pad cells, {len(pins)} pins")
 
     # Find each signal pin by its bond pad centre
@@ -111,18 +116,21 @@ def main():
         if pad_name not in cells:
             fail(f"bond pad {name} has no pad cell {pad_name}")
         pad_cell = cells[pad_name][0]
-        centre = (x + BOND_HALF_UM, y + BOND_HALF_UM)
+        # Match centres in database units, because a centre such as 94.265 um sums
+        # to a different float from the pin's own place
+        half = round(BOND_HALF_UM * units)
+        centre = (x + half, y + half)
         if pad_cell in SUPPLY_NETS:
             signal = SUPPLY_NETS[pad_cell]
             if centre not in pins.get(signal, {}).get("places", []):
-                print(f"Pad table: supply pad {pad_name} at {centre} has no pin of {signal} in the DEF")
+                print(f"Pad table: supply pad {pad_name} at {um(centre, units)} has no pin of {signal} in the DEF")
                 unpinned.append(centre)
         elif centre in signal_at:
             signal = signal_at.pop(centre)
         else:
-            fail(f"bond pad {name} at {centre} is no signal pin")
+            fail(f"bond pad {name} at {um(centre, units)} is no signal pin")
         direction, drive = PAD_CELLS[pad_cell]
-        pads.append((side_of(*centre, die), centre, signal, direction, pad_cell, drive))
+        pads.append((side_of(*um(centre, units), die), centre, signal, direction, pad_cell, drive))
     if signal_at:
         fail(f"signal pins without a bond pad: {', '.join(sorted(signal_at.values()))}")
 
@@ -139,7 +147,7 @@ def main():
         on_side = sorted((pad for pad in pads if pad[0] == side), key=sort_keys[side])
         for order, (_, centre, signal, direction, pad_cell, drive) in enumerate(on_side, 1):
             rows.append((str(len(rows) + 1), side, str(order), f"``{signal}``", direction,
-                         f"{centre[0]:.2f}", f"{centre[1]:.2f}", f"``{pad_cell}``", drive))
+                         f"{centre[0] / units:.3f}", f"{centre[1] / units:.3f}", f"``{pad_cell}``", drive))
             if centre in unpinned:
                 unpinned_rows.append(f"{len(rows)} ({signal})")
         print(f"Pad table: {side} side holds {len(on_side)} pads")
