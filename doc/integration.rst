@@ -144,39 +144,40 @@ Pins                             Reference                     Window the chip i
 ``scan_out[7:0]``                rising edge of chain's clock  valid 24 ns after a rising edge and held until the next one
 ===============================  ============================  =============================================================
 
-The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. The parasitics and timing views were made again from run 17's final database by the present ``make handoff`` (see `Parasitics`_). Each margin is the worst of the three corners. At every corner the output margins agree with sign-off's slacks (the margins of `Output pads at 10 pF`_) to within 0.035 ns, and those of ``spi_miso`` to within 0.01 ns:
+The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. The views were made from run 18's final database by ``make handoff`` (see `Parasitics`_), and sign-off's slacks are those of its run on the same layout (``--only placement,slack,constrained,power,routing,size``). Each margin is the worst of the three corners, and for the scan outputs the worst of the eight pins. At every corner the margins of ``spi_miso`` agree with sign-off's slacks to within 0.015 ns and those of ``irq`` to within 0.04 ns. The scan outputs agree to within 0.025 ns on hold, but their setup margin is up to 0.16 ns smaller than sign-off's at the slow corner, 0.09 ns at the typical and 0.05 ns at the fast corner. The cause has not been traced. The smaller figure is given in the second table, so it errs on the safe side.
 
 =================  ===============  ==========================  =========================
 Pins               Corner           Setup, pins / sign-off, ns  Hold, pins / sign-off, ns
 =================  ===============  ==========================  =========================
-``spi_miso``       slow_1p08V_125C  11.359 / 11.352             6.030 / 6.029
-``spi_miso``       typ_1p20V_25C    14.222 / 14.22              3.502 / 3.502
-``spi_miso``       fast_1p32V_m40C  15.676 / 15.67              2.317 / 2.317
-``irq``            slow_1p08V_125C  1.729 / 1.762               6.837 / 6.81
-``irq``            typ_1p20V_25C    4.779 / 4.793               4.010 / 4.00
-``irq``            fast_1p32V_m40C  6.313 / 6.320               2.651 / 2.64
-``scan_out[7:0]``  slow_1p08V_125C  8.658 / 8.679               10.197 / 10.179
-``scan_out[7:0]``  typ_1p20V_25C    14.074 / 14.082             6.179 / 6.168
-``scan_out[7:0]``  fast_1p32V_m40C  16.942 / 16.961             4.214 / 4.207
+``spi_miso``       slow_1p08V_125C  12.102 / 12.116             5.291 / 5.283
+``spi_miso``       typ_1p20V_25C    14.683 / 14.691             3.054 / 3.049
+``spi_miso``       fast_1p32V_m40C  15.976 / 15.981             2.023 / 2.020
+``irq``            slow_1p08V_125C  2.166 / 2.204               6.362 / 6.333
+``irq``            typ_1p20V_25C    5.039 / 5.060               3.736 / 3.721
+``irq``            fast_1p32V_m40C  6.491 / 6.504               2.480 / 2.471
+``scan_out[7:0]``  slow_1p08V_125C  7.845 / 8.003               9.869 / 9.846
+``scan_out[7:0]``  typ_1p20V_25C    13.668 / 13.756             6.013 / 6.000
+``scan_out[7:0]``  fast_1p32V_m40C  16.771 / 16.821             4.139 / 4.130
 =================  ===============  ==========================  =========================
 
-Before the hand-off parasitics were made per corner, one extraction served every corner and its vias had a tenth of the kit's resistance, so ``spi_miso`` had 11.625 ns of setup margin at the slow corner, 0.27 ns more than sign-off gives.
+On run 17, before the hand-off parasitics were made per corner, one extraction served every corner and its vias had a tenth of the kit's resistance, so ``spi_miso`` had 11.625 ns of setup margin at the slow corner, 0.27 ns more than sign-off gave.
 
 =================================  ======  ============  ===========  ==========================================
 Interface                          Mode    Setup margin  Hold margin  What it means at the pin
 =================================  ======  ============  ===========  ==========================================
-lane inputs                        func    48.70 ns      18.72 ns     inputs may change from about 1.3 ns after
+lane inputs                        func    48.75 ns      18.89 ns     inputs may change from about 1.1 ns after
                                                                       the rising edge
-SPI inputs                         func    20.45 ns      4.10 ns      inputs may change at the rising edge
-``spi_miso``                       func    11.36 ns      2.32 ns      valid about 7.5 ns after the rising edge
+SPI inputs                         func    20.59 ns      3.93 ns      inputs may change from about 0.1 ns after
+                                                                      the rising edge
+``spi_miso``                       func    12.10 ns      2.02 ns      valid about 7.9 ns after the rising edge
                                                                       at the slow corner, changes no earlier
-                                                                      than about 2.3 ns after it at the fast
+                                                                      than about 2.0 ns after it at the fast
                                                                       corner
-``irq``                            func    1.73 ns       2.65 ns      valid about 8.0 ns after the core clock
+``irq``                            func    2.17 ns       2.48 ns      valid about 7.8 ns after the core clock
                                                                       edge at the slow corner
-``rst_n``                          func    3.45 ns       not timed    asynchronous, hold is not checked
-``scan_in[7:0]``                   shift   20.14 ns      4.22 ns      inputs may change at the rising edge
-``scan_out[7:0]``                  shift   8.66 ns       4.21 ns      valid about 14.2 ns after the rising edge
+``rst_n``                          func    3.57 ns       not timed    asynchronous, hold is not checked
+``scan_in[7:0]``                   shift   19.87 ns      4.20 ns      inputs may change at the rising edge
+``scan_out[7:0]``                  shift   7.85 ns       4.14 ns      valid about 16.2 ns after the rising edge
                                                                       at the slow corner
 =================================  ======  ============  ===========  ==========================================
 
@@ -296,7 +297,7 @@ The tester must hold the following:
 * ``rst_n`` high throughout, in shift and in capture.
 * The lane data and frame pins, ``spi_mosi`` and ``spi_cs_n`` steady while shifting, because the shift constraints do not time them.
 * ``spi_cs_n`` low during capture, or the SPI frame logic is cleared.
-* ``scan_en`` steady while any clock runs. Both modes hold it constant, so sign-off does not time it. ``make pin-timing`` times it alone and finds it at the last scan flop 8.8 ns after the pin at the slow corner. Change it only while the clocks are stopped, and leave at least one 40 ns period before the next edge.
+* ``scan_en`` steady while any clock runs. Both modes hold it constant, so sign-off does not time it. ``make pin-timing`` times it alone and finds it at the last scan flop 10.5 ns after the pin at the slow corner. Change it only while the clocks are stopped, and leave at least one 40 ns period before the next edge.
 
 To capture, hold ``scan_en`` low and pulse one clock at a time, because the paths between clock domains are bounded only for delay and are not timed as synchronous paths. The scan shift simulation (``make scan-shift``) checks the shift through all eight chains on the final netlist. Capture and fault coverage are not checked.
 
