@@ -275,22 +275,22 @@ While a lane is out of the lockstep the others no longer wait for it, so their s
 Scan
 ----
 
-Every flop is a mux-D scan flop, and the flops of each clock form their own chains, so no chain crosses a clock domain. The chains were stitched by location after global placement, and the lengths below are those that the stitching step printed for run 17. The core chains hold the 89 spare flops (`Spare cells`_). The ten SRAMs are on no chain.
+Every flop is a mux-D scan flop, and the flops of each clock form their own chains, so no chain crosses a clock domain. The chains were stitched by location after global placement, and the lengths below are those that the stitching step printed for run 18. The three core chains hold 78 spare flops and each lane chain holds its pocket's one (`Spare cells`_). The ten SRAMs are on no chain.
 
 =====  ===============  ===============  ================  ========================  =====================
 Chain  Clock            Scan input pin   Scan output pin   Flops                     Shift at 40 ns
 =====  ===============  ===============  ================  ========================  =====================
-0      ``core_clk``     ``scan_in[0]``   ``scan_out[0]``   4,340                     173.6 us
-1      ``core_clk``     ``scan_in[1]``   ``scan_out[1]``   4,340                     173.6 us
-2      ``core_clk``     ``scan_in[2]``   ``scan_out[2]``   4,338                     173.5 us
-3      ``lane0_clk``    ``scan_in[3]``   ``scan_out[3]``   886                       35.4 us
-4      ``lane1_clk``    ``scan_in[4]``   ``scan_out[4]``   886                       35.4 us
-5      ``lane2_clk``    ``scan_in[5]``   ``scan_out[5]``   886                       35.4 us
-6      ``lane3_clk``    ``scan_in[6]``   ``scan_out[6]``   886                       35.4 us
+0      ``core_clk``     ``scan_in[0]``   ``scan_out[0]``   3,487                     139.5 us
+1      ``core_clk``     ``scan_in[1]``   ``scan_out[1]``   3,487                     139.5 us
+2      ``core_clk``     ``scan_in[2]``   ``scan_out[2]``   3,487                     139.5 us
+3      ``lane0_clk``    ``scan_in[3]``   ``scan_out[3]``   857                       34.3 us
+4      ``lane1_clk``    ``scan_in[4]``   ``scan_out[4]``   857                       34.3 us
+5      ``lane2_clk``    ``scan_in[5]``   ``scan_out[5]``   857                       34.3 us
+6      ``lane3_clk``    ``scan_in[6]``   ``scan_out[6]``   857                       34.3 us
 7      ``spi_clk``      ``scan_in[7]``   ``scan_out[7]``   83                        3.3 us
 =====  ===============  ===============  ================  ========================  =====================
 
-To shift, hold ``scan_en`` high and run all six clocks at up to 25 MHz, each with a 40 ns period. Drive ``scan_in`` between 4 ns and 16 ns after the rising edge of the chain's clock, and sample ``scan_out`` from 24 ns after a rising edge until the next one, which leaves the tester 16 ns of setup. Every clock gate is open while ``scan_en`` is high, and the SPI frame clear is blocked. A full load or unload takes 4,340 cycles, 173.6 us.
+To shift, hold ``scan_en`` high and run all six clocks at up to 25 MHz, each with a 40 ns period. Drive ``scan_in`` between 4 ns and 16 ns after the rising edge of the chain's clock, and sample ``scan_out`` from 24 ns after a rising edge until the next one, which leaves the tester 16 ns of setup. Every clock gate is open while ``scan_en`` is high, and the SPI frame clear is blocked. A full load or unload takes 3,487 cycles, 139.5 us.
 
 The tester must hold the following:
 
@@ -304,25 +304,30 @@ To capture, hold ``scan_en`` low and pulse one clock at a time, because the path
 Spare cells
 -----------
 
-The die holds 979 spare cells for a change in the metal layers alone, in 89 groups of eleven cells in one row each. A group has a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The instances are named ``spare_G_N_CELL``, with ``G`` the group and ``N`` the cell's place in the row, and the reports of the global placement stage list the groups by region and cell.
+The die holds 902 spare cells for a change in the metal layers alone, in 82 groups of eleven cells in one row each. A group has a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The count is 1 % of the 90,643 logic cells at global placement in run 18. The instances are named ``spare_G_N_CELL``, with ``G`` the group and ``N`` the cell's place in the row, and the reports of the global placement stage list the groups by region and cell.
 
-==================  ======  =====
-Region              Groups  Cells
-==================  ======  =====
-whole core, grid    53      583
-detector            9       99
-demodulator         9       99
-sequencer           9       99
-register file       9       99
-==================  ======  =====
+============  ======  ===  =====  ====  =====  ====  ========  ====  =====
+Region        Groups  INV  NAND2  NOR2  AOI21  MUX2  Tie pair  Flop  Cells
+============  ======  ===  =====  ====  =====  ====  ========  ====  =====
+Whole core    46      92   92     92    46     46    46        46    506
+Detector      8       16   16     16    8      8     8         8     88
+Demodulator   8       16   16     16    8      8     8         8     88
+Sequencer     8       16   16     16    8      8     8         8     88
+Registers     8       16   16     16    8      8     8         8     88
+Lane 0        1       2    2      2     1      1     1         1     11
+Lane 1        1       2    2      2     1      1     1         1     11
+Lane 2        1       2    2      2     1      1     1         1     11
+Lane 3        1       2    2      2     1      1     1         1     11
+Total         82      164  164    164   82     82    82        82    902
+============  ======  ===  =====  ====  =====  ====  ========  ====  =====
 
-The map below (``make spare-map``, ``scripts/spare_map.py``, from the final DEF of run 17) shows each group as a square over the die, with the macros in grey: the grid's groups in red, the detector's in blue, the demodulator's in green, the sequencer's in purple and the register file's in orange. The lane pockets in the corners hold none, because they are fenced for the lane logic, and the legalizer moved the grid's corner groups to the pockets' edges.
+The map below (``make spare-map``, ``scripts/spare_map.py``, from the final DEF of run 18) shows each group as a square over the die, with the core and the lane pockets outlined and the macros in grey: the grid's groups in red, the detector's in blue, the demodulator's in green, the sequencer's in purple, the register file's in orange and the lane pockets' in brown. Each pocket holds its one group near its centre. The grid keeps out of the pockets, which are fenced for the lane logic.
 
 .. image:: ../runs/spare_cells.png
    :width: 400
    :alt: Spare cell groups over the core
 
-Every gate input is tied to its group's low tie, and every gate output is open. The gates and ties are ``dont_touch``, so repair has left them as placed. Each spare flop has its data input tied low, its reset input tied high and its scan enable on ``scan_en``. It is clocked by ``core_clk`` from a leaf of the core clock tree and sits in one of the three ``core_clk`` scan chains, so a flop taken into a fix keeps its clock and stays testable. To use a spare, disconnect the pins you need from the tie net, connect them and the output to the fix's nets, and route only the changed nets again. Note that a group's low tie also holds the flop's data input, and its high tie the flop's reset.
+Every gate input is tied to its group's low tie, and every gate output is open. The gates and ties are ``dont_touch``, so repair has left them as placed. Each spare flop has its data input tied low, its reset input tied high and its scan enable on ``scan_en``. A flop in a lane pocket is clocked by that lane's clock and sits in the lane's scan chain, and every other spare flop is clocked by ``core_clk`` and sits in one of the three ``core_clk`` chains. Each is driven from a leaf of its clock's tree, so a flop taken into a fix keeps its clock and stays testable. A fix in a lane receiver that needs a register must take the pocket's flop, because no other spare flop runs on the lane clock. To use a spare, disconnect the pins you need from the tie net, connect them and the output to the fix's nets, and route only the changed nets again. Note that a group's low tie also holds the flop's data input, and its high tie the flop's reset.
 
 Figures of the final run
 ------------------------
