@@ -445,11 +445,11 @@ open-tool maximum           4,169 pF             6.37 MOhm
 
 The figures are the sums over the 106,596 extracted nets. The calibrated file gives about 0.16 fF/um over the 8.95 m of routed wire, close to the platform's own per-layer wire model, while the open-tool nominal gives 2.56 times as much. Taking the open-tool minimum and maximum for the fast and slow corners would give the fast corner 2.3 times the typical corner's wire load, so the hand-off extracts with the calibrated file alone and takes only the spread of the open-tool set from it. The slow corner's SPEF is that extraction with its capacitance unit at 1.12 pF, the typical corner's at 1 pF and the fast corner's at 0.88 pF, so every ground and coupling capacitance scales and the resistance does not, which is also how sign-off makes its corners. The manifest says so. Note that the rules have no temperature coefficient, so the wire resistance is the same at -40 C and at 125 C.
 
-The extraction takes each via's resistance from the cut layers of the database, where the flow's layer estimates leave a tenth of the technology LEF's value (2 ohm a cut on Via1 to Via4 instead of 20). ``flow/handoff_parasitics.tcl`` therefore sets every cut layer to its LEF resistance before it extracts. On run 17 the resistance of each net then agrees with sign-off's to within 1 %, where it was a median 5.8 times lower, and the total capacitance over all nets is 1,405.7 pF against sign-off's 1,362.4 pF at the typical corner.
+The extraction takes each via's resistance from the cut layers of the database, where the flow's layer estimates leave a tenth of the technology LEF's value (2 ohm a cut on Via1 to Via4 instead of 20). ``flow/handoff_parasitics.tcl`` therefore sets every cut layer to its LEF resistance before it extracts. On run 17 the resistance of each net then agreed with sign-off's to within 1 %, where it had been a median 5.8 times lower. On run 18 the total capacitance over all nets is 1,283.9 pF against sign-off's 1,245.7 pF at the typical corner.
 
-The hand-off extracts the final database again in a session of its own (``flow/handoff_parasitics.tcl``) and does not copy the final stage's ``final.spef``. With the timing libraries loaded, as they are in the final stage, the extractor gives each of the 36 nets from a pad cell to its bond pad 1.62 pF, inputs and outputs alike. Those nets have no wire, because each pad cell's ``pad`` pin, a 70 by 3 um strip on Metal2 to TopMetal2, abuts its bond pad, and their other shapes are the bond pad's 70 um square and the port on it. The same database extracted without the libraries gives each of them 0.02 pF and every other net exactly the capacitance of ``final.spef``. On run 17 the sum over all nets falls from 1,464.0 to 1,406.6 pF, and the pin capacitance of ``spi_miso`` in the slow timing view from 1.62 to 0.02 pF. Each timing view reads its own corner's SPEF.
+The hand-off extracts the final database again in a session of its own (``flow/handoff_parasitics.tcl``) and does not copy the final stage's ``final.spef``. With the timing libraries loaded, as they are in the final stage, the extractor gives each of the 36 nets from a pad cell to its bond pad 1.62 pF, inputs and outputs alike. Those nets have no wire, because each pad cell's ``pad`` pin, a 70 by 3 um strip on Metal2 to TopMetal2, abuts its bond pad, and their other shapes are the bond pad's 70 um square and the port on it. The same database extracted without the libraries gives each of them 0.02 pF and every other net exactly the capacitance of ``final.spef``. On run 18 the sum over all nets falls from 1,341.4 to 1,283.9 pF, the net of ``spi_miso`` from 1.620 to 0.023 pF, and the pin capacitance of ``spi_miso`` in the slow timing view is 0.026 pF. Each timing view reads its own corner's SPEF.
 
-``make handoff`` checks each corner's SPEF with ``scripts/check_pad_parasitics.py``, which finds the signal nets of the final DEF that reach a bond pad and fails when one of them has no parasitics or more than 0.1 pF, about the capacitance of a 70 um square of Metal2 over the substrate. It passes on the three hand-off SPEFs of run 17 (0.026 pF at most, at the slow corner) and fails on that run's ``final.spef``, with 36 nets at 1.62 pF.
+``make handoff`` checks each corner's SPEF with ``scripts/check_pad_parasitics.py``, which finds the signal nets of the final DEF that reach a bond pad and fails when one of them has no parasitics or more than 0.1 pF, about the capacitance of a 70 um square of Metal2 over the substrate. It passes on the three hand-off SPEFs of run 18 (0.026 pF at most, ``spi_mosi`` at the slow corner). On run 17 it failed on that run's ``final.spef``, with 36 nets at 1.62 pF.
 
 Hand-off check
 ~~~~~~~~~~~~~~
