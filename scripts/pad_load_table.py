@@ -257,6 +257,31 @@ def signoff_margins(signoff, mode, corner, ports):
     return margins
 
 
+# Digest of the DEF that a sign-off run given the layout folder read, or None.
+# Such a run lists no final.def among its inputs, so take its export log's
+# path, and accept the file only if it predates the run and still matches the
+# checksum that the final stage logged.
+def read_by_path(signoff, def_path, digest):
+    export_log, marker = signoff / "layout" / "export.log", signoff / ".signoff"
+    final_log = def_path.parent / "9_final.log"
+    for path in (export_log, marker, final_log):
+        if not path.is_file():
+            fail(f"{signoff} lists no final.def and {path} is missing")
+    read = re.findall(r"Reading DEF file: (\S+)", export_log.read_text())
+    if len(read) != 1 or Path(read[0]).resolve() != def_path.resolve():
+        print(f"Pad load: the sign-off run read {', '.join(read) or 'no DEF'}", flush=True)
+        return None
+    if def_path.stat().st_mtime >= marker.stat().st_mtime:
+        print(f"Pad load: {def_path} changed after the sign-off run started", flush=True)
+        return None
+    logged = re.findall(r"wrote \S*final\.def sha256=([0-9a-f]{64})", final_log.read_text())
+    if logged[-1:] != [digest]:
+        print(f"Pad load: {def_path} does not match the checksum in {final_log}", flush=True)
+        return None
+    print(f"Pad load: the sign-off run read {def_path} by path before it changed", flush=True)
+    return digest
+
+
 def format_table(header, rows):
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -297,6 +322,8 @@ def main():
         fail(f"missing {report}")
     judged = [digest for name, digest in json.loads(report.read_text()).get("inputs", {}).items() if name.endswith("/final.def")]
     layout = hashlib.sha256((build / "flow" / "final.def").read_bytes()).hexdigest()
+    if not judged:
+        judged = [read_by_path(signoff, build / "flow" / "final.def", layout)]
     if judged != [layout]:
         fail(f"{report} judged another final.def than {build / 'flow' / 'final.def'}")
     print(f"Pad load: the sign-off run judged this final.def ({layout[:12]})", flush=True)
