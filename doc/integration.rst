@@ -101,12 +101,12 @@ Supplies
 ====================  ===========  =======  ================  =========================================================
 Supply                Pads         Nominal  Range timed       Load in the final run
 ====================  ===========  =======  ================  =========================================================
-``VDD``, ``VSS``      10 and 10    1.20 V   1.08 V to 1.32 V  48.4 mW at the typical corner, about 40 mA, in the bench's
-                                                              power case (release 1.0.1, eleventh whole sign-off run)
+``VDD``, ``VSS``      10 and 10    1.20 V   1.08 V to 1.32 V  41.7 mW at the typical corner, about 35 mA, in the bench's
+                                                              power case (run 18, release 1.1, sign-off power check)
 ``IOVDD``, ``IOVSS``  9 and 9      3.3 V    3.0 V to 3.6 V    set by the board loads
 ====================  ===========  =======  ================  =========================================================
 
-The power figure comes from the sign-off power check, which takes the activity of the bench's power case (decoding on all four channels) and the typical Liberty. The SRAM Liberty puts no power on the array supply, so the figure leaves that part out. The static IR drop in the same run is 0.55 % on ``VDD`` and 0.36 % on ``VSS``, against 3 % allowed.
+The power figure comes from the sign-off power check, which takes the activity of the bench's power case (decoding on all four channels) and the typical Liberty. The SRAM Liberty puts no power on the array supply, so the figure leaves that part out. The activity comes from a run without cell delays, so glitch power is left out as well. The static IR drop has not yet been checked on run 18. On release 1.0.1 (run 17, eleventh whole sign-off run) it was 0.55 % on ``VDD`` and 0.36 % on ``VSS``, against 3 % allowed.
 
 Clocks
 ------
