@@ -375,7 +375,7 @@ routing, top layer     A fault of the check (``tool:``): it counts the 36 signal
 
 Every other check of the whole run passes: the bench, the gate-level runs on both netlists from all four start states, coverage, mutants and the goals among them. The bench's five runs take about 60 to 90 s, over the 40 s that the sign-off command asks of a bench and reports as a note. Seven of the 50 mutants of the eleventh whole run survive the top-level bench, and the unit benches catch six of them, with an argument that the seventh changes no output (Mutant survivors of release 1.0: run 15).
 
-Of the hand-off's findings on release 1.0, the two supply pads without a pin of their own have their pins in release 1.0.1, and the output pads at 10 pF are explained in `Output pads at 10 pF`_. ``make pin-timing`` still times the outputs without the board load, so its output setup margins are too large.
+Of the hand-off's findings on release 1.0, the two supply pads without a pin of their own have their pins in release 1.0.1, and the output pads at 10 pF are explained in `Output pads at 10 pF`_. ``make pin-timing`` now times the outputs at the board load on per-corner parasitics, and in release 1.1 its ``spi_miso`` margin agrees with sign-off's within 0.014 ns (Pin margins).
 
 The receiver itself has the following known weaknesses, found in the bit-true model's traces and the bench:
 
