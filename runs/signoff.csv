@@ -1,6 +1,8 @@
 name,figure,value
-heligoland,bench_pass_cycles,4664
-heligoland,bench_slot_passes,1234
+heligoland,bench_pass_cycles,4660
+heligoland,bench_power_from_ns,2.8314e+07
+heligoland,bench_power_to_ns,5.32e+07
+heligoland,bench_slot_passes,1241
 heligoland,bench_workload_end_ns,5.38245e+07
 heligoland,cell_area_um2,1.69576e+06
 heligoland,core_area_um2,6.76333e+06
