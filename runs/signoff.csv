@@ -7,7 +7,7 @@ heligoland,bench_workload_end_ns,5.38245e+07
 heligoland,cell_area_um2,1.69576e+06
 heligoland,core_area_um2,6.76333e+06
 heligoland,die_area_um2,1.06662e+07
-heligoland,excepted_endpoints,989
+heligoland,excepted_endpoints,985
 heligoland,exceptions,25
 heligoland,hold_slack_ns,0.07875
 heligoland,max_delays_ns,5
