@@ -259,6 +259,13 @@ Mutants that the top-level bench misses
 
 Sign-off's mutant check runs only the top-level bench. Where a mutant survives it, the unit's own bench gets a check that catches it, and ``tests/mutants/`` holds the mutant as a patch of the RTL with the unit test that must fail on it. ``make mutant-tests`` runs each listed test once on an unchanged copy of the tree, where it must pass, and once on a copy with each mutant planted, where it must fail, and CI runs it. It covers mutants 23, 25, 27, 28, 30, 104, 105 and 106 of the release 1.0 draws, and mutant 4 has an argument that it changes no output instead. The tests, the failing lines and that argument are in the run record (Mutant survivors of release 1.0: run 15). Mutant 23 leaves row 5 of the recent-message table with the CRC that the simulator gave it at the start. The sequencer case ``duplicates`` catches it whatever that value is, because its two duplicates have different CRCs, and it failed with the row preloaded to either CRC (design review, row R6).
 
+In release 1.1 the check draws survivors 4, 26 and 30 over all modules and 104, 105 and 109 in control logic, and catches 27 of 30 and 17 of 20. Each survivor has its patch and unit test in ``tests/mutants/``, 30 (the frame decoder's ``ones`` left out of reset and clear) with a new one. The bench run of the case ``recent`` catches mutant 23 at the top level, since no start value of row 5 can match both of its repeats.
+
+Proofs of the area changes
+--------------------------
+
+Release 1.1 removed registers and logic whose values the rest of the design never needs. Where a change rests on a value that cannot occur, a proof stands beside it in ``tests/formal/``, and ``make formal`` runs them all (about 2 minutes, in CI). ``detector_peaks`` proves that two peaks never come in back-to-back cycles, and ``chan_block_gap`` that the channelizer leaves the resampler at least three cycles before a block's first word. ``run_canceller.sh`` proves the canceller equal at every port to release 1.0.1's, taken from commit 3507983. Each was seen to fail on a wrong property or a planted fault. The other changes keep every register's next state, and the unit benches, the bench, sign-off's equivalence checks and the exhaustive check of the demodulator's projections cover them.
+
 What is not checked
 -------------------
 
