@@ -332,34 +332,34 @@ Every gate input is tied to its group's low tie, and every gate output is open. 
 Figures of the final run
 ------------------------
 
-The figures below are those of release 1.0.1 as the README reports them: run 17's layout, built from a clean checkout of commit 3507983 and judged by the eleventh whole sign-off run, with the project's own checks on the same build. Release 1.0's figures are given beside them. The design is not signed off, because of the open item in the next section.
+The figures below are those of release 1.1 as the README reports them: run 18's layout, built from a clean checkout of commit 3457cca and judged by the twelfth whole sign-off run, with the project's own checks on the same build. Release 1.0.1's figures are given beside them. The design is not signed off, because of the open items in the next section, and lane 1's clock skew of 0.626 ns is over the 0.5 ns of the statement of work.
 
 ======================================  ======================================  ======================================  ========================================
-Figure                                  Release 1.0.1 (run 17)                  Release 1.0 (run 15)                    Source
+Figure                                  Release 1.1 (run 18)                    Release 1.0.1 (run 17)                  Source
 ======================================  ======================================  ======================================  ========================================
-setup slack, every mode and corner      +0.568 ns                               +0.584 ns                               whole sign-off run, ``slack``
-hold slack, slow and fast corners       +0.069 ns (fast corner)                 +0.046 ns (fast corner)                 whole sign-off run, ``slack``
-power, power case at 100 MHz            48.4 mW, typical corner                 47.8 mW, typical corner                 whole sign-off run, ``power``
-static IR drop                          0.55 % ``VDD``, 0.36 % ``VSS``          0.54 % ``VDD``, 0.51 % ``VSS``          whole sign-off run, ``ir``
-core clock skew, insertion              0.337 ns, 2.139 ns (slow)               0.294 ns, 2.119 ns (slow)               ``make clock-report``
-lane clock skew, insertion              0.255 to 0.423 ns, at most 1.921 ns     0.274 to 0.370 ns, at most 1.888 ns     ``make clock-report``
-Gray bits into the core                 at most 0.37 ns, spread at most 0.03    at most 0.37 ns, spread at most 0.03    ``make gray-routed``
+setup slack, every mode and corner      +0.548 ns                               +0.568 ns                               whole sign-off run, ``slack``
+hold slack, slow and fast corners       +0.079 ns (fast corner)                 +0.069 ns (fast corner)                 whole sign-off run, ``slack``
+power, power case at 100 MHz            41.7 mW, typical corner                 48.4 mW, typical corner                 whole sign-off run, ``power``
+static IR drop                          0.47 % ``VDD``, 0.37 % ``VSS``          0.55 % ``VDD``, 0.36 % ``VSS``          whole sign-off run, ``ir``
+core clock skew, insertion              0.265 ns, 2.036 ns (slow)               0.337 ns, 2.139 ns (slow)               ``make clock-report``
+lane clock skew, insertion              0.190 to 0.626 ns, at most 1.889 ns     0.255 to 0.423 ns, at most 1.921 ns     ``make clock-report``
+Gray bits into the core                 at most 0.56 ns, spread at most 0.18    at most 0.37 ns, spread at most 0.03    ``make gray-routed``
                                         ns                                      ns
-utilization, routed                     57.5 %                                  57.2 %                                  whole sign-off run, ``placement``
-spare cells                             979 in 89 groups                        none                                    global placement stage
-DRC, LVS                                clean (extra rule decks not run)        clean (extra rule decks not run)        whole sign-off run
+utilization, routed                     58.4 %                                  57.5 %                                  whole sign-off run, ``placement``
+spare cells                             902 in 82 groups                        979 in 89 groups                        global placement stage
+DRC, LVS                                clean (extra rule decks run apart)      clean (extra rule decks not run)        whole sign-off run
 ======================================  ======================================  ======================================  ========================================
 
-Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views of run 17 and times each mode at each corner on their parasitics. The figures are the same with ``final.spef`` and with the hand-off's own extraction, since the two differ only on the pad nets:
+Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views of run 18 and times each mode at each corner on the hand-off's own parasitics of that corner:
 
 ================  ===================  ===================  ===================
 Mode              Slow, setup / hold   Typical              Fast
 ================  ===================  ===================  ===================
-``func``          0.758 / 0.187 ns     2.881 / 0.115 ns     3.632 / 0.073 ns
-``shift``         1.515 / 0.311 ns     2.868 / 0.179 ns     3.623 / 0.101 ns
+``func``          0.527 / 0.456 ns     3.333 / 0.240 ns     3.986 / 0.112 ns
+``shift``         2.133 / 0.292 ns     3.323 / 0.162 ns     3.979 / 0.081 ns
 ================  ===================  ===================  ===================
 
-The ECO stage's own reports give 0.686 ns of setup at the slow corner and 0.101 ns of hold. All of these give more margin than sign-off's +0.568 ns of setup and +0.069 ns of hold, which the sign-off command finds in its own timing session. Take sign-off's figures as the design's margins.
+The hand-off check gives less setup margin at the slow corner than sign-off's +0.548 ns, because it reads the final stage's database with its own extraction, and more hold margin than sign-off's +0.079 ns. The ECO stage's own reports give 0.648 ns of setup and 0.101 ns of hold. Take sign-off's figures as the design's margins.
 
 Open items and known weaknesses
 -------------------------------
@@ -371,9 +371,13 @@ Item                   State
 =====================  ===============================================================================================
 routing, top layer     A fault of the check (``tool:``): it counts the 36 signal bond pads on TopMetal2 as nets above
                        Metal5, and ``make signal-layers`` checks the signal wiring in its place.
+goals, die area        10,666,234 um2 against release 1.1's target of 10,500,000 um2, missed after three attempts.
+logic area             1,524,349 um2 of cells, 11.5 % below release 1.0.1 against the 20 % asked.
+clock report           ``lane1_clk`` skew 0.626 ns at the slow corner against 0.5 ns. The timing of every lane 1 path
+                       passes in sign-off, since the lane period is 104 ns.
 =====================  ===============================================================================================
 
-Every other check of the whole run passes: the bench, the gate-level runs on both netlists from all four start states, coverage, mutants and the goals among them. The bench's five runs take about 60 to 90 s, over the 40 s that the sign-off command asks of a bench and reports as a note. Seven of the 50 mutants of the eleventh whole run survive the top-level bench, and the unit benches catch six of them, with an argument that the seventh changes no output (Mutant survivors of release 1.0: run 15).
+Every other check of the whole run passes: the bench, the gate-level runs on both netlists from all four start states, coverage, mutants and the locked goals among them. The bench's six runs take about 110 s, over the 40 s that the sign-off command asks of a bench and reports as a note. Three of the 30 mutants drawn over all modules and three of the 20 in control logic survive the top-level bench, and the unit benches catch five of them, with an argument that the sixth changes no output (Verification, Mutants that the top-level bench misses).
 
 Of the hand-off's findings on release 1.0, the two supply pads without a pin of their own have their pins in release 1.0.1, and the output pads at 10 pF are explained in `Output pads at 10 pF`_. ``make pin-timing`` now times the outputs at the board load on per-corner parasitics, and in release 1.1 its ``spi_miso`` margin agrees with sign-off's within 0.014 ns (Pin margins).
 
