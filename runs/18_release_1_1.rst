@@ -80,7 +80,7 @@ Rows R4 to R8 of the design review were closed on run 17's build, before the are
 Twelfth whole run
 -----------------
 
-``make THREADS=8 signoff`` ran from a clean checkout of commit 3457cca with an empty build folder, with sign-off 1.6d, from 01:24 to 03:04. A trial build of the same commit, whose final DEF and netlist were byte for byte the same, ran the record run and the drc run with the extra rules beside it, so the machine was shared. The sign-off command's verdict::
+``make THREADS=8 signoff`` ran from a clean checkout of commit 3457cca with an empty build folder, with sign-off 1.6d, from 01:24 to 03:04. A trial build of the same layout (commit d9999cc, which differs from 3457cca only in tests, the bench's case list and documents), whose final DEF and netlist were byte for byte the same, ran the record run and the drc run with the extra rules beside it, so the machine was shared. The sign-off command's verdict::
 
    PASS  design, size, structure, equiv, placement, crossings, parasitics, antenna, corners, grid
    PASS  bench        14 of 14 items passed (the runs took 110 s in all)
@@ -143,4 +143,4 @@ Release run
 Extra rule decks
 ----------------
 
-``make drc-extra`` runs sign-off's drc with the kit's extra rule decks on a copy of the configuration. A first run on a trial layout with the new ring (run 18's ring, release 1.0.1's netlist) found 18,990,732 fill markers and none in the other decks that ended, and its process was stopped by the machine's memory limit while it read that report. On run 18's layout (the trial build of commit d9999cc, whose final DEF, netlist and GDS were byte for byte those of the release build), from 01:35 beside the whole run: the front-end, back-end, well and density decks and the extra decks 1 to 5, the fill rules among them, found no marker. The pad deck (extra 0, with Pad.d, Pad.dR and Pad.d1R and the seal-ring rules) was stopped by the memory limit at 01:51, so the run ended in ``ERROR drc 2 of 3 items passed``. That deck was started again alone at 03:08 with the command line that the run wrote (``extra0.log.cmd``); on the trial layout it had run for 1 h 45 min and found no marker.
+``make drc-extra`` runs sign-off's drc with the kit's extra rule decks on a copy of the configuration. A first run on a trial layout with the new ring (run 18's ring, release 1.0.1's netlist) found 18,990,732 fill markers and none in the other decks that ended, and its process was stopped by the machine's memory limit while it read that report. On run 18's layout (the trial build of commit d9999cc, whose final DEF and netlist were byte for byte those of the release build, and whose GDS holds the same 350 cells and the same 1,759,110 placements and 971,593 shapes at the top, compared sorted, with only its timestamps and the order of its records different), from 01:35 beside the whole run: the front-end, back-end, well and density decks and the extra decks 1 to 5, the fill rules among them, found no marker. The pad deck (extra 0, with Pad.d, Pad.dR and Pad.d1R and the seal-ring rules) was stopped by the memory limit at 01:51, so the run ended in ``ERROR drc 2 of 3 items passed``. That deck was started again alone at 03:08 with the command line that the run wrote (``extra0.log.cmd``); on the trial layout it had run for 1 h 45 min and found no marker.
