@@ -31,6 +31,8 @@ weight adder, shared rounding
 
 Four changes were held back. The history's shared read register per slot pair (10,900 um2) loaded 42 read-data pins of the macros past their 64 fF limit in a trial layout and was the closest setup path. The register file's writes from the SPI request and its gated control registers (6,100 um2) made the mutant check draw ``run`` stuck at 1, which no run of the locked bench reaches, and the check caught 25 of its 30 mutants against 26. The sequencer's failure-table match (2,100 um2) brought two new survivors into the control draw, which left it at exactly its bar. The SPI port's shift register as write data (2,200 um2) added a timing assumption on the gap between frames and a survivor that no frame of 48 bits can reach.
 
+Each unit's change ran ``signoff run --only design,bench,coverage,mutants`` in a folder of its own before it was merged, and the merged RTL ran it three more times. With every change in, the check caught 25 of its 30 mutants (``run``, the new sequencer match and the detector's second candidate among the survivors), which is under the bar of 26. The register file's and the sequencer's changes were held back, and a new bench run of the locked bench on a case written by the model's generator (``+test=workload +case=recent``: on each channel a burst and a stronger one 860 samples later, so that the recent-message table must hold back two repeats with different CRCs) catches mutant 23 whatever row 5 starts from and the detector's ``term_sign_im`` mutant. The generator writes the six locked folders and the new one byte for byte. The whole run then caught 27 of 30 and 17 of 20.
+
 A second round on the demodulator, detector, sequencer and channelizer gave changes of 1 to 3k um2 that the flat synthesis does not resolve: the same netlist moves by 2 to 3k um2 with any edit, and two of them came out larger in the flat synthesis. None was kept. Synthesis settings read from the report were tried on release 1.0.1's RTL: keeping no register that synthesis may drop saved 0.8 %, ``-goal area`` 0.1 % and the high effort 0.6 %, each below what the sign-off checks of kept registers are worth, so the settings stay.
 
 The three attempts leave the cells 11.5 % below release 1.0.1, against the 20 % asked. The storage of the lane buffers and the message FIFO, 0.33 mm2, is 22 % of what remains: the FIFO's depth is seen through ``MSG_LEVEL``, and a 24-word lane buffer would save about 55,000 um2 but needs a proof that no legal input holds more than about 20 words and a Gray pointer over 48 states.
