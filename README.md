@@ -130,7 +130,7 @@ Release 1.1 is commit 3457cca: the receiver of release 1.0.1 with 11.5 % less ce
 | `signoff run signoff/heligoland.toml --release` on the same build | still running when this was written |
 | `signoff run ... --record --only placement,slack,constrained,power,routing,size`, then `bench` and `exceptions`, on the same layout | the figures written into `runs/signoff.csv` (commits af1822f, 23916d0, f5edf45) |
 | `make handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, hand-off check PASS (views made at commit 2b49dff) |
-| CI, `.ci/run` in a clean clone of commit af1822f | passed in about 39 minutes on a shared machine, with the mutant unit tests and the proofs |
+| CI, `.ci/run` in clean clones of commits af1822f and f36e701 (bare environment, empty `HOME`, 3 or 4 threads beside the release runs) | passed both times, in 39 and 47 minutes, with the mutant unit tests and the proofs |
 
 Area, from the flow's flat synthesis with every flop counted as its scan twin (`make area-report`; the flat netlist gives each gate to the units whose registers it feeds), the outline, and the figures of the two releases:
 
@@ -203,7 +203,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses, and the formal proofs behind the area changes. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit 8421e65, in a clean clone with a bare environment and an empty `HOME`, passed in 949 s, with the release run's last check on the machine for part of it.
+It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses, and the formal proofs behind the area changes. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit f36e701, in a clean clone with a bare environment and an empty `HOME`, passed in 47 minutes with 3 threads for each half, beside a release run on the same machine; with the machine to itself it ran in about 16 minutes at release 1.0.1.
 
 | Command | What it does |
 |---|---|
