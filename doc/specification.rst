@@ -201,7 +201,7 @@ The core ring lies 4.5 um off the core, two rings of 5 um at 2 um spacing on Top
 
 The margin is rounded up to the core step because it places the core's origin. The routing tracks start at the die origin and the macros are snapped to whole sites and rows counted from it, while the rows start at the core edge. The 6.875 um gained by the rounding lies between the core ring and the I/O cells, which keeps the pad rows as long as possible. The I/O cells and bond pads need only the 0.005 um manufacturing grid. The west and east rows hold 18 pads each and the north row 10, all well inside their 32 sites.
 
-Note that the bond pad's opening lies 2.135 + 6 = 8.135 um from the active ring at the outer edge of the I/O cell, under the 11.2 um that the rules recommend (Pad.d1R), because the kit's bond pad abuts the kit's I/O cell. The pad spacing rules (Pad.d, Pad.dR and Pad.d1R) belong to the kit's extra rules, which sign-off does not run, so the margin meets them by construction and they are not checked on the layout.
+Note that the bond pad's opening lies 2.135 + 6 = 8.135 um from the active ring at the outer edge of the I/O cell, under the 11.2 um that the rules recommend (Pad.d1R), because the kit's bond pad abuts the kit's I/O cell. The pad spacing rules (Pad.d, Pad.dR and Pad.d1R) belong to the kit's extra rules, which whole sign-off runs leave out. ``make drc-extra`` ran them on run 18's layout, and they found no marker, Pad.d1R included, although the sum above falls short of it. Why the deck does not flag that active ring was not traced.
 
 Macro cross
 ~~~~~~~~~~~

@@ -145,4 +145,9 @@ Release run
 Extra rule decks
 ----------------
 
-``make drc-extra`` runs sign-off's drc with the kit's extra rule decks on a copy of the configuration. A first run on a trial layout with the new ring (run 18's ring, release 1.0.1's netlist) found 18,990,732 fill markers and none in the other decks that ended, and its process was stopped by the machine's memory limit while it read that report. On run 18's layout (the trial build of commit d9999cc, whose final DEF and netlist were byte for byte those of the release build, and whose GDS holds the same 350 cells and the same 1,759,110 placements and 971,593 shapes at the top, compared sorted, with only its timestamps and the order of its records different), from 01:35 beside the whole run: the front-end, back-end, well and density decks and the extra decks 1 to 5, the fill rules among them, found no marker. The pad deck (extra 0, with Pad.d, Pad.dR and Pad.d1R and the seal-ring rules) was stopped by the memory limit at 01:51, so the run ended in ``ERROR drc 2 of 3 items passed``. That deck was started again alone at 03:08 with the command line that the run wrote (``extra0.log.cmd``); on the trial layout it had run for 1 h 45 min and found no marker.
+``make drc-extra`` runs sign-off's drc with the kit's extra rule decks on a copy of the configuration. A first run on a trial layout with the new ring (run 18's ring, release 1.0.1's netlist) found 18,990,732 fill markers and none in the other decks that ended, and its process was stopped by the machine's memory limit while it read that report. On run 18's layout (the trial build of commit d9999cc, whose final DEF and netlist were byte for byte those of the release build, and whose GDS holds the same 350 cells and the same 1,759,110 placements and 971,593 shapes at the top, compared sorted, with only its timestamps and the order of its records different), from 01:35 beside the whole run: the front-end, back-end, well and density decks and the extra decks 1 to 5, the fill rules among them, found no marker. The pad deck (extra 0, with Pad.d, Pad.dR and Pad.d1R and the seal-ring rules) was stopped by the memory limit at 01:51, so the run ended in ``ERROR drc 2 of 3 items passed``. That deck was started again alone at 03:08 with the command line that the run wrote (``extra0.log.cmd``), and it ended at 04:21 after 4,401 s with no marker in any of its 179 rules, the pad rules Pad.d, Pad.dR and Pad.d1R and the seal-ring rules among them::
+
+   KLayout DRC run for maximum ruleSet completed in 4401.29 seconds
+   extra0.lyrdb: 0 items
+
+The command's own verdict on the extra rules is therefore ERROR, and the kit's extra rules are clean on run 18's layout only by the decks run one at a time. A run of the command alone, with the machine's memory to itself, is still to be done.

@@ -16,7 +16,7 @@ RTL, model, testbench, constraints and the flow from synthesis through an ECO st
 - The logic-area target, 20 % below release 1.0.1, is missed: the cells are 11.5 % below it after three attempts (RTL changes in eight units, synthesis settings, a second round of RTL changes).
 - Lane 1's clock skew is 0.626 ns at the slow corner against 0.5 ns (`make clock-report`), because the tree builder left the gated branches of five buffer rows unbalanced.
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check (a `tool:` row), and `make signal-layers` checks the signal wiring in its place.
-- Sign-off's drc with the kit's extra rule decks (`make drc-extra`) ran once on run 18's layout: every deck but the pad deck found no marker, and the pad deck was stopped by the machine's memory limit and run again alone, still running when this was written.
+- Sign-off's drc with the kit's extra rule decks (`make drc-extra`) ran once on run 18's layout and ended in ERROR, because the machine's memory limit stopped its pad deck beside the whole run. Every other deck, the fill rules among them, found no marker, and the pad deck run again alone from the run's own command line found none in 73 minutes (Pad.d, Pad.dR, Pad.d1R and the seal-ring rules included). A clean verdict of the command itself is still to come.
 - The bench's six runs take about 110 s in sign-off's bench check, over the 40 s that the command asks of a bench and reports as a note, not as a failure. Most of the time is in the latch models of the clock gates, and the design keeps the row gates that the requirements and the plan ask for (Verification page, Run time).
 
 Known weaknesses of the receiver, found with the model and not fixed:
@@ -176,7 +176,7 @@ Figures from the twelfth whole run and from the project's own checks on the same
 | Power, power case at 100 MHz | | 41.69 mW, typical corner (48.45 mW in release 1.0.1) | twelfth whole run, `power` |
 | Static IR drop | 3% per rail | 0.47 % VDD, 0.37 % VSS | twelfth whole run, `ir` |
 | DRC | clean | clean: density, front-end, well and back-end decks | twelfth whole run, `drc` |
-| DRC with the kit's extra rules | clean | no marker in the front-end, back-end, well, density, fill and other extra decks; the pad deck run again alone | `make drc-extra` on the same layout |
+| DRC with the kit's extra rules | clean | no marker in any deck; the run's own verdict ERROR, since its pad deck was stopped by the memory limit and then ran alone, clean, from the run's command line | `make drc-extra` on the same layout, `runs/18_release_1_1.rst` |
 | LVS | clean | clean | twelfth whole run, `lvs` |
 | Final netlist against the RTL | equal | equal by `rtl` (249 of 44,405 compare points only by random runs, the rest proved) and by `equiv` | twelfth whole run |
 | Bench | every run passes | 6 of 6 (the five runs and the new run of the case `recent`), 110 s in all | twelfth whole run, `bench` |
