@@ -140,7 +140,19 @@ Hand-off
 Release run
 -----------
 
-``signoff run signoff/heligoland.toml --release -j 12 --out build/signoff/release`` judges the same build with the release bars, with the checkout at commit f5edf45 (later 2b49dff, which adds only the run table's row), whose ``runs/signoff.csv`` holds the recorded figures of release 1.1. It had not ended when this record was first written.
+``signoff run signoff/heligoland.toml --release -j 12 --out build/signoff/release`` judges the same build with the release bars, with the checkout at commit f5edf45 (later 2b49dff, which adds only the run table's row), whose ``runs/signoff.csv`` holds the recorded figures of release 1.1. It ran from 03:18 to 04:31, beside the extra rules' pad deck, and ended::
+
+   PASS  design, size, structure, placement, antenna, crossings, equiv, bench (14 of 14), grid, parasitics,
+         electrical (19 of 19), slack (36 of 36), corners, exceptions, constrained, clocks (40 of 40), sdc,
+         coverage, macros, rtl, gatesim (12 of 12), power, ir, mutants, lvs (26 of 26), drc
+   FAIL  routing      5 of 6 items passed
+           fail top_layer: 36 nets above Metal5: core_clk on TopMetal2 at 1765.265 3171.265 um, ...
+   FAIL  goals        3 of 4 items passed
+           fail die_area_um2: 1.0666e+07 (at most 1.05e+07) [open: ...
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL heligoland (not signed off): 27 passed; failed: routing, goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars an open row fails. The two failures are the two rows of ``signoff/pending`` that the whole run showed as open, and the record now passes on the figures recorded from this layout. Release 1.1 is therefore not signed off.
 
 Extra rule decks
 ----------------
@@ -151,3 +163,17 @@ Extra rule decks
    extra0.lyrdb: 0 items
 
 The command's own verdict on the extra rules is therefore ERROR, and the kit's extra rules are clean on run 18's layout only by the decks run one at a time. A run of the command alone, with the machine's memory to itself, is still to be done.
+
+CI
+--
+
+``.ci/run`` passed in clean clones of commit af1822f (02:11 to 02:49) and commit f36e701 (03:22 to 04:09), each with a bare environment and an empty ``HOME``, with 3 or 4 threads for each half beside the sign-off runs, the mutant unit tests and the proofs included. Later commits change only documents and run records.
+
+What is open
+------------
+
+* The die target (10,666,234 um2 against 10,500,000) and the logic-area target (11.5 % against 20 %), each after three attempts, in ``signoff/pending``. The largest next step would be lane buffers of 24 words (about 55,000 um2), which needs a proof that no legal input holds more than about 20 words and a Gray pointer over 48 states.
+* Lane 1's clock skew of 0.626 ns, which needs a change of the clock tree and a new layout.
+* The routing check's ``tool:`` row.
+* A run of ``make drc-extra`` with the machine to itself, for the command's own clean verdict on the extra rules.
+* ``make pin-timing`` gives the scan outputs 0.158 ns less setup margin than sign-off at the slow corner, not traced. The north and east I/O rows sit 0.39 um further from the die edge than the south and west rows.

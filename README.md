@@ -8,7 +8,7 @@ The picture is the routed design of run 18, the layout of release 1.1 (`make rou
 
 ## Status
 
-The design is **not signed off**. The latest release is 1.1 (section Release 1.1 below): the receiver of release 1.0.1 with 11.5 % less cell area, bit for bit the same outputs, a pad ring derived again from the kit and a die 8.7 % smaller. Its twelfth whole run, `make THREADS=8 signoff` from a clean checkout of commit 3457cca with an empty build folder, passes 26 checks, and its release run on the same build was still running when this status was written (`runs/18_release_1_1.rst`). The tables of releases 1.0 and 1.0.1 follow below as they were.
+The design is **not signed off**. The latest release is 1.1 (section Release 1.1 below): the receiver of release 1.0.1 with 11.5 % less cell area, bit for bit the same outputs, a pad ring derived again from the kit and a die 8.7 % smaller. Its twelfth whole run, `make THREADS=8 signoff` from a clean checkout of commit 3457cca with an empty build folder, passes 26 checks, and its release run on the same build gives SIGNOFF FAIL with 27 checks passed, failing only the routing check's `tool:` row and the die target, both listed (`runs/18_release_1_1.rst`). The tables of releases 1.0 and 1.0.1 follow below as they were.
 
 RTL, model, testbench, constraints and the flow from synthesis through an ECO stage to a filled GDS with seal ring, and the hand-off views, are complete at full size. Run 18 is the final layout. Its outline is frozen at a 3,265.92 um die with a 2,600.64 um core, which the floorplan holds and which a later netlist must fit (55.9 % utilization at the floorplan). The open items stand in `signoff/pending`, each with its figure and cause:
 
@@ -127,7 +127,7 @@ Release 1.1 is commit 3457cca: the receiver of release 1.0.1 with 11.5 % less ce
 | Run | Verdict |
 |---|---|
 | `make THREADS=8 signoff`: the layout rebuilt from the RTL to the filled GDS, the twelfth whole sign-off run, then the project's own checks | SIGNOFF FAIL, 26 checks passed, failed: record (the checkout still held release 1.0.1's figures), open: routing (the `tool:` row) and goals (the die target); own checks: clock report failed on lane 1's skew, Gray bits, signal layers, reset and scan shift passed; make exit status 2 |
-| `signoff run signoff/heligoland.toml --release` on the same build | still running when this was written |
+| `signoff run signoff/heligoland.toml --release -j 12` on the same build, checkout at f5edf45 and later 2b49dff (records only) | SIGNOFF FAIL (not signed off): 27 passed, the record among them (20 of 20); failed: routing (the `tool:` row) and goals (the die target of 10,500,000 um2); not applicable: lock, frozen, rebuilt, levels, faults; 4,435 s |
 | `signoff run ... --record --only placement,slack,constrained,power,routing,size`, then `bench` and `exceptions`, on the same layout | the figures written into `runs/signoff.csv` (commits af1822f, 23916d0, f5edf45) |
 | `make handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, hand-off check PASS (views made at commit 2b49dff) |
 | CI, `.ci/run` in clean clones of commits af1822f and f36e701 (bare environment, empty `HOME`, 3 or 4 threads beside the release runs) | passed both times, in 39 and 47 minutes, with the mutant unit tests and the proofs |
