@@ -122,7 +122,7 @@ Closed in this release: the supply pads' pins (the hand-off check now fails on a
 
 ## Release 1.1
 
-Release 1.1 is commit 3457cca: the receiver of release 1.0.1 with 11.5 % less cell area, bit for bit the same outputs (the locked bench and its six cases pass unchanged), a pad ring derived again from the kit, and a smaller die. Later commits change only documents, run records, `runs/signoff.csv`, the hand-off check's reading of an unloaded net, and the deliverable excerpts. From a clean checkout of it with an empty build folder (`runs/18_release_1_1.rst`):
+Release 1.1 is commit 3457cca: the receiver of release 1.0.1 with 11.5 % less cell area, bit for bit the same outputs (the locked bench and its six cases pass unchanged), a pad ring derived again from the kit, and a smaller die. Later commits change only documents, run records, pictures, `runs/signoff.csv`, the deliverable excerpts, the hand-off check's reading of a net that nothing reads, the numbering of the mutant lists with one new patch and test line, and the tools page. From a clean checkout of it with an empty build folder (`runs/18_release_1_1.rst`):
 
 | Run | Verdict |
 |---|---|
