@@ -126,7 +126,8 @@ def compatible(a, b):
     sep = abs(a["index"] - b["index"])
     weak = min(a["metric"], b["metric"])
     strong = max(a["metric"], b["metric"])
-    return sep >= MIN_SEP and (sep >= GUARD or ratio_ok(weak, strong, sep))
+    lone_sidelobe = sidelobe_gap(sep) and not (a["first_ok"] and b["first_ok"])
+    return sep >= MIN_SEP and (sep >= GUARD or ratio_ok(weak, strong, sep)) and not lone_sidelobe
 
 
 def select(metrics, win_first, threshold, excluded):
@@ -150,7 +151,7 @@ def select(metrics, win_first, threshold, excluded):
         ex_second = excluded(start, True) if above else True
         if above:
             lookups += 2
-        peak = {"index": i, "start": start, "metric": m, "first_ok": not ex_alone}
+        peak = {"index": i, "start": start, "metric": m, "first_ok": not ex_alone, "second_ok": not ex_second}
 
         # Take a new dominant peak and drop its sidelobes
         if m > dom["metric"]:
@@ -171,11 +172,10 @@ def select(metrics, win_first, threshold, excluded):
         if not eligible:
             continue
         if not ex_alone and (first is None or m > first["metric"]):
-            old1 = first is not None and compatible(first, peak)
+            old1 = first is not None and first["second_ok"] and compatible(first, peak)
             old2 = second is not None and compatible(second, peak)
             if old1 and (not old2 or first["metric"] >= second["metric"]):
                 second = dict(first)
-                second["first_ok"] = True
             elif not old2:
                 second = None
             first = peak
@@ -184,7 +184,7 @@ def select(metrics, win_first, threshold, excluded):
     chosen = []
     if first is not None:
         chosen.append(first)
-        if second is not None:
+        if second is not None and first["second_ok"]:
             chosen.append(second)
     return chosen, lookups
 

@@ -86,6 +86,7 @@ module burst_detector
     logic [IW-1:0]   index;
     logic [METRIC_BITS-1:0] metric;
     logic            first_ok;
+    logic            second_ok;
   } peak_t;
 
   state_t state;
@@ -674,6 +675,8 @@ module burst_detector
   logic        q2_clear2;
   logic        q2_sep1;
   logic        q2_sep2;
+  logic        q2_side1;
+  logic        q2_side2;
 
   // Measure the distance of a start from the peak
   function automatic logic [IW:0] distance(input logic [IW-1:0] a, input logic [IW-1:0] b);
@@ -705,6 +708,7 @@ module burst_detector
   assign peak.index = peak_index;
   assign peak.metric = peak_metric;
   assign peak.first_ok = !q2_ex_alone;
+  assign peak.second_ok = !query_excluded;
   assign ex_second = query_excluded;
 
   // Compare the peak with the chosen ones during its first lookup, which
@@ -728,6 +732,8 @@ module burst_detector
     q2_clear2 <= clear2;
     q2_sep1 <= sep1;
     q2_sep2 <= sep2;
+    q2_side1 <= sidelobe_gap(dist1);
+    q2_side2 <= sidelobe_gap(dist2);
   end
 
   // Decide during the second lookup
@@ -736,11 +742,13 @@ module burst_detector
   assign eligible = peak_above && (new_dom || q2_clear_dom);
 
   always_comb begin
-    // Drop the sidelobes of a new dominant peak
+    // Keep a peak that failed alone out of a pair at a sidelobe gap
     kept1 = cand1;
     kept2 = cand2;
-    compat1 = q2_sep1 && q2_clear1;
-    compat2 = q2_sep2 && q2_clear2;
+    compat1 = q2_sep1 && q2_clear1 && !(q2_side1 && q2_ex_alone);
+    compat2 = q2_sep2 && q2_clear2 && !(q2_side2 && (q2_ex_alone || !cand2.first_ok));
+
+    // Drop the sidelobes of a new dominant peak
     if (new_dom) begin
       kept1.valid = cand1.valid && q2_clear1;
       kept2.valid = cand2.valid && q2_clear2;
@@ -756,7 +764,7 @@ module burst_detector
     next2 = kept2;
     if (eligible && peak.first_ok && (!kept1.valid || peak.metric > kept1.metric)) begin
       next1 = peak;
-      if (kept1.valid && compat1 && (!kept2.valid || !compat2 || kept1.metric >= kept2.metric)) begin
+      if (kept1.valid && kept1.second_ok && compat1 && (!kept2.valid || !compat2 || kept1.metric >= kept2.metric)) begin
         next2 = kept1;
         next2.first_ok = 1'b1;
       end else if (!(kept2.valid && compat2)) begin
@@ -913,6 +921,10 @@ module burst_detector
   assign fine_start = current_start + IW'(best_residue) - 1'b1;
 
   logic scan_done;
+  logic paired;
+
+  // Try a first candidate that failed in a pair alone
+  assign paired = cand2.valid && cand1.second_ok;
 
   assign scan_done = metric_count == count_reg && recv_count == COUNT_BITS'(count_reg) + COUNT_BITS'(SCAN_EXTRA)
                      && !q1_valid && !q2_valid;
@@ -963,7 +975,7 @@ module burst_detector
         end
       end
       STORE: begin
-        if (!cand_sel && cand2.valid) begin
+        if (!cand_sel && paired) begin
           state_next = DIFF;
           read_load = 1'b1;
           read_base = first_reg + cand2.index - 1'b1;
@@ -1058,7 +1070,7 @@ module burst_detector
         second_reg <= 1'b0;
       end else if (state_next == FINISH && state != FINISH) begin
         valid_reg <= cand1.valid;
-        second_reg <= cand1.valid && cand2.valid;
+        second_reg <= cand1.valid && paired;
       end
     end
   end

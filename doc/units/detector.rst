@@ -44,7 +44,7 @@ The rescan makes one metric a cycle while reads are granted. A start is a peak w
 Candidate rule
 --------------
 
-Peaks are taken in start order. Each peak whose metric is at least ``threshold`` is looked up twice in the failure table, first with ``query_second`` low and in the next cycle with it high, which gives the flags "excluded alone" and "excluded as second". The detector keeps the dominant peak (the strongest peak so far, excluded or not, above the threshold or not), a first candidate and a second candidate. The rule uses these constants.
+Peaks are taken in start order. Each peak whose metric is at least ``threshold`` is looked up twice in the failure table, first with ``query_second`` low and in the next cycle with it high, which gives the flags "excluded alone" and "excluded as second". A peak is excluded alone when it failed alone before, and excluded as second when it failed in a pair (Pass sequencer and message FIFO, Failure table). The detector keeps the dominant peak (the strongest peak so far, excluded or not, above the threshold or not), a first candidate and a second candidate. The rule uses these constants.
 
 ==============  =====  =========================================================================
 Constant        Value  Use
@@ -56,20 +56,22 @@ sidelobe ratio  15/16  the ratio test at a sidelobe gap, weaker times 16 above s
 MIN_SEP         4      least distance between the two candidates
 ==============  =====  =========================================================================
 
-A peak is clear of another when they are at least ``GUARD`` apart or pass the ratio test. At a sidelobe gap the ratio test takes 15/16 in place of 7/8. Two peaks are compatible when they are at least ``MIN_SEP`` apart and clear of each other. Every pair of starts in one window overlaps in time, because the window (961 starts) is shorter than the longest burst (1,024 samples).
+A peak is clear of another when they are at least ``GUARD`` apart or pass the ratio test. At a sidelobe gap the ratio test takes 15/16 in place of 7/8. Two peaks are compatible when they are at least ``MIN_SEP`` apart, clear of each other, and not at a sidelobe gap when either of them is excluded alone. A peak that failed alone at a sidelobe gap of another is taken to be that peak's sidelobe, which failed while the burst was entering the window, so the two are never paired.
+
+The rule does not check that the two candidates overlap in time. Bursts carry 0 to 192 payload bits, so a pair can hold a burst that ended before the other starts. Such a pair is tried once. When it fails, the first candidate is excluded as second and is tried alone in the channel's next pass.
 
 For each peak the detector does the following.
 
 #. When the peak is stronger than the dominant peak, it becomes the dominant peak, and the candidates that are not clear of it are dropped as its sidelobes. When the first candidate is dropped and the second is kept, the second becomes the first if it was not excluded alone.
 #. The peak is eligible when it is at or above the threshold and clear of the dominant peak.
-#. An eligible peak that is not excluded alone and is stronger than the first candidate becomes the first candidate. The new second candidate is the stronger of the old first and second candidates that are compatible with it, or none.
+#. An eligible peak that is not excluded alone and is stronger than the first candidate becomes the first candidate. The new second candidate is the stronger of the old first candidate, if it is not excluded as second, and the old second candidate, among those that are compatible with it, or none.
 #. Otherwise, an eligible peak that is not excluded as second, is compatible with the first candidate (or there is none) and is stronger than the second candidate becomes the second candidate.
 
-At the end of the window the first candidate, if any, is candidate 0 and the second, if any, is candidate 1. A second candidate without a first is dropped.
+At the end of the window the first candidate, if any, is candidate 0 and the second, if any, is candidate 1. A second candidate without a first is dropped, and so is the second candidate of a first candidate that is excluded as second, which is then tried alone.
 
 The dominant-peak test removes the sidelobes of the training sequence. The pattern repeats negated after two symbols, so sidelobes lie 8, 16, 24, 32 and 40 samples from the main peak, up to 0.81 of it in the model's runs at 3 dB and more. Below about 0 dB noise lifts a sidelobe past 7/8, as in the unit bench's case ``sidelobe_dropped`` (77 against 83, 16 samples early), and the workload's ASM 1 burst has one at 78 against 89, 24 samples early. Such a sidelobe, tried with the real burst, made the pair fail and excluded the real burst. The sidelobe ratio of 15/16 drops both. Two real bursts at a sidelobe gap within 7/8 but not 15/16 give one candidate, and the weaker one is found after the stronger is cancelled. Because the dominant peak is kept even when it is excluded, a strong burst that failed does not put its sidelobes forward as new candidates.
 
-Two weaknesses remain, found in the model's trace of the passes. At the window's newest edge the dominant-peak test cannot see a main peak that lies just beyond the window, so the sidelobes 8 to 24 samples before it become candidates while the burst enters the window. In the workload every burst gives one to three such candidates, and each fails once and takes a failure entry. A sidelobe within 15/16 of its main peak also becomes the second candidate of its own burst. With the later ASM 1 burst's antenna gains drawn 0.6 to 0.9 correlated with the earlier burst's, the earlier burst's peak was 77 and its sidelobe 24 samples before it 75. The pair failed, and the failure entry hid the real burst until it left the window. Metrics for about 41 starts beyond the window, used only by the dominant-peak test, would remove the first weakness. Neither is changed in the RTL.
+At the window's newest edge the dominant-peak test cannot see a main peak that lies just beyond the window, so the sidelobes 8 to 24 samples before it become candidates while the burst enters the window. In the workload every burst gives one to three such candidates, and each fails once and takes a failure entry. Because they failed alone at a sidelobe gap of the burst's peak, none of them is paired with the burst when it enters. Metrics for about 41 starts beyond the window, used only by the dominant-peak test, would save these passes and entries. A sidelobe within 15/16 of its main peak that has not failed can still become the second candidate of its own burst. When that pair fails, the burst is tried alone in the channel's next pass.
 
 Resolution
 ~~~~~~~~~~
@@ -217,12 +219,15 @@ collided, one sample apart        one candidate
 window wraps                      window across index 0
 sidelobe dropped                  a sidelobe 16 samples early at 77 against 83, one candidate
 first excluded, pair tried        the strongest peak failed alone, so it is the second candidate
-joint failure excluded            the same peak failed jointly, so only the other is left
+failed both ways excluded         the same peak failed alone and in a pair, so only the other is left
+pair failure tried alone          the strongest peak failed in a pair, so it is the only candidate
+pair failure not second           a weaker peak that failed in a pair is not the second of a stronger one
+sidelobe failed alone             a sidelobe 24 samples early at 70 against 72 failed alone, one candidate
 clipped, weights saturate         a clipped burst whose weights reach both limits of 12 bits
 four state                        one burst under Icarus Verilog, outputs known after reset
 short window                      20 starts, 30% of reads refused
 windows of 0, 1 and 2 starts      128 to 130 reads, no peak, no candidate, and the pass ends
-random 0 to 23                    busy windows at thresholds 36 to 52 with random failures
+random 0 to 23                    busy windows at thresholds 36 to 52 with random failures alone, in a pair or both
 two passes                        the collided pair run twice, so that the second pass starts with two valid candidates
 ================================  ===============================================================
 

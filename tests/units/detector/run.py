@@ -41,13 +41,20 @@ def build(latency):
     return os.path.join(folder, "Vtb_detector")
 
 
+# How a failure entry failed, as the failure table's answers: bit 0 excludes a first
+# candidate, bit 1 a second one
+ALONE = 1
+PAIR = 2
+BOTH = 3
+
+
 def exclusion_table(entries):
-    """Failure-table answers per start: bit 0 alone, bit 1 as a second candidate."""
+    """Failure-table answers per start, each entry matching within one sample."""
     table = [0] * scenes.HIST_SIZE
-    for start, joint in entries:
+    for start, failed in entries:
         for d in (-1, 0, 1):
             s = (start + d) % scenes.HIST_SIZE
-            table[s] |= 1 | (2 if joint else 0)
+            table[s] |= failed
     return table
 
 
@@ -155,11 +162,23 @@ def case_list(rng):
     cases.append(dict(name="first_excluded_pair_tried",
                       users=[dict(start=600, amplitude=30, offset_hz=800.0, gains=GAINS_A),
                              dict(start=900, amplitude=30, offset_hz=-1500.0, gains=GAINS_B)],
-                      first=400, count=1017, latency=2, refuse=0, excluded=[(600, False)], expect=2, order=[1, 0]))
-    cases.append(dict(name="joint_failure_excluded",
+                      first=400, count=1017, latency=2, refuse=0, excluded=[(600, ALONE)], expect=2, order=[1, 0]))
+    cases.append(dict(name="failed_both_ways_excluded",
                       users=[dict(start=600, amplitude=30, offset_hz=800.0, gains=GAINS_A),
                              dict(start=900, amplitude=30, offset_hz=-1500.0, gains=GAINS_B)],
-                      first=400, count=1017, latency=2, refuse=0, excluded=[(600, True)], expect=1, order=[1]))
+                      first=400, count=1017, latency=2, refuse=0, excluded=[(600, BOTH)], expect=1, order=[1]))
+    cases.append(dict(name="pair_failure_tried_alone",
+                      users=[dict(start=600, amplitude=26, offset_hz=800.0, gains=GAINS_A),
+                             dict(start=900, amplitude=34, offset_hz=-1500.0, gains=GAINS_B)],
+                      first=400, count=1017, latency=3, refuse=10, excluded=[(600, PAIR)], expect=1, order=[0]))
+    cases.append(dict(name="pair_failure_not_second",
+                      users=[dict(start=600, amplitude=8, offset_hz=800.0, gains=GAINS_A),
+                             dict(start=900, amplitude=40, offset_hz=-1500.0, gains=GAINS_B)],
+                      first=400, count=1017, latency=2, refuse=0, excluded=[(600, PAIR)], expect=1, order=[1]))
+    cases.append(dict(name="sidelobe_failed_alone",
+                      users=[dict(start=700, amplitude=6.0, offset_hz=-237.0,
+                                  gains=[0.04 - 0.71j, -0.04 - 0.66j, -0.61 - 0.44j, -0.78 - 0.4j])],
+                      first=300, count=1017, latency=3, refuse=10, seed=247, excluded=[(676, ALONE)]))
     for count in (0, 1, 2):
         cases.append(dict(name=f"window_of_{count}", users=[dict(start=700, amplitude=30, offset_hz=0.0, gains=g(rng))],
                           first=699, count=count, latency=2 + count % 2, refuse=20, expect=0, truth=False))
@@ -201,7 +220,7 @@ def random_exclusions(words, case, rng):
     for i in range(1, len(metrics) - 1):
         if metrics[i] >= metrics[i - 1] and metrics[i] > metrics[i + 1] and metrics[i] >= case["threshold"]:
             if rng.uniform() < case["exclude_share"]:
-                entries.append(((case["first"] + i) % 2048, bool(rng.integers(0, 2))))
+                entries.append(((case["first"] + i) % 2048, int(rng.integers(1, 4))))
     return entries
 
 
