@@ -158,9 +158,10 @@ class Sequencer:
         return (self.newest - oldest) % HIST_SIZE, oldest - SPAN_AGE
 
     def excluded(self, start, second):
+        """A failure alone excludes a first candidate, a failure in a pair a second one."""
         for r in self.fail.entries():
             if r["chan"] == self.chan and near(r["start"], start, 1):
-                if not (second and r["alone"]):
+                if r["pair"] if second else r["alone"]:
                     return True
         return False
 
@@ -202,8 +203,10 @@ class Sequencer:
             good.append(ok)
             if not ok:
                 self.fail_count = (self.fail_count + 1) & 0xFFFF
-                new = dict(chan=chan, start=cand["start"], alone=not joint)
                 match = lambda r, s=cand["start"]: r["chan"] == chan and near(r["start"], s, 1)  # noqa: E731
+                prior = [r for r in self.fail.entries() if match(r)]
+                new = dict(chan=chan, start=cand["start"], alone=not joint or any(r["alone"] for r in prior),
+                           pair=joint or any(r["pair"] for r in prior))
                 if self.fail.insert(new, match):
                     self.fail_evictions = (self.fail_evictions + 1) & 0xFFFF
                 cycles += SWEEP

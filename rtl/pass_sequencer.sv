@@ -154,6 +154,7 @@ module pass_sequencer
   logic               ft_shift;
   logic [ENTRIES-1:0] ft_valid;
   logic [ENTRIES-1:0] ft_alone;
+  logic [ENTRIES-1:0] ft_pair;
   logic [1:0]         ft_chan [ENTRIES];
   logic [IB-1:0]      ft_start [ENTRIES];
   logic [ENTRIES-1:0] ft_match;
@@ -165,6 +166,9 @@ module pass_sequencer
   logic               ft_drop;
   logic               ft_in_valid;
   logic               ft_in_alone;
+  logic               ft_in_pair;
+  logic               prior_alone;
+  logic               prior_pair;
   logic [1:0]         ft_in_chan;
   logic [IB-1:0]      ft_in_start;
 
@@ -262,8 +266,9 @@ module pass_sequencer
     assign ft_match[i] = ft_valid[i] & (ft_chan[i] == chan) & (distance <= IB'(2));
   end
 
-  // A candidate that failed alone may still be tried as the second of a pair.
-  assign det_query_excluded = det_query_valid & (|(ft_match & (~ft_alone | {ENTRIES{~det_query_second}})));
+  // An entry that failed alone excludes a first candidate, one that failed in
+  // a pair a second candidate.
+  assign det_query_excluded = det_query_valid & (|(ft_match & (det_query_second ? ft_pair : ft_alone)));
 
   // age and release tests on the leaving rows
   assign ft_age = newest - ft_start[ENTRIES-1];
@@ -294,19 +299,30 @@ module pass_sequencer
   always_comb begin
     if ((state == FAIL) & last_step) begin
       ft_in_valid = 1'b1;
-      ft_in_alone = ~joint;
+      ft_in_alone = prior_alone | ~joint;
+      ft_in_pair = prior_pair | joint;
       ft_in_chan = chan;
       ft_in_start = start_u;
     end else if (ft_from_next) begin
       ft_in_valid = ft_valid[ENTRIES-2] & ~ft_drop;
       ft_in_alone = ft_alone[ENTRIES-2];
+      ft_in_pair = ft_pair[ENTRIES-2];
       ft_in_chan = ft_chan[ENTRIES-2];
       ft_in_start = ft_start[ENTRIES-2];
     end else begin
       ft_in_valid = ft_valid[ENTRIES-1] & ~ft_drop;
       ft_in_alone = ft_alone[ENTRIES-1];
+      ft_in_pair = ft_pair[ENTRIES-1];
       ft_in_chan = ft_chan[ENTRIES-1];
       ft_in_start = ft_start[ENTRIES-1];
+    end
+  end
+
+  // Keep how the replaced entries failed, so that a new failure adds to it
+  always_ff @(posedge clk) begin
+    if (state == CHECK) begin
+      prior_alone <= |(ft_match & ft_alone);
+      prior_pair <= |(ft_match & ft_pair);
     end
   end
 
@@ -322,6 +338,7 @@ module pass_sequencer
 
   always_ff @(posedge ft_clk) begin
     ft_alone <= {ft_alone[ENTRIES-2:0], ft_in_alone};
+    ft_pair <= {ft_pair[ENTRIES-2:0], ft_in_pair};
     ft_chan[0] <= ft_in_chan;
     ft_start[0] <= ft_in_start;
     for (int i = 1; i < ENTRIES; i++) begin

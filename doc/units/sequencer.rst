@@ -31,9 +31,22 @@ The canceller rewrites the 32 samples before a start (the ramp-up) and up to 1,0
 Failure table
 -------------
 
-The failure table has 16 entries over all channels. Each holds the channel, the start and whether the candidate failed alone or in a pair. The detector's query (``det_query_valid``, ``det_query_start``, ``det_query_second``) is answered on ``det_query_excluded`` in the same cycle. A query matches an entry of the pass's channel whose start is within one sample. The answer is "excluded" for any matching entry, except that a query for the second candidate of a pair (``det_query_second`` high) is not excluded by an entry that failed alone. Two collided bursts that each failed alone therefore get one joint attempt.
+The failure table has 16 entries over all channels. Each holds the channel, the start and two flags, failed alone and failed in a pair. The detector's query (``det_query_valid``, ``det_query_start``, ``det_query_second``) is answered on ``det_query_excluded`` in the same cycle. A query matches an entry of the pass's channel whose start is within one sample. A query for a first candidate (``det_query_second`` low) is excluded by a matching entry that failed alone, and a query for a second candidate by one that failed in a pair.
 
-A failed candidate replaces any entry within one sample of it and enters as the newest. When all 16 entries hold other candidates, the oldest is evicted and ``fail_evictions`` counts it. An entry is dropped when its start ages past 2,000 samples. When the canceller subtracts a burst, every entry of that channel whose start lies before the burst's end is released, because a failed candidate is taken to be up to 1,024 samples long and so overlaps the cancelled burst. The burst's end is ``start + 4 * end_symbol + 8``, as the canceller counts it.
+==================  ================  =================
+Entry               As candidate 0    As candidate 1
+==================  ================  =================
+none                tried             tried
+failed alone        excluded          tried
+failed in a pair    tried             excluded
+failed both ways    excluded          excluded
+==================  ================  =================
+
+Two collided bursts that each failed alone therefore get one joint attempt. A candidate whose only failures were joint attempts is tried alone in a later pass, and a pair that failed is never tried again, because neither of its candidates is taken as a second candidate any more. A candidate that failed both alone and in a pair stays excluded until a cancellation releases it or it leaves the window.
+
+Take two collided bursts A and B, where A enters the window first and fails alone under B. When B enters, it is candidate 0 and A candidate 1. If the pair fails, B is tried alone in its channel's next pass, while A is now excluded both ways. When B decodes, its cancellation releases A, which is tried alone on the residual. When B fails alone too, both stay excluded.
+
+A failed candidate replaces any entry within one sample of it and enters as the newest, with the flags of the entries it replaces and the flag of its own failure. The sequencer takes the flags of the replaced entries in the cycle before the insertion sweep. When all 16 entries hold other candidates, the oldest is evicted and ``fail_evictions`` counts it. An entry is dropped when its start ages past 2,000 samples. When the canceller subtracts a burst, every entry of that channel whose start lies before the burst's end is released, because a failed candidate is taken to be up to 1,024 samples long and so overlaps the cancelled burst. The burst's end is ``start + 4 * end_symbol + 8``, as the canceller counts it.
 
 Recent-message table
 --------------------
@@ -94,24 +107,28 @@ The candidate fields pass unchanged from the detector to the demodulator and the
 Verification
 ------------
 
-The model (``model/sequencer.py``) keeps both tables row by row as the RTL shifts them and gives each pass's cycle count around the engine's latencies. The unit tests run with ``tests/units/sequencer/run.sh``. The FIFO bench checks every cycle against a reference queue. The sequencer bench drives the sequencer and the FIFO with behavioural stand-ins of the detector, demodulator and canceller on gated clocks. Each stand-in checks that its clock runs in every cycle of its work. The bench's log of windows, candidates, cancellations, message words and counters must equal the model's, and each case also checks its own property.
+The model (``model/sequencer.py``) keeps both tables row by row as the RTL shifts them and gives each pass's cycle count around the engine's latencies. The unit tests run with ``tests/units/sequencer/run.sh``. The FIFO bench checks every cycle against a reference queue. The sequencer bench drives the sequencer and the FIFO with behavioural stand-ins of the detector, demodulator and canceller on gated clocks. The detector's stand-in takes the strongest burst in the window that is not excluded alone and, unless it is excluded as second, the strongest other burst within 1,024 samples that is not excluded as second. A burst of the stand-in can be marked to fail, to fail without an end flag, to fail until another burst is cancelled or demodulated with it, or to decode only alone. Each stand-in checks that its clock runs in every cycle of its work. The bench's log of windows, candidates, cancellations, message words and counters must equal the model's, and each case also checks its own property.
 
-================  ======================================================================================
-Case              What it shows
-================  ======================================================================================
-``evictions``     20 failing candidates evict entries and are counted, and the one good burst is reported once
-``no_repeat``     three bursts, each reported once, over passes before and after the cancellations
-``one_apart``     bursts one sample apart, the stronger failing, the other reported
-``joint``         A fails alone, B arrives 100 samples later, and the pair is decoded jointly
-``chain``         three overlapping bursts of falling strength all decode through a release
-``expiry``        a message expires and the same message at the same index 150 slots later is reported
-``reset``         a burst written before a reset is never reported, one written after it is
-``sweep_write``   a sample written four cycles into a pass's expiry sweep leaves that pass's window at 33 + 128 starts and widens the next one to 33 + 129
-``budget``        two users 920 samples apart fit demodulation but not a joint cancellation, so user 0 is cancelled and user 1 is cancelled as a duplicate in a later pass, within 6,500 cycles, and the duplicate is not reported again
-``duplicates``    the budget case on channels 0 and 1 at once, with duplicates of CRC ``4C1D`` and ``B3E2``, neither reported again. A row of the recent-message table that never takes its CRC keeps its start value, which can equal at most one of them, so the other duplicate is reported again
-``fifo_full``     messages beyond the FIFO's space are dropped whole and counted
-``slots``         slot pass counts and the clearing of ``pass_max``
-``random_N``      random worlds of 40 bursts with failures, blockers and missing end flags
-================  ======================================================================================
+====================  ======================================================================================
+Case                  What it shows
+====================  ======================================================================================
+``evictions``         20 failing candidates evict entries and are counted, and the one good burst is reported once
+``no_repeat``         three bursts, each reported once, over passes before and after the cancellations
+``one_apart``         bursts one sample apart, the stronger failing, the other reported
+``joint``             A fails alone, B arrives 100 samples later, and the pair is decoded jointly
+``chain``             three overlapping bursts of falling strength all decode through a release
+``expiry``            a message expires and the same message at the same index 150 slots later is reported
+``reset``             a burst written before a reset is never reported, one written after it is
+``sweep_write``       a sample written four cycles into a pass's expiry sweep leaves that pass's window at 33 + 128 starts and widens the next one to 33 + 129
+``budget``            two users 920 samples apart fit demodulation but not a joint cancellation, so user 0 is cancelled and user 1 is cancelled as a duplicate in a later pass, within 6,500 cycles, and the duplicate is not reported again
+``duplicates``        the budget case on channels 0 and 1 at once, with duplicates of CRC ``4C1D`` and ``B3E2``, neither reported again. A row of the recent-message table that never takes its CRC keeps its start value, which can equal at most one of them, so the other duplicate is reported again
+``fifo_full``         messages beyond the FIFO's space are dropped whole and counted
+``slots``             slot pass counts and the clearing of ``pass_max``
+``failed_ahead``      a burst that failed alone is paired with the clean burst after it, the pair fails, and the clean burst is reported from its next pass alone
+``decoded_ahead``     a residual candidate fails alone after the burst ahead of it is cancelled, is paired with the next clean burst, and that burst is reported after the pair fails
+``own_sidelobe``      sidelobes fail ahead of their burst, the burst fails with the last of them and is then reported alone, and no pair is tried twice
+``pair_fails``        A fails alone, B arrives 100 samples later, the pair fails, B decodes alone, and its cancellation releases A, which decodes
+``random_N``          random worlds of 40 bursts with failures, blockers and missing end flags, and from ``random_4`` on bursts that fail in every joint attempt
+====================  ======================================================================================
 
 The design review's example of a second burst 280 symbols after the first cannot occur within one window, which spans 961 samples, so the budget case uses 230 symbols.

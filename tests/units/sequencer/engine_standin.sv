@@ -149,6 +149,7 @@ module engine_standin
       int first;
       int second;
       int spent;
+      bit paired;
       @(negedge clk);
       if (!det_start || rst) continue;
       $fdisplay(log_file, "D %0d %0d %0d", det_chan, det_win_first, det_win_count);
@@ -163,6 +164,7 @@ module engine_standin
       first = -1;
       second = -1;
       spent = 0;
+      paired = 1'b0;
       foreach (order[k]) begin
         if (first < 0) begin
           tick(det_edges, "detector");
@@ -174,7 +176,17 @@ module engine_standin
           if (!det_query_excluded) first = order[k];
         end
       end
+      // Try a first candidate that failed in a pair alone
       if (first >= 0) begin
+        tick(det_edges, "detector");
+        spent++;
+        det_query_valid = 1'b1;
+        det_query_start = 11'(abs_start[first]);
+        det_query_second = 1'b1;
+        #1;
+        paired = !det_query_excluded;
+      end
+      if (paired) begin
         foreach (order[k]) begin
           if (second < 0 && order[k] != first && abs_value(signed11(abs_start[order[k]] - abs_start[first])) < 1024) begin
             tick(det_edges, "detector");
@@ -252,7 +264,9 @@ module engine_standin
             bit ok;
             i = users[u];
             if (i >= 0) begin
-              ok = bad[i] == 0 && (blocker[i] < 0 || cancelled[blocker[i]] || (joint && blocker[i] == users[1 - u]));
+              // Bad 3 decodes alone but fails in every joint attempt
+              ok = (bad[i] == 0 || (bad[i] == 3 && !joint))
+                   && (blocker[i] < 0 || cancelled[blocker[i]] || (joint && blocker[i] == users[1 - u]));
               dec_done[u] = bad[i] != 2;
               dec_crc_ok[u] = ok;
               dec_payload_len[u*8 +: 8] = 8'(length[i]);

@@ -65,7 +65,7 @@ class World:
                 pick = i
                 break
         partner = None
-        if pick is not None:
+        if pick is not None and not excluded(self.bursts[pick].abs_start % 2048, True):
             for i in order:
                 gap = sequencer.signed11(self.bursts[i].abs_start - self.bursts[pick].abs_start)
                 if i != pick and abs(gap) < 1024 and not excluded(self.bursts[i].abs_start % 2048, True):
@@ -87,7 +87,8 @@ class World:
         for u, i in enumerate(idx):
             b = self.bursts[i]
             other = idx[1 - u] if joint else None
-            ok = b.bad == 0 and (b.blocker < 0 or self.bursts[b.blocker].cancelled or (joint and b.blocker == other))
+            ok = (b.bad == 0 or (b.bad == 3 and not joint)) and (
+                b.blocker < 0 or self.bursts[b.blocker].cancelled or (joint and b.blocker == other))
             results.append(dict(done=b.bad != 2, crc_ok=ok, payload_len=b.length, payload=b.payload,
                                 crc=b.crc, end_symbol=b.end_symbol))
         return results, 2 * steps + 20
@@ -342,14 +343,81 @@ def case_slots():
     return case
 
 
+# Bad 3 marks a burst that decodes alone and fails in every joint attempt.
+def case_pair_first(name, failing, clean):
+    """A clean burst whose first attempt is a failed joint attempt with a burst that failed alone."""
+    case = Case(name)
+    for start, metric in failing:
+        case.burst(1, start, metric=metric, bad=1, end_symbol=40)
+    case.burst(1, clean, metric=600, bad=3, end_symbol=60)
+    case.do("W", 1040 + failing[-1][0])
+    case.do("P", 4)
+    case.do("W", clean - failing[-1][0])
+    case.do("P", 12)
+    case.do("L")
+    return case
+
+
+def case_failed_ahead():
+    return case_pair_first("failed_ahead", [(451, 832)], 848)
+
+
+# The burst at 42 decodes with the one at 40 and is cancelled, which releases 40.
+# Alone on the residual 40 then fails, ahead of the clean burst at 569.
+def case_decoded_ahead():
+    case = Case("decoded_ahead")
+    case.burst(3, 42, metric=912, end_symbol=110)
+    case.burst(3, 40, metric=700, bad=1, end_symbol=110)
+    case.burst(3, 569, metric=837, bad=3, end_symbol=210)
+    case.do("W", 1082)
+    case.do("P", 8)
+    case.do("W", 527)
+    case.do("P", 12)
+    case.do("L")
+    return case
+
+
+# Sidelobes of the burst at 1124 enter the window ahead of it, eight samples apart.
+def case_own_sidelobe():
+    case = Case("own_sidelobe")
+    for start in (1101, 1109, 1117):
+        case.burst(1, start, metric=500 + start % 7, bad=1, end_symbol=40)
+    case.burst(1, 1124, metric=700, bad=3, end_symbol=220)
+    case.do("W", 2141)
+    case.do("P", 4)
+    for _ in range(2):
+        case.do("W", 8)
+        case.do("P", 8)
+    case.do("W", 7)
+    case.do("P", 16)
+    case.do("L")
+    return case
+
+
+# A fails alone, B arrives 100 samples later, and the pair fails. B then decodes alone,
+# and its cancellation releases A, which decodes on the residual.
+def case_pair_fails():
+    case = Case("pair_fails")
+    b_index = len(case.bursts) + 1
+    case.burst(0, 300, metric=900, bad=3, blocker=b_index)
+    case.burst(0, 400, metric=600, bad=3)
+    case.do("W", 1340)
+    case.do("P", 8)
+    case.do("W", 100)
+    case.do("P", 12)
+    case.do("L")
+    return case
+
+
 def case_random(seed):
     rng = random.Random(seed)
     case = Case("random_%d" % seed)
     start = 0
+    kinds = [0, 0, 0, 1, 2] + ([3] if seed > 3 else [])
     for _ in range(40):
         start += rng.randrange(20, 200)
         blocker = rng.randrange(len(case.bursts)) if case.bursts and rng.random() < 0.3 else -1
-        case.burst(rng.randrange(4), start, metric=rng.randrange(100, 1000), bad=rng.choice([0, 0, 0, 1, 2]),
+        case.burst(rng.randrange(4), start, metric=rng.randrange(100, 1000), bad=rng.choice(kinds),
                    blocker=blocker, length=rng.randrange(0, 193), end_symbol=rng.randrange(40, 250), rng=rng)
     case.do("W", 1100)
     for _ in range(12):
@@ -362,7 +430,8 @@ def case_random(seed):
 
 
 CASES = [case_evictions, case_no_repeat, case_one_apart, case_joint, case_chain, case_expiry,
-         case_reset, case_budget, case_duplicates, case_fifo_full, case_slots, case_sweep_write]
+         case_reset, case_budget, case_duplicates, case_fifo_full, case_slots, case_sweep_write,
+         case_failed_ahead, case_decoded_ahead, case_own_sidelobe, case_pair_fails]
 
 
 def messages_of(lines):
@@ -386,6 +455,11 @@ def starts(lines):
     return sorted((m[0] >> 16 & 3, m[0] & 0x7FF) for m in messages_of(lines))
 
 
+def pairs_once(lines):
+    pairs = [l for l in lines if l.startswith("U 3 ")]
+    return len(pairs) == len(set(pairs))
+
+
 # Properties that the cases must show on their own, apart from the model.
 PROPERTIES = {
     "evictions": lambda g: counters(g)[2] > 0 and len(set(starts(g))) == len(starts(g)) == 1,
@@ -401,6 +475,10 @@ PROPERTIES = {
                             and starts(g) == [(0, 200), (0, 1120), (1, 240), (1, 1160)],
     "fifo_full": lambda g: counters(g)[3] == 3 and len(messages_of(g)) == 6,
     "slots": lambda g: [l for l in g if l[0] == "L"][0].split()[6:] == ["2", "2", "2", "3"],
+    "failed_ahead": lambda g: starts(g) == [(1, 848)] and pairs_once(g),
+    "decoded_ahead": lambda g: starts(g) == [(3, 42), (3, 569)],
+    "own_sidelobe": lambda g: starts(g) == [(1, 1124)] and pairs_once(g),
+    "pair_fails": lambda g: starts(g) == [(0, 300), (0, 400)] and pairs_once(g),
     "sweep_write": lambda g: [l for l in g if l[0] == "D"] == ["D 0 33 128", "D 1 33 129"]
                              and starts(g) == [(0, 100), (1, 150)],
 }
@@ -454,7 +532,7 @@ def main():
     if not build():
         print("FAIL: build")
         return 1
-    cases = [c() for c in CASES] + [case_random(s) for s in (1, 2, 3)]
+    cases = [c() for c in CASES] + [case_random(s) for s in (1, 2, 3, 4, 5, 6)]
     passed = 0
     failed = 0
     for case in cases:
