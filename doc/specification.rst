@@ -79,7 +79,7 @@ The window holds 961 starts. A resampled sample takes 100 MHz / 38.4 kHz = 2,604
 A rescan that finds no candidate ends the pass. Otherwise the detector estimates up to two candidates, the demodulator decodes them jointly over their union, and the canceller subtracts every burst whose CRC is good. The sequencer keeps two tables over all four channels, each entry tagged with its channel:
 
 * The failure table (16 entries) holds candidates that failed, each flagged as failed alone, in a pair or both. An entry is matched within one sample. A candidate that failed alone is skipped as candidate 0 on later passes but can be tried once more as the second of a pair with a new candidate. A candidate that failed in a pair is tried alone on a later pass and never again as the second of a pair. A candidate that failed both ways is skipped. Cancelling a burst releases every entry that overlaps it, so that the candidate is tried again on the residual. An entry is deleted when its start leaves the window. When the table is full, the oldest entry is evicted and counted in ``DROP_COUNT[31:16]``.
-* The recent-message table (16 entries) holds the start and CRC of every burst decoded. A later decode on the same channel with its start within two samples and the same CRC is cancelled but not reported again. An entry is deleted when its start leaves the window. A station that repeats a message an even number of slots later lands on the same history index, and that message is reported again.
+* The recent-message table (16 entries) holds the start and CRC of every burst decoded. A later decode on the same channel with its start within eight samples and the same CRC is cancelled but not reported again. An entry is deleted when its start leaves the window. A station that repeats a message an even number of slots later lands on the same history index, and that message is reported again.
 
 Cycle budget
 ~~~~~~~~~~~~

@@ -14,6 +14,7 @@ ENTRIES = 16
 PASS_LIMIT = 6500
 CANCEL_SETUP = 64
 PASS_TAIL = 40
+DUP_SPAN = 8
 SWEEP = 16
 HEADER_WORDS = 4
 PAYLOAD_BITS = 192
@@ -212,7 +213,7 @@ class Sequencer:
                 cycles += SWEEP
             else:
                 cycles += SWEEP
-                dup = any(r["chan"] == chan and near(r["start"], cand["start"], 2) and r["crc"] == res["crc"]
+                dup = any(r["chan"] == chan and near(r["start"], cand["start"], DUP_SPAN) and r["crc"] == res["crc"]
                           for r in self.recent.entries())
                 if not dup:
                     self.recent.insert(dict(chan=chan, start=cand["start"], crc=res["crc"]))

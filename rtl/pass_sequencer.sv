@@ -95,6 +95,8 @@ module pass_sequencer
   localparam int CANCEL_SETUP = 64;
   localparam int PASS_TAIL = 40;
 
+  localparam int DUP_SPAN = 8;
+
   typedef enum logic [3:0] {
     IDLE,
     EXPIRE,
@@ -347,9 +349,12 @@ module pass_sequencer
     end
   end
 
-  // match the recent-message table within two samples
-  assign rt_distance = rt_start[ENTRIES-1] - start_u + IB'(2);
-  assign rt_same = rt_valid[ENTRIES-1] & (rt_chan[ENTRIES-1] == chan) & (rt_distance <= IB'(4)) & (rt_crc[ENTRIES-1] == crc_u);
+  // match the recent-message table within two symbols
+  // Every decode of a burst starts within three samples of it, so two decodes
+  // of one burst lie within six.
+  assign rt_distance = rt_start[ENTRIES-1] - start_u + IB'(DUP_SPAN);
+  assign rt_same = rt_valid[ENTRIES-1] & (rt_chan[ENTRIES-1] == chan) & (rt_distance <= IB'(2 * DUP_SPAN))
+                   & (rt_crc[ENTRIES-1] == crc_u);
 
   // pick the recent-message table input
   assign rt_full = &rt_valid;

@@ -51,7 +51,19 @@ A failed candidate replaces any entry within one sample of it and enters as the 
 Recent-message table
 --------------------
 
-The recent-message table has 16 entries of channel, start and CRC. A good candidate is a duplicate when an entry has the same channel, a start within two samples and the same CRC. A duplicate is cancelled again but not reported. A new message enters as the newest entry, and when the table is full the oldest entry is dropped without a count. An entry is dropped when its start ages past 2,000 samples, so the same message at the same index a whole number of history spans later is reported again.
+The recent-message table has 16 entries of channel, start and CRC. A good candidate is a duplicate when an entry has the same channel, a start within eight samples and the same CRC. A duplicate is cancelled again but not reported.
+
+A burst can decode again from its residual when its cancellation leaves enough of it, and again at its own start when its cancellation did not fit the pass. The residual's start can differ from the first decode's. At the window's newest edge the rescan does not yet reach the burst's own peak, so the first decode can come from a start a few samples early, and the residual of that imperfect cancellation then peaks at the burst's own start. Each decode starts within three samples of the burst's own start, because the demodulator forces the 32 known symbols from the candidate's start. Two decodes of one burst therefore lie up to six samples apart, and the match allows eight, two symbols.
+
+=========================================================  ============================================================
+Model run                                                  Result
+=========================================================  ============================================================
+``python3 model/residual_probe.py --span``                 200 bursts, each decoded alone from estimates 12 samples either side of its start, every good decode within -3 to +3 of it
+``python3 model/residual_probe.py --span --seed 4000``     300 bursts, the same, every good decode within -3 to +3
+``python3 model/residual_probe.py --draws 1000``           995 bursts decoded and cancelled, 74 decoded again on the residual, all within one sample of the first decode
+=========================================================  ============================================================
+
+The bound costs nothing measurable. Two real bursts that start within eight samples on one channel overlap over their whole training sequence, and only when both decode and their CRCs are equal, one time in 65,536, is the second one dropped. A new message enters as the newest entry, and when the table is full the oldest entry is dropped without a count. An entry is dropped when its start ages past 2,000 samples, so the same message at the same index a whole number of history spans later is reported again.
 
 Both tables are swept by shifting their 16 rows through the entry point, one row per cycle, so a sweep takes 16 cycles. The rows sit behind their own clock gates (``u_cg_fail``, ``u_cg_recent``), which are open only during sweeps and during reset. While no pass runs, each history write is followed by an expiry sweep.
 
@@ -128,6 +140,7 @@ Case                  What it shows
 ``decoded_ahead``     a residual candidate fails alone after the burst ahead of it is cancelled, is paired with the next clean burst, and that burst is reported after the pair fails
 ``own_sidelobe``      sidelobes fail ahead of their burst, the burst fails with the last of them and is then reported alone, and no pair is tried twice
 ``pair_fails``        A fails alone, B arrives 100 samples later, the pair fails, B decodes alone, and its cancellation releases A, which decodes
+``residual_again``    a burst reported and cancelled decodes again from its residual three samples away and is not reported again, while two messages of different CRC three samples apart are both reported
 ``random_N``          random worlds of 40 bursts with failures, blockers and missing end flags, and from ``random_4`` on bursts that fail in every joint attempt
 ====================  ======================================================================================
 

@@ -409,6 +409,22 @@ def case_pair_fails():
     return case
 
 
+# The burst at 41 is reported and cancelled, and its residual at 44, which failed in the
+# pair with it, then decodes alone to the same message three samples away. At 300 and
+# 303 two messages of different CRC follow the same course, and both are reported.
+def case_residual_again():
+    case = Case("residual_again")
+    first = case.burst(0, 41, metric=900, crc=0x3E2C, length=6, end_symbol=60)
+    again = case.burst(0, 44, metric=800, crc=0x3E2C, length=6, end_symbol=60, bad=3, blocker=first)
+    case.bursts[again].payload = case.bursts[first].payload
+    case.burst(0, 300, metric=700, crc=0x3E2C ^ 0x0101, length=6, end_symbol=60)
+    case.burst(0, 303, metric=650, crc=0x3E2C ^ 0x0110, length=6, end_symbol=60, bad=3)
+    case.do("W", 1400)
+    case.do("P", 24)
+    case.do("L")
+    return case
+
+
 def case_random(seed):
     rng = random.Random(seed)
     case = Case("random_%d" % seed)
@@ -431,7 +447,7 @@ def case_random(seed):
 
 CASES = [case_evictions, case_no_repeat, case_one_apart, case_joint, case_chain, case_expiry,
          case_reset, case_budget, case_duplicates, case_fifo_full, case_slots, case_sweep_write,
-         case_failed_ahead, case_decoded_ahead, case_own_sidelobe, case_pair_fails]
+         case_failed_ahead, case_decoded_ahead, case_own_sidelobe, case_pair_fails, case_residual_again]
 
 
 def messages_of(lines):
@@ -479,6 +495,7 @@ PROPERTIES = {
     "decoded_ahead": lambda g: starts(g) == [(3, 42), (3, 569)],
     "own_sidelobe": lambda g: starts(g) == [(1, 1124)] and pairs_once(g),
     "pair_fails": lambda g: starts(g) == [(0, 300), (0, 400)] and pairs_once(g),
+    "residual_again": lambda g: starts(g) == [(0, 41), (0, 300), (0, 303)],
     "sweep_write": lambda g: [l for l in g if l[0] == "D"] == ["D 0 33 128", "D 1 33 129"]
                              and starts(g) == [(0, 100), (1, 150)],
 }
