@@ -56,9 +56,9 @@ sidelobe ratio  15/16  the ratio test at a sidelobe gap, weaker times 16 above s
 MIN_SEP         4      least distance between the two candidates
 ==============  =====  =========================================================================
 
-A peak is clear of another when they are at least ``GUARD`` apart or pass the ratio test. At a sidelobe gap the ratio test takes 15/16 in place of 7/8. Two peaks are compatible when they are at least ``MIN_SEP`` apart, clear of each other, and not at a sidelobe gap when either of them is excluded alone. A peak that failed alone at a sidelobe gap of another is taken to be that peak's sidelobe, which failed while the burst was entering the window, so the two are never paired.
+A peak is clear of another when they are at least ``GUARD`` apart or pass the ratio test. At a sidelobe gap the ratio test takes 15/16 in place of 7/8. Two peaks are compatible when they are at least ``MIN_SEP`` apart, clear of each other, and not at a sidelobe gap when either of them is excluded alone. A peak that failed alone at a sidelobe gap of another is taken to be that peak's sidelobe, which failed while the burst was entering the window, so the two are never paired. Two real bursts at a sidelobe gap of each other, the earlier of which failed alone, therefore get no joint attempt. Their training sequences overlap almost whole, and the pair is decoded only when the later burst decodes alone.
 
-The rule does not check that the two candidates overlap in time. Bursts carry 0 to 192 payload bits, so a pair can hold a burst that ended before the other starts. Such a pair is tried once. When it fails, the first candidate is excluded as second and is tried alone in the channel's next pass.
+The rule does not check that the two candidates overlap in time. Bursts carry 0 to 192 payload bits, so a pair can hold a burst that ended before the other starts. Such a pair is tried once. When it fails, the first candidate is excluded as second and is tried alone in a later pass.
 
 For each peak the detector does the following.
 
@@ -71,7 +71,7 @@ At the end of the window the first candidate, if any, is candidate 0 and the sec
 
 The dominant-peak test removes the sidelobes of the training sequence. The pattern repeats negated after two symbols, so sidelobes lie 8, 16, 24, 32 and 40 samples from the main peak, up to 0.81 of it in the model's runs at 3 dB and more. Below about 0 dB noise lifts a sidelobe past 7/8, as in the unit bench's case ``sidelobe_dropped`` (77 against 83, 16 samples early), and the workload's ASM 1 burst has one at 78 against 89, 24 samples early. Such a sidelobe, tried with the real burst, made the pair fail and excluded the real burst. The sidelobe ratio of 15/16 drops both. Two real bursts at a sidelobe gap within 7/8 but not 15/16 give one candidate, and the weaker one is found after the stronger is cancelled. Because the dominant peak is kept even when it is excluded, a strong burst that failed does not put its sidelobes forward as new candidates.
 
-At the window's newest edge the dominant-peak test cannot see a main peak that lies just beyond the window, so the sidelobes 8 to 24 samples before it become candidates while the burst enters the window. In the workload every burst gives one to three such candidates, and each fails once and takes a failure entry. Because they failed alone at a sidelobe gap of the burst's peak, none of them is paired with the burst when it enters. Metrics for about 41 starts beyond the window, used only by the dominant-peak test, would save these passes and entries. A sidelobe within 15/16 of its main peak that has not failed can still become the second candidate of its own burst. When that pair fails, the burst is tried alone in the channel's next pass.
+At the window's newest edge the dominant-peak test cannot see a main peak that lies just beyond the window, so the sidelobes 8 to 24 samples before it become candidates while the burst enters the window. In the workload every burst gives one to three such candidates, and each fails once and takes a failure entry. Because they failed alone at a sidelobe gap of the burst's peak, none of them is paired with the burst when it enters. Metrics for about 41 starts beyond the window, used only by the dominant-peak test, would save these passes and entries. A sidelobe within 15/16 of its main peak that has not failed can still become the second candidate of its own burst. When that pair fails, the burst is tried alone in a later pass.
 
 Resolution
 ~~~~~~~~~~

@@ -42,9 +42,9 @@ failed in a pair    tried             excluded
 failed both ways    excluded          excluded
 ==================  ================  =================
 
-Two collided bursts that each failed alone therefore get one joint attempt. A candidate whose only failures were joint attempts is tried alone in a later pass, and a pair that failed is never tried again, because neither of its candidates is taken as a second candidate any more. A candidate that failed both alone and in a pair stays excluded until a cancellation releases it or it leaves the window.
+The detector gives a first candidate that is excluded as second no second candidate (Burst detector and multiplier array, Candidate rule). Two collided bursts that each failed alone therefore get one joint attempt. A candidate whose only failures were joint attempts is tried alone in a later pass, and a pair that failed is never tried again, because neither of its candidates is taken into a pair any more. A candidate that failed both alone and in a pair stays excluded until a cancellation releases it or it leaves the window.
 
-Take two collided bursts A and B, where A enters the window first and fails alone under B. When B enters, it is candidate 0 and A candidate 1. If the pair fails, B is tried alone in its channel's next pass, while A is now excluded both ways. When B decodes, its cancellation releases A, which is tried alone on the residual. When B fails alone too, both stay excluded.
+Take two collided bursts A and B, where A enters the window first and fails alone under B. When B enters, it is candidate 0 and A candidate 1. If the pair fails, B is tried alone in a later pass, while A is now excluded both ways. When B decodes, its cancellation releases A, which is tried alone on the residual. When B fails alone too, both stay excluded.
 
 A failed candidate replaces any entry within one sample of it and enters as the newest, with the flags of the entries it replaces and the flag of its own failure. The sequencer takes the flags of the replaced entries in the cycle before the insertion sweep. When all 16 entries hold other candidates, the oldest is evicted and ``fail_evictions`` counts it. An entry is dropped when its start ages past 2,000 samples. When the canceller subtracts a burst, every entry of that channel whose start lies before the burst's end is released, because a failed candidate is taken to be up to 1,024 samples long and so overlaps the cancelled burst. The burst's end is ``start + 4 * end_symbol + 8``, as the canceller counts it.
 
