@@ -192,6 +192,12 @@ def phase_error(z, base, forced, known_q, known_a):
     return proj(z, best[1])
 
 
+def best_live_state(metric, symbols):
+    par = [(j + 1) % 2 for j in symbols]
+    live = [(par[0] + 2 * (c & 1)) % 4 + 4 * ((par[1] + (c & 2)) % 4) for c in range(4)]
+    return live[select([metric[s] for s in live], [True] * 4)]
+
+
 def joint_demod(hist, users, depth=DEPTH, freq_out=None):
     """hist[n][m] = (I, Q) history samples; users = two dicts or None.
 
@@ -233,6 +239,7 @@ def joint_demod(hist, users, depth=DEPTH, freq_out=None):
     step = [(4 * u['freq']) & 0xFFFF if u else 0 for u in users]
     error = [0, 0]
     error_forced = [False, False]
+    joint_error = [[None, None], [None, None]]
     drift = [0, 0]
 
     def emit(k, entry):
@@ -242,10 +249,22 @@ def joint_demod(hist, users, depth=DEPTH, freq_out=None):
                 out[u].append(1 if entry[u] else -1)
 
     def best_live(k):
-        par = [(symbol_index(k, offset[u]) + 1) % 2 for u in range(2)]
-        live = [(par[0] + 2 * (c & 1)) % 4 + 4 * ((par[1] + (c & 2)) % 4)
-                for c in range(4)]
-        return live[select([metric[s] for s in live], [True] * 4)]
+        return best_live_state(metric, [symbol_index(k, offset[u]) for u in range(2)])
+
+    def joint_phase_error(z, rot, sub, rho_s, j, forced, true_q, metric, path):
+        # Take both users' branches of the best state's last step, and the
+        # quadrature projection of each user's sample less the other user's
+        # part through the cross term, for the users that are not forced.
+        s = best_live_state(metric, j)
+        q = (s % 4, s // 4)
+        a = [1 if path[s][-1][u] else -1 for u in range(2)]
+        idx = []
+        for u in range(2):
+            pq = true_q[u][j[u]] if forced[u] else (q[u] - a[u]) % 4
+            idx.append((4 * pq + a[u] * sub[u] + rot[u]) % 16)
+        leak = proj(rho_s, idx[0] - idx[1] + 4)
+        found = [sat(proj(z[0], idx[0] + 4) - leak, 9), sat(proj(z[1], idx[1] + 4) + leak, 9)]
+        return [None if forced[u] else found[u] for u in range(2)]
 
     for k in range(steps):
         n = (origin + 4 * k + SAMPLE_PHASE) % 2048
@@ -274,12 +293,15 @@ def joint_demod(hist, users, depth=DEPTH, freq_out=None):
                 known_a = 0 if known[u] and known[u][jq] > 0 else 1
                 found = phase_error(z[u], base, forced[u], true_q[u][jq] if known[u] else 0, known_a)
             if j[u] >= 0:
-                gain = 5 if error_forced[u] else 4
+                applied, applied_forced = error[u], error_forced[u]
+                if joint_error[k % 2][u] is not None:
+                    applied, applied_forced = joint_error[k % 2][u], False
+                gain = 5 if applied_forced else 4
                 # Sum the loop's turn beyond the frequency word over the user's symbols
                 if active[u]:
-                    drift[u] += wrap(step[u] - 4 * users[u]['freq'], 16) + (error[u] << gain)
-                theta[u] = (theta[u] + step[u] + (error[u] << gain)) & 0xFFFF
-                step[u] = (step[u] + (error[u] << (1 if error_forced[u] else 0))) & 0xFFFF
+                    drift[u] += wrap(step[u] - 4 * users[u]['freq'], 16) + (applied << gain)
+                theta[u] = (theta[u] + step[u] + (applied << gain)) & 0xFFFF
+                step[u] = (step[u] + (applied << (1 if applied_forced else 0))) & 0xFFFF
             error[u] = found
             error_forced[u] = forced[u]
 
@@ -307,6 +329,10 @@ def joint_demod(hist, users, depth=DEPTH, freq_out=None):
             new_metric[s] = cand
             new_path[s] = path[pred][1:] + [(a[0] > 0, a[1] > 0)]
         metric = new_metric
+        # Apply the joint error at step k + 2, because the best state is
+        # known only after the metrics, too late for step k + 1.
+        joint_error[k % 2] = joint_phase_error(z, rot, sub, rho_s, j, forced, true_q, metric, new_path) \
+            if cross else [None, None]
         if TRACE is not None:
             TRACE.append((list(metric), [z[0], z[1]], list(rot)))
         path = new_path

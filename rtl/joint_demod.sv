@@ -79,6 +79,16 @@ module joint_demod
     return {-far, -near, far, near};
   endfunction
 
+  // saturate a phase error to its nine bits
+  function automatic logic signed [PROJ_BITS-1:0] saturate_error(input logic signed [PROJ_BITS:0] x);
+    if (x > 255) begin
+      return 9'sd255;
+    end else if (x < -256) begin
+      return -9'sd256;
+    end
+    return x[PROJ_BITS-1:0];
+  endfunction
+
   // saturate to eight bits
   function automatic logic signed [7:0] saturate(input logic signed [SUM_BITS-1:0] x);
     if (x > 127) begin
@@ -137,6 +147,21 @@ module joint_demod
   logic                              track_valid;
   logic                              track_user;
   logic                              track_forced;
+  logic                              step_parity;
+  logic signed [PROJ_BITS-1:0]       joint_error [2][2];
+  logic [1:0]                        joint_on [2];
+  logic signed [PROJ_BITS-1:0]       applied_error [2];
+  logic [1:0]                        applied_forced;
+
+  // terms of the step whose best state gives the joint error
+  logic signed [PROJ_BITS-1:0]       kept_near [2][2];
+  logic signed [PROJ_BITS-1:0]       kept_far [2][2];
+  logic [1:0]                        kept_turn [2][2];
+  logic [1:0]                        kept_place [2][2];
+  logic [1:0]                        kept_coupling_turn [2][2];
+  logic                              kept_on;
+  logic [1:0]                        kept_forced;
+  logic [1:0]                        kept_q [2];
 
   // per-user and cross terms of one step
   logic signed [PROJ_BITS-1:0]       hold_near [2];
@@ -294,7 +319,7 @@ module joint_demod
       end
       if (proj_valid && proj_user && !symbol[u][10]) begin
         theta_next[u] = theta[u] + turn[u]
-                        + (FREQ_BITS'(error[u]) << (error_forced[u] ? 5 : 4));
+                        + (FREQ_BITS'(applied_error[u]) << (applied_forced[u] ? 5 : 4));
       end
     end
   end
@@ -789,13 +814,85 @@ module joint_demod
         end
         // Turn the step by the error, with more gain over the known symbols.
         if (!symbol[u][10]) begin
-          turn[u] <= turn[u] + (FREQ_BITS'(error[u]) << (error_forced[u] ? 1 : 0));
+          turn[u] <= turn[u] + (FREQ_BITS'(applied_error[u]) << (applied_forced[u] ? 1 : 0));
         end
         // Sum the loop's turn beyond the frequency word over the user's symbols
         if (active[u]) begin
           drift[u] <= drift[u] + 25'($signed(turn[u] - {user_freq[u*16 +: 14], 2'b00}))
-                      + (25'(error[u]) <<< (error_forced[u] ? 5 : 4));
+                      + (25'(applied_error[u]) <<< (applied_forced[u] ? 5 : 4));
         end
+      end
+    end
+  end
+
+  // Take the error of step k - 2 from the joint best state where that step
+  // had both users active, else the last error of the user's own sample.
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      applied_error[u] = error[u];
+      applied_forced[u] = error_forced[u];
+      if (joint_on[step_parity][u]) begin
+        applied_error[u] = joint_error[step_parity][u];
+        applied_forced[u] = 1'b0;
+      end
+    end
+  end
+
+  // quadrature error of both users at the best state's last branches
+  logic signed [PROJ_BITS-1:0] joint_next [2];
+
+  always_comb begin
+    logic [1:0] choice;
+    logic [1:0] e [2];
+    logic [1:0] d;
+    logic signed [PROJ_BITS-1:0] values [4];
+    logic signed [PROJ_BITS-1:0] own [2];
+    logic signed [PROJ_BITS-1:0] leak;
+    choice = live_choice[best_slot];
+    for (int u = 0; u < 2; u++) begin
+      logic [1:0] q;
+      q = {best_slot[u], ~commit_symbol[u][0]};
+      e[u] = kept_forced[u] ? kept_q[u] : (choice[u] ? q + 2'd1 : q - 2'd1);
+      values[0] = kept_near[u][choice[u]];
+      values[1] = kept_far[u][choice[u]];
+      values[2] = -kept_near[u][choice[u]];
+      values[3] = -kept_far[u][choice[u]];
+      own[u] = values[2'(e[u] + kept_turn[u][choice[u]] + 2'd1)];
+    end
+    d = e[0] - e[1] + kept_coupling_turn[choice[0]][choice[1]] + 2'd1;
+    leak = rho8[{d[0], kept_place[choice[0]][choice[1]]}*PROJ_BITS +: PROJ_BITS];
+    if (d[1]) begin
+      leak = -leak;
+    end
+    joint_next[0] = saturate_error((PROJ_BITS+1)'(own[0]) - (PROJ_BITS+1)'(leak));
+    joint_next[1] = saturate_error((PROJ_BITS+1)'(own[1]) + (PROJ_BITS+1)'(leak));
+  end
+
+  // Keep the step's terms through its compare-select, and form the joint
+  // error from them a cycle after the metrics, into the slot of the step's
+  // parity, which the step two later reads.
+  always_ff @(posedge clk) begin
+    if (acs_go && acs_group == LAST_GROUP) begin
+      kept_near <= term_near;
+      kept_far <= term_far;
+      kept_turn <= term_turn;
+      kept_place <= coupling_place;
+      kept_coupling_turn <= coupling_turn;
+      kept_on <= coupling_on;
+      kept_forced <= bm_forced;
+      kept_q <= bm_q;
+    end
+    if (rst || state == PROJECT) begin
+      step_parity <= 1'b0;
+      joint_on[0] <= 2'b00;
+      joint_on[1] <= 2'b00;
+    end else begin
+      if (proj_valid && proj_user) begin
+        step_parity <= ~step_parity;
+      end
+      if (updated) begin
+        joint_on[commit_step[0]] <= {2{kept_on}} & ~kept_forced;
+        joint_error[commit_step[0]] <= joint_next;
       end
     end
   end

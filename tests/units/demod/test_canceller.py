@@ -103,7 +103,7 @@ def main():
     check = common.Checker()
     binary = common.build('canceller_tb', [
         'rtl/cmul_array.sv', 'rtl/canceller.sv', 'tests/units/demod/canceller_tb.sv'])
-    for seed, (name, amps, gap, noise, _, refuse) in enumerate(scenes.CASES):
+    for seed, (name, amps, gap, noise, _, refuse, _) in enumerate(scenes.CASES):
         hist, users, _ = scenes.scenario(seed, amps, gap, noise)
         run_case(binary, check, name, 'canc_case%d' % seed, hist, users, refuse, jobs_for(users))
     for seed, (name, first, gap, amps, refuse, job_list) in enumerate(EXTRA, start=len(scenes.CASES)):

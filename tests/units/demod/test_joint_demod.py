@@ -10,23 +10,31 @@ import bursts
 import common
 import demod
 
-# name, amplitudes, second start minus first, noise, latency, refusal percent
+# name, amplitudes, second start minus first, noise, latency, refusal
+# percent, and whether each user's CRC must come out good
 CASES = [
-    ('one burst alone', (40, 0), 0, 3.0, 2, 0),
-    ('one burst, second user only', (0, 30), 0, 3.0, 3, 10),
-    ('collision, equal power, 1 sample', (40, 36), 1, 3.0, 2, 0),
-    ('collision, 3 dB, 6 samples', (40, 28), 6, 3.0, 3, 5),
-    ('collision, 6 dB, 57 samples', (40, 20), 57, 2.0, 2, 0),
-    ('collision, 280 samples', (40, 30), 280, 3.0, 2, 10),
-    ('collision, second first, 131 samples', (40, 40), -131, 3.0, 3, 0),
-    ('offset 1,000 samples', (40, 40), 1000, 3.0, 2, 5),
-    ('offset 280 symbols', (40, 40), 1120, 3.0, 2, 0),
+    ('one burst alone', (40, 0), 0, 3.0, 2, 0, (True, None)),
+    ('one burst, second user only', (0, 30), 0, 3.0, 3, 10, (None, True)),
+    ('collision, equal power, 1 sample', (40, 36), 1, 3.0, 2, 0, (True, True)),
+    ('collision, 3 dB, 6 samples', (40, 28), 6, 3.0, 3, 5, (True, True)),
+    ('collision, 6 dB, 57 samples', (40, 20), 57, 2.0, 2, 0, (True, False)),
+    ('collision, 280 samples', (40, 30), 280, 3.0, 2, 10, (True, True)),
+    ('collision, second first, 131 samples', (40, 40), -131, 3.0, 3, 0, (True, True)),
+    ('offset 1,000 samples', (40, 40), 1000, 3.0, 2, 5, (True, True)),
+    ('offset 280 symbols', (40, 40), 1120, 3.0, 2, 0, (True, True)),
 ]
 
 # longest pair, 512 steps without refusals, and its cycles to done
-LONGEST = ('offset 1,024 samples, 512 steps', (40, 40), 1024, 3.0, 2, 0)
+LONGEST = ('offset 1,024 samples, 512 steps', (40, 40), 1024, 3.0, 2, 0, (True, True))
 LONGEST_STEPS = 512
 LONGEST_CYCLES = 1060
+
+# Comparable pairs that the phase loop loses when it takes its error from
+# each user's own sample, with their own seeds
+COLLISIONS = [
+    (15, ('collision, 1 dB, 100 samples', (40, 36), 100, 3.0, 2, 0, (True, True))),
+    (13, ('collision, later 1 dB stronger, 280 samples', (36, 40), 280, 3.0, 3, 5, (True, True))),
+]
 
 
 def scenario(seed, amps, gap, noise):
@@ -79,7 +87,8 @@ def main():
         binary = common.build('tb_joint_demod', [
             'rtl/cmul_array.sv', 'rtl/frame_decoder.sv', 'rtl/joint_demod.sv',
             'tests/units/demod/tb_joint_demod.sv'], [('ACS_COUNT', count)])
-        for seed, (name, amps, gap, noise, latency, refuse) in enumerate(CASES + [LONGEST]):
+        runs = list(enumerate(CASES + [LONGEST])) + COLLISIONS
+        for seed, (name, amps, gap, noise, latency, refuse, decodes) in runs:
             hist, users, made = scenario(seed, amps, gap, noise)
             tag = 'acs%d_case%d' % (count, seed)
             hpath, spath = write_inputs(tag, hist, users)
@@ -121,6 +130,8 @@ def main():
                 check.expect('%s user %d count' % (name, u), counts[u], len(want[u]))
                 model = demod.frame_decode(want[u])
                 check.expect('%s user %d crc' % (name, u), decode[u][1], model['crc_ok'])
+                if users[u]:
+                    check.expect('%s user %d decodes' % (name, u), bool(decode[u][1]), decodes[u])
                 if users[u]:
                     sent = made[u]['payload']
                     payload_ok = model['crc_ok'] and model['payload_len'] == len(sent) and \
