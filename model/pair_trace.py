@@ -10,10 +10,13 @@ import detector
 import front
 import receiver
 import stimulus
-from pair_probe import PROBE_SAMPLES, pair_case
+from pair_probe import CASE_SETS
 
 CHANNEL = 2
 WEIGHT_MATCH = 0.9
+
+# Lane samples before the history wraps past the pair
+UNWRAPPED_SAMPLES = 19000
 
 
 class TraceEngine(receiver.ModelEngine):
@@ -42,7 +45,7 @@ class TraceEngine(receiver.ModelEngine):
         return super().cancel(chan, cands, results, mask)
 
 
-def lane_vectors(params, bursts):
+def lane_vectors(params, bursts, samples):
     # Build the aligned vectors as the model check of the stimulus does
     lead = params["lead"]
     rows = {}
@@ -50,7 +53,7 @@ def lane_vectors(params, bursts):
         for n, row in enumerate(piece):
             rows[first + n] = row
     vectors = []
-    for n in range(PROBE_SAMPLES):
+    for n in range(samples):
         index = lead + n
         row = rows.get(index) or [stimulus.pack(*stimulus.noise_word(lane, index)) for lane in range(stimulus.LANES)]
         word = 0
@@ -60,9 +63,10 @@ def lane_vectors(params, bursts):
     return vectors
 
 
-def history(params, bursts):
+def history(params, bursts, samples):
     # Return the channel's history writes and its words before any pass
-    _, writes, _, _ = front.run_front(lane_vectors(params, bursts), gain_shift=params["gain_shift"])
+    gain = params["gain_shift"] if params["gain_shift"] >= 0 else front.GAIN_SHIFT_RESET
+    _, writes, _, _ = front.run_front(lane_vectors(params, bursts, samples), gain_shift=gain)
     words = [0] * detector.HIST_SIZE
     for index, data in writes:
         words[index] = data[CHANNEL]
@@ -85,8 +89,9 @@ def joint(words, users):
     return [demod.frame_decode(levels[u])["crc_ok"] for u in range(2)]
 
 
-def trace(number, random_draws, seed, partner, clean):
-    name, params, bursts, first, later, rho = pair_case(number, random_draws, seed)
+def trace(number, random_draws, seed, partner, clean, case_set="asm1"):
+    build, samples = CASE_SETS[case_set]
+    name, params, bursts, first, later, rho = build(number, random_draws, seed)
     receiver.PARTNER_SEARCH = partner
     pair = (first, later)
     starts = [b.start + stimulus.FRONT_LATENCY for b in pair]
@@ -96,7 +101,7 @@ def trace(number, random_draws, seed, partner, clean):
              % (number, kind, starts[0], freqs[0], starts[1], freqs[1])]
 
     # Run the passes and list those with candidates
-    writes, words = history(params, bursts)
+    writes, words = history(params, bursts, samples)
     engine = TraceEngine(CHANNEL)
     receiver.receive(writes, engine=engine)
     decoded = [None, None]
@@ -126,6 +131,8 @@ def trace(number, random_draws, seed, partner, clean):
         lines.append("  window %d starts, %s: %s, cancel mask %d" % (step["count"], mode, "; ".join(labels), step["mask"]))
 
     # Estimate both at their true starts on the words before any pass
+    if samples > UNWRAPPED_SAMPLES:
+        words = history(params, bursts, UNWRAPPED_SAMPLES)[1]
     metrics = detector.rescan_metrics(words, starts[0] - 8, starts[1] - starts[0] + 16)
     peak = [max(metrics[4:13]), max(metrics[-13:-4])]
     estimates = [detector.estimate(words, s, 80) for s in starts]
@@ -143,7 +150,7 @@ def trace(number, random_draws, seed, partner, clean):
         alone = []
         for k in (0, 1):
             solo = [b for b in bursts if b is pair[k] or b.channel != CHANNEL]
-            alone.append(detector.estimate(history(params, solo)[1], starts[k], 80))
+            alone.append(detector.estimate(history(params, solo, min(samples, UNWRAPPED_SAMPLES))[1], starts[k], 80))
         forced = joint(words, [user(alone[1]), user(alone[0])])
         lines.append("  joint attempt forced with each burst's estimate on its own: later %s, first %s"
                      % tuple("crc good" if ok else "crc bad" for ok in forced))
@@ -182,13 +189,16 @@ def main():
                         help="search for a partner behind a failed candidate on a spatial null of its weights")
     parser.add_argument("--clean", action="store_true",
                         help="also estimate each burst on a history without the other")
+    parser.add_argument("--set", choices=sorted(CASE_SETS), default="asm1",
+                        help="the workload's ASM 1 pair, or collisions of 168-bit bursts at amplitude 700 to 1,100")
+    parser.add_argument("--only", type=int, nargs="*", help="draw numbers to trace, default all")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     # Trace the draws side by side
     faults = {}
-    jobs = [(n, arguments.random, arguments.seed, arguments.partner_search, arguments.clean)
-            for n in range(arguments.draws)]
+    jobs = [(n, arguments.random, arguments.seed, arguments.partner_search, arguments.clean, arguments.set)
+            for n in (arguments.only or range(arguments.draws))]
     with Pool(arguments.jobs) as pool:
         for number, text, fault in pool.imap(trace_job, jobs):
             print(text, flush=True)
@@ -197,7 +207,7 @@ def main():
 
     # Print the first faults
     option = "on" if arguments.partner_search else "off"
-    print("trace: %d draws from seed %d, partner search %s" % (arguments.draws, arguments.seed, option))
+    print("trace: %d %s draws from seed %d, partner search %s" % (len(jobs), arguments.set, arguments.seed, option))
     for fault, count in sorted(faults.items(), key=lambda item: -item[1]):
         print("  %2d  %s" % (count, fault))
 
