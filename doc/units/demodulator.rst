@@ -31,6 +31,16 @@ The loop's error ``e`` is the quadrature projection of ``z_U`` at a reference po
 
 The error of step ``k`` is formed with the user's projections, taken a cycle later and applied at the end of step ``k + 1``, so it first turns the branches of step ``k + 2``.
 
+While both users are active, the other user leaks into ``z_U`` through ``ρ``, and the nearest point of ``z_U`` alone no longer marks the user's phase. At a step where both users are active, each user on a free symbol therefore takes its error from the joint trellis. The best of the four live states after the step and its last branch give the branch indices ``idx_A`` and ``idx_B`` (a forced user uses its known quadrant). The errors are
+
+.. math::
+
+   e_A = \mathrm{Re}(e^{-j(idx_A + 4)\pi/8} z_A) - c, \quad
+   e_B = \mathrm{Re}(e^{-j(idx_B + 4)\pi/8} z_B) + c, \quad
+   c = \mathrm{Re}(e^{-j(idx_A - idx_B + 4)\pi/8} \rho)
+
+each saturated to 9 bits. They are the derivatives of the branch metric in each user's phase, so the other user's part is removed. The best state is known only a cycle after the step's metrics, too late for step ``k + 1``. A copy of the step's terms is kept through its compare-select, and the joint error of step ``k`` is applied at the end of step ``k + 2`` with the gains of a free symbol, in place of the error of step ``k + 1``. At the other steps, including the first two after both users became active, the user's own error applies as above.
+
 ==========================  =======================  ==========================
 Update at each step         known symbol             free symbol
 ==========================  =======================  ==========================
@@ -40,7 +50,7 @@ Update at each step         known symbol             free symbol
 
 The loop also sums, over the 256 steps at which a user is active, how far it turned the phase beyond the frequency word: ``Δ - 4f`` taken as a signed 16-bit value plus the error term of ``θ``, in a 25-bit register. The user's tracked frequency word on ``track_freq`` (user ``u`` at ``[16u+15:16u]``) is ``f`` plus that sum shifted right by 10, the mean over the 1,024 samples of its symbols. It holds from ``done`` until the next ``start``. The canceller rebuilds the burst with it, and the sequencer reports it in the message, because the detector's estimate is biased by any burst that overlaps the training sequence. On single bursts of the bench's workload the mean is within one unit of the sent frequency, where the final ``Δ / 4`` is up to 6 units off and the detector's estimate up to 50, or 400 under an overlapping burst.
 
-The higher gain over the 32 known symbols pulls in the detector's frequency error before the first free symbol, and a burst of the bench's workload still decodes with its frequency word 300 units (175 Hz) off either way. The decision-free error needs no decided levels, which arrive 15 steps late, but the other user's leakage into ``z_U`` disturbs it during a collision. On the unit bench's collisions at the exact frequency it loses the weaker user 280 samples later and user 0 of the pair 131 samples apart, which decode without the loop.
+The higher gain over the 32 known symbols pulls in the detector's frequency error before the first free symbol, and a burst of the bench's workload still decodes with its frequency word 300 units (175 Hz) off either way. On a known symbol a user keeps the error at its known point, also while the other user is active.
 
 Fixed point
 -----------
@@ -54,6 +64,7 @@ scale ``t``                index of the highest set bit of ``E_A | E_B``, at lea
 ``ρ``                      sum of ``hB conj(hA)``, shifted right by ``t - 5``, saturated to 8 bits
 projections                ``(x_I C_k + x_Q S_k) >> 8`` with ``C = 256, 237, 181, 98, 0, -98, -181, -237``
                            and ``S = 0, 98, 181, 237, 256, 237, 181, 98``, negated for ``k`` of 8 to 15
+joint errors ``e_A, e_B``  10-bit sum of two projections, saturated to 9 bits
 path metrics               12 bits, modulo, compared by the sign of the 12-bit difference
 =========================  ===========================================================================
 
@@ -90,6 +101,25 @@ canceller, one burst of 944 words                 944      1,896
 
 The counts hold for ``ACS_COUNT`` 16 and 8 with a read latency of 2 or 3 and no refusal, within a cycle. The demodulator reads one word a step, half the reads the pass schedule allows. Bursts more than about 330 samples apart exceed the 700 cycles that the pass schedule gives demodulation.
 
+Collisions
+----------
+
+The table gives how many users one joint attempt decodes on two 168-bit bursts whose starts are 96 to 104 or 276 to 284 samples apart. The amplitudes are 700 to 1,100 lane LSBs at the reset gain shift (22 to 34 history LSBs), within 0 to 3 dB of each other unless stated, with noise of 1 history LSB per component. Each antenna gain has a magnitude of 0.4 to 1.0 and any phase, independent between the bursts or with the later burst's gains correlated with the first's at 0.6 to 0.9. The figures are the bit-true model's, from ``python3 pair_probe.py --demod detector --seed 4000 --draws 64 --jobs 4`` in ``model/`` (``--rho 0.6 0.9`` for correlated gains, ``--ratio 6 6 --draws 16`` for 6 dB) and the same with ``--demod true``. With ``detector`` each burst takes the detector's estimate at its true start, and with ``true`` the sent frequency and gains.
+
+==========================  ===========  =====================  =====================  ====================
+Gains, power ratio          Separation   Users, detector's      Pairs, detector's      Users, sent
+                                         estimates              estimates              parameters
+==========================  ===========  =====================  =====================  ====================
+independent, 0 to 3 dB      about 100    32 of 64 (50 %)        8 of 32                64 of 64 (100 %)
+independent, 0 to 3 dB      about 280    37 of 64 (58 %)        10 of 32               56 of 64 (88 %)
+correlated, 0 to 3 dB       about 100    16 of 64 (25 %)        4 of 32                58 of 64 (91 %)
+correlated, 0 to 3 dB       about 280    20 of 64 (31 %)        5 of 32                37 of 64 (58 %)
+independent, 6 dB           about 100    8 of 16                0 of 8                 15 of 16
+independent, 6 dB           about 280    9 of 16                2 of 8                 9 of 16
+==========================  ===========  =====================  =====================  ====================
+
+The estimates limit the collisions that are resolved. Under the other burst the detector's frequency is commonly 100 to 1,000 units off and its weights lean towards the other burst's gains, and the joint attempt decodes half to two thirds of the users that it decodes with the sent parameters. Whether a pair reaches a joint attempt at all depends on the detector's candidates and the pass sequencer's failure table. In ``python3 pair_probe.py --set collision --draws 16 --random 16 --seed 3000`` (the whole receiver, one clean burst on each other channel after the pair) both bursts are reported in 10 of 16 draws, one of them jointly. Of the six draws lost, the later burst is not detected under the earlier one in four (metric 40 to 61 at its start, ``pair_trace.py``).
+
 Size
 ----
 
@@ -103,7 +133,7 @@ Unit                   Cells            Registers   First design     Budget
 ``frame_decoder``      1,071            272         1,540            400
 =====================  ===============  ==========  ===============  ===========
 
-The phase loops add about 1,000 cells and 100 registers, which the count at ``ACS_COUNT`` 8 includes. The count at 16 was taken before them. With the loops the demodulator at ``ACS_COUNT`` 8 still meets 10 ns, and its latest path is still the compare-select.
+The phase loops add about 1,000 cells and 100 registers, which the count at ``ACS_COUNT`` 8 includes. The count at 16 was taken before them. The joint phase error adds 144 registers, not in either count: the copy of a step's terms (103), the two steps' errors and their flags (40) and the step parity. Its logic, a pick among the kept terms and two 10-bit adders with saturation, is estimated at about 300 cells and was not synthesized. Its path runs from the path metrics through the best-state compare to the error registers, and it has not been timed. With the loops the demodulator at ``ACS_COUNT`` 8 still meets 10 ns, and its latest path is still the compare-select.
 
 Both units meet the clock. In the demodulator the path-metric update (metric, add, six comparisons, select) arrives at 7.9 ns, and so does the branch metric (flags, term pick, three-way add). The survivor update takes 2.5 ns, and the term stage 6.7 ns from the user inputs. The compare-select is one cycle by the plan, so its 7.9 ns stays as it is. The frame decoder's longest path, from ``clear``, arrives at 5.5 ns.
 
@@ -190,4 +220,4 @@ A synthesis at 10 ns gives 4,478 cells, 410 of them registers, against 1,200 pla
 Verification
 ------------
 
-``tests/units/demod`` holds the unit benches. ``test_frame_decoder.py`` checks ten level streams, and that ``crc_ok`` and ``end_symbol`` stay zero until ``done``. ``test_joint_demod.py [ACS_COUNT...]`` runs ten synthetic scenarios from the shared AIS burst generator at both counts. The tenth, two bursts 1,024 samples apart, is the longest pair of 512 steps and must take 1,060 cycles to ``done`` with a read latency of 2 and no refusal. It compares every step's 16 path metrics, every level and the stored levels with the model, checks that ``done`` lasts one cycle, and decodes both users through two frame decoders. A scenario with a weaker user 6 dB down and 57 samples apart leaves that user with four level errors and a bad CRC, as the model predicts. The canceller's residual power is checked in the model only.
+``tests/units/demod`` holds the unit benches. ``test_frame_decoder.py`` checks ten level streams, and that ``crc_ok`` and ``end_symbol`` stay zero until ``done``. ``test_joint_demod.py [ACS_COUNT...]`` runs twelve synthetic scenarios from the shared AIS burst generator at both counts. The tenth, two bursts 1,024 samples apart, is the longest pair of 512 steps and must take 1,060 cycles to ``done`` with a read latency of 2 and no refusal. It compares every step's 16 path metrics, every level and the stored levels with the model, checks that ``done`` lasts one cycle, and decodes both users through two frame decoders. Every user must then give the CRC that the scenario expects. All users must decode except in the scenario with a weaker user 6 dB down and 57 samples apart, which leaves that user with four level errors and a bad CRC, as the model predicts. The last two scenarios are pairs within 1 dB, 100 and 280 samples apart, whose users decode only with the joint phase error. The canceller's residual power is checked in the model only.
