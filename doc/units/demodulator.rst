@@ -118,7 +118,7 @@ independent, 6 dB           about 100    8 of 16                0 of 8          
 independent, 6 dB           about 280    9 of 16                2 of 8                 9 of 16
 ==========================  ===========  =====================  =====================  ====================
 
-The estimates limit the collisions that are resolved. Under the other burst the detector's frequency is commonly 100 to 1,000 units off and its weights lean towards the other burst's gains, and the joint attempt decodes half to two thirds of the users that it decodes with the sent parameters. Whether a pair reaches a joint attempt at all depends on the detector's candidates and the pass sequencer's failure table. In ``python3 pair_probe.py --set collision --draws 16 --random 16 --seed 3000`` (the whole receiver, one clean burst on each other channel after the pair) both bursts are reported in 10 of 16 draws, one of them jointly. Of the six draws lost, the later burst is not detected under the earlier one in four (metric 40 to 61 at its start, ``pair_trace.py``).
+The estimates limit the collisions that are resolved. Under the other burst the detector's frequency is commonly 100 to 1,000 units off and its weights lean towards the other burst's gains, and the joint attempt decodes half to two thirds of the users that it decodes with the sent parameters. Whether a pair reaches a joint attempt at all depends on the detector's candidates and the pass sequencer's failure table. In ``python3 pair_probe.py --set collision --draws 16 --random 16 --seed 4000`` (the whole receiver, one clean burst on each other channel after the pair) both bursts are reported in 13 of 16 draws, three of them jointly, and at seed 3000 in 10 of 16, one jointly. Of the six draws lost at seed 3000, the later burst is not detected under the earlier one in four (metric 40 to 61 at its start, ``python3 pair_trace.py --set collision --random 16 --seed 3000``).
 
 Size
 ----
