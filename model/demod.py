@@ -263,7 +263,7 @@ def joint_demod(hist, users, depth=DEPTH, freq_out=None):
             pq = true_q[u][j[u]] if forced[u] else (q[u] - a[u]) % 4
             idx.append((4 * pq + a[u] * sub[u] + rot[u]) % 16)
         leak = proj(rho_s, idx[0] - idx[1] + 4)
-        found = [sat(proj(z[0], idx[0] + 4) - leak, 9), sat(proj(z[1], idx[1] + 4) + leak, 9)]
+        found = [proj(z[0], idx[0] + 4) - leak, proj(z[1], idx[1] + 4) + leak]
         return [None if forced[u] else found[u] for u in range(2)]
 
     for k in range(steps):

@@ -79,16 +79,6 @@ module joint_demod
     return {-far, -near, far, near};
   endfunction
 
-  // saturate a phase error to its nine bits
-  function automatic logic signed [PROJ_BITS-1:0] saturate_error(input logic signed [PROJ_BITS:0] x);
-    if (x > 255) begin
-      return 9'sd255;
-    end else if (x < -256) begin
-      return -9'sd256;
-    end
-    return x[PROJ_BITS-1:0];
-  endfunction
-
   // saturate to eight bits
   function automatic logic signed [7:0] saturate(input logic signed [SUM_BITS-1:0] x);
     if (x > 127) begin
@@ -864,8 +854,11 @@ module joint_demod
     if (d[1]) begin
       leak = -leak;
     end
-    joint_next[0] = saturate_error((PROJ_BITS+1)'(own[0]) - (PROJ_BITS+1)'(leak));
-    joint_next[1] = saturate_error((PROJ_BITS+1)'(own[1]) + (PROJ_BITS+1)'(leak));
+    // The sums fit nine bits without saturation. A projection of z is at
+    // most 181, and one of rho at most 66, because rho is below the larger
+    // energy that sets the scale.
+    joint_next[0] = own[0] - leak;
+    joint_next[1] = own[1] + leak;
   end
 
   // Keep the step's terms through its compare-select, and form the joint

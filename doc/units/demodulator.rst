@@ -39,7 +39,7 @@ While both users are active, the other user leaks into ``z_U`` through ``ρ``, a
    e_B = \mathrm{Re}(e^{-j(idx_B + 4)\pi/8} z_B) + c, \quad
    c = \mathrm{Re}(e^{-j(idx_A - idx_B + 4)\pi/8} \rho)
 
-each saturated to 9 bits. They are the derivatives of the branch metric in each user's phase, so the other user's part is removed. The best state is known only a cycle after the step's metrics, too late for step ``k + 1``. A copy of the step's terms is kept through its compare-select, and the joint error of step ``k`` is applied at the end of step ``k + 2`` with the gains of a free symbol, in place of the error of step ``k + 1``. At the other steps, including the first two after both users became active, the user's own error applies as above.
+They are the derivatives of the branch metric in each user's phase, so the other user's part is removed. The best state is known only a cycle after the step's metrics, too late for step ``k + 1``. A copy of the step's terms is kept through its compare-select, and the joint error of step ``k`` is applied at the end of step ``k + 2`` with the gains of a free symbol, in place of the error of step ``k + 1``. At the other steps, including the first two after both users became active, the user's own error applies as above.
 
 ==========================  =======================  ==========================
 Update at each step         known symbol             free symbol
@@ -64,7 +64,7 @@ scale ``t``                index of the highest set bit of ``E_A | E_B``, at lea
 ``ρ``                      sum of ``hB conj(hA)``, shifted right by ``t - 5``, saturated to 8 bits
 projections                ``(x_I C_k + x_Q S_k) >> 8`` with ``C = 256, 237, 181, 98, 0, -98, -181, -237``
                            and ``S = 0, 98, 181, 237, 256, 237, 181, 98``, negated for ``k`` of 8 to 15
-joint errors ``e_A, e_B``  10-bit sum of two projections, saturated to 9 bits
+joint errors ``e_A, e_B``  9 bits, at most 181 + 66 because ``|ρ|`` stays below ``2^(t+1)``
 path metrics               12 bits, modulo, compared by the sign of the 12-bit difference
 =========================  ===========================================================================
 
@@ -133,7 +133,7 @@ Unit                   Cells            Registers   First design     Budget
 ``frame_decoder``      1,071            272         1,540            400
 =====================  ===============  ==========  ===============  ===========
 
-The phase loops add about 1,000 cells and 100 registers, which the count at ``ACS_COUNT`` 8 includes. The count at 16 was taken before them. The joint phase error adds 144 registers, not in either count: the copy of a step's terms (103), the two steps' errors and their flags (40) and the step parity. Its logic, a pick among the kept terms and two 10-bit adders with saturation, is estimated at about 300 cells and was not synthesized. Its path runs from the path metrics through the best-state compare to the error registers, and it has not been timed. With the loops the demodulator at ``ACS_COUNT`` 8 still meets 10 ns, and its latest path is still the compare-select.
+The phase loops add about 1,000 cells and 100 registers, which the count at ``ACS_COUNT`` 8 includes. The count at 16 was taken before them. The joint phase error adds 144 registers, not in either count: the copy of a step's terms (103), the two steps' errors and their flags (40) and the step parity. Its logic, a pick among the kept terms and two 9-bit adders, is estimated at about 300 cells and was not synthesized. Its path runs from the path metrics through the best-state compare to the error registers, and it has not been timed. With the loops the demodulator at ``ACS_COUNT`` 8 still meets 10 ns, and its latest path is still the compare-select.
 
 Both units meet the clock. In the demodulator the path-metric update (metric, add, six comparisons, select) arrives at 7.9 ns, and so does the branch metric (flags, term pick, three-way add). The survivor update takes 2.5 ns, and the term stage 6.7 ns from the user inputs. The compare-select is one cycle by the plan, so its 7.9 ns stays as it is. The frame decoder's longest path, from ``clear``, arrives at 5.5 ns.
 
