@@ -157,8 +157,8 @@ def demod_draw(number, seed=3000, estimates="detector", **options):
     verdict = []
     for u in range(2):
         result = demod.frame_decode(levels[u])
-        errors = sum(a != b for a, b in zip(levels[u], made[u]["levels"]))
-        verdict.append((bool(result["crc_ok"]), errors))
+        errors = [k for k, (a, b) in enumerate(zip(levels[u], made[u]["levels"])) if a != b]
+        verdict.append((bool(result["crc_ok"]), len(errors), errors[0] if errors else None))
     ratio = 20 * math.log10(made[1]["amplitude"] / made[0]["amplitude"])
     gap = made[1]["start"] - made[0]["start"]
     return number, gap, ratio, users, verdict
@@ -205,14 +205,15 @@ def demod_main(arguments):
     jobs = [(n, arguments.seed, arguments.demod, options) for n in range(arguments.draws)]
     with Pool(arguments.jobs) as pool:
         for number, gap, ratio, users, verdict in pool.imap(demod_job, jobs):
-            print("draw %2d: %3d apart, later %+.1f dB: first %s (%d level errors), later %s (%d)"
-                  % (number, gap, ratio, "good" if verdict[0][0] else "bad", verdict[0][1],
-                     "good" if verdict[1][0] else "bad", verdict[1][1]), flush=True)
+            text = ["%s (%d level errors%s)" % ("good" if ok else "bad", errors, "" if first is None else
+                                                 ", the first at symbol %d" % first)
+                    for ok, errors, first in verdict]
+            print("draw %2d: %3d apart, later %+.1f dB: first %s, later %s" % (number, gap, ratio, *text), flush=True)
             near = 100 if gap < 200 else 280
             row = tally.setdefault(near, [0, 0, 0])
             row[0] += 1
-            row[1] += sum(ok for ok, _ in verdict)
-            row[2] += all(ok for ok, _ in verdict)
+            row[1] += sum(v[0] for v in verdict)
+            row[2] += all(v[0] for v in verdict)
     for near, (draws, users, both) in sorted(tally.items()):
         print("probe: seed %d, about %d apart, %s estimates, %d draws, users good %d of %d, both good %d"
               % (arguments.seed, near, arguments.demod, draws, users, 2 * draws, both))
