@@ -451,7 +451,9 @@ The figures are the sums over the 106,596 extracted nets. The calibrated file gi
 
 The extraction takes each via's resistance from the cut layers of the database, where the flow's layer estimates leave a tenth of the technology LEF's value (2 ohm a cut on Via1 to Via4 instead of 20). ``flow/handoff_parasitics.tcl`` therefore sets every cut layer to its LEF resistance before it extracts. On run 17 the resistance of each net then agreed with sign-off's to within 1 %, where it had been a median 5.8 times lower. On run 18 the total capacitance over all nets is 1,283.9 pF against sign-off's 1,245.7 pF at the typical corner.
 
-The hand-off extracts the final database again in a session of its own (``flow/handoff_parasitics.tcl``) and does not copy the final stage's ``final.spef``. With the timing libraries loaded, as they are in the final stage, the extractor gives each of the 36 nets from a pad cell to its bond pad 1.62 pF, inputs and outputs alike. Those nets have no wire, because each pad cell's ``pad`` pin, a 70 by 3 um strip on Metal2 to TopMetal2, abuts its bond pad, and their other shapes are the bond pad's 70 um square and the port on it. The same database extracted without the libraries gives each of them 0.02 pF and every other net exactly the capacitance of ``final.spef``. On run 18 the sum over all nets falls from 1,341.4 to 1,283.9 pF, the net of ``spi_miso`` from 1.620 to 0.023 pF, and the pin capacitance of ``spi_miso`` in the slow timing view is 0.026 pF. Each timing view reads its own corner's SPEF.
+The hand-off extracts the final database in a session of its own (``flow/handoff_parasitics.tcl``), without the timing libraries. With them loaded, the extractor gives each of the 36 nets from a pad cell to its bond pad 1.62 pF, inputs and outputs alike. Those nets have no wire, because each pad cell's ``pad`` pin, a 70 by 3 um strip on Metal2 to TopMetal2, abuts its bond pad, and their other shapes are the bond pad's 70 um square and the port on it. Extracted without the libraries, each of them has 0.02 pF and every other net the same capacitance as with them. On run 18 the sum over all nets is 1,283.9 pF against 1,341.4 pF with the libraries loaded, the net of ``spi_miso`` 0.023 pF against 1.620 pF, and the pin capacitance of ``spi_miso`` in the slow timing view is 0.026 pF. Each timing view reads its own corner's SPEF.
+
+The flow's own routed measurements read the same SPEFs, each corner in an OpenSTA session of its own with only that corner's libraries: ``make clock-report`` takes skew and insertion from the slow and fast SPEFs, and ``make gray-routed`` times every Gray pointer bit on the slow SPEF into ``reports/9_gray.txt``, from which ``make gray-excerpt`` writes deliverable (a). Both fail when a SPEF is missing, when a driver with a load has no parasitics in it, or when a line of their reports cannot be read.
 
 ``make handoff`` checks each corner's SPEF with ``scripts/check_pad_parasitics.py``, which finds the signal nets of the final DEF that reach a bond pad and fails when one of them has no parasitics or more than 0.1 pF, about the capacitance of a 70 um square of Metal2 over the substrate. It passes on the three hand-off SPEFs of run 18 (0.026 pF at most, ``spi_mosi`` at the slow corner). On run 17 it failed on that run's ``final.spef``, with 36 nets at 1.62 pF.
 

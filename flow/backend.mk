@@ -31,9 +31,9 @@ $(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/eco.tcl $(BACKEND)
 	$(ROUTE_STAGE) flow/eco.tcl > $(FLOW)/8_eco.log 2>&1 || (tail -20 $(FLOW)/8_eco.log; exit 1)
 	grep -E '^(Stage 8_eco|ECO):' $(FLOW)/8_eco.log
 
-# Final database, DEF, netlist and parasitics
+# Final database, DEF and netlist
 final: $(FLOW)/final.def
-$(FLOW)/final.def: $(FLOW)/8_eco.odb flow/finish.tcl flow/gray_report.tcl $(BACKEND)
+$(FLOW)/final.def: $(FLOW)/8_eco.odb flow/finish.tcl $(BACKEND)
 	$(STAGE) flow/finish.tcl > $(FLOW)/9_final.log 2>&1 || (tail -20 $(FLOW)/9_final.log; exit 1)
 	grep '^Finish:' $(FLOW)/9_final.log
 
@@ -44,14 +44,29 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
 	  > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; exit 1)
 	grep '^GDS:' $(FLOW)/gds.log
 
+# Parasitics of the routed design at the slow and fast corners: the hand-off's,
+# extracted with the kit's via resistance and scaled as each corner asks
+ROUTED_SLOW_SPEF := $(FLOW)/handoff/heligoland_slow_1p08V_125C.spef
+ROUTED_FAST_SPEF := $(FLOW)/handoff/heligoland_fast_1p32V_m40C.spef
+
 # Clock skew, insertion delay and utilization on the routed design
-clock-report: $(FLOW)/final.def scripts/clock_report.py scripts/clock_report.tcl
-	python3 scripts/clock_report.py $(FLOW) > $(FLOW)/clock_report.txt 2>&1 || (cat $(FLOW)/clock_report.txt; exit 1)
+clock-report: $(FLOW)/final.def $(ROUTED_SLOW_SPEF) $(ROUTED_FAST_SPEF) scripts/clock_report.py scripts/clock_report.tcl
+	python3 scripts/clock_report.py $(FLOW) --slow-spef $(ROUTED_SLOW_SPEF) --fast-spef $(ROUTED_FAST_SPEF) \
+	  > $(FLOW)/clock_report.txt 2>&1 || (cat $(FLOW)/clock_report.txt; exit 1)
 	cat $(FLOW)/clock_report.txt
 
-# Gray pointer bits on the extracted wires, deliverable (a)
-gray-routed: $(FLOW)/final.def scripts/check_gray.py
-	python3 scripts/check_gray.py $(FLOW)/reports/9_gray.txt
+# Gray pointer bits on the routed wires at the slow corner, deliverable (a),
+# timed in OpenSTA as the clock report is
+$(FLOW)/reports/9_gray.txt: $(FLOW)/final.def $(ROUTED_SLOW_SPEF) flow/gray_routed.tcl flow/gray_report.tcl constraints/func.sdc
+	mkdir -p $(FLOW)/reports
+	GRAY_DEF=$(FLOW)/final.def GRAY_SPEF=$(ROUTED_SLOW_SPEF) GRAY_REPORT=$@.part \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/gray_routed.tcl > $(FLOW)/9_gray.log 2>&1 \
+	  || (tail -20 $(FLOW)/9_gray.log; exit 1)
+	grep '^Gray:' $(FLOW)/9_gray.log
+	mv $@.part $@
+
+gray-routed: $(FLOW)/reports/9_gray.txt scripts/check_gray.py
+	python3 scripts/check_gray.py --corner slow_1p08V_125C $(FLOW)/reports/9_gray.txt
 
 # Signal wiring on Metal1 to Metal5, with the ports on their bond pads
 signal-layers: $(FLOW)/final.def scripts/check_signal_layers.py

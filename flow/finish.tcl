@@ -1,4 +1,4 @@
-# Final database, DEF, netlist and parasitics
+# Final database, DEF and netlist
 
 source flow/corners.tcl
 source flow/settings.tcl
@@ -18,11 +18,3 @@ write_db $::build/9_final.odb
 write_def $::build/final.def
 write_verilog $::build/final.v
 write_sdc $::build/final.sdc
-
-# Parasitics for the hand-off, with any shorts left by the router only warned
-extract_parasitics -allow_connection_faults -ext_model_file $::platform/IHP_rcx_patterns.rules
-write_spef $::build/final.spef
-
-# Time the Gray pointer bits on the extracted wires
-set gray_report $::build/reports/9_gray.txt
-source flow/gray_report.tcl

@@ -11,6 +11,6 @@ foreach lane {0 1 2 3} {
     puts $file "Gray lane $lane $way"
     close $file
     report_checks -path_delay max -from [get_cells $from] -to $to_pins \
-      -group_path_count 20 -endpoint_path_count 1 -format end >> $gray_report
+      -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $gray_report
   }
 }

@@ -21,7 +21,8 @@ CLOCKS = ["core_clk", "lane0_clk", "lane1_clk", "lane2_clk", "lane3_clk", "spi_c
 parser = argparse.ArgumentParser(description="Clock skew, insertion delay and utilization of the routed layout")
 parser.add_argument("build", nargs="?", default="build/flow")
 parser.add_argument("--def", dest="def_file", help="routed DEF; default BUILD/final.def")
-parser.add_argument("--spef", help="parasitics of the routed DEF; default BUILD/final.spef")
+parser.add_argument("--slow-spef", help="parasitics of the routed DEF at the slow corner; default BUILD/handoff/heligoland_slow_1p08V_125C.spef")
+parser.add_argument("--fast-spef", help="parasitics of the routed DEF at the fast corner; default BUILD/handoff/heligoland_fast_1p32V_m40C.spef")
 parser.add_argument("--insertion", type=float, default=3.5, help="longest arrival from the pad, ns")
 parser.add_argument("--core-skew", type=float, default=0.6, help="core skew, macros included, ns")
 parser.add_argument("--lane-skew", type=float, default=0.5, help="skew in each lane domain, ns")
@@ -29,7 +30,8 @@ parser.add_argument("--start-utilization", type=float, default=56.0, help="highe
 args = parser.parse_args()
 build = Path(args.build)
 def_file = Path(args.def_file or build / "final.def")
-spef = Path(args.spef or build / "final.spef")
+spefs = {"slow": Path(args.slow_spef or build / "handoff/heligoland_slow_1p08V_125C.spef"),
+         "fast": Path(args.fast_spef or build / "handoff/heligoland_fast_1p32V_m40C.spef")}
 out = build / "clock"
 out.mkdir(parents=True, exist_ok=True)
 failures = []
@@ -42,7 +44,7 @@ def check(condition, message):
 
 
 # Fail at once on missing inputs
-for path in (def_file, spef, build / "1_floorplan.log"):
+for path in (def_file, *spefs.values(), build / "1_floorplan.log"):
     if not path.is_file():
         print(f"FAIL  missing {path}")
         sys.exit(2)
@@ -52,7 +54,7 @@ for path in (def_file, spef, build / "1_floorplan.log"):
 def session(corner, mode):
     log = out / f"{corner}_{mode}.log"
     environment = {"CLOCK_LIBS": " ".join(CORNERS[corner]), "CLOCK_DEF": str(def_file.resolve()),
-                   "CLOCK_SDC": MODES[mode], "CLOCK_SPEF": str(spef.resolve())}
+                   "CLOCK_SDC": MODES[mode], "CLOCK_SPEF": str(spefs[corner].resolve())}
     command = ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"]
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
@@ -70,9 +72,23 @@ utilization = None
 print(f"\n{'corner':6} {'mode':6} {'clock':10} {'sinks':>6} {'macros':>6} {'earliest':>9} {'latest':>8} {'skew':>6}")
 for corner, mode, code, text in results:
     check(code == 0 and "Error" not in text, f"{corner} {mode}: the timing session ran")
+    found = re.search(r"^parasitics (\S+) unit (.+) unannotated (\d+)$", text, re.M)
+    if found:
+        check(found.group(3) == "0", f"{corner} {mode}: {found.group(1)} at {found.group(2)}, "
+              f"{found.group(3)} drivers with a load and without parasitics")
+    else:
+        check(False, f"{corner} {mode}: parasitics read and counted")
     arrivals = {}
-    for clock, kind, pin, value in re.findall(r"^arrival (\S+) (\S+) (\S+) (\S+)$", text, re.M):
-        arrivals.setdefault(clock, []).append((kind, float(value)))
+    unparsed = []
+    for line in text.splitlines():
+        if not line.startswith("arrival"):
+            continue
+        parsed = re.fullmatch(r"arrival (\S+) (register|macro) (\S+) (-?\d+(?:\.\d+)?(?:e-?\d+)?)", line)
+        if parsed:
+            arrivals.setdefault(parsed.group(1), []).append((parsed.group(2), float(parsed.group(4))))
+        else:
+            unparsed.append(line)
+    check(not unparsed, f"{corner} {mode}: every arrival line read" + (f" (not: {unparsed[0]})" if unparsed else ""))
     found = re.search(r"^utilization (\S+)$", text, re.M)
     if found:
         utilization = float(found.group(1))

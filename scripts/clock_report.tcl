@@ -13,6 +13,28 @@ read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
 
+# Count the drivers without parasitics whose net has a load
+set spef_file [open $::env(CLOCK_SPEF)]
+set unit ""
+for {set line 0} {$line < 40 && [gets $spef_file text] >= 0} {incr line} {
+  regexp {^\*C_UNIT\s+(.*\S)} $text -> unit
+}
+close $spef_file
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::redirectStringEnd]
+if {![regexp -line {^Found \d+ unannotated} $annotation]} { error "no annotation report" }
+set unannotated 0
+foreach {line pin_name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+  set pin [get_pins -quiet $pin_name]
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$pin eq "" || ($net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+    puts "unannotated $pin_name"
+    incr unannotated
+  }
+}
+puts "parasitics [file tail $::env(CLOCK_SPEF)] unit $unit unannotated $unannotated"
+
 # Print the late arrival at every register and macro clock pin, by clock
 foreach clock [get_clocks *] {
   set name [get_name $clock]
