@@ -6,6 +6,7 @@ set ::cts_cluster_size 8
 set ::cts_max_skew 0.25
 set ::small_clock_registers 10
 set ::clock_root_buffer sg13g2_buf_4
+set ::clock_gate_cells {sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # Timing repair behind the tree. The SRAMs' hold times need 0.1 ns in hand.
 set ::hold_margin 0.1

@@ -27,8 +27,33 @@ proc clock_root_net {block port} {
   error "no pad on clock port $port"
 }
 
+# Lift the lane regions while the trees are built. The tree builder keeps its
+# new cells out of a region whose group they are not in, so with the regions
+# in place every buffer behind a lane's row clock gates went outside the
+# pocket's corner, up to 400 um from the row's registers.
+set lane_regions {}
+foreach lane {0 1 2 3} {
+  set region [$block findRegion lane$lane]
+  set box [lindex [$region getBoundaries] 0]
+  dict set lane_regions $lane [list [$region getRegionType] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [[$block findGroup lane$lane] getInsts]]
+  odb::dbRegion_destroy $region
+}
+
 # Build every tree with bounded skew and leaves of at most 8 sinks
 clock_tree_synthesis -sink_clustering_size $::cts_cluster_size -max_skew $::cts_max_skew
+
+# Restore the lane regions and their groups
+dict for {lane saved} $lane_regions {
+  lassign $saved type x0 y0 x1 y1 members
+  set group [$block findGroup lane$lane]
+  if {$group ne "NULL"} { odb::dbGroup_destroy $group }
+  set region [odb::dbRegion_create $block lane$lane]
+  $region setRegionType $type
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region lane$lane]
+  foreach inst $members { $group addInst $inst }
+}
 
 # Give a small clock that got no tree a buffer of its own at its root
 foreach clock [all_clocks] {
@@ -48,30 +73,48 @@ foreach clock [all_clocks] {
   }
 }
 
-# Put each lane tree's buffers into its lane group. The lane regions keep
-# other cells out, so legalizing pushed the leaf buffers into full rows
-# outside the region, up to 700 um from their registers.
-foreach lane {0 1 2 3} {
-  set group [$block findGroup lane$lane]
-  set nets [list [clock_root_net $block lane${lane}_clk]]
-  set added 0
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {![$iterm isInputSignal] || [$master isSequential] || [$master isPad] || [$master isBlock]} continue
-      if {[$inst getGroup] eq "NULL"} {
-        $group addInst $inst
-        incr added
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
+# Put each cell of the trees whose loads all lie in one lane group into that
+# group, the clock gates' branches and the core tree's branches into the lane
+# read ports included. Legalizing pushes a cell left out of the group from the
+# region into the full rows beyond it.
+set tree_cells {}
+set nets {}
+foreach clock [all_clocks] { lappend nets [clock_root_net $block [get_name $clock]] }
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isPad] || [$master isBlock]} continue
+    if {[$master isSequential] && [$master getName] ni $::clock_gate_cells} continue
+    lappend tree_cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
     }
   }
-  puts "Tree: lane $lane group takes $added cells of its clock tree"
+}
+
+# Go from the leaves up, so that a cell sees the groups of the cells below it
+set added [dict create]
+foreach inst [lreverse $tree_cells] {
+  if {[$inst getGroup] ne "NULL"} continue
+  set groups {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend groups [[$load getInst] getGroup] }
+    }
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1 && $groups ne "NULL"} {
+    $groups addInst $inst
+    dict incr added [$groups getName]
+  }
+}
+puts "Tree: [llength $tree_cells] cells in the clock trees"
+dict for {name count} $added {
+  puts "Tree: $name group takes $count of them"
 }
 
 # Time the tree as built: constraints again, then propagated clocks
