@@ -7,7 +7,7 @@ THREADS ?= 6
 SYNTH_CMD = gatesyn tools/synth.tcl
 
 # Layout, one script per stage
-PNR_CMD = laypnr -exit -threads $(THREADS)
+PNR_CMD = STAGE_HOOKS=$(CURDIR)/tools/stage_hooks.tcl laypnr -exit -threads $(THREADS)
 
 # Equivalence of a netlist with the RTL: build folder, netlist, RTL files
 EQUIV_CMD = tools/equiv.sh
