@@ -7,10 +7,10 @@ source flow/stage_reports.tcl
 source flow/lane_mux.tcl
 read_db $::build/5_placed.odb
 source flow/timing_setup.tcl
-set_effort $::env(FLOW_EFFORT)
+source $::env(STAGE_HOOKS)
+stage_effort
 
-# Leave out buffering against switching neighbours, which no limit asks for
-set_signoff_parts -noise_cures 0
+leave_out_noise_repair
 
 set block [ord::get_db_block]
 

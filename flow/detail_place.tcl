@@ -4,7 +4,8 @@ source flow/libraries.tcl
 source flow/settings.tcl
 read_db $::build/4_stitch.odb
 source flow/timing_setup.tcl
-set_effort $::env(FLOW_EFFORT)
+source $::env(STAGE_HOOKS)
+stage_effort
 
 # Buffer the scan enable and other wide nets, then legalize
 estimate_parasitics -placement

@@ -6,7 +6,8 @@ source flow/backend_settings.tcl
 source flow/stage_reports.tcl
 read_db $::build/8_route.odb
 source flow/timing_setup.tcl
-set_effort $::env(FLOW_EFFORT)
+source $::env(STAGE_HOOKS)
+stage_effort
 set reports $::build/reports
 file mkdir $reports
 set ::clock_tree_built 1
@@ -223,7 +224,7 @@ proc report_misses {when} {
 }
 
 # Time the routed design on extracted wires at both corners
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
+extract_for_timing $rules
 stage_reports 8_eco_before
 lassign [timing_misses 8_eco_before] setup_before hold_before
 puts "ECO: before: $setup_before setup and $hold_before hold checks fail"
@@ -349,7 +350,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   }
   global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
   puts "ECO: round $round: [route_eco 8_eco_round${round}_drc] violations after routing"
-  extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
+  extract_for_timing $rules
 }
 
 # Repair antennas again where the new wires break a rule
@@ -371,7 +372,7 @@ check_placement -verbose
 write_db $::build/8_eco.odb
 
 # Time on extracted wires again and compare
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
+extract_for_timing $rules
 stage_reports 8_eco
 report_misses after
 lassign [timing_misses 8_eco] setup_after hold_after

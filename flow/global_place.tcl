@@ -4,7 +4,8 @@ source flow/libraries.tcl
 source flow/settings.tcl
 read_db $::build/2_pdn.odb
 source flow/timing_setup.tcl
-set_effort $::env(FLOW_EFFORT)
+source $::env(STAGE_HOOKS)
+stage_effort
 
 global_placement -timing_driven -density $::place_density
 

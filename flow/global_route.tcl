@@ -6,8 +6,9 @@ source flow/backend_settings.tcl
 source flow/stage_reports.tcl
 read_db $::build/6_cts.odb
 source flow/timing_setup.tcl
-set_effort $::env(FLOW_EFFORT)
-set_signoff_parts -noise_cures 0
+source $::env(STAGE_HOOKS)
+stage_effort
+leave_out_noise_repair
 set reports $::build/reports
 file mkdir $reports
 

@@ -6,7 +6,8 @@ source flow/backend_settings.tcl
 source flow/stage_reports.tcl
 read_db $::build/7_groute.odb
 source flow/timing_setup.tcl
-set_effort $::env(FLOW_EFFORT)
+source $::env(STAGE_HOOKS)
+stage_effort
 set reports $::build/reports
 file mkdir $reports
 set ::clock_tree_built 1
@@ -32,12 +33,10 @@ puts "Route: [route_violations $reports/8_route_first_drc.rpt] violations after 
 # Its repair of limits is left out: it stopped on an internal error here, and
 # the limits it would mend are the SRAM outputs' load limits, which no
 # buffer can meet.
-extract_parasitics -allow_connection_faults -ext_model_file $rules
+extract_for_timing $rules
 stage_reports 8_route_before_repair
 remove_fillers
-repair_routed_timing -hold_margin $::hold_margin -setup_margin $::setup_margin -skip_antennas -skip_design \
-  -extract_args [list -ext_model_file $rules -allow_connection_faults] \
-  -route_args [list -droute_time_limit $::route_time_limit]
+repair_on_routes $rules
 filler_placement $::fill_cells
 global_connect
 
@@ -54,5 +53,5 @@ write_db $::build/8_route.odb
 
 # Time on extracted wires. Shorts that the router left only warn here, so
 # that their count and the timing of the rest are both reported.
-extract_parasitics -allow_connection_faults -ext_model_file $rules
+extract_for_timing $rules
 stage_reports 8_route
