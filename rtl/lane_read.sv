@@ -132,9 +132,12 @@ module lane_read
     end
   end
 
-  // watch the write pointer
+  // watch the write pointer and the framing errors
   // The watchdog is armed by the first word after a lane reset, because the
-  // lane may take up to two word times to find its first word.
+  // lane may take up to two word times to find its first word. A framing
+  // error sets lost at once, because the word it drops leaves the pointer
+  // still for two word times, which is just the watchdog's limit, and a lane
+  // that missed it would run one sample ahead of the others.
   always_ff @(posedge clk) begin
     if (lane_reset) begin
       wr_gray_seen <= '0;
@@ -149,7 +152,7 @@ module lane_read
       end else if (armed & ~lost) begin
         idle_cycles <= idle_cycles + 1'b1;
       end
-      if (idle_cycles == 9'(WATCHDOG_CYCLES - 1)) begin
+      if (idle_cycles == 9'(WATCHDOG_CYCLES - 1) || frame_error) begin
         lost <= 1'b1;
       end
     end

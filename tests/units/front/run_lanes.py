@@ -14,6 +14,10 @@ import front  # noqa: E402
 EPOCH = 100
 SAMPLE_PS = 2500000
 SPACING = 200
+
+# lost rises on the 503rd core edge after the lane's last write: two synchronizer
+# stages, the compare register and 500 still cycles
+WATCHDOG_EDGES = 503
 RTL = ["heligoland_pkg.sv", "sync_bit.sv", "clock_gate.sv", "lane_rx.sv", "lane_read.sv", "aligner.sv"]
 STDCELL = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
 
@@ -179,7 +183,12 @@ def scenario_stop():
     if lost:
         delay = int(lost[0][1]) - stop_cycle
         result.check(delay <= 500 + 300, "lane 2 flagged lost %d cycles after its clock stopped" % delay)
-        print("    lane 2 lost %d cycles after the stop" % delay, flush=True)
+        writes = [int(e[1]) for e in events if e[0] == "W" and e[2] == "2" and int(e[1]) < int(lost[0][1])]
+        watchdog = int(lost[0][1]) - writes[-1]
+        result.check(watchdog == WATCHDOG_EDGES,
+                     "lost on core edge %d after the last write, expected %d" % (watchdog, WATCHDOG_EDGES))
+        print("    lane 2 lost %d cycles after the stop, on core edge %d after its last write" % (delay, watchdog),
+              flush=True)
     result.check(not check_alignment_loss(result, events), "alignment loss for a lost lane")
     result.check(not [e for e in events if e[0] == "O" and e[2] != "2"], "overflow on a running lane")
     result.check(not [e for e in events if e[0] == "F" and e[2] != "2"], "framing error on a running lane")
@@ -295,6 +304,62 @@ def scenario_all_reset():
     return result.report()
 
 
+def scenario_framing(phase, bit):
+    delays = [5, 0, 9, 13]
+    phases = [800000, 1600000, 400000, phase]
+    args = {"seed": 23, "run_us": 900, "corrupt_lane": 3, "corrupt_word": 180, "corrupt_bit": bit, "lead_ps": 2400}
+    for k in range(4):
+        args["delay%d" % k] = delays[k]
+        args["phase%d" % k] = phases[k]
+    name = "frame%d" % phase
+    print("%s: lane 3 at phase %d ps, frame pin high on bit %d of word 180 in the lockstep" % (name, phase, bit),
+          flush=True)
+    events = simulate(name, args)
+    result = Result(name)
+    check_vectors(result, events, must_stay=(0, 1, 2))
+    errors = [int(e[1]) for e in events if e[0] == "F" and e[2] == "3"]
+    result.check(len(errors) == 2, "%d framing errors on lane 3, expected 2" % len(errors))
+    if errors:
+        lost = [int(e[1]) for e in events if e[0] == "S" and int(e[3], 16) & 8 and int(e[1]) >= errors[0]]
+        result.check(lost and lost[0] - errors[0] <= 4, "lane 3 not lost with its framing error")
+        if lost:
+            print("    lane 3 lost %d cycles after its framing error" % (lost[0] - errors[0]), flush=True)
+        last = [e for e in events if e[0] == "S"][-1]
+        result.check(int(last[3], 16) & 8 and not int(last[2], 16) & 8, "lane 3 did not stay lost and out")
+        later = [e for e in events if e[0] == "V" and int(e[1]) > errors[0] and int(e[4], 16) & 8]
+        result.check(not later, "lane 3 still in %d vectors after its framing error" % len(later))
+    result.check(not check_alignment_loss(result, events), "alignment loss")
+    result.check(not [e for e in events if e[0] == "O"], "overflow")
+    return result.report()
+
+
+def scenario_framing_hunt():
+    delays = [2, 0, 7, 12]
+    phases = [300000, 1100000, 2000000, 500000]
+    args = {"seed": 29, "run_us": 1000, "hold_lane": 3, "release_at_us": 200,
+            "corrupt_lane": 3, "corrupt_word": 100, "corrupt_bit": 2,
+            "stop_lane": 3, "stop_at_us": 600, "stop_for_us": 0, "reset_at_us": 0}
+    for k in range(4):
+        args["delay%d" % k] = delays[k]
+        args["phase%d" % k] = phases[k]
+    print("hunt: lane 3 released at 200 us, a framing error while it hunts, soft reset at 600 us", flush=True)
+    events = simulate("hunt", args)
+    result = Result("hunt")
+    joins = check_vectors(result, events, must_stay=(0, 1, 2))
+    errors = [int(e[1]) for e in events if e[0] == "F" and e[2] == "3"]
+    result.check(errors, "no framing error on lane 3")
+    reset = [int(e[1]) for e in events if e[0] == "X" and e[2] == "soft_reset_done"]
+    lane_joins = [cycle for cycle, _ in joins.get(3, [])]
+    result.check(len(lane_joins) == 1 and reset and lane_joins[0] > reset[0],
+                 "lane 3 joined at cycles %s, expected once after its soft reset" % lane_joins)
+    if errors:
+        lost = [int(e[1]) for e in events if e[0] == "S" and int(e[3], 16) & 8 and int(e[1]) >= errors[0]]
+        result.check(lost and lost[0] - errors[0] <= 4, "lane 3 not lost with its framing error")
+    result.check(not check_alignment_loss(result, events), "alignment loss")
+    result.check(not [e for e in events if e[0] == "O"], "overflow")
+    return result.report()
+
+
 def main():
     build()
     passed = []
@@ -305,6 +370,9 @@ def main():
     passed.append(scenario_rejoin(12))
     passed.append(scenario_late_clock())
     passed.append(scenario_corrupt())
+    for step in range(8):
+        passed.append(scenario_framing(1000000 + 1250 * step, (2, 10, 21)[step % 3]))
+    passed.append(scenario_framing_hunt())
     passed.append(scenario_skip())
     passed.append(scenario_all_reset())
     print("lanes: %d of %d scenarios pass" % (sum(passed), len(passed)))

@@ -44,6 +44,8 @@ module tb_lanes;
   int phase [LANES];
   int corrupt_lane = -1;
   int corrupt_word = 0;
+  int corrupt_bit = 10;
+  int lead_ps = 0;
   int skip_lane = -1;
   int skip_word = 0;
   int seed = 1;
@@ -59,6 +61,8 @@ module tb_lanes;
     assign lane_clk[k] = gen_clk & clock_on[k];
 
     // run the forwarded clock, 24 bits per 250 core cycles, with a bounded drift
+    // The corrupted lane can also gain lead_ps over the two words from its
+    // corrupted word, which moves its next write across a core clock edge.
     initial begin
       int step;
       int bit_count;
@@ -67,6 +71,9 @@ module tb_lanes;
       #(phase[k]);
       forever begin
         step = (bit_count % 3 == 2) ? 104166 : 104167;
+        if (k == corrupt_lane && bit_count >= 24 * corrupt_word && bit_count < 24 * (corrupt_word + 2)) begin
+          step -= lead_ps / 48;
+        end
         if (($urandom % 8) == 0) begin
           if (drift < 3000 && ($urandom % 2) == 0) begin
             step += 40;
@@ -104,7 +111,7 @@ module tb_lanes;
         bits = {index[11:0], k[1:0], epoch_number[3:0], index[17:12]};
         lane_data[k] = bits[23 - position];
         lane_frame[k] = (position == 0) || (position == 1 && index == 0);
-        if (k == corrupt_lane && slot == corrupt_word && position == 10) begin
+        if (k == corrupt_lane && slot == corrupt_word && position == corrupt_bit) begin
           lane_frame[k] = 1'b1;
         end
         position++;
@@ -177,6 +184,7 @@ module tb_lanes;
   logic [LANES-1:0] active_seen = '0;
   logic [LANES-1:0] lost_seen = '0;
   logic [LANES-1:0] reset_seen = '0;
+  logic [LANES*LANE_PTR_BITS-1:0] wr_gray_seen = '0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -194,6 +202,12 @@ module tb_lanes;
       if (overflow[k]) $fdisplay(fd, "O %0d %0d", cycle, k);
     end
     if (align_lost) $fdisplay(fd, "L %0d", cycle);
+    for (int k = 0; k < LANES; k++) begin
+      if (wr_gray[k*LANE_PTR_BITS +: LANE_PTR_BITS] != wr_gray_seen[k*LANE_PTR_BITS +: LANE_PTR_BITS]) begin
+        $fdisplay(fd, "W %0d %0d", cycle, k);
+      end
+    end
+    wr_gray_seen <= wr_gray;
   end
 
   // run the scenario
@@ -218,6 +232,8 @@ module tb_lanes;
     void'($value$plusargs("run_us=%d", run_us));
     void'($value$plusargs("corrupt_lane=%d", corrupt_lane));
     void'($value$plusargs("corrupt_word=%d", corrupt_word));
+    void'($value$plusargs("corrupt_bit=%d", corrupt_bit));
+    void'($value$plusargs("lead_ps=%d", lead_ps));
     void'($value$plusargs("skip_lane=%d", skip_lane));
     void'($value$plusargs("skip_word=%d", skip_word));
     stop_lane = -1;
