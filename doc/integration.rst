@@ -266,7 +266,7 @@ At 25 MHz a frame takes 1.92 us plus the 100 ns gap, so a ten-word message takes
 Lane loss and rejoin
 --------------------
 
-A lane whose clock stops is found by a watchdog within 500 core cycles. It is shown in ``STATUS`` bits 7 to 4, raises ``IRQ_STATUS`` bit 1 and leaves the lockstep. Its samples then read as zero and the other lanes go on, so reception continues with fewer antennas. A framing error drops the word, and the lane is then normally lost in the same way.
+A lane whose clock stops is found by a watchdog within 500 core cycles. It is shown in ``STATUS`` bits 7 to 4, raises ``IRQ_STATUS`` bit 1 and leaves the lockstep. Its samples then read as zero and the other lanes go on, so reception continues with fewer antennas. A framing error drops the word and leaves the lane lost in the same way at once.
 
 To bring the lane back once its clock runs, set its soft-reset bit in ``CTRL`` (bit 4 + K, with bit 0 kept at 1), wait at least 2 us and clear it. The lane rejoins at its next epoch mark, exactly aligned with the others, within one epoch. ``IRQ_STATUS.alignment_lost`` is set only when the lockstep itself fails, not when a lane is lost or held in soft reset.
 

@@ -88,7 +88,7 @@ A history sample is the channel's filter output divided by 2 to the power ``RESA
 
 ``LANE_OFFSET`` gives, for each lane in the lockstep, the whole number of sample times by which its epoch mark arrived after the earliest lane's mark, rounded down. The earliest lane reads 0. ``SLOT_PASSES`` counts the passes between two slot boundaries, so it reads 0 until the history has run through one whole slot.
 
-A framing error drops the word. The lane's write pointer then stands still long enough for the watchdog, so a framing error normally leaves the lane lost until its soft reset.
+A framing error drops the word and marks the lane lost in ``STATUS`` and ``IRQ_STATUS`` before the next word can be delivered. The lane leaves the lockstep, or does not join it if the error came while it waited for its epoch mark, and stays lost until its soft reset.
 
 ``IRQ_STATUS.message_available`` follows the FIFO (set while it holds a word) and cannot be cleared by a write. The other status bits are sticky and cleared by writing 1. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable, and follows the bits one core cycle later.
 

@@ -40,9 +40,9 @@ The read port synchronizes the Gray write pointer, the acknowledgement and the t
 
 ``rst_req`` is ``rst | soft_reset``, and it stays high after both have fallen until the acknowledgement has been seen, so a short request, or a request sent while the lane clock is stopped, still resets the lane once its clock runs. ``lane_reset`` rises with the request and falls only when the acknowledgement has risen and then fallen with the request low. The read pointer, the head register and the watchdog are held in reset while ``lane_reset`` is high. An error toggle that flips during the reset is absorbed, so no error pulse leaves a reset.
 
-The watchdog counts core cycles in which the synchronized write pointer does not move. At 500 cycles, two sample times, ``lost`` rises and stays high until the lane's next reset. The watchdog is armed by the first word after a lane reset, because a lane may need up to two word times to find its first word. While ``lost`` is high the port reads and drops the lane's words, so a lost lane whose clock still runs never reports an overflow.
+The watchdog counts core cycles in which the synchronized write pointer does not move. At 500 cycles, two sample times, ``lost`` rises and stays high until the lane's next reset. That is the 503rd core edge after the lane clock edge that wrote the last word, counting the two synchronizer stages and the watchdog's compare register. The watchdog is armed by the first word after a lane reset, because a lane may need up to two word times to find its first word. While ``lost`` is high the port reads and drops the lane's words, so a lost lane whose clock still runs never reports an overflow.
 
-Note that one dropped word already leaves the write pointer still for about 500 cycles, so a framing error usually ends in ``lost`` as well. The lane then needs a soft reset, exactly as after a stopped clock.
+A framing error pulse sets ``lost`` in the next cycle, whether the lane is in the lockstep or hunting. The word it drops leaves the write pointer still for two word times, just the watchdog's limit, and a lane that stayed in would deliver the next sample in place of the dropped one. The lane then needs a soft reset, as after a stopped clock.
 
 Aligner
 -------
@@ -71,7 +71,7 @@ Arrival offset
 Leaving the lockstep
 ~~~~~~~~~~~~~~~~~~~~
 
-A lane leaves the lockstep when its lane reset rises, when its watchdog flags it lost, or when a popped head word disagrees with the vector index (an epoch mark where ``vec_index`` is not 31,999, or no mark where it is). The other lanes go on, and the departed lane reads as zero. A lost lane stays out until its soft reset. It then hunts, and it rejoins at the next epoch mark inside the join window.
+A lane leaves the lockstep when its lane reset rises, when it is flagged lost by its watchdog or a framing error, or when a popped head word disagrees with the vector index (an epoch mark where ``vec_index`` is not 31,999, or no mark where it is). The other lanes go on, and the departed lane reads as zero. A lost lane stays out until its soft reset. It then hunts, and it rejoins at the next epoch mark inside the join window.
 
 ``align_lost`` pulses for one cycle only when the lockstep itself fails. That is the case when a popped head word disagrees with the vector index, or when the last lane leaves the lockstep for any reason. A lane that leaves because it is lost or in reset does not raise it, since its own ``lost`` bit or the soft reset already tells you why it left.
 
@@ -184,8 +184,11 @@ Test                Cases                                                       
                     the lockstep and restarted with a soft reset (finding 8), a    at index 0, spacing of 200
                     lane released 16 and 12 samples after the others (rejoin),     cycles, offsets, the hold,
                     a lane clock that starts 37 us after the reset, a framing      no overflow on running lanes,
-                    error, a lane that leaves out one sample so that its mark      every ``align_lost`` pulse
-                    comes early, all four lanes in soft reset at once              against the model
+                    error, one framing error in the lockstep at eight lane         every ``align_lost`` pulse
+                    phases and one while the lane hunts, a lane that leaves out    against the model, ``lost``
+                    one sample so that its mark comes early, all four lanes in     on a framing error's pulse
+                    soft reset at once                                             and on the 503rd core edge
+                                                                                   after the last write
 ``run_chan.py``     a tone in every one of the 16 bins on every antenna, levels    every channel word and every
                     from 40 to 2,047, vectors 200 and 250 cycles apart, an epoch   power meter equal to the
                     mark mid-run, the default bin selection, a rejoin (a hold of   model, selectivity
@@ -197,7 +200,7 @@ Test                Cases                                                       
                                                                                    read, the final memory
 ==================  =============================================================  ==============================
 
-Each test was seen to fail on broken RTL. Without the hold at the epoch mark, the alignment runs fail, the late lanes never join and the stopped lane does not rejoin. When lanes in reset do not hold the others, the lane whose clock starts late misses the first lockstep. When ``align_lost`` also pulses for a lane that leaves lost or in reset, the stopped-clock and framing-error cases fail. Without the pulse for a mark at the wrong index the early-mark case fails, and without the pulse for the last lane leaving the four-lane reset fails. With one twiddle entry off by one LSB, every channelizer case reports a wrong word. With the accumulators written back one address low, every channelizer case fails, and with a schedule of 205 cycles a vector, the rejoin case and every case at 200 cycles lose vectors. With the history index cleared at each epoch mark, the resampler runs report the index jump.
+Each test was seen to fail on broken RTL. Without the hold at the epoch mark, the alignment runs fail, the late lanes never join and the stopped lane does not rejoin. When lanes in reset do not hold the others, the lane whose clock starts late misses the first lockstep. When ``align_lost`` also pulses for a lane that leaves lost or in reset, the stopped-clock and framing-error cases fail. When a framing error does not set ``lost``, every framing-error case fails and at one of the eight phases the lane stays in the lockstep a sample ahead. With a watchdog of 501 cycles the stopped-clock case fails. Without the pulse for a mark at the wrong index the early-mark case fails, and without the pulse for the last lane leaving the four-lane reset fails. With one twiddle entry off by one LSB, every channelizer case reports a wrong word. With the accumulators written back one address low, every channelizer case fails, and with a schedule of 205 cycles a vector, the rejoin case and every case at 200 cycles lose vectors. With the history index cleared at each epoch mark, the resampler runs report the index jump.
 
 The rejoin case is longer than any backlog. A rejoin leaves at most 17 vectors of backlog, which the aligner sheds at 200 cycles a vector over 17 x 250 / 50 = 85 vectors, and the case keeps that spacing for 128.
 
