@@ -97,19 +97,19 @@ A write to ``CAPTURE_INDEX`` clears the done bit. When the aligner next delivers
 Messages
 --------
 
-Every decoded burst whose CRC is good and that was not reported before is written to the message FIFO as one whole message of four header words and up to six payload words. A message that does not fit is dropped whole and counted in ``DROP_COUNT``. You read the FIFO one word at a time through ``MSG_DATA``.
+Every decoded burst whose CRC is good and that was not reported before is written to the message FIFO as one whole message of four header words and up to six payload words. A message that does not fit is dropped whole and counted in ``DROP_COUNT``. A burst alone on its channel is written within 13 history samples (340 us) after history index start + 1,040 is written, the time of five passes of at most 6,500 core cycles each. You read the FIFO one word at a time through ``MSG_DATA``.
 
 ======  ==========================================================================================
 Word    Content
 ======  ==========================================================================================
 0       [31:24] 0xA5; [17:16] channel; [10:0] history index of the burst's first training sample
 1       [31:16] slot count since the history started; [7:0] payload length in bits
-2       [31:16] frequency estimate (signed, 2π/65536 per history sample); [15:0] detection metric
+2       [31:16] frequency estimate (signed, 2π/65536 per history sample, within 2 Hz for a lone burst at 10 dB signal-to-noise ratio per antenna); [15:0] detection metric
 3       [31:16] received CRC; [2] both users demodulated together; [1:0] candidate of the pass
 4 to 9  payload bits in the order received, first bit in bit 31 of word 4, unused bits 0
 ======  ==========================================================================================
 
-Channel 0 is AIS 1, channel 1 AIS 2, channel 2 ASM 1 and channel 3 ASM 2 with the default ``CHAN_SELECT``. The payload is the burst's data field after bit destuffing, without the CRC.
+Channel 0 is AIS 1, channel 1 AIS 2, channel 2 ASM 1 and channel 3 ASM 2 with the default ``CHAN_SELECT``. The payload is the burst's data field after bit destuffing, without the CRC. The frequency figure comes from the bit-true model (``python3 model/message_figures.py``, 40 lone 168-bit bursts at 10 dB per antenna in the history samples), which also writes every one of those messages within 4.2 history samples with its estimated pass times.
 
 Resets
 ------
