@@ -106,7 +106,7 @@ Supply                Pads         Nominal  Range timed       Load in the final 
 ``IOVDD``, ``IOVSS``  9 and 9      3.3 V    3.0 V to 3.6 V    set by the board loads
 ====================  ===========  =======  ================  =========================================================
 
-The power figure comes from the sign-off power check, which takes the activity of the bench's power case (decoding on all four channels) and the typical Liberty. The SRAM Liberty puts no power on the array supply, so the figure leaves that part out. The activity comes from a run without cell delays, so glitch power is left out as well. The static IR drop has not yet been checked on run 18. On release 1.0.1 (run 17, eleventh whole sign-off run) it was 0.55 % on ``VDD`` and 0.36 % on ``VSS``, against 3 % allowed.
+The power figure comes from the sign-off power check, which takes the activity of the bench's power case (decoding on all four channels) and the typical Liberty. The SRAM Liberty puts no power on the array supply, so the figure leaves that part out. The activity comes from a run without cell delays, so glitch power is left out as well. The static IR drop of run 18 is 0.47 % on ``VDD`` and 0.37 % on ``VSS`` (0.468 % and 0.369 % in the ``ir`` check of the twelfth whole sign-off run), against 3 % allowed.
 
 Clocks
 ------
@@ -266,7 +266,7 @@ At 25 MHz a frame takes 1.92 us plus the 100 ns gap, so a ten-word message takes
 Lane loss and rejoin
 --------------------
 
-A lane whose clock stops is found by a watchdog within 500 core cycles. It is shown in ``STATUS`` bits 7 to 4, raises ``IRQ_STATUS`` bit 1 and leaves the lockstep. Its samples then read as zero and the other lanes go on, so reception continues with fewer antennas. A framing error drops the word and leaves the lane lost in the same way at once.
+A lane whose clock stops is found by a watchdog. It is shown in ``STATUS`` bits 7 to 4, raises ``IRQ_STATUS`` bit 1 within 505 core cycles and ``irq`` within 506 of the lane clock edge that wrote its last word, and leaves the lockstep. Its samples then read as zero and the other lanes go on, so reception continues with fewer antennas. A framing error drops the word and leaves the lane lost in the same way at once.
 
 To bring the lane back once its clock runs, set its soft-reset bit in ``CTRL`` (bit 4 + K, with bit 0 kept at 1), wait at least 2 us and clear it. The lane rejoins at its next epoch mark, exactly aligned with the others, within one epoch. ``IRQ_STATUS.alignment_lost`` is set only when the lockstep itself fails, not when a lane is lost or held in soft reset.
 

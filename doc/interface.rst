@@ -61,11 +61,11 @@ Address  Name                Access  Reset         Content
 =======  ==================  ======  ============  ==========================================================
 0x00     ``ID``              RO      0x48454C31    chip identifier
 0x01     ``CTRL``            RW      0x00000001    [0] run the engine; [7:4] soft reset of lane 3 to 0
-0x02     ``STATUS``          RO      0             [3:0] lanes in lockstep; [7:4] lanes lost; [8] aligned; [9] history running
+0x02     ``STATUS``          RO      0             [3:0] lanes in lockstep; [7:4] lanes lost; [8] aligned; [9] history running, set until the next chip reset
 0x03     ``IRQ_STATUS``      RO/W1C  0             [0] message available; [1] lane lost; [2] framing error; [3] lane overflow; [4] slot error; [5] alignment lost; [6] message dropped
 0x04     ``IRQ_ENABLE``      RW      0             enables for the bits of ``IRQ_STATUS``
 0x05     ``LANE_OFFSET``     RO      0             arrival offset of lane K in samples, at [8K+7:8K]
-0x06     ``LANE_ERRORS``     RO      0             framing errors of lane K, saturating, at [8K+7:8K]
+0x06     ``LANE_ERRORS``     RO      0             framing errors of lane K since the chip reset, saturating, at [8K+7:8K], kept by a soft lane reset
 0x07     ``CHAN_SELECT``     RW      0x00000E1F    bin of history channel c at [4c+3:4c]
 0x08     ``RESAMP_GAIN``     RW      0x00000004    [3:0] gain shift of the resampler
 0x09     ``DET_THRESHOLD``   RW      0x00000040    [15:0] detection threshold
@@ -86,13 +86,13 @@ Address  Name                Access  Reset         Content
 
 A history sample is the channel's filter output divided by 2 to the power ``RESAMP_GAIN + 4``, so at the reset value a full-scale tone at the digitizer reaches 64 of the 127 that a history sample holds. A burst is a candidate when its detection metric, which runs from 0 to 144, reaches ``DET_THRESHOLD``.
 
-``LANE_OFFSET`` gives, for each lane in the lockstep, the whole number of sample times by which its epoch mark arrived after the earliest lane's mark, rounded down. The earliest lane reads 0. ``SLOT_PASSES`` counts the passes between two slot boundaries, so it reads 0 until the history has run through one whole slot.
+``LANE_OFFSET`` gives, for each lane in the lockstep, the whole number of sample times by which its epoch mark arrived after the reference lane's mark, rounded down. The reference lane is the one whose epoch mark started the lockstep while no lane was in it, and it reads 0. A lane that rejoins with its mark ahead of the reference lane's also reads 0, and the other lanes keep their offsets from the reference lane. ``SLOT_PASSES`` counts the passes between two slot boundaries, so it reads 0 until the history has run through one whole slot.
 
 A framing error drops the word and marks the lane lost in ``STATUS`` and ``IRQ_STATUS`` before the next word can be delivered. The lane leaves the lockstep, or does not join it if the error came while it waited for its epoch mark, and stays lost until its soft reset.
 
 ``IRQ_STATUS.message_available`` follows the FIFO (set while it holds a word) and cannot be cleared by a write. The other status bits are sticky and cleared by writing 1. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable, and follows the bits one core cycle later.
 
-A write to ``CAPTURE_INDEX`` clears the done bit. When the aligner next delivers the sample with that index within an epoch, the four lanes' samples are stored in ``CAPTURE_LANE0`` to ``CAPTURE_LANE3`` and the done bit is set. Lanes that are out of the lockstep read as 0. ``CAPTURE_LANE0`` to ``CAPTURE_LANE3`` read 0 while the done bit is clear. Once it is set, later samples with the same index are not stored until the next write to ``CAPTURE_INDEX``.
+Reset arms a capture of index 0, so the first epoch vector after reset is captured without a write. A write to ``CAPTURE_INDEX`` clears the done bit. When the aligner next delivers the sample with that index within an epoch, the four lanes' samples are stored in ``CAPTURE_LANE0`` to ``CAPTURE_LANE3`` and the done bit is set. Lanes that are out of the lockstep read as 0. ``CAPTURE_LANE0`` to ``CAPTURE_LANE3`` read 0 while the done bit is clear. Once it is set, later samples with the same index are not stored until the next write to ``CAPTURE_INDEX``.
 
 Messages
 --------
@@ -122,7 +122,7 @@ Reset                   Minimum length                  Effect
 ``spi_cs_n`` high       100 ns                          the SPI frame logic (bit counter and shift register)
 ======================  ==============================  =========================================================
 
-A lane in soft reset leaves the lockstep and its samples read as zero, while the other lanes go on undisturbed. When the bit is cleared, the lane rejoins at its next epoch mark, exactly aligned with the others. A lane whose clock stops is found by a watchdog within 500 core cycles, flagged in ``STATUS`` and ``IRQ_STATUS``, and taken out of the lockstep in the same way. It rejoins after a soft reset.
+A lane in soft reset leaves the lockstep and its samples read as zero, while the other lanes go on undisturbed. When the bit is cleared, the lane rejoins at its next epoch mark, exactly aligned with the others. A lane whose clock stops is found by a watchdog, flagged in ``STATUS`` and ``IRQ_STATUS.lane_lost`` within 505 core cycles of the lane clock edge that wrote its last word, and taken out of the lockstep in the same way. ``irq`` follows within 506 core cycles. The bound holds 500 cycles of the watchdog, two synchronizer stages with one cycle for late resolution, and one cycle each for the watchdog's compare register, ``IRQ_STATUS`` and ``irq``. It rejoins after a soft reset.
 
 ``IRQ_STATUS.alignment_lost`` is set only when the lockstep itself fails: when a lane in the lockstep delivers its epoch mark at another sample index than the others, or when every lane has left the lockstep. A lane that is lost or held in soft reset sets its own bits and not this one. When the latest lane leaves the lockstep, the others no longer wait for it, so their samples reach the channelizer up to 16 sample times earlier than before, and stay that much earlier until a later lane rejoins at an epoch mark. Allow for this when you arm a capture while a lane is out of the lockstep: arm it for an index that lies at least 16 samples beyond the one you would arm with every lane in.
 

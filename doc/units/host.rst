@@ -71,7 +71,7 @@ Register               Implementation
 ``PASS_MAX``           reads ``pass_max``; any write pulses ``pass_max_clear`` for one cycle
 ``MSG_DATA``           ``msg_head`` when ``msg_level`` is not zero, else 0, taken at the read event
 ``CAPTURE_INDEX``      index and done bit; a write clears the done bit
-``CAPTURE_LANE0..3``   ``vec_data`` of the first vector after a write whose ``vec_index`` equals the index, read
+``CAPTURE_LANE0..3``   ``vec_data`` of the first vector after a write, or after reset for index 0, whose ``vec_index`` equals the index, read
                        as 0 while the done bit is clear, so the 96 data flops need no reset
 =====================  =====================================================================================
 
