@@ -122,7 +122,7 @@ Reset                   Minimum length                  Effect
 ``spi_cs_n`` high       100 ns                          the SPI frame logic (bit counter and shift register)
 ======================  ==============================  =========================================================
 
-A lane in soft reset leaves the lockstep and its samples read as zero, while the other lanes go on undisturbed. When the bit is cleared, the lane rejoins at its next epoch mark, exactly aligned with the others. A lane whose clock stops is found by a watchdog, flagged in ``STATUS`` and ``IRQ_STATUS.lane_lost`` within 505 core cycles of the lane clock edge that wrote its last word, and taken out of the lockstep in the same way. ``irq`` follows within 506 core cycles. The bound holds 500 cycles of the watchdog, two synchronizer stages with one cycle for late resolution, and one cycle each for the watchdog's compare register, ``IRQ_STATUS`` and ``irq``. It rejoins after a soft reset.
+A lane in soft reset leaves the lockstep and its samples read as zero, while the other lanes go on undisturbed. When the bit is cleared, the lane rejoins at its next epoch mark, exactly aligned with the others. A lane whose clock stops is found by a watchdog, flagged in ``STATUS`` and ``IRQ_STATUS.lane_lost`` within 505 core cycles of the lane clock edge that wrote its last word, and taken out of the lockstep in the same way. It rejoins after a soft reset. ``irq`` rises within 506 core cycles of that edge. These bounds count 500 cycles of the watchdog, two synchronizer stages with one cycle for late resolution, and one cycle each for the watchdog's compare register, ``IRQ_STATUS`` and ``irq``.
 
 ``IRQ_STATUS.alignment_lost`` is set only when the lockstep itself fails: when a lane in the lockstep delivers its epoch mark at another sample index than the others, or when every lane has left the lockstep. A lane that is lost or held in soft reset sets its own bits and not this one. When the latest lane leaves the lockstep, the others no longer wait for it, so their samples reach the channelizer up to 16 sample times earlier than before, and stay that much earlier until a later lane rejoins at an epoch mark. Allow for this when you arm a capture while a lane is out of the lockstep: arm it for an index that lies at least 16 samples beyond the one you would arm with every lane in.
 
