@@ -3,8 +3,10 @@
 # Floorplan
 set ::util_target 0.56
 
-# Core of the frozen outline of release 1.1, 3,265.92 um die; a later netlist must fit inside it
-set ::core_fixed 2600.64
+# Core of release 1.2's outline, 3,296.16 um die, one step of 30.24 um over
+# release 1.1's for the demodulator's joint phase error; a later netlist must
+# fit inside it
+set ::core_fixed 2630.88
 
 # Pad ring from the die edge inwards: seal ring, bond pad, I/O cell, core ring.
 # The bond pad's opening keeps the kit's recommended 25 um from the seal ring
