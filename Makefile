@@ -165,9 +165,11 @@ drc-extra:
 # Sign-off: the whole run of the sign-off command on the routed GDS, then the
 # project's own checks of the targets that the command does not measure
 .PHONY: signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run after a change
+# that moves the main figures
 signoff: gds
 	status=0; \
-	signoff run signoff/heligoland.toml -j $(THREADS) || status=1; \
+	signoff run signoff/heligoland.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) gray-routed || status=1; \
 	$(MAKE) signal-layers || status=1; \
