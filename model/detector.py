@@ -111,9 +111,16 @@ def sidelobe_gap(sep):
     return 7 <= sep <= SIDELOBE_SPAN and (sep + 1) % 8 <= 2
 
 
+def off_lattice(sep):
+    """A distance beyond the sidelobe span that is not within a sample of a whole number of symbol pairs."""
+    return sep > SIDELOBE_SPAN and (sep + 1) % 8 > 2
+
+
 def ratio_ok(weak, strong, sep):
     if sidelobe_gap(sep):
         return 16 * weak > 15 * strong
+    if off_lattice(sep):
+        return 4 * weak > 3 * strong
     return 8 * weak > 7 * strong
 
 

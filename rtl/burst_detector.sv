@@ -688,17 +688,25 @@ module burst_detector
     sidelobe_gap = gap >= (IW+1)'(7) && gap <= (IW+1)'(SIDELOBE_SPAN) && (gap[2:0] == 3'd7 || gap[2:0] <= 3'd1);
   endfunction
 
+  // Flag a distance beyond the sidelobe span and off the repeats of the pattern
+  function automatic logic off_lattice(input logic [IW:0] gap);
+    off_lattice = gap > (IW+1)'(SIDELOBE_SPAN) && gap[2:0] >= 3'd2 && gap[2:0] <= 3'd6;
+  endfunction
+
   // Check that a weaker peak is not a sidelobe of a stronger one. The
   // weaker metric passes the ratio test when 8 weaker > 7 stronger, which is
-  // 8 (stronger - weaker) < stronger, or with 16 in place of 8 at a
-  // sidelobe gap. One subtraction then serves both orders and both ratios.
-  function automatic logic clear_of(input logic far, input logic side, input logic [METRIC_BITS-1:0] a, input logic [METRIC_BITS-1:0] b);
+  // 8 (stronger - weaker) < stronger, with 16 in place of 8 at a sidelobe
+  // gap and 4 off the pattern's repeats beyond the sidelobe span. One
+  // subtraction then serves both orders and all three ratios.
+  function automatic logic clear_of(input logic far, input logic side, input logic wide, input logic [METRIC_BITS-1:0] a, input logic [METRIC_BITS-1:0] b);
     logic [METRIC_BITS-1:0] stronger;
     logic [METRIC_BITS-1:0] spread;
     stronger = a > b ? a : b;
     spread = a > b ? a - b : b - a;
     if (side) begin
       clear_of = far || {spread, 4'b0000} < {4'b0000, stronger};
+    end else if (wide) begin
+      clear_of = far || {2'b00, spread, 2'b00} < {4'b0000, stronger};
     end else begin
       clear_of = far || {1'b0, spread, 3'b000} < {4'b0000, stronger};
     end
@@ -722,12 +730,12 @@ module burst_detector
   assign far_dom = dist_dom >= (IW+1)'(GUARD);
   assign sep1 = dist1 >= (IW+1)'(MIN_SEP);
   assign sep2 = dist2 >= (IW+1)'(MIN_SEP);
-  assign clear1 = clear_of(far1, sidelobe_gap(dist1), cand1.metric, peak_metric);
-  assign clear2 = clear_of(far2, sidelobe_gap(dist2), cand2.metric, peak_metric);
+  assign clear1 = clear_of(far1, sidelobe_gap(dist1), off_lattice(dist1), cand1.metric, peak_metric);
+  assign clear2 = clear_of(far2, sidelobe_gap(dist2), off_lattice(dist2), cand2.metric, peak_metric);
 
   always_ff @(posedge clk) begin
     q2_new_dom <= peak_metric > dom.metric;
-    q2_clear_dom <= clear_of(far_dom, sidelobe_gap(dist_dom), dom.metric, peak_metric);
+    q2_clear_dom <= clear_of(far_dom, sidelobe_gap(dist_dom), off_lattice(dist_dom), dom.metric, peak_metric);
     q2_clear1 <= clear1;
     q2_clear2 <= clear2;
     q2_sep1 <= sep1;

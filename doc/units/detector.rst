@@ -46,17 +46,19 @@ Candidate rule
 
 Peaks are taken in start order. Each peak whose metric is at least ``threshold`` is looked up twice in the failure table, first with ``query_second`` low and in the next cycle with it high, which gives the flags "excluded alone" and "excluded as second". A peak is excluded alone when it failed alone before, and excluded as second when it failed in a pair (Pass sequencer and message FIFO, Failure table). The detector keeps the dominant peak (the strongest peak so far, excluded or not, above the threshold or not), a first candidate and a second candidate. The rule uses these constants.
 
-==============  =====  =========================================================================
-Constant        Value  Use
-==============  =====  =========================================================================
-GUARD           128    starts closer than this must pass the ratio test
-ratio           7/8    the weaker metric times 8 must exceed the stronger times 7
-sidelobe gap    7-41   distances within a sample of 8, 16, 24, 32 or 40
-sidelobe ratio  15/16  the ratio test at a sidelobe gap, weaker times 16 above stronger times 15
-MIN_SEP         4      least distance between the two candidates
-==============  =====  =========================================================================
+===============  ======  =========================================================================
+Constant         Value   Use
+===============  ======  =========================================================================
+GUARD            128     starts closer than this must pass the ratio test
+ratio            7/8     the weaker metric times 8 must exceed the stronger times 7
+sidelobe gap     7-41    distances within a sample of 8, 16, 24, 32 or 40
+sidelobe ratio   15/16   the ratio test at a sidelobe gap, weaker times 16 above stronger times 15
+off-pattern gap  42-127  distances 2 to 6 samples from a multiple of 8
+far ratio        3/4     the ratio test at an off-pattern gap, weaker times 4 above stronger times 3
+MIN_SEP          4       least distance between the two candidates
+===============  ======  =========================================================================
 
-A peak is clear of another when they are at least ``GUARD`` apart or pass the ratio test. At a sidelobe gap the ratio test takes 15/16 in place of 7/8. Two peaks are compatible when they are at least ``MIN_SEP`` apart, clear of each other, and not at a sidelobe gap when either of them is excluded alone. A peak that failed alone at a sidelobe gap of another is taken to be that peak's sidelobe, which failed while the burst was entering the window, so the two are never paired. Two real bursts at a sidelobe gap of each other, the earlier of which failed alone, therefore get no joint attempt. Their training sequences overlap almost whole, and the pair is decoded only when the later burst decodes alone.
+A peak is clear of another when they are at least ``GUARD`` apart or pass the ratio test. At a sidelobe gap the ratio test takes 15/16 in place of 7/8, and at an off-pattern gap it takes 3/4. Two peaks are compatible when they are at least ``MIN_SEP`` apart, clear of each other, and not at a sidelobe gap when either of them is excluded alone. A peak that failed alone at a sidelobe gap of another is taken to be that peak's sidelobe, which failed while the burst was entering the window, so the two are never paired. Two real bursts at a sidelobe gap of each other, the earlier of which failed alone, therefore get no joint attempt. Their training sequences overlap almost whole, and the pair is decoded only when the later burst decodes alone.
 
 The rule does not check that the two candidates overlap in time. Bursts carry 0 to 192 payload bits, so a pair can hold a burst that ended before the other starts. Such a pair is tried once. When it fails, the first candidate is excluded as second and is tried alone in a later pass.
 
@@ -71,12 +73,14 @@ At the end of the window the first candidate, if any, is candidate 0 and the sec
 
 The dominant-peak test removes the sidelobes of the training sequence. The pattern repeats negated after two symbols, so sidelobes lie 8, 16, 24, 32 and 40 samples from the main peak, up to 0.81 of it in the model's runs at 3 dB and more. Below about 0 dB noise lifts a sidelobe past 7/8, as in the unit bench's case ``sidelobe_dropped`` (77 against 83, 16 samples early), and the workload's ASM 1 burst has one at 78 against 89, 24 samples early. Such a sidelobe, tried with the real burst, made the pair fail and excluded the real burst. The sidelobe ratio of 15/16 drops both. Two real bursts at a sidelobe gap within 7/8 but not 15/16 give one candidate, and the weaker one is found after the stronger is cancelled. Because the dominant peak is kept even when it is excluded, a strong burst that failed does not put its sidelobes forward as new candidates.
 
+Beyond 41 samples the pattern still repeats at multiples of 8 samples, and a weak burst's sidelobe 48 samples late reaches 68 against 83 in the unit bench's case ``sidelobe_dropped``, so the ratio there stays 7/8. Between these repeats the ratio test holds back little more than the correlation of a burst's own data, and at such an off-pattern gap it takes 3/4. A burst that starts about 100 samples after an earlier one of higher metric must be a candidate while the earlier one is in the window, because the earlier one seldom decodes alone and the pair is decoded jointly or through the later burst's cancellation. In the collision probe's draws 0 and 14 at seed 3000 (``python3 model/pair_trace.py --set collision --random 16 --seed 3000 --only 0 14``) the later burst reaches 69 against 81 at 99 samples and 67 against 77 at 101 samples, both below 7/8. A later burst within a sample of 96 or 104 samples behind still needs 7/8. Over 360 single bursts at amplitudes 4 to 30 (``python3 tests/units/detector/stats.py``), three gave a peak at an off-pattern gap at or above 64 and within 3/4 of the main peak, and none within 7/8. Such a peak can become a candidate and fail once.
+
 At the window's newest edge the dominant-peak test cannot see a main peak that lies just beyond the window, so the sidelobes 8 to 24 samples before it become candidates while the burst enters the window. In the workload every burst gives one to three such candidates, and each fails once and takes a failure entry. Because they failed alone at a sidelobe gap of the burst's peak, none of them is paired with the burst when it enters. Metrics for about 41 starts beyond the window, used only by the dominant-peak test, would save these passes and entries. A sidelobe within 15/16 of its main peak that has not failed can still become the second candidate of its own burst. When that pair fails, the burst is tried alone in a later pass.
 
 Resolution
 ~~~~~~~~~~
 
-Two bursts become two candidates when both peaks are above the threshold, at least four samples apart, and either at least 128 samples apart or within 7/8 in metric (15/16 at a sidelobe gap). Two bursts one sample apart merge into one peak and give one candidate, at either start. When that candidate fails, the failure entry covers both starts, so the pair is decoded only if the stronger burst decodes alone and the weaker one is found after the cancellation.
+Two bursts become two candidates when both peaks are above the threshold, at least four samples apart, and either at least 128 samples apart or within 7/8 in metric (15/16 at a sidelobe gap, 3/4 at an off-pattern gap). Two bursts one sample apart merge into one peak and give one candidate, at either start. When that candidate fails, the failure entry covers both starts, so the pair is decoded only if the stronger burst decodes alone and the weaker one is found after the cancellation.
 
 The octant quantization hands the correlation to the stronger of two overlapping bursts. A weaker burst in the data of a stronger one reaches the threshold only near equal power. In the model's runs, two bursts of equal power 150 to 499 samples apart gave both candidates in 8 of 20 cases. Otherwise the weaker burst is found on the residual after the canceller has subtracted the stronger one.
 
@@ -222,6 +226,7 @@ first excluded, pair tried        the strongest peak failed alone, so it is the 
 failed both ways excluded         the same peak failed alone and in a pair, so only the other is left
 pair failure tried alone          the strongest peak failed in a pair, so it is the only candidate
 pair failure not second           a weaker peak that failed in a pair is not the second of a stronger one
+later under failed first          a burst 100 samples after one that failed alone, at 72 against 88, is candidate 0
 sidelobe failed alone             a sidelobe 24 samples early at 70 against 72 failed alone, one candidate
 clipped, weights saturate         a clipped burst whose weights reach both limits of 12 bits
 four state                        one burst under Icarus Verilog, outputs known after reset

@@ -175,6 +175,11 @@ def case_list(rng):
                       users=[dict(start=600, amplitude=8, offset_hz=800.0, gains=GAINS_A),
                              dict(start=900, amplitude=40, offset_hz=-1500.0, gains=GAINS_B)],
                       first=400, count=1017, latency=2, refuse=0, excluded=[(600, PAIR)], expect=1, order=[1]))
+    cases.append(dict(name="later_under_failed_first",
+                      users=[dict(start=600, amplitude=10, offset_hz=300.0, gains=GAINS_A),
+                             dict(start=700, amplitude=9, offset_hz=-500.0, gains=GAINS_B)],
+                      first=400, count=1017, latency=3, refuse=10, seed=17, excluded=[(600, ALONE)], expect=2,
+                      order=[1, 0], truth=False))
     cases.append(dict(name="sidelobe_failed_alone",
                       users=[dict(start=700, amplitude=6.0, offset_hz=-237.0,
                                   gains=[0.04 - 0.71j, -0.04 - 0.66j, -0.61 - 0.44j, -0.78 - 0.4j])],

@@ -111,12 +111,33 @@ def weight_span(rng, trials=16):
               f"32 symbols {np.mean(match[128]):.3f} and {min(match[128]):.3f}", flush=True)
 
 
+def far_peaks(trials=60):
+    print("single bursts: peaks 42 to 127 samples from the main peak and off the pattern's repeats, "
+          "at or above 64 and within 3/4 and 7/8 of it", flush=True)
+    for amplitude in (4, 5, 6, 8, 12, 30):
+        wide = 0
+        narrow = 0
+        for t in range(trials):
+            rng = np.random.default_rng(2000 + t)
+            user = dict(start=800, amplitude=amplitude, offset_hz=rng.uniform(-2000, 2000),
+                        gains=scenes.random_gains(rng))
+            metrics = detector.rescan_metrics(scenes.render([user], NOISE, rng), 600, 400)
+            main = max(metrics[199:202])
+            for i in peaks_of(metrics):
+                if detector.off_lattice(abs(i - 200)) and abs(i - 200) < detector.GUARD \
+                        and metrics[i] >= detector.DEFAULT_THRESHOLD:
+                    wide += 4 * metrics[i] > 3 * main
+                    narrow += 8 * metrics[i] > 7 * main
+        print(f"  amplitude {amplitude}: {wide} within 3/4, {narrow} within 7/8, of {trials} bursts", flush=True)
+
+
 def main():
     rng = np.random.default_rng(42)
     noise_only(rng)
     single_bursts(rng)
     collisions(rng)
     weight_span(rng)
+    far_peaks()
     return 0
 
 
