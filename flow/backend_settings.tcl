@@ -9,8 +9,10 @@ set ::clock_root_buffer sg13g2_buf_4
 set ::clock_gate_cells {sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # Timing repair behind the tree. The SRAMs' hold times need 0.1 ns in hand.
+# Sign-off's extraction reads setup about 0.2 ns worse than the flow's, so
+# setup repair keeps 0.2 ns in hand.
 set ::hold_margin 0.1
-set ::setup_margin 0.0
+set ::setup_margin 0.2
 
 # Slew and load repair on the global routes. Extraction after detailed
 # routing read up to 8 % more slew than the global routes' estimate, so
