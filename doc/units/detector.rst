@@ -161,15 +161,15 @@ Shared flops
 
 The soft-value window (375 flops) is used only during the rescan, and the line of the last four words (256 flops) only during the rescan and the differential pass. In the other steps their flops hold the estimator's registers, so these registers have no flops of their own. The window shifts only on a new ``D`` in the rescan and the line only on a word received in the rescan or the differential pass. In every other cycle each shared field loads its own next value and the remaining flops hold.
 
-===========  ==============================================================================  =====
-Flops        Fields in the other steps                                                       Bits
-===========  ==============================================================================  =====
+===========  ===============================================================================  =====
+Flops        Fields in the other steps                                                        Bits
+===========  ===============================================================================  =====
 window       four weight accumulators, I and Q (the timing accumulators are the first three)  160
-window       ``S+`` and ``S-``, I and Q                                                        44
+window       ``S+`` and ``S-``, I and Q                                                       44
 window       candidate 0's start, frequency, polarity, weights and metric                     132
-line         CORDIC x, y and angle, the best magnitude, angle and offset                       94
-line         polarity and reference phase                                                      17
-===========  ==============================================================================  =====
+line         CORDIC x, y and angle, the best magnitude, angle and offset                      94
+line         polarity and reference phase                                                     17
+===========  ===============================================================================  =====
 
 The rescan rewrites all 125 soft values before the first correlation, so whatever the estimator left in the window is never used. The line is refilled at the start of each pass over the history before its lags are read.
 
@@ -238,6 +238,6 @@ two passes                        the collided pair run twice, so that the secon
 
 ``DET_RANDOM`` sets the number of random windows (24 by default), and ``DET_CASES`` runs only the named cases. A run with 150 passed as well. With ``DET_COVERAGE=1`` in the environment the Verilator builds record line and toggle coverage in each case's folder under ``build/det/cases``. The suite covers every line of ``burst_detector.sv`` except the default of the cosine table, which no index reaches.
 
-The peak's fields are loaded only with a peak and serve both of its lookups, which is correct only because no peak follows another in the next cycle. ``tests/formal/detector_peaks.sby`` proves this by induction from the first reset. Run it with ``sby -f detector_peaks.sby`` in ``tests/formal``. With the peak test relaxed to accept an equal following metric, the induction step finds a counterexample and the proof does not pass.
+The peak's fields are loaded only with a peak and serve both of its lookups, which is correct only because no peak follows another in the next cycle. ``tests/formal/detector_peaks.sby`` proves this by induction from the first reset. Run it with ``make formal`` from the repository root, which runs every proof of ``tests/formal``. With the peak test relaxed to accept an equal following metric, the induction step finds a counterexample and the proof does not pass.
 
 ``python3 tests/units/detector/stats.py`` prints the detection figures on this page from the model.
