@@ -118,7 +118,7 @@ independent, 6 dB           about 100    8 of 16                0 of 8          
 independent, 6 dB           about 280    9 of 16                2 of 8                 9 of 16
 ==========================  ===========  =====================  =====================  ====================
 
-The estimates limit the collisions that are resolved. Under the other burst the detector's frequency is commonly 100 to 1,000 units off and its weights lean towards the other burst's gains, and the joint attempt decodes half to two thirds of the users that it decodes with the sent parameters. Both users stay active to symbol 255, although a burst with a 168-bit payload ends near its symbol 229, so for the last symbols the trellis and the joint error still allow for a burst that has ended. With correlated gains 280 samples apart and the sent parameters (``python3 pair_probe.py --demod true --rho 0.6 0.9 --seed 3000 --draws 64``), 13 of the 25 later users that fail have their first level error at their symbols 156 to 165, where the earlier burst ends. Whether a pair reaches a joint attempt at all depends on the detector's candidates and the pass sequencer's failure table. In ``python3 pair_probe.py --set collision --draws 16 --random 16 --seed 4000`` (the whole receiver, one clean burst on each other channel after the pair) both bursts are reported in 13 of 16 draws, three of them jointly, and at seed 3000 in 10 of 16, one jointly. Of the six draws lost at seed 3000, the later burst is not detected under the earlier one in four (metric 40 to 61 at its start, ``python3 pair_trace.py --set collision --random 16 --seed 3000``).
+The estimates limit the collisions that are resolved. Under the other burst the detector's frequency is commonly 100 to 1,000 units off and its weights lean towards the other burst's gains, and the joint attempt decodes half to two thirds of the users that it decodes with the sent parameters. Both users stay active to symbol 255, although a burst with a 168-bit payload ends near its symbol 229, so for the last symbols the trellis and the joint error still allow for a burst that has ended. With correlated gains 280 samples apart and the sent parameters (``python3 pair_probe.py --demod true --rho 0.6 0.9 --seed 3000 --draws 64``), 13 of the 25 later users that fail have their first level error at their symbols 156 to 165, where the earlier burst ends. Whether a pair reaches a joint attempt at all depends on the detector's candidates and the pass sequencer's failure table. In ``python3 pair_probe.py --set collision --draws 16 --random 16 --seed 4000`` (the whole receiver, one clean burst on each other channel after the pair) both bursts are reported in 14 of 16 draws, four of them jointly, and at seed 3000 in 12 of 16, two jointly. Of the four draws lost at seed 3000, the later burst stays below the threshold under the earlier one in three (metric 40 to 61 at its start, ``python3 pair_trace.py --set collision --random 16 --seed 3000``), and in the fourth the earlier burst's frequency estimate under the later one is 630 units off, so the joint attempt fails and each burst fails alone.
 
 Size
 ----
