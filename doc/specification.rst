@@ -40,7 +40,7 @@ Registers                    ``u_regs``                        ``core_clk``     
 
 The joint demodulator keeps four states per user. The trellis alone needs 16/``ACS_COUNT`` cycles a step. The spatial combiner forms eight complex products (two users on four antennas) on the four multipliers and the history gives one word a cycle, so a step takes two cycles at any ``ACS_COUNT`` from 8 to 16. ``ACS_COUNT`` is therefore chosen by cell count alone.
 
-Two collided bursts are resolved when the later one is detected under the earlier one and the detector's estimates of both hold. For two 168-bit bursts within 3 dB of each other with independent antenna gains, about 100 or 280 samples apart, the bit-true model reports both in 12 and 14 of 16 draws at two seeds. Bursts 6 dB apart, and antenna gains correlated at 0.6 to 0.9, are resolved less often. `Demodulator <units/demodulator.rst>`_ (Collisions) gives the rates by separation, power ratio and gain correlation, and the causes of the losses.
+Two collided bursts are resolved when the later one is detected under the earlier one and the detector's estimates of both hold. For two 168-bit bursts within 3 dB of each other with independent antenna gains, about 100 or 280 samples apart, the bit-true model reports both bursts in 12 of 16 draws at one seed and in 14 of 16 at another. Bursts 6 dB apart, and antenna gains correlated at 0.6 to 0.9, are resolved less often. `Demodulator <units/demodulator.rst>`_ (Collisions) gives the rates by separation, power ratio and gain correlation, and the causes of the losses.
 
 Memories
 --------
