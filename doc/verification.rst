@@ -254,6 +254,28 @@ reported, the chip waiting for the next mark (row   ``reset``                   
 S5)
 ==================================================  ==========================================  ===========================================
 
+Receiver faults of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five faults of release 1.1 are covered in the unit benches, where each case fails on the earlier RTL (design review, rows F1 to F5). The top-level cases carry no such burst, and their expected messages changed only in the tracked frequency of four jointly decoded bursts, two in the workload case and two in the case ``recent``.
+
+=========================================  ======================================================================
+Fault                                      Unit bench, case
+=========================================  ======================================================================
+a clean burst lost after a joint attempt   ``tests/units/sequencer/run.sh``, cases ``failed_ahead``,
+that failed, never tried alone             ``decoded_ahead``, ``own_sidelobe`` and ``pair_fails``; the
+                                           detector's bench, ``pair_failure_tried_alone``,
+                                           ``pair_failure_not_second`` and ``sidelobe_failed_alone``
+a residual decoded three samples away      ``tests/units/sequencer/run.sh``, case ``residual_again``
+and reported twice
+one framing error leaving a lane a         ``tests/units/front/run_lanes.py``, scenarios ``frame`` at eight lane
+sample ahead in the lockstep               phases and ``hunt``
+a collided pair of comparable power lost   ``tests/units/demod/test_joint_demod.py``, the two collisions 100 and
+by the phase loops or under the guard      280 samples apart; the detector's bench, ``later_under_failed_first``
+=========================================  ======================================================================
+
+The clock and Gray figures on the kit's via resistance are checked by ``make clock-report`` and ``make gray-routed`` on each layout, which fail on a driver without parasitics.
+
 Mutants that the top-level bench misses
 ---------------------------------------
 
