@@ -155,6 +155,59 @@ I5   Two equal bursts 100 samples apart on ASM 1 with  medium    None in the RTL
 ===  ================================================  ========  ================================================  ================================================
 
 
+Findings on release 1.1
+-----------------------
+
+Release 1.1 was run through concrete cases at its pins and registers and through its measurements. Each finding below was shown on release 1.1 and is mended in release 1.2 (run 19), with a unit case that fails on the earlier RTL or a check that fails on the earlier measurement.
+
+===  ================================================  ========  ================================================  ================================================
+No.  Failing case                                      Severity  Fix, or reason for none                           Test or run
+===  ================================================  ========  ================================================  ================================================
+F1   A burst whose first attempt was a failed joint    high      Failure entries flag failures alone and in a      tests/units/sequencer/run.sh, cases
+     attempt was entered as failed in a pair and                 pair apart. A first candidate that failed only    failed_ahead, decoded_ahead, own_sidelobe and
+     excluded from every later query, so it was never            in a pair gets no partner, so it is tried alone   pair_fails, each failing on the earlier RTL. The
+     tried alone. On channel 1, bursts with bad FCS              in a later pass; an entry that failed in a pair   detector's unit bench, cases
+     at starts 40 and 451 and a clean burst at 848:              is never the second candidate, so a failed pair   pair_failure_tried_alone,
+     848 was paired with the failed-alone 451, whose             is not repeated. A peak that failed alone is not  pair_failure_not_second and
+     burst had ended before 848 began, the pair                  paired with a peak at a sidelobe gap of it. The   sidelobe_failed_alone.
+     failed, and 848 left the window unreported. The             detector still pairs a failed-alone peak with a
+     same came from a decoded burst's residual ahead             later burst that it does not overlap, because no
+     of a clean one, and from a burst's own training             end of a failed burst is known soundly, so that
+     sidelobe.                                                   pass is spent.
+F2   A burst decoded again from its residual three     medium    A duplicate matches on channel and CRC with a     tests/units/sequencer/run.sh, case
+     samples from its recent-message entry was                   start within eight samples. Over 500 bursts       residual_again, which fails with the two-sample
+     reported twice, because the match took starts               every decode of a burst started within three      match.
+     within two samples.                                         samples of it (python3 model/residual_probe.py).
+                                                                 A second real burst within eight samples with an
+                                                                 equal CRC, about 1 in 65,536, is not reported.
+F3   One framing error inside a word of a lane in the  high      The synchronized framing error sets lost at       tests/units/front/run_lanes.py, scenarios frame
+     lockstep drops the word, and the write pointer              once, in the lockstep and while the lane hunts    at eight lane phases, all failing on the earlier
+     then stands still for about the watchdog's 500              for its epoch mark. The lane leaves the lockstep  RTL and one of them a sample ahead, and hunt;
+     cycles, so at some lane phases lost never rose              within four core cycles and rejoins after its     scenario stop checks lost on the 503rd core edge
+     and the lane ran one sample ahead of the others             soft reset.                                       after the last write.
+     until its next epoch mark.
+F4   Two collided 168-bit bursts within 3 dB, 96 to    high      While both users are active each phase error      tests/units/demod/test_joint_demod.py, scenarios
+     104 or 276 to 284 samples apart, with                       comes from the joint best state's branch, less    collision, 1 dB, 100 samples and collision,
+     independent antenna gains: in 7 of 16 draws the             the other user's part through the cross term.     later 1 dB stronger, 280 samples, which fail on
+     pair was not decoded. The phase loops took their            Between the training pattern's repeats, 42 to     the earlier demodulator. The detector's unit
+     error from each user's combined sample, which               127 samples apart, the ratio test takes 3/4.      bench, case later_under_failed_first. python3
+     carries the other user, and lost the phase; a               With the failure-table change of F1 the whole     model/pair_probe.py --set collision
+     later burst under a failed earlier one stayed               receiver decodes both bursts in 12 of 16 draws    (Demodulator, Collisions).
+     below the 7/8 ratio inside the guard of 128                 at seed 3000 and 14 of 16 at seed 4000. Open: in
+     samples.                                                    three draws the later burst stays under the
+                                                                 detection threshold under the earlier one, and
+                                                                 in one the earlier burst's frequency estimate
+                                                                 under the later one is 630 units off.
+F5   The clock report and the routed Gray report read  medium    Both reports read the hand-off's SPEF of each     make clock-report and make gray-routed in the
+     the final stage's extraction, with Via1 to Via4             corner (cut layers at the LEF's resistance,       thirteenth whole run (run 19): lane skews at
+     at 2 ohm a cut against the technology LEF's 20,             capacitance scaled by 1.12 at the slow corner),   most 0.061 ns, core 0.298 ns and 2.338 ns of
+     and the Gray bits were timed without wires at               each corner timed in a session of its own, and    insertion, every Gray bit at most 1.041 ns with
+     all. Lane 1's skew read 0.626 ns and was 0.717              fail on a driver without parasitics. The lane     a spread of at most 0.505 ns.
+     ns on the kit's via resistance.                             trees are built with the lane regions lifted,
+                                                                 and every tree cell whose loads lie in one lane
+                                                                 group joins that group.
+===  ================================================  ========  ================================================  ================================================
+
 Findings on releases 1.0 and 1.0.1
 ----------------------------------
 
