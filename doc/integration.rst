@@ -332,22 +332,23 @@ Every gate input is tied to its group's low tie, and every gate output is open. 
 Figures of the final run
 ------------------------
 
-The figures below are those of release 1.1 as the README reports them: run 18's layout, built from a clean checkout of commit 3457cca and judged by the twelfth whole sign-off run, with the project's own checks on the same build. Release 1.0.1's figures are given beside them. The design is not signed off, because of the open items in the next section, and lane 1's clock skew of 0.626 ns is over the 0.5 ns of the statement of work.
+The figures below are those of release 1.2 as the README reports them: run 19's layout, built from a clean checkout of commit a0fd023 and judged by the thirteenth whole sign-off run, with the project's own checks on the same build. Release 1.1's figures are given beside them. Clock and Gray figures of release 1.2 are timed on each corner's parasitics with the kit's via resistance, and those of release 1.1 on the final stage's extraction with vias at a tenth of it. The design is not signed off, because of the open items in the next section.
 
 ======================================  ======================================  ======================================  ========================================
-Figure                                  Release 1.1 (run 18)                    Release 1.0.1 (run 17)                  Source
+Figure                                  Release 1.2 (run 19)                    Release 1.1 (run 18)                    Source
 ======================================  ======================================  ======================================  ========================================
-setup slack, every mode and corner      +0.548 ns                               +0.568 ns                               whole sign-off run, ``slack``
-hold slack, slow and fast corners       +0.079 ns (fast corner)                 +0.069 ns (fast corner)                 whole sign-off run, ``slack``
-power, power case at 100 MHz            41.7 mW, typical corner                 48.4 mW, typical corner                 whole sign-off run, ``power``
-static IR drop                          0.47 % ``VDD``, 0.37 % ``VSS``          0.55 % ``VDD``, 0.36 % ``VSS``          whole sign-off run, ``ir``
-core clock skew, insertion              0.265 ns, 2.036 ns (slow)               0.337 ns, 2.139 ns (slow)               ``make clock-report``
-lane clock skew, insertion              0.190 to 0.626 ns, at most 1.889 ns     0.255 to 0.423 ns, at most 1.921 ns     ``make clock-report``
-Gray bits into the core                 at most 0.56 ns, spread at most 0.18    at most 0.37 ns, spread at most 0.03    ``make gray-routed``
-                                        ns                                      ns
-utilization, routed                     58.4 %                                  57.5 %                                  whole sign-off run, ``placement``
-spare cells                             902 in 82 groups                        979 in 89 groups                        global placement stage
-DRC, LVS                                clean (extra rule decks run apart)      clean (extra rule decks not run)        whole sign-off run
+setup slack, every mode and corner      +0.078 ns                               +0.548 ns                               whole sign-off run, ``slack``
+hold slack, slow and fast corners       +0.114 ns (fast corner)                 +0.079 ns (fast corner)                 whole sign-off run, ``slack``
+power, power case at 100 MHz            42.7 mW, typical corner                 41.7 mW, typical corner                 whole sign-off run, ``power``
+static IR drop                          0.35 % ``VDD``, 0.37 % ``VSS``          0.47 % ``VDD``, 0.37 % ``VSS``          whole sign-off run, ``ir``
+core clock skew, insertion              0.298 ns, 2.338 ns (slow)               0.265 ns, 2.036 ns (slow)               ``make clock-report``
+lane clock skew, insertion              0.045 to 0.061 ns, at most 1.415 ns     0.190 to 0.626 ns, at most 1.889 ns     ``make clock-report``
+Gray bits into the core                 at most 1.041 ns, spread at most 0.505  at most 0.56 ns, spread at most 0.18    ``make gray-routed``
+                                        ns                                      ns, timed without wires
+die                                     3,296.16 um square                      3,265.92 um square                      whole sign-off run, ``goals``
+utilization, routed                     57.8 %                                  58.4 %                                  whole sign-off run, ``placement``
+spare cells                             935 in 85 groups                        902 in 82 groups                        global placement stage
+DRC, LVS                                clean (extra rule decks not run)        clean (extra rule decks run apart)      whole sign-off run
 ======================================  ======================================  ======================================  ========================================
 
 Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views of run 18 and times each mode at each corner on the hand-off's own parasitics of that corner:
@@ -371,22 +372,20 @@ Item                   State
 =====================  ===============================================================================================
 routing, top layer     A fault of the check (``tool:``): it counts the 36 signal bond pads on TopMetal2 as nets above
                        Metal5, and ``make signal-layers`` checks the signal wiring in its place.
-goals, die area        10,666,234 um2 against release 1.1's target of 10,500,000 um2, missed after three attempts.
-logic area             1,524,349 um2 of cells, 11.5 % below release 1.0.1 against the 20 % asked.
-clock report           ``lane1_clk`` skew 0.626 ns at the slow corner against 0.5 ns. The timing of every lane 1 path
-                       passes in sign-off, since the lane period is 104 ns.
+goals, die area        10,864,671 um2 against release 1.1's target of 10,500,000 um2, missed after three attempts.
+logic area             1,559,161 um2 of cells, 9.5 % below release 1.0.1 against the 20 % asked.
 =====================  ===============================================================================================
 
-Every other check of the whole run passes: the bench, the gate-level runs on both netlists from all four start states, coverage, mutants and the locked goals among them. The bench's six runs take about 110 s, over the 40 s that the sign-off command asks of a bench and reports as a note. Three of the 30 mutants drawn over all modules and three of the 20 in control logic survive the top-level bench, and the unit benches catch five of them, with an argument that the sixth changes no output (Verification, Mutants that the top-level bench misses).
+Every other check of the whole run passes: the bench, the gate-level runs on both netlists from all four start states, coverage, mutants and the locked goals among them. The bench's six runs take about 146 s, over the 40 s that the sign-off command asks of a bench and reports as a note. Two of the 30 mutants drawn over all modules and three of the 20 in control logic survive the top-level bench, and the unit benches catch four of them, with an argument that the fifth changes no output (Verification, Mutants that the top-level bench misses).
 
 Of the hand-off's findings on release 1.0, the two supply pads without a pin of their own have their pins in release 1.0.1, and the output pads at 10 pF are explained in `Output pads at 10 pF`_. ``make pin-timing`` now times the outputs at the board load on per-corner parasitics, and in release 1.1 its ``spi_miso`` margin agrees with sign-off's within 0.014 ns (Pin margins).
 
 The receiver itself has the following known weaknesses, found in the bit-true model's traces and the bench:
 
 * Two overlapping bursts whose antenna gains are nearly orthogonal are decoded one after the other, not jointly, because the earlier burst decodes alone before the later one enters the pass window. The model does the same, and the specification's pass order asks for it.
-* Two equal bursts 100 samples apart on one channel with antenna gains correlated at 0.6 to 0.9 are never decoded: in 45 draws of the later burst's gains (``python3 model/pair_probe.py``) the 27 correlated ones decode neither burst, and of the 18 independent ones 11 decode both alone and 7 neither. None decodes jointly (design-review row I5). The cause is that the later burst is never detected under the first, and a fix tried in the model needs a new layout (Equal pair on ASM 1: run 16).
-* At the newest edge of the pass window the detector cannot see a main peak just beyond it, so sidelobes 8 to 24 samples before a burst become candidates while the burst enters the window. Each fails once and takes a failure-table entry.
-* A sidelobe within 15/16 of its main peak also becomes the second candidate of its own burst. With a second burst's gains 0.6 to 0.9 correlated with the first, such a sidelobe failed, and its failure entry hid the real burst until it left the window.
+* Collided bursts are resolved only when the later one is detected under the earlier one and the detector's estimates of both hold. For two 168-bit bursts within 3 dB with independent antenna gains, about 100 or 280 samples apart, the model reports both in 12 of 16 draws at one seed and 14 of 16 at another, and with gains correlated at 0.6 to 0.9 far fewer. Two equal bursts 100 samples apart with such gains are still never decoded (``python3 model/pair_probe.py``: of 45 draws, 13 decode both alone and 32 neither; design-review rows I5 and F4, Demodulator, Collisions).
+* A burst that failed alone can spend its one joint attempt on a later burst that it does not overlap, since the detector knows no end of a failed burst. Its real collider is then decoded only if it decodes alone.
+* At the newest edge of the pass window the detector cannot see a main peak just beyond it, so sidelobes 8 to 24 samples before a burst become candidates while the burst enters the window. Each fails once and takes a failure-table entry. A sidelobe paired with its own burst costs one pass, after which the burst is tried alone.
 * A weaker user more than about 6 dB below the stronger one loses precision in the joint trellis and is decoded only on the residual after the stronger one is cancelled. The stronger burst of the workload's AIS 2 pair, one sample ahead of a burst 8 dB weaker, decodes alone only narrowly.
 
 The unit pages of the detector and the demodulator give the causes, and the Verification page gives the bench's results.
