@@ -351,16 +351,16 @@ spare cells                             935 in 85 groups                        
 DRC, LVS                                clean (extra rule decks not run)        clean (extra rule decks run apart)      whole sign-off run
 ======================================  ======================================  ======================================  ========================================
 
-Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views of run 18 and times each mode at each corner on the hand-off's own parasitics of that corner:
+Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views of run 19 and times each mode at each corner on the hand-off's own parasitics of that corner:
 
 ================  ===================  ===================  ===================
 Mode              Slow, setup / hold   Typical              Fast
 ================  ===================  ===================  ===================
-``func``          0.527 / 0.456 ns     3.333 / 0.240 ns     3.986 / 0.112 ns
-``shift``         2.133 / 0.292 ns     3.323 / 0.162 ns     3.979 / 0.081 ns
+``func``          0.052 / 0.470 ns     3.220 / 0.222 ns     3.926 / 0.097 ns
+``shift``         1.884 / 0.388 ns     3.210 / 0.226 ns     3.921 / 0.117 ns
 ================  ===================  ===================  ===================
 
-The hand-off check gives less setup margin at the slow corner than sign-off's +0.548 ns, because it reads the final stage's database with its own extraction, and more hold margin than sign-off's +0.079 ns. The ECO stage's own reports give 0.648 ns of setup and 0.101 ns of hold. Take sign-off's figures as the design's margins.
+The hand-off check gives 0.026 ns less setup margin at the slow corner than sign-off's +0.078 ns and 0.017 ns less hold margin at the fast corner than sign-off's +0.114 ns, because it reads the final stage's database with its own extraction. The ECO stage's own reports give 0.230 ns of setup and 0.119 ns of hold. Take the smaller of the hand-off check's and sign-off's figures as the design's margins.
 
 Open items and known weaknesses
 -------------------------------

@@ -4,196 +4,88 @@ Heligoland-AISRX is a four-antenna AIS/VDES burst receiver chip in IHP SG13G2. F
 
 ![Routed layout](runs/routed_small.png)
 
-The picture is the routed design of run 18, the layout of release 1.1 (`make route-picture readme-picture`): history SRAMs in a cross with their pins facing the centre, the delay-line SRAMs in the centre, the lanes in the corners, and the pad ring.
+The picture is the routed design of run 19, the layout of release 1.2 (`make route-picture readme-picture`): history SRAMs in a cross with their pins facing the centre, the delay-line SRAMs in the centre, the lanes in the corners, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. The latest release is 1.1 (section Release 1.1 below): the receiver of release 1.0.1 with 11.5 % less cell area, bit for bit the same outputs, a pad ring derived again from the kit and a die 8.7 % smaller. Its twelfth whole run, `make THREADS=8 signoff` from a clean checkout of commit 3457cca with an empty build folder, passes 26 checks, and its release run on the same build gives SIGNOFF FAIL with 27 checks passed, failing only the routing check's `tool:` row and the die target, both listed (`runs/18_release_1_1.rst`). The tables of releases 1.0 and 1.0.1 follow below as they were.
+The design is **not signed off**. The latest release is 1.2 (section Release 1.2 below). Its thirteenth whole run, `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit a0fd023 with an empty build folder, gives SIGNOFF OPEN with 27 checks passed, open only on the routing check's `tool:` row and the die target, both listed, and every one of the project's own checks passes (make exit status 0) (`runs/19_release_1_2.rst`).
 
-RTL, model, testbench, constraints and the flow from synthesis through an ECO stage to a filled GDS with seal ring, and the hand-off views, are complete at full size. Run 18 is the final layout. Its outline is frozen at a 3,265.92 um die with a 2,600.64 um core, which the floorplan holds and which a later netlist must fit (55.9 % utilization at the floorplan). The open items stand in `signoff/pending`, each with its figure and cause:
+The first three open items stand in `signoff/pending`, each with its figure and cause:
 
-- The die target of release 1.1, at most 10,500,000 um2, is missed: the die is 10,666,234 um2. It needs a core of 85 steps, so at most 1,446,626 um2 of cells, and the cells are 1,524,349 um2.
-- The logic-area target, 20 % below release 1.0.1, is missed: the cells are 11.5 % below it after three attempts (RTL changes in eight units, synthesis settings, a second round of RTL changes).
-- Lane 1's clock skew is 0.626 ns at the slow corner against 0.5 ns (`make clock-report`), because the tree builder left the gated branches of five buffer rows unbalanced.
-- The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check (a `tool:` row), and `make signal-layers` checks the signal wiring in its place.
-- Sign-off's drc with the kit's extra rule decks (`make drc-extra`) ran once on run 18's layout and ended in ERROR, because the machine's memory limit stopped its pad deck beside the whole run. Every other deck, the fill rules among them, found no marker, and the pad deck run again alone from the run's own command line found none in 73 minutes (Pad.d, Pad.dR, Pad.d1R and the seal-ring rules included). A clean verdict of the command itself is still to come.
-- The bench's six runs take about 110 s in sign-off's bench check, over the 40 s that the command asks of a bench and reports as a note, not as a failure. Most of the time is in the latch models of the clock gates, and the design keeps the row gates that the requirements and the plan ask for (Verification page, Run time).
+- The die target of release 1.1, at most 10,500,000 um2, is missed: the die is 10,864,671 um2 (3,296.16 um square). The target needs a core of 85 steps, so at most 1,446,626 um2 of cells, and release 1.2's cells are 1,559,161 um2, which need 87.
+- The logic-area target, 20 % below release 1.0.1's cells, is missed: release 1.1 reached 11.5 % after three attempts, and release 1.2's mends add 34,812 um2, which leaves 9.5 %.
+- The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check (a `tool:` row, tried again in the thirteenth whole run), and `make signal-layers` checks the signal wiring in its place.
+- Sign-off's drc with the kit's extra rule decks (`make drc-extra`) has not run on run 19's layout. On run 18's layout every deck was clean, but the command's own verdict was ERROR, because the machine's memory limit stopped its pad deck beside a whole run.
+- The bench's six runs take about 146 s in sign-off's bench check, over the 40 s that the command asks of a bench and reports as a note, not as a failure (Verification page, Run time).
 
-Known weaknesses of the receiver, found with the model and not fixed:
+Known weaknesses of the receiver, found with the bit-true model and not fixed:
 
-- Two equal bursts 100 samples apart on one channel with antenna gains correlated at 0.6 to 0.9 are never decoded. In 45 draws of the later burst's gains (`python3 model/pair_probe.py`), the 27 correlated ones decode neither burst and the 18 independent ones decode both alone (11) or neither (7). No draw decodes the pair jointly. The model shows the cause: the later burst never becomes a candidate under the first. A partner search on a spatial null of the failed burst, tried in the model behind an option that is off, decodes the later burst jointly and the first alone in 30 of 45 draws and in 30 of 45 new ones, but as modelled it runs over the pass budget once the window is full, and it needs about 4,600 cells and a new layout (design-review row I5, `runs/16_equal_pair.rst`).
-- The detector's sidelobe candidates at the window's newest edge, a sidelobe within 15/16 pairing with its own burst, and the narrow margin of the stronger AIS 2 burst, as the unit pages of the detector and demodulator describe.
+- Collided bursts are resolved only when the later one is detected under the earlier one and the detector's estimates of both hold. For two 168-bit bursts within 3 dB with independent antenna gains, about 100 or 280 samples apart, the model reports both in 12 of 16 draws at seed 3000 and 14 of 16 at seed 4000 (`python3 model/pair_probe.py --set collision`). In three of the four lost draws at seed 3000 the later burst stays below the threshold under the earlier one, and in the fourth the earlier burst's frequency estimate under the later one is 630 units off. With gains correlated at 0.6 to 0.9 the joint attempt decodes a quarter to a third of the users with the detector's estimates, and two equal bursts 100 samples apart on ASM 1 with such gains are still never decoded: of 45 draws (`python3 model/pair_probe.py`), 13 decode both alone and 32 neither (design-review rows I5 and F4, Demodulator page, Collisions).
+- A burst that failed alone can spend its one joint attempt on a later burst that it does not overlap, because the detector knows no end of a failed burst; its real collider then gets no joint attempt and is decoded only if it decodes alone (design-review row F1).
+- At the newest edge of the pass window the detector cannot see a main peak just beyond it, so sidelobes 8 to 24 samples before a burst become candidates while the burst enters the window, and each fails once. A sidelobe paired with its own burst costs one pass, after which the burst is tried alone.
+- A weaker user more than about 6 dB below the stronger one loses precision in the joint trellis and is decoded only on the residual. The stronger burst of the workload's AIS 2 pair, one sample ahead of a burst 8 dB weaker, decodes alone only narrowly.
+- A lane buffer overflow also drops a word. Within the specification a lane in the lockstep cannot overflow, but a lane clock faster than specified would put that lane one sample ahead until its next epoch mark.
 
-The workload run now passes. It decodes every burst of its case, the ASM 1 pair 100 samples apart one burst after the other, as the specification's pass order and the bit-true model give for its nearly orthogonal gains, and a second equal pair 196 samples apart only jointly, with `joint` on both messages. Its frequencies and metrics equal the model's exactly. Checks that needed the second epoch mark, 80 ms in, moved to the unit benches (Verification page). Sign-off's coverage reaches 98.4 % of lines and 97.6 % of branches, and the mutant check catches 26 of 30 mutants and 17 of 20 in control logic (85 % and 70 % asked). The changes and rounds are in `runs/13_verification_closure.rst`. The mutants that survive the top-level bench are caught by their unit benches, and one is argued to change no output (`runs/15_mutant_survivors.rst`, `make mutant-tests`).
+## Release 1.2
 
-RTL freeze is declared at commit d5d1a1a. One change followed, commit 2bfee5f: the canceller ramps the edges of each rebuilt burst and lets each user's weights follow the residual (design-review row I4, `runs/11_canceller_tracking.rst`). It added 5,239 cells and grew core and die from 2,661.12 and 3,386.88 um at freeze to 2,691.36 and 3,417.12 um, the outline of releases 1.0 and 1.0.1.
+Release 1.2 mends five faults of release 1.1 and is built as one new layout, run 19 (`runs/19_release_1_2.rst`, design-review rows F1 to F5):
 
-Figures of release 1.0, from the tenth whole run (RTL of commit 2bfee5f, run 15's layout rebuilt by the flow of that checkout, whose figures equal run 15's record) and from the project's own checks on the same build. `runs/signoff.csv` now holds release 1.1's recorded figures, which each whole run compares against.
+- A burst whose first attempt was a failed joint attempt is now tried alone: the failure table flags failures alone and in a pair apart, a failed pair is not tried again, and a peak that failed alone is not paired at a sidelobe gap of the new candidate.
+- A burst decoded again from its residual is held back as a duplicate within eight samples of its recent-message entry (within two before).
+- A framing error sets the lane lost at once, so the lane leaves the lockstep instead of running one sample ahead.
+- While both users of a collided pair are active, each phase loop takes its error from the joint best state, and between the training pattern's repeats the detector's ratio test takes 3/4, so a later burst under a failed earlier one becomes a candidate. The model's collisions of comparable power went from 9 and 10 of 16 draws fully reported to 12 and 14 of 16.
+- Clock skew, insertion and every Gray bit are measured on each corner's parasitics with the kit's via resistance, each corner timed in a session of its own. The lane trees are now built inside their lane groups, which took lane 1's skew from 0.717 ns (0.626 ns on the old extraction) to 0.058 ns.
 
-| Target (statement of work) | Limit | Measured | Run, source |
-|---|---|---|---|
-| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.584 ns (func), +1.127 ns (shift) | tenth whole run, `slack` 36 of 36 |
-| Hold, slow, typical and fast corners | slack >= 0 | +0.046 ns (fast corner, both modes) | tenth whole run, `slack` |
-| Slew, load and fanout limits | Liberty | met at every corner | tenth whole run, `electrical` |
-| Clock-pin slew | 150 ps, typical | 123 ps | tenth whole run, `clocks` |
-| Core clock skew, macros included | 0.6 ns | 0.294 ns (slow) | `make clock-report` on the tenth run's build |
-| Lane clock skew | 0.5 ns | 0.274 to 0.370 ns (slow) | `make clock-report` on the tenth run's build |
-| Clock insertion from the pad | 3.5 ns | 2.119 ns (core, slow), lanes at most 1.888 ns | `make clock-report` on the tenth run's build |
-| Gray bits into the core, deliverable (a) | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.03 ns, routed | `runs/deliverable_a_gray.txt`, tenth run's build |
-| Four-lane alignment, offsets 0 to 16 samples, drifting phases, deliverable (b) | exact | every capture exact on the RTL and on both netlists from all four starts | `runs/deliverable_b_alignment.txt`, tenth whole run |
-| Power, power case at 100 MHz | | 47.75 mW, typical corner | tenth whole run, `power` |
-| Static IR drop | 3% per rail | 0.54 % VDD, 0.51 % VSS | tenth whole run, `ir` |
-| DRC | clean | clean: density, front-end, well and back-end decks (extra decks left out) | tenth whole run, `drc` |
-| LVS | clean | clean | tenth whole run, `lvs` |
-| Final netlist against the RTL | equal | equal by `rtl` (15,973 of 16,588 register next states, every clock, reset, output and macro input proved; the other 615 only by 64 random runs of 20,000 cycles) | tenth whole run |
-| Bench | every run passes | 5 of 5 | tenth whole run, `bench` |
-| Gate-level runs | every run passes | all five runs on the synthesized and the final netlist from all four starts | tenth whole run, `gatesim` |
-| Coverage | 90 % of lines and branches | 98.5 % lines, 97.7 % branches | tenth whole run, `coverage` |
-| Mutants | 85 %, control 70 % | 86.7 %, control 85 % | tenth whole run, `mutants` |
-| Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 4,664 cycles | tenth whole run, `goals` |
-| Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,234 | tenth whole run, `goals` |
-| Die area (`die_area_um2`) | <= 11,676,800 um2 | 11,676,709 um2 (3,417.12 um square) | tenth whole run, `goals` |
-| Starting utilization, square core | 56% | 54.9% at the floorplan, 57.2% routed | tenth run's build |
-| Signal routing on Metal1 to Metal5 | no signal above Metal5 | open in sign-off (the bond pads counted), met by `make signal-layers` | `tool:` row in `signoff/pending` |
-| Cells | about 32,000 planned | 86,908 synthesized | tenth whole run, `size` |
+The new logic, 34,812 um2 of cells with scan twins, needs a core one step larger: 2,630.88 um (87 steps, 55.1 % at the floorplan), and a die of 3,296.16 um, 10,864,671 um2. Setup repair now keeps 0.2 ns in hand, because sign-off read a path 0.18 ns worse than the flow.
 
-The design is 2.7 times the statement of work's cell estimate; the specification (section Size) gives the counts by unit.
-
-## Release 1.0
-
-Release 1.0 is commit 3394a0e. From a clean checkout of it with an empty build folder (`runs/14_release.rst`):
+From a clean checkout of commit a0fd023 with an empty build folder:
 
 | Run | Verdict |
 |---|---|
-| `make THREADS=8 signoff`: the layout rebuilt from the RTL to the filled GDS, the tenth whole sign-off run, then the project's own checks | SIGNOFF OPEN, 28 checks passed, open: routing (the `tool:` row); own checks (clock report, routed Gray bits, signal layers, reset, scan shift) passed |
-| `signoff run signoff/heligoland.toml --release` on the same build | SIGNOFF FAIL (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults |
-| `make handoff` on the same build | every view written and read back together, hand-off check PASS |
-| CI, `.ci/run` in another clean clone | passed in 1,195 s |
+| `make THREADS=8 signoff SIGNOFF_FLAGS=--record`: the layout rebuilt from the RTL to the filled GDS, the thirteenth whole sign-off run, then the project's own checks | SIGNOFF OPEN, 27 checks passed, open: routing (the `tool:` row) and goals (the die target); the record renewed (`runs/signoff.csv`); own checks: clock report, Gray bits, signal layers, reset and scan shift passed; make exit status 0 |
+| `make THREADS=4 handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, each mode timed at each corner on the hand-off's parasitics (`func` +0.052 ns setup at the slow corner, +0.097 ns hold at the fast one), hand-off check PASS |
+| CI, `.ci/run` in a clean clone of commit c6d8338 (bare environment, empty `HOME`, 3 threads beside the whole run) | passed in about 64 minutes, mutants 27 of 30 and 17 of 20, the mutant unit tests and the proofs |
 
-The target table above is that of the tenth whole run. The hand-off folder is `build/flow/handoff`: the GDS with seal ring, fill and bond pads, the final netlist, the SDC of `func` and `shift`, the LEF abstract, Liberty and SPEF at the slow, typical and fast corners, and a generated `MANIFEST.csv` with each file's source, run, commits and checksum. Build it with `make handoff` after `make gds`; the Integration guide (doc/integration.rst) describes every view. The deliverables of the statement of work stand as excerpts: (a) the routed Gray report, `runs/deliverable_a_gray.txt`, and (b) the alignment runs, `runs/deliverable_b_alignment.txt`, both from this build.
-
-Closed: every check of the whole run but one, the goals, the record, the project's own checks and the hand-off views. Open, as `signoff/pending` gives it: `heligoland:routing:top_layer`, a fault of the check that counts the bond pads on TopMetal2 as signal nets above Metal5. Because that row stays open, **release 1.0 is not signed off**: only SIGNOFF PASS is. The known weaknesses above and the seven mutant survivors listed in `runs/13_verification_closure.rst` stay open too.
-
-## Release 1.0.1
-
-Release 1.0.1 is commit 3507983: release 1.0's RTL, bench and constraints, with the flow's two changes of run 17 (spare cells, and a power grid without pins of its own so that every supply pad keeps its pin) and the unit tests of the mutant survivors. Commits after it change only documents, run records, the deliverable excerpts and `runs/signoff.csv`. From a clean checkout of it with an empty build folder (`runs/17_release_1_0_1.rst`):
-
-| Run | Verdict |
-|---|---|
-| `make THREADS=8 signoff`: the layout rebuilt from the RTL to the filled GDS, the eleventh whole sign-off run, then the project's own checks | SIGNOFF OPEN, 28 checks passed, open: routing (the `tool:` row); own checks (clock report, routed Gray bits, signal layers, reset, scan shift) passed, make exit status 0 |
-| `signoff run signoff/heligoland.toml --release` on the same build | SIGNOFF FAIL (not signed off): 28 passed; failed: routing (the `tool:` row); not applicable: lock, frozen, rebuilt, levels, faults |
-| `make handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, hand-off check PASS (views made at commit 8421e65) |
-| `signoff run ... --record --only placement,slack,constrained,power,routing` on the same build | the nine figures of those checks written into `runs/signoff.csv` (commit 8421e65), equal to the eleventh whole run's |
-| CI, `.ci/run` in another clean clone of commit 8421e65 | passed in 949 s, with the mutant unit tests (MUTANT TESTS PASS) |
-
-Figures from the eleventh whole run and from the project's own checks on the same build:
+Figures from the thirteenth whole run and from the project's own checks on the same build:
 
 | Target (statement of work) | Limit | Measured | Run, source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.568 ns (func), +1.341 ns (shift) | eleventh whole run, `slack` 36 of 36 |
-| Hold, slow, typical and fast corners | slack >= 0 | +0.069 ns (fast corner, both modes) | eleventh whole run, `slack` |
-| Slew, load and fanout limits | Liberty | met at every corner, output pads at 10 pF within their tables | eleventh whole run, `electrical` |
-| Clock-pin slew | 150 ps, typical | 112 ps | eleventh whole run, `clocks` |
-| Core clock skew, macros included | 0.6 ns | 0.337 ns (slow) | `make clock-report` on the same build |
-| Lane clock skew | 0.5 ns | 0.255 to 0.423 ns (slow) | `make clock-report` on the same build |
-| Clock insertion from the pad | 3.5 ns | 2.139 ns (core, slow), lanes at most 1.921 ns | `make clock-report` on the same build |
-| Gray bits into the core, deliverable (a) | < 5 ns, spread < 1.5 ns | at most 0.37 ns, spread at most 0.03 ns, routed | `runs/deliverable_a_gray.txt` |
+| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.078 ns (func), +1.925 ns (shift) | thirteenth whole run, `slack` 36 of 36 |
+| Hold, slow, typical and fast corners | slack >= 0 | +0.114 ns (fast corner, both modes) | thirteenth whole run, `slack` |
+| Slew, load and fanout limits | Liberty | met at every corner, output pads at 10 pF within their tables | thirteenth whole run, `electrical` |
+| Clock-pin slew | 150 ps, typical | 55 ps | thirteenth whole run, `clocks` |
+| Core clock skew, macros included | 0.6 ns | 0.298 ns (slow, kit's via resistance) | `make clock-report` in the same run |
+| Lane clock skew | 0.5 ns | 0.045 to 0.061 ns (slow, kit's via resistance) | `make clock-report` in the same run |
+| Clock insertion from the pad | 3.5 ns | 2.338 ns (core, slow), lanes at most 1.415 ns | `make clock-report` in the same run |
+| Gray bits into the core, deliverable (a) | < 5 ns, spread < 1.5 ns | at most 1.041 ns, spread at most 0.505 ns, routed, slow corner, kit's via resistance | `runs/deliverable_a_gray.txt` |
 | Four-lane alignment, offsets 0 to 16 samples, drifting phases, deliverable (b) | exact | every capture exact on the RTL and on both netlists from all four starts | `runs/deliverable_b_alignment.txt` |
-| Power, power case at 100 MHz | | 48.45 mW, typical corner | eleventh whole run, `power` |
-| Static IR drop | 3% per rail | 0.55 % VDD, 0.36 % VSS | eleventh whole run, `ir` |
-| DRC | clean | clean: density, front-end, well and back-end decks (extra decks left out) | eleventh whole run, `drc` |
-| LVS | clean | clean | eleventh whole run, `lvs` |
-| Final netlist against the RTL | equal | equal by `rtl` (615 of 52,490 compare points only by 64 random runs of 20,000 cycles, the rest proved) and by `equiv` | eleventh whole run |
-| Bench | every run passes | 5 of 5, 61 s in all | eleventh whole run, `bench` |
-| Gate-level runs | every run passes | all five runs on the synthesized and the final netlist from all four starts | eleventh whole run, `gatesim` |
-| Coverage | 90 % of lines and branches | 98.5 % lines, 97.7 % branches | eleventh whole run, `coverage` |
-| Mutants | 85 %, control 70 % | 86.7 %, control 85 %; every survivor caught by a unit test or argued equivalent | eleventh whole run, `mutants`; `make mutant-tests` |
-| Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 4,664 cycles | eleventh whole run, `goals` |
-| Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,234 | eleventh whole run, `goals` |
-| Die area (`die_area_um2`) | <= 11,676,800 um2 | 11,676,709 um2 (3,417.12 um square) | eleventh whole run, `goals` |
-| Starting utilization, square core | 56% | 54.9% at the floorplan, 57.5% routed | same build, `placement` |
+| Power, power case at 100 MHz | | 42.65 mW, typical corner | thirteenth whole run, `power` |
+| Static IR drop | 3% per rail | 0.35 % VDD, 0.37 % VSS | thirteenth whole run, `ir` |
+| DRC | clean | clean: density, front-end, well and back-end decks (extra decks not run on this layout) | thirteenth whole run, `drc` |
+| LVS | clean | clean | thirteenth whole run, `lvs` |
+| Final netlist against the RTL | equal | equal by `rtl` (13,816 of 14,062 register next states proved, the rest by 64 random runs of 20,000 cycles with no difference; every clock, reset, output and macro input proved) and by `equiv` | thirteenth whole run |
+| Bench | every run passes | 6 of 6, about 146 s in all | thirteenth whole run, `bench` |
+| Gate-level runs | every run passes | all six runs on the synthesized and the final netlist from all four starts | thirteenth whole run, `gatesim` |
+| Coverage | 90 % of lines and branches | 98.9 % lines, 98.3 % branches | thirteenth whole run, `coverage` |
+| Mutants | 85 %, control 70 % | 93.3 %, control 85 %; every survivor caught by a unit test or argued equivalent | thirteenth whole run, `mutants`; `make mutant-tests` |
+| Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 4,661 cycles on the bench; 5,504 on the specification's worst case, unchanged | thirteenth whole run, `goals`; Specification, Cycle budget |
+| Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,241 | thirteenth whole run, `goals` |
+| Die area, locked goal | <= 11,676,800 um2 | 10,864,671 um2 (3,296.16 um square) | thirteenth whole run, `goals` |
+| Die area, release 1.1 target | <= 10,500,000 um2 | **10,864,671 um2, missed by 3.5 %** | thirteenth whole run, `goals`, `signoff/pending` |
+| Logic area, release 1.1 target | 20 % below 1,722,793 um2 | **1,559,161 um2, 9.5 % below, missed** | flat synthesis of run 19, `signoff/pending` |
+| Starting utilization, square core | 56% | 55.1 % at the floorplan, 57.8 % routed | same build, `placement` |
 | Signal routing on Metal1 to Metal5 | no signal above Metal5 | open in sign-off (the bond pads counted), met by `make signal-layers` | `tool:` row in `signoff/pending` |
-| Supply pads with their own pin | every pad | 74 of 74 pads, in the final DEF and the abstract | hand-off check |
-| Cells | about 32,000 planned | 86,908 synthesized, 107,372 placed with 979 spare cells | eleventh whole run, `size`, `placement` |
+| Cells | about 32,000 planned | 83,842 synthesized, 103,473 placed with 935 spare cells in 85 groups | thirteenth whole run, `size`, `placement` |
 
-Spare cells: 89 groups of eleven cells (a tie pair, two inverters, two NAND2, two NOR2, an AOI21, a MUX2 and a scan flop with reset), 979 cells or 1.01 % of the logic, placed after global placement with no change of the RTL. 53 groups lie on a regular grid over the core and 9 in the middle of each of the detector, demodulator, sequencer and register file. Gate inputs are tied and outputs open, the gates and ties are `dont_touch`, and the flops are in the `core_clk` tree and the core scan chains. The specification's floorplan section and the Integration guide give the counts and a map.
+## Earlier releases
 
-Closed in this release: the supply pads' pins (the hand-off check now fails on a pad without its own pin, as it does on the release 1.0 build), a test or an argument for every mutant survivor, the output pads' figures at 10 pF in the Integration guide, and the spare cells. Open, as `signoff/pending` gives it: `heligoland:routing:top_layer`, the `tool:` row of the routing check, which counts the bond pads on TopMetal2 as signal nets above Metal5. Because that row stays open, **release 1.0.1 is not signed off**: only SIGNOFF PASS is. The equal-pair weakness (design-review row I5) stays open in the RTL, with its cause and a costed fix in `runs/16_equal_pair.rst`.
-
-## Release 1.1
-
-Release 1.1 is commit 3457cca: the receiver of release 1.0.1 with 11.5 % less cell area, bit for bit the same outputs (the locked bench and its six cases pass unchanged), a pad ring derived again from the kit, and a smaller die. Later commits change only documents, run records, pictures, `runs/signoff.csv`, the deliverable excerpts, the hand-off check's reading of a net that nothing reads, the numbering of the mutant lists with one new patch and test line, and the tools page. From a clean checkout of it with an empty build folder (`runs/18_release_1_1.rst`):
-
-| Run | Verdict |
-|---|---|
-| `make THREADS=8 signoff`: the layout rebuilt from the RTL to the filled GDS, the twelfth whole sign-off run, then the project's own checks | SIGNOFF FAIL, 26 checks passed, failed: record (the checkout still held release 1.0.1's figures), open: routing (the `tool:` row) and goals (the die target); own checks: clock report failed on lane 1's skew, Gray bits, signal layers, reset and scan shift passed; make exit status 2 |
-| `signoff run signoff/heligoland.toml --release -j 12` on the same build, checkout at f5edf45 and later 2b49dff (records only) | SIGNOFF FAIL (not signed off): 27 passed, the record among them (20 of 20); failed: routing (the `tool:` row) and goals (the die target of 10,500,000 um2); not applicable: lock, frozen, rebuilt, levels, faults; 4,435 s |
-| `signoff run ... --record --only placement,slack,constrained,power,routing,size`, then `bench` and `exceptions`, on the same layout | the figures written into `runs/signoff.csv` (commits af1822f, 23916d0, f5edf45) |
-| `make handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, hand-off check PASS (views made at commit 2b49dff) |
-| CI, `.ci/run` in clean clones of commits af1822f and f36e701 (bare environment, empty `HOME`, 3 or 4 threads beside the release runs) | passed both times, in 39 and 47 minutes, with the mutant unit tests and the proofs |
-
-Area, from the flow's flat synthesis with every flop counted as its scan twin (`make area-report`; the flat netlist gives each gate to the units whose registers it feeds), the outline, and the figures of the two releases:
-
-| Item | Release 1.0.1 (run 17) | Release 1.1 (run 18) | Change |
+| Release | Commit | Whole run, verdict | Record |
 |---|---|---|---|
-| Joint demodulator | 312,885 um2 | 252,606 um2 | -19.3 % |
-| Lane receivers | 237,631 um2 | 227,896 um2 | -4.1 % |
-| Burst detector | 183,907 um2 | 140,467 um2 | -23.6 % |
-| Channelizer | 169,266 um2 | 112,726 um2 | -33.4 % |
-| Multiplier array | 150,040 um2 | 150,705 um2 | +0.4 % (its own synthesis -15,200 um2; its users' operand gates now count to it) |
-| Message FIFO | 146,432 um2 | 146,387 um2 | 0.0 % |
-| Canceller | 114,486 um2 | 96,267 um2 | -15.9 % |
-| Resampler | 86,071 um2 | 85,015 um2 | -1.2 % |
-| Sequencer | 85,982 um2 | 86,073 um2 | +0.1 % |
-| Lane read ports | 57,737 um2 | 53,849 um2 | -6.7 % |
-| Registers | 55,881 um2 | 56,101 um2 | +0.4 % |
-| History interface | 50,271 um2 | 47,691 um2 | -5.1 % |
-| Frame decoders | 48,848 um2 | 46,675 um2 | -4.4 % |
-| Aligner, SPI port, top | 23,356 um2 | 21,890 um2 | -6.3 % |
-| **Cell area** | **1,722,793 um2** | **1,524,349 um2** | **-11.5 % (target -20 %, missed)** |
-| Core | 2,691.36 um square | 2,600.64 um square | |
-| Margin, core to die edge | 362.88 um | 332.64 um | |
-| Die | 3,417.12 um, 11,676,709 um2 | 3,265.92 um, 10,666,234 um2 | -8.7 % (target 10,500,000 um2, missed by 1.6 %) |
-| Utilization, floorplan / routed | 54.9 % / 57.5 % | 55.9 % / 58.4 % | |
-| Power, power case, typical corner | 48.45 mW | 41.69 mW | -14.0 % |
-| Worst pass, specification's cycle table | 5,504 cycles | 5,504 cycles | no cycle added (limit 6,500) |
-| Longest pass on the bench | 4,664 cycles | 4,660 cycles | |
-| Fewest passes of a channel in a slot | 1,234 | 1,241 | (at least 64) |
+| 1.1 | 3457cca | twelfth: SIGNOFF FAIL, 26 passed (record held 1.0.1's figures), open routing `tool:` row and die target; release run 27 passed, failed only those two; lane 1 skew 0.626 ns on the old extraction | `runs/18_release_1_1.rst` |
+| 1.0.1 | 3507983 | eleventh: SIGNOFF OPEN, 28 passed, open routing `tool:` row | `runs/17_release_1_0_1.rst` |
+| 1.0 | 3394a0e | tenth: SIGNOFF OPEN, 28 passed, open routing `tool:` row | `runs/14_release.rst` |
 
-Figures from the twelfth whole run and from the project's own checks on the same build:
-
-| Target (statement of work) | Limit | Measured | Run, source |
-|---|---|---|---|
-| Setup, slow corner, 5% OCV, extracted | slack >= 0 | +0.548 ns (func), +2.164 ns (shift) | twelfth whole run, `slack` 36 of 36 |
-| Hold, slow, typical and fast corners | slack >= 0 | +0.079 ns (fast corner, both modes) | twelfth whole run, `slack` |
-| Slew, load and fanout limits | Liberty | met at every corner, output pads at 10 pF within their tables | twelfth whole run, `electrical` |
-| Clock-pin slew | 150 ps, typical | 107 ps | twelfth whole run, `clocks` |
-| Core clock skew, macros included | 0.6 ns | 0.265 ns (slow) | `make clock-report` on the same build |
-| Lane clock skew | 0.5 ns | **0.626 ns on lane 1, missed**; lanes 0, 2 and 3 0.190 to 0.244 ns (slow) | `make clock-report` on the same build, `signoff/pending` |
-| Clock insertion from the pad | 3.5 ns | 2.036 ns (core, slow), lanes at most 1.889 ns | `make clock-report` on the same build |
-| Gray bits into the core, deliverable (a) | < 5 ns, spread < 1.5 ns | at most 0.56 ns, spread at most 0.18 ns, routed | `runs/deliverable_a_gray.txt` |
-| Four-lane alignment, offsets 0 to 16 samples, drifting phases, deliverable (b) | exact | every capture exact on the RTL and on both netlists from all four starts | `runs/deliverable_b_alignment.txt` |
-| Power, power case at 100 MHz | | 41.69 mW, typical corner (48.45 mW in release 1.0.1) | twelfth whole run, `power` |
-| Static IR drop | 3% per rail | 0.47 % VDD, 0.37 % VSS | twelfth whole run, `ir` |
-| DRC | clean | clean: density, front-end, well and back-end decks | twelfth whole run, `drc` |
-| DRC with the kit's extra rules | clean | no marker in any deck; the run's own verdict ERROR, since its pad deck was stopped by the memory limit and then ran alone, clean, from the run's command line | `make drc-extra` on the same layout, `runs/18_release_1_1.rst` |
-| LVS | clean | clean | twelfth whole run, `lvs` |
-| Final netlist against the RTL | equal | equal by `rtl` (249 of 44,405 compare points only by random runs, the rest proved) and by `equiv` | twelfth whole run |
-| Bench | every run passes | 6 of 6 (the five runs and the new run of the case `recent`), 110 s in all | twelfth whole run, `bench` |
-| Gate-level runs | every run passes | all six runs on the synthesized and the final netlist from all four starts | twelfth whole run, `gatesim` |
-| Coverage | 90 % of lines and branches | 98.9 % lines, 98.3 % branches | twelfth whole run, `coverage` |
-| Mutants | 85 %, control 70 % | 90 %, control 85 %; every survivor caught by a unit test or argued equivalent | twelfth whole run, `mutants`; `make mutant-tests` |
-| Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 4,660 cycles on the bench; 5,504 on the specification's worst case, unchanged | twelfth whole run, `goals`; Specification, Cycle budget |
-| Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,241 | twelfth whole run, `goals` |
-| Die area, locked goal | <= 11,676,800 um2 | 10,666,234 um2 (3,265.92 um square) | twelfth whole run, `goals` |
-| Die area, release 1.1 target | <= 10,500,000 um2 | **10,666,234 um2, missed by 1.6 %** | twelfth whole run, `goals`, `signoff/pending` |
-| Logic area, release 1.1 target | 20 % below 1,722,793 um2 | **1,524,349 um2, 11.5 % below, missed** | `make area-report`, `signoff/pending` |
-| Starting utilization, square core | 56% | 55.9 % at the floorplan, 58.4 % routed | same build, `placement` |
-| Signal routing on Metal1 to Metal5 | no signal above Metal5 | open in sign-off (the bond pads counted), met by `make signal-layers` | `tool:` row in `signoff/pending` |
-| Supply pads with their own pin | every pad | 74 of 74 pads, in the final DEF and the abstract | hand-off check |
-| Cells | about 32,000 planned | 81,165 synthesized, 902 spare cells | twelfth whole run, `size`; `reports/3_spares.txt` |
-
-What changed: the demodulator, detector, channelizer, canceller, multiplier array, lanes and aligner lost area in one commit each, proved or tested bit for bit (`make formal`, the unit benches, `make mutant-tests`); four changes were held back, for a capacitance limit, two mutant bars and a timing assumption. The pad ring's margin is derived part by part from the kit (332.64 um against 362.88 um). The flow ties each SRAM's byte-mask pins on their own, draws metal fill that meets the kit's fill rules, and puts a spare group in each lane pocket. Review findings R4 to R8 (pin timing at the board load, the pad nets' false 1.62 pF, mutant 23's test, spares in the lane pockets, the four-state scan check) and A1 to A5 of the area plan are closed with their checks (Design review). Open, as `signoff/pending` gives it: the die and logic-area targets, lane 1's clock skew and the routing check's `tool:` row, so **release 1.1 is not signed off**.
+Release 1.1 cut the cells by 11.5 % (20 % asked) and the die by 8.7 % with the pad ring derived from the kit; its area tables are in the specification (Size). The design is 2.6 times the statement of work's cell estimate; the specification (section Size) gives the counts by unit.
 
 ## Using the repository
 
@@ -203,7 +95,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses, and the formal proofs behind the area changes. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit f36e701, in a clean clone with a bare environment and an empty `HOME`, passed in 47 minutes with 3 threads for each half, beside a release run on the same machine; with the machine to itself it ran in about 16 minutes at release 1.0.1.
+It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses, and the formal proofs behind the area changes. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit c6d8338, in a clean clone with a bare environment and an empty `HOME`, passed in about 64 minutes with 3 threads for each half, beside the thirteenth whole run on the same machine; with the machine to itself it ran in about 16 minutes at release 1.0.1.
 
 | Command | What it does |
 |---|---|
@@ -223,7 +115,9 @@ It runs sign-off's lock, design, bench, coverage and mutant checks beside the fl
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset check |
 | `make signoff` | the whole sign-off run on the GDS, then the project's own checks |
 | `make align-excerpt`, `make gray-excerpt` | the deliverable excerpts of a whole run: alignment runs on the RTL and both netlists, and the routed Gray report (`RUN_NAME`, `EXCERPT_COMMIT`, `SIGNOFF_RUN`, `FLOW` name the run) |
-| `python3 model/stimulus.py`, `python3 model/pair_probe.py` | write the bench's cases with the model's expectations; the equal-pair probe of the receiver's weakness |
+| `python3 model/stimulus.py` | write the bench's cases with the model's expectations |
+| `python3 model/pair_probe.py`, `python3 model/pair_trace.py` | the collision probes of the whole receiver and their pass-by-pass trace (`--set collision`, `--demod`, `--rho`, `--ratio`) |
+| `python3 model/residual_probe.py`, `python3 model/message_figures.py` | the spread of repeated decodes behind the duplicate match, and the interface's time-to-message and frequency figures |
 
 ## Where things are
 
