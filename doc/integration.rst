@@ -1,12 +1,12 @@
 Integration guide
 =================
 
-Heligoland-AISRX is a single die that sits on a payload board between four antenna digitizers and a host processor. Each digitizer drives one serial lane with its own forwarded clock, the payload synthesizer drives ``core_clk``, and the host programs the chip and reads decoded AIS and ASM messages over SPI, with a level interrupt. This page is for you if you bond the die into a package, lay out the board or write the tester program. Every figure comes from the final layout of run 18, release 1.1 (built at commit d9999cc), unless a table names another run. The registers, the SPI frame and the message format are specified in `Interface <interface.rst>`_, and the design itself in `Specification <specification.rst>`_.
+Heligoland-AISRX is a single die that sits on a payload board between four antenna digitizers and a host processor. Each digitizer drives one serial lane with its own forwarded clock, the payload synthesizer drives ``core_clk``, and the host programs the chip and reads decoded AIS and ASM messages over SPI, with a level interrupt. This page is for you if you bond the die into a package, lay out the board or write the tester program. Every figure comes from the final layout of run 19, release 1.2 (built at commit a0fd023), unless the text or a table names another run. The registers, the SPI frame and the message format are specified in `Interface <interface.rst>`_, and the design itself in `Specification <specification.rst>`_.
 
 Die and pads
 ------------
 
-The die is 3,265.92 um square, with a core of 2,600.64 um inside a ring of I/O cells from the kit's I/O library. Every pad is an I/O cell 180 um deep with a 70 um square bond pad on TopMetal2 outside it. On the south and west sides the I/O cells lie 129.265 um from the die edge, so the bond pads span 59.265 um to 129.265 um from it and their centres lie 94.265 um from it. On the north and east sides the ring ends 0.39 um further in, at 129.655 um, and the bond pad centres lie 94.655 um from the edge. The ring holds 74 pads: 36 signal pads and 38 supply pads. Every signal is 3.3 V CMOS on the I/O supply.
+The die is 3,296.16 um square, with a core of 2,630.88 um inside a ring of I/O cells from the kit's I/O library. Every pad is an I/O cell 180 um deep with a 70 um square bond pad on TopMetal2 outside it. On the south and west sides the I/O cells lie 129.265 um from the die edge, so the bond pads span 59.265 um to 129.265 um from it and their centres lie 94.265 um from it. On the north and east sides the ring ends 0.63 um further in, at 129.895 um, and the bond pad centres lie 94.895 um from the edge. The ring holds 74 pads: 36 signal pads and 38 supply pads. Every signal is 3.3 V CMOS on the I/O supply.
 
 The table below is generated from ``build/flow/final.def`` by ``make pad-table`` (``scripts/pad_table.py``), so rerun that target after a new layout rather than editing it. Pads are numbered counterclockwise from the south-west corner, with the die face up. X and Y are the bond-pad centres from the die's lower-left corner, on the 0.005 um grid. Drive is the output current of the pad cell, and input pads have none.
 
@@ -16,79 +16,79 @@ The table below is generated from ``build/flow/final.def`` by ``make pad-table``
 Pad  Side   Order  Signal           Dir     X, um     Y, um     Cell                     Drive
 ===  =====  =====  ===============  ======  ========  ========  =======================  =====
 1    south  1      ``VDD``          power   357.265   94.265    ``sg13g2_IOPadVdd``
-2    south  2      ``VSS``          ground  451.265   94.265    ``sg13g2_IOPadVss``
-3    south  3      ``scan_in[0]``   in      546.265   94.265    ``sg13g2_IOPadIn``
-4    south  4      ``scan_in[1]``   in      640.265   94.265    ``sg13g2_IOPadIn``
-5    south  5      ``scan_in[2]``   in      735.265   94.265    ``sg13g2_IOPadIn``
-6    south  6      ``scan_in[3]``   in      829.265   94.265    ``sg13g2_IOPadIn``
-7    south  7      ``scan_in[4]``   in      924.265   94.265    ``sg13g2_IOPadIn``
-8    south  8      ``scan_in[5]``   in      1018.265  94.265    ``sg13g2_IOPadIn``
-9    south  9      ``scan_in[6]``   in      1113.265  94.265    ``sg13g2_IOPadIn``
-10   south  10     ``scan_in[7]``   in      1207.265  94.265    ``sg13g2_IOPadIn``
-11   south  11     ``scan_en``      in      1302.265  94.265    ``sg13g2_IOPadIn``
-12   south  12     ``spi_clk``      in      1397.265  94.265    ``sg13g2_IOPadIn``
-13   south  13     ``spi_cs_n``     in      1491.265  94.265    ``sg13g2_IOPadIn``
-14   south  14     ``spi_mosi``     in      1586.265  94.265    ``sg13g2_IOPadIn``
-15   south  15     ``spi_miso``     out     1680.265  94.265    ``sg13g2_IOPadOut16mA``  16 mA
-16   south  16     ``irq``          out     1775.265  94.265    ``sg13g2_IOPadOut16mA``  16 mA
-17   south  17     ``IOVDD``        power   1869.265  94.265    ``sg13g2_IOPadIOVdd``
-18   south  18     ``IOVSS``        ground  1964.265  94.265    ``sg13g2_IOPadIOVss``
-19   south  19     ``scan_out[0]``  out     2058.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
-20   south  20     ``scan_out[1]``  out     2153.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
-21   south  21     ``scan_out[2]``  out     2248.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
-22   south  22     ``scan_out[3]``  out     2342.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
-23   south  23     ``scan_out[4]``  out     2437.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
-24   south  24     ``scan_out[5]``  out     2531.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
-25   south  25     ``scan_out[6]``  out     2626.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
-26   south  26     ``scan_out[7]``  out     2720.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
-27   south  27     ``VDD``          power   2815.265  94.265    ``sg13g2_IOPadVdd``
-28   south  28     ``VSS``          ground  2909.265  94.265    ``sg13g2_IOPadVss``
-29   east   1      ``VDD``          power   3171.265  383.265   ``sg13g2_IOPadVdd``
-30   east   2      ``VSS``          ground  3171.265  530.265   ``sg13g2_IOPadVss``
-31   east   3      ``IOVDD``        power   3171.265  677.265   ``sg13g2_IOPadIOVdd``
-32   east   4      ``IOVSS``        ground  3171.265  824.265   ``sg13g2_IOPadIOVss``
-33   east   5      ``lane3_clk``    in      3171.265  971.265   ``sg13g2_IOPadIn``
-34   east   6      ``lane3_data``   in      3171.265  1118.265  ``sg13g2_IOPadIn``
-35   east   7      ``lane3_frame``  in      3171.265  1265.265  ``sg13g2_IOPadIn``
-36   east   8      ``VDD``          power   3171.265  1412.265  ``sg13g2_IOPadVdd``
-37   east   9      ``VSS``          ground  3171.265  1559.265  ``sg13g2_IOPadVss``
-38   east   10     ``IOVDD``        power   3171.265  1706.265  ``sg13g2_IOPadIOVdd``
-39   east   11     ``IOVSS``        ground  3171.265  1854.265  ``sg13g2_IOPadIOVss``
-40   east   12     ``lane2_clk``    in      3171.265  2001.265  ``sg13g2_IOPadIn``
-41   east   13     ``lane2_data``   in      3171.265  2148.265  ``sg13g2_IOPadIn``
-42   east   14     ``lane2_frame``  in      3171.265  2295.265  ``sg13g2_IOPadIn``
-43   east   15     ``VDD``          power   3171.265  2442.265  ``sg13g2_IOPadVdd``
-44   east   16     ``VSS``          ground  3171.265  2589.265  ``sg13g2_IOPadVss``
-45   east   17     ``IOVDD``        power   3171.265  2736.265  ``sg13g2_IOPadIOVdd``
-46   east   18     ``IOVSS``        ground  3171.265  2883.265  ``sg13g2_IOPadIOVss``
-47   north  1      ``IOVSS``        ground  2824.265  3171.265  ``sg13g2_IOPadIOVss``
-48   north  2      ``IOVDD``        power   2560.265  3171.265  ``sg13g2_IOPadIOVdd``
-49   north  3      ``VSS``          ground  2295.265  3171.265  ``sg13g2_IOPadVss``
-50   north  4      ``VDD``          power   2030.265  3171.265  ``sg13g2_IOPadVdd``
-51   north  5      ``core_clk``     in      1765.265  3171.265  ``sg13g2_IOPadIn``
-52   north  6      ``rst_n``        in      1501.265  3171.265  ``sg13g2_IOPadIn``
-53   north  7      ``IOVSS``        ground  1236.265  3171.265  ``sg13g2_IOPadIOVss``
-54   north  8      ``IOVDD``        power   971.265   3171.265  ``sg13g2_IOPadIOVdd``
-55   north  9      ``VSS``          ground  706.265   3171.265  ``sg13g2_IOPadVss``
-56   north  10     ``VDD``          power   442.265   3171.265  ``sg13g2_IOPadVdd``
-57   west   1      ``IOVSS``        ground  94.265    2883.265  ``sg13g2_IOPadIOVss``
-58   west   2      ``IOVDD``        power   94.265    2736.265  ``sg13g2_IOPadIOVdd``
-59   west   3      ``VSS``          ground  94.265    2589.265  ``sg13g2_IOPadVss``
-60   west   4      ``VDD``          power   94.265    2442.265  ``sg13g2_IOPadVdd``
-61   west   5      ``lane0_frame``  in      94.265    2295.265  ``sg13g2_IOPadIn``
-62   west   6      ``lane0_data``   in      94.265    2148.265  ``sg13g2_IOPadIn``
-63   west   7      ``lane0_clk``    in      94.265    2001.265  ``sg13g2_IOPadIn``
-64   west   8      ``IOVSS``        ground  94.265    1854.265  ``sg13g2_IOPadIOVss``
-65   west   9      ``IOVDD``        power   94.265    1706.265  ``sg13g2_IOPadIOVdd``
-66   west   10     ``VSS``          ground  94.265    1559.265  ``sg13g2_IOPadVss``
-67   west   11     ``VDD``          power   94.265    1412.265  ``sg13g2_IOPadVdd``
-68   west   12     ``lane1_frame``  in      94.265    1265.265  ``sg13g2_IOPadIn``
-69   west   13     ``lane1_data``   in      94.265    1118.265  ``sg13g2_IOPadIn``
-70   west   14     ``lane1_clk``    in      94.265    971.265   ``sg13g2_IOPadIn``
-71   west   15     ``IOVSS``        ground  94.265    824.265   ``sg13g2_IOPadIOVss``
-72   west   16     ``IOVDD``        power   94.265    677.265   ``sg13g2_IOPadIOVdd``
-73   west   17     ``VSS``          ground  94.265    530.265   ``sg13g2_IOPadVss``
-74   west   18     ``VDD``          power   94.265    383.265   ``sg13g2_IOPadVdd``
+2    south  2      ``VSS``          ground  453.265   94.265    ``sg13g2_IOPadVss``
+3    south  3      ``scan_in[0]``   in      548.265   94.265    ``sg13g2_IOPadIn``
+4    south  4      ``scan_in[1]``   in      644.265   94.265    ``sg13g2_IOPadIn``
+5    south  5      ``scan_in[2]``   in      740.265   94.265    ``sg13g2_IOPadIn``
+6    south  6      ``scan_in[3]``   in      835.265   94.265    ``sg13g2_IOPadIn``
+7    south  7      ``scan_in[4]``   in      931.265   94.265    ``sg13g2_IOPadIn``
+8    south  8      ``scan_in[5]``   in      1026.265  94.265    ``sg13g2_IOPadIn``
+9    south  9      ``scan_in[6]``   in      1122.265  94.265    ``sg13g2_IOPadIn``
+10   south  10     ``scan_in[7]``   in      1218.265  94.265    ``sg13g2_IOPadIn``
+11   south  11     ``scan_en``      in      1313.265  94.265    ``sg13g2_IOPadIn``
+12   south  12     ``spi_clk``      in      1409.265  94.265    ``sg13g2_IOPadIn``
+13   south  13     ``spi_cs_n``     in      1505.265  94.265    ``sg13g2_IOPadIn``
+14   south  14     ``spi_mosi``     in      1600.265  94.265    ``sg13g2_IOPadIn``
+15   south  15     ``spi_miso``     out     1696.265  94.265    ``sg13g2_IOPadOut16mA``  16 mA
+16   south  16     ``irq``          out     1792.265  94.265    ``sg13g2_IOPadOut16mA``  16 mA
+17   south  17     ``IOVDD``        power   1887.265  94.265    ``sg13g2_IOPadIOVdd``
+18   south  18     ``IOVSS``        ground  1983.265  94.265    ``sg13g2_IOPadIOVss``
+19   south  19     ``scan_out[0]``  out     2078.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+20   south  20     ``scan_out[1]``  out     2174.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+21   south  21     ``scan_out[2]``  out     2270.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+22   south  22     ``scan_out[3]``  out     2365.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+23   south  23     ``scan_out[4]``  out     2461.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+24   south  24     ``scan_out[5]``  out     2557.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+25   south  25     ``scan_out[6]``  out     2652.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+26   south  26     ``scan_out[7]``  out     2748.265  94.265    ``sg13g2_IOPadOut4mA``   4 mA
+27   south  27     ``VDD``          power   2843.265  94.265    ``sg13g2_IOPadVdd``
+28   south  28     ``VSS``          ground  2939.265  94.265    ``sg13g2_IOPadVss``
+29   east   1      ``VDD``          power   3201.265  384.265   ``sg13g2_IOPadVdd``
+30   east   2      ``VSS``          ground  3201.265  532.265   ``sg13g2_IOPadVss``
+31   east   3      ``IOVDD``        power   3201.265  681.265   ``sg13g2_IOPadIOVdd``
+32   east   4      ``IOVSS``        ground  3201.265  830.265   ``sg13g2_IOPadIOVss``
+33   east   5      ``lane3_clk``    in      3201.265  979.265   ``sg13g2_IOPadIn``
+34   east   6      ``lane3_data``   in      3201.265  1127.265  ``sg13g2_IOPadIn``
+35   east   7      ``lane3_frame``  in      3201.265  1276.265  ``sg13g2_IOPadIn``
+36   east   8      ``VDD``          power   3201.265  1425.265  ``sg13g2_IOPadVdd``
+37   east   9      ``VSS``          ground  3201.265  1574.265  ``sg13g2_IOPadVss``
+38   east   10     ``IOVDD``        power   3201.265  1722.265  ``sg13g2_IOPadIOVdd``
+39   east   11     ``IOVSS``        ground  3201.265  1871.265  ``sg13g2_IOPadIOVss``
+40   east   12     ``lane2_clk``    in      3201.265  2020.265  ``sg13g2_IOPadIn``
+41   east   13     ``lane2_data``   in      3201.265  2169.265  ``sg13g2_IOPadIn``
+42   east   14     ``lane2_frame``  in      3201.265  2317.265  ``sg13g2_IOPadIn``
+43   east   15     ``VDD``          power   3201.265  2466.265  ``sg13g2_IOPadVdd``
+44   east   16     ``VSS``          ground  3201.265  2615.265  ``sg13g2_IOPadVss``
+45   east   17     ``IOVDD``        power   3201.265  2764.265  ``sg13g2_IOPadIOVdd``
+46   east   18     ``IOVSS``        ground  3201.265  2913.265  ``sg13g2_IOPadIOVss``
+47   north  1      ``IOVSS``        ground  2853.265  3201.265  ``sg13g2_IOPadIOVss``
+48   north  2      ``IOVDD``        power   2585.265  3201.265  ``sg13g2_IOPadIOVdd``
+49   north  3      ``VSS``          ground  2317.265  3201.265  ``sg13g2_IOPadVss``
+50   north  4      ``VDD``          power   2050.265  3201.265  ``sg13g2_IOPadVdd``
+51   north  5      ``core_clk``     in      1782.265  3201.265  ``sg13g2_IOPadIn``
+52   north  6      ``rst_n``        in      1514.265  3201.265  ``sg13g2_IOPadIn``
+53   north  7      ``IOVSS``        ground  1246.265  3201.265  ``sg13g2_IOPadIOVss``
+54   north  8      ``IOVDD``        power   979.265   3201.265  ``sg13g2_IOPadIOVdd``
+55   north  9      ``VSS``          ground  711.265   3201.265  ``sg13g2_IOPadVss``
+56   north  10     ``VDD``          power   443.265   3201.265  ``sg13g2_IOPadVdd``
+57   west   1      ``IOVSS``        ground  94.265    2913.265  ``sg13g2_IOPadIOVss``
+58   west   2      ``IOVDD``        power   94.265    2764.265  ``sg13g2_IOPadIOVdd``
+59   west   3      ``VSS``          ground  94.265    2615.265  ``sg13g2_IOPadVss``
+60   west   4      ``VDD``          power   94.265    2466.265  ``sg13g2_IOPadVdd``
+61   west   5      ``lane0_frame``  in      94.265    2317.265  ``sg13g2_IOPadIn``
+62   west   6      ``lane0_data``   in      94.265    2169.265  ``sg13g2_IOPadIn``
+63   west   7      ``lane0_clk``    in      94.265    2020.265  ``sg13g2_IOPadIn``
+64   west   8      ``IOVSS``        ground  94.265    1871.265  ``sg13g2_IOPadIOVss``
+65   west   9      ``IOVDD``        power   94.265    1722.265  ``sg13g2_IOPadIOVdd``
+66   west   10     ``VSS``          ground  94.265    1574.265  ``sg13g2_IOPadVss``
+67   west   11     ``VDD``          power   94.265    1425.265  ``sg13g2_IOPadVdd``
+68   west   12     ``lane1_frame``  in      94.265    1276.265  ``sg13g2_IOPadIn``
+69   west   13     ``lane1_data``   in      94.265    1127.265  ``sg13g2_IOPadIn``
+70   west   14     ``lane1_clk``    in      94.265    979.265   ``sg13g2_IOPadIn``
+71   west   15     ``IOVSS``        ground  94.265    830.265   ``sg13g2_IOPadIOVss``
+72   west   16     ``IOVDD``        power   94.265    681.265   ``sg13g2_IOPadIOVdd``
+73   west   17     ``VSS``          ground  94.265    532.265   ``sg13g2_IOPadVss``
+74   west   18     ``VDD``          power   94.265    384.265   ``sg13g2_IOPadVdd``
 ===  =====  =====  ===============  ======  ========  ========  =======================  =====
 
 .. Pad table ends
@@ -101,12 +101,12 @@ Supplies
 ====================  ===========  =======  ================  =========================================================
 Supply                Pads         Nominal  Range timed       Load in the final run
 ====================  ===========  =======  ================  =========================================================
-``VDD``, ``VSS``      10 and 10    1.20 V   1.08 V to 1.32 V  41.7 mW at the typical corner, about 35 mA, in the bench's
-                                                              power case (run 18, release 1.1, sign-off power check)
+``VDD``, ``VSS``      10 and 10    1.20 V   1.08 V to 1.32 V  42.7 mW at the typical corner, about 36 mA, in the bench's
+                                                              power case (run 19, release 1.2, sign-off power check)
 ``IOVDD``, ``IOVSS``  9 and 9      3.3 V    3.0 V to 3.6 V    set by the board loads
 ====================  ===========  =======  ================  =========================================================
 
-The power figure comes from the sign-off power check, which takes the activity of the bench's power case (decoding on all four channels) and the typical Liberty. The SRAM Liberty puts no power on the array supply, so the figure leaves that part out. The activity comes from a run without cell delays, so glitch power is left out as well. The static IR drop of run 18 is 0.47 % on ``VDD`` and 0.37 % on ``VSS`` (0.468 % and 0.369 % in the ``ir`` check of the twelfth whole sign-off run), against 3 % allowed.
+The power figure comes from the sign-off power check, which takes the activity of the bench's power case (decoding on all four channels) and the typical Liberty. The SRAM Liberty puts no power on the array supply, so the figure leaves that part out. The activity comes from a run without cell delays, so glitch power is left out as well. The static IR drop of run 19 is 0.35 % on ``VDD`` and 0.37 % on ``VSS`` (0.353 % and 0.366 % in the ``ir`` check of the thirteenth whole sign-off run), against 3 % allowed.
 
 Clocks
 ------
@@ -192,20 +192,20 @@ In the first table below, the pad's delay from ``c2p`` to ``pad`` and the transi
 
 .. Pad load tables begin, written by scripts/pad_load_table.py
 
-The tables are generated by ``scripts/pad_load_table.py`` at 10 pF from run 18, release 1.1 (commit d9999cc), and its sign-off run on that layout (placement, slack, constrained, power, routing and size). Input and output are the transitions at the pad's core-side pin and at the pad, rise / fall, and the margins are setup / hold. The row of the scan outputs gives the worst of the eight pins, and the limits are given for slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C in turn.
+The tables are generated by ``scripts/pad_load_table.py`` at 10 pF from run 19, release 1.2 (commit a0fd023). Input and output are the transitions at the pad's core-side pin and at the pad, rise / fall, and the margins are setup / hold. The row of the scan outputs gives the worst of the eight pins, and the limits are given for slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C in turn.
 
 =================  ===============  ===========  ===========  =============  ===============  ================
 Pins               Corner           Input, ns    Delay, ns    Output, ns     Margin func, ns  Margin shift, ns
 =================  ===============  ===========  ===========  =============  ===============  ================
-``spi_miso``       slow_1p08V_125C  0.84 / 0.71  4.62 / 4.10  3.75 / 3.55    12.12 / 5.28     not timed
-``spi_miso``       typ_1p20V_25C    0.53 / 0.44  2.80 / 2.30  2.45 / 2.26    14.69 / 3.05     not timed
-``spi_miso``       fast_1p32V_m40C  0.34 / 0.31  1.94 / 1.52  1.73 / 1.61    15.98 / 2.02     not timed
-``irq``            slow_1p08V_125C  0.47 / 0.39  4.43 / 4.07  3.75 / 3.55    2.20 / 6.33      not timed
-``irq``            typ_1p20V_25C    0.29 / 0.24  2.69 / 2.28  2.45 / 2.26    5.06 / 3.72      not timed
-``irq``            fast_1p32V_m40C  0.19 / 0.16  1.88 / 1.50  1.73 / 1.61    6.50 / 2.47      not timed
-``scan_out[7:0]``  slow_1p08V_125C  0.78 / 0.65  8.95 / 8.64  14.17 / 13.33  not timed        8.00 / 9.85
-``scan_out[7:0]``  typ_1p20V_25C    0.48 / 0.39  5.58 / 5.22  9.19 / 8.48    not timed        13.76 / 6.00
-``scan_out[7:0]``  fast_1p32V_m40C  0.31 / 0.31  3.84 / 3.61  6.43 / 6.01    not timed        16.82 / 4.13
+``spi_miso``       slow_1p08V_125C  0.73 / 0.61  4.56 / 4.09  3.75 / 3.55    11.28 / 6.11     not timed
+``spi_miso``       typ_1p20V_25C    0.45 / 0.37  2.77 / 2.29  2.45 / 2.26    14.19 / 3.54     not timed
+``spi_miso``       fast_1p32V_m40C  0.29 / 0.26  1.92 / 1.51  1.73 / 1.61    15.67 / 2.32     not timed
+``irq``            slow_1p08V_125C  0.44 / 0.43  4.42 / 4.07  3.75 / 3.55    1.73 / 6.87      not timed
+``irq``            typ_1p20V_25C    0.29 / 0.28  2.69 / 2.28  2.45 / 2.26    4.80 / 4.03      not timed
+``irq``            fast_1p32V_m40C  0.21 / 0.21  1.88 / 1.51  1.73 / 1.61    6.34 / 2.64      not timed
+``scan_out[7:0]``  slow_1p08V_125C  1.11 / 1.04  9.13 / 8.67  14.17 / 13.33  not timed        8.70 / 10.00
+``scan_out[7:0]``  typ_1p20V_25C    0.72 / 0.67  5.70 / 5.25  9.19 / 8.48    not timed        14.06 / 6.05
+``scan_out[7:0]``  fast_1p32V_m40C  0.47 / 0.46  3.91 / 3.62  6.43 / 6.01    not timed        16.89 / 4.13
 =================  ===============  ===========  ===========  =============  ===============  ================
 
 =======================  =====================  ===================  ==============================
@@ -275,14 +275,14 @@ While a lane is out of the lockstep the others no longer wait for it, so their s
 Scan
 ----
 
-Every flop is a mux-D scan flop, and the flops of each clock form their own chains, so no chain crosses a clock domain. The chains were stitched by location after global placement, and the lengths below are those that the stitching step printed for run 18. The three core chains hold 78 spare flops and each lane chain holds its pocket's one (`Spare cells`_). The ten SRAMs are on no chain.
+Every flop is a mux-D scan flop, and the flops of each clock form their own chains, so no chain crosses a clock domain. The chains were stitched by location after global placement, and the lengths below are those that the stitching step printed for run 19. The three core chains hold 81 spare flops and each lane chain holds its pocket's one (`Spare cells`_). The ten SRAMs are on no chain.
 
 =====  ===============  ===============  ================  ========================  =====================
 Chain  Clock            Scan input pin   Scan output pin   Flops                     Shift at 40 ns
 =====  ===============  ===============  ================  ========================  =====================
-0      ``core_clk``     ``scan_in[0]``   ``scan_out[0]``   3,487                     139.5 us
-1      ``core_clk``     ``scan_in[1]``   ``scan_out[1]``   3,487                     139.5 us
-2      ``core_clk``     ``scan_in[2]``   ``scan_out[2]``   3,487                     139.5 us
+0      ``core_clk``     ``scan_in[0]``   ``scan_out[0]``   3,544                     141.8 us
+1      ``core_clk``     ``scan_in[1]``   ``scan_out[1]``   3,544                     141.8 us
+2      ``core_clk``     ``scan_in[2]``   ``scan_out[2]``   3,542                     141.7 us
 3      ``lane0_clk``    ``scan_in[3]``   ``scan_out[3]``   857                       34.3 us
 4      ``lane1_clk``    ``scan_in[4]``   ``scan_out[4]``   857                       34.3 us
 5      ``lane2_clk``    ``scan_in[5]``   ``scan_out[5]``   857                       34.3 us
@@ -290,7 +290,7 @@ Chain  Clock            Scan input pin   Scan output pin   Flops                
 7      ``spi_clk``      ``scan_in[7]``   ``scan_out[7]``   83                        3.3 us
 =====  ===============  ===============  ================  ========================  =====================
 
-To shift, hold ``scan_en`` high and run all six clocks at up to 25 MHz, each with a 40 ns period. Drive ``scan_in`` between 4 ns and 16 ns after the rising edge of the chain's clock, and sample ``scan_out`` from 24 ns after a rising edge until the next one, which leaves the tester 16 ns of setup. Every clock gate is open while ``scan_en`` is high, and the SPI frame clear is blocked. A full load or unload takes 3,487 cycles, 139.5 us.
+To shift, hold ``scan_en`` high and run all six clocks at up to 25 MHz, each with a 40 ns period. Drive ``scan_in`` between 4 ns and 16 ns after the rising edge of the chain's clock, and sample ``scan_out`` from 24 ns after a rising edge until the next one, which leaves the tester 16 ns of setup. Every clock gate is open while ``scan_en`` is high, and the SPI frame clear is blocked. A full load or unload takes 3,544 cycles, 141.8 us.
 
 The tester must hold the following:
 
@@ -304,24 +304,24 @@ To capture, hold ``scan_en`` low and pulse one clock at a time, because the path
 Spare cells
 -----------
 
-The die holds 902 spare cells for a change in the metal layers alone, in 82 groups of eleven cells in one row each. A group has a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The count is 1 % of the 90,643 logic cells at global placement in run 18. The instances are named ``spare_G_N_CELL``, with ``G`` the group and ``N`` the cell's place in the row, and the reports of the global placement stage list the groups by region and cell.
+The die holds 935 spare cells for a change in the metal layers alone, in 85 groups of eleven cells in one row each. A group has a tie pair (``sg13g2_tielo``, ``sg13g2_tiehi``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one scan flop with reset (``sg13g2_sdfrbpq_1``). The count is 1 % of the 93,818 logic cells at global placement in run 19. The instances are named ``spare_G_N_CELL``, with ``G`` the group and ``N`` the cell's place in the row, and the reports of the global placement stage list the groups by region and cell.
 
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
 Region        Groups  INV  NAND2  NOR2  AOI21  MUX2  Tie pair  Flop  Cells
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
-Whole core    46      92   92     92    46     46    46        46    506
-Detector      8       16   16     16    8      8     8         8     88
-Demodulator   8       16   16     16    8      8     8         8     88
-Sequencer     8       16   16     16    8      8     8         8     88
-Registers     8       16   16     16    8      8     8         8     88
+Whole core    45      90   90     90    45     45    45        45    495
+Detector      9       18   18     18    9      9     9         9     99
+Demodulator   9       18   18     18    9      9     9         9     99
+Sequencer     9       18   18     18    9      9     9         9     99
+Registers     9       18   18     18    9      9     9         9     99
 Lane 0        1       2    2      2     1      1     1         1     11
 Lane 1        1       2    2      2     1      1     1         1     11
 Lane 2        1       2    2      2     1      1     1         1     11
 Lane 3        1       2    2      2     1      1     1         1     11
-Total         82      164  164    164   82     82    82        82    902
+Total         85      170  170    170   85     85    85        85    935
 ============  ======  ===  =====  ====  =====  ====  ========  ====  =====
 
-The map below (``make spare-map``, ``scripts/spare_map.py``, from the final DEF of run 18) shows each group as a square over the die, with the core and the lane pockets outlined and the macros in grey: the grid's groups in red, the detector's in blue, the demodulator's in green, the sequencer's in purple, the register file's in orange and the lane pockets' in brown. Each pocket holds its one group near its centre. The grid keeps out of the pockets, which are fenced for the lane logic.
+The map below (``make spare-map``, ``scripts/spare_map.py``, from the final DEF of run 19) shows each group as a square over the die, with the core and the lane pockets outlined and the macros in grey: the grid's groups in red, the detector's in blue, the demodulator's in green, the sequencer's in purple, the register file's in orange and the lane pockets' in brown. Each pocket holds its one group near its centre. The grid keeps out of the pockets, which are fenced for the lane logic.
 
 .. image:: ../runs/spare_cells.png
    :width: 400
