@@ -144,7 +144,7 @@ Pins                             Reference                     Window the chip i
 ``scan_out[7:0]``                rising edge of chain's clock  valid 24 ns after a rising edge and held until the next one
 ===============================  ============================  =============================================================
 
-The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. The views were made from run 18's final database by ``make handoff`` (see `Parasitics`_), and sign-off's slacks are those of its run on the same layout (``--only placement,slack,constrained,power,routing,size``). Each margin is the worst of the three corners, and for the scan outputs the worst of the eight pins. At every corner the margins of ``spi_miso`` agree with sign-off's slacks to within 0.015 ns and those of ``irq`` to within 0.04 ns. The scan outputs agree to within 0.025 ns on hold, but their setup margin is up to 0.16 ns smaller than sign-off's at the slow corner, 0.09 ns at the typical and 0.05 ns at the fast corner. The cause has not been traced. The smaller figure is given in the second table, so it errs on the safe side.
+The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. The second table comes from the views of run 19's final database (``make handoff``, see `Parasitics`_). The first compares the margins at the pins with sign-off's slacks on run 18's views and its sign-off run on the same layout (``--only placement,slack,constrained,power,routing,size``), and was not made again for run 19. Each margin is the worst of the three corners, and for the scan outputs the worst of the eight pins. At every corner the margins of ``spi_miso`` agree with sign-off's slacks to within 0.015 ns and those of ``irq`` to within 0.04 ns. The scan outputs agree to within 0.025 ns on hold, but their setup margin is up to 0.16 ns smaller than sign-off's at the slow corner, 0.09 ns at the typical and 0.05 ns at the fast corner. The cause has not been traced. The smaller figure is given in the second table, so it errs on the safe side.
 
 =================  ===============  ==========================  =========================
 Pins               Corner           Setup, pins / sign-off, ns  Hold, pins / sign-off, ns
@@ -165,19 +165,18 @@ On run 17, before the hand-off parasitics were made per corner, one extraction s
 =================================  ======  ============  ===========  ==========================================
 Interface                          Mode    Setup margin  Hold margin  What it means at the pin
 =================================  ======  ============  ===========  ==========================================
-lane inputs                        func    48.75 ns      18.89 ns     inputs may change from about 1.1 ns after
+lane inputs                        func    48.75 ns      18.99 ns     inputs may change from about 1.0 ns after
                                                                       the rising edge
-SPI inputs                         func    20.59 ns      3.93 ns      inputs may change from about 0.1 ns after
-                                                                      the rising edge
-``spi_miso``                       func    12.10 ns      2.02 ns      valid about 7.9 ns after the rising edge
+SPI inputs                         func    20.68 ns      4.12 ns      inputs may change at the rising edge
+``spi_miso``                       func    11.28 ns      2.33 ns      valid about 8.7 ns after the rising edge
                                                                       at the slow corner, changes no earlier
-                                                                      than about 2.0 ns after it at the fast
+                                                                      than about 2.3 ns after it at the fast
                                                                       corner
-``irq``                            func    2.17 ns       2.48 ns      valid about 7.8 ns after the core clock
+``irq``                            func    1.73 ns       2.64 ns      valid about 8.3 ns after the core clock
                                                                       edge at the slow corner
-``rst_n``                          func    3.57 ns       not timed    asynchronous, hold is not checked
-``scan_in[7:0]``                   shift   19.87 ns      4.20 ns      inputs may change at the rising edge
-``scan_out[7:0]``                  shift   7.85 ns       4.14 ns      valid about 16.2 ns after the rising edge
+``rst_n``                          func    3.59 ns       not timed    asynchronous, hold is not checked
+``scan_in[7:0]``                   shift   19.72 ns      4.24 ns      inputs may change at the rising edge
+``scan_out[7:0]``                  shift   8.69 ns       4.14 ns      valid about 15.3 ns after the rising edge
                                                                       at the slow corner
 =================================  ======  ============  ===========  ==========================================
 
@@ -297,7 +296,7 @@ The tester must hold the following:
 * ``rst_n`` high throughout, in shift and in capture.
 * The lane data and frame pins, ``spi_mosi`` and ``spi_cs_n`` steady while shifting, because the shift constraints do not time them.
 * ``spi_cs_n`` low during capture, or the SPI frame logic is cleared.
-* ``scan_en`` steady while any clock runs. Both modes hold it constant, so sign-off does not time it. ``make pin-timing`` times it alone and finds it at the last scan flop 10.5 ns after the pin at the slow corner. Change it only while the clocks are stopped, and leave at least one 40 ns period before the next edge.
+* ``scan_en`` steady while any clock runs. Both modes hold it constant, so sign-off does not time it. ``make pin-timing`` times it alone and finds it at the last scan flop 12.8 ns after the pin at the slow corner (run 19). Change it only while the clocks are stopped, and leave at least one 40 ns period before the next edge.
 
 To capture, hold ``scan_en`` low and pulse one clock at a time, because the paths between clock domains are bounded only for delay and are not timed as synchronous paths. The scan shift simulation (``make scan-shift``) checks the shift through all eight chains on the final netlist. Capture and fault coverage are not checked.
 
