@@ -38,7 +38,7 @@ Release 1.2 mends five faults of release 1.1 and is built as one new layout, run
 
 The new logic, 34,812 um2 of cells with scan twins, needs a core one step larger: 2,630.88 um (87 steps, 55.1 % at the floorplan), and a die of 3,296.16 um, 10,864,671 um2. Setup repair now keeps 0.2 ns in hand, because sign-off read a path 0.18 ns worse than the flow.
 
-From a clean checkout of commit a0fd023 with an empty build folder:
+Release 1.2 is commit a0fd023. Later commits change only documents, run records, pictures, `runs/signoff.csv`, the pending list, the deliverable excerpts, and a mutant patch with the argument that it changes no output. From a clean checkout of a0fd023 with an empty build folder:
 
 | Run | Verdict |
 |---|---|
