@@ -44,7 +44,7 @@ Release 1.2 is commit a0fd023. Later commits change only documents, run records,
 |---|---|
 | `make THREADS=8 signoff SIGNOFF_FLAGS=--record`: the layout rebuilt from the RTL to the filled GDS, the thirteenth whole sign-off run, then the project's own checks | SIGNOFF OPEN, 27 checks passed, open: routing (the `tool:` row) and goals (the die target); the record renewed (`runs/signoff.csv`); own checks: clock report, Gray bits, signal layers, reset and scan shift passed; make exit status 0 |
 | `make THREADS=4 handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, each mode timed at each corner on the hand-off's parasitics (`func` +0.052 ns setup at the slow corner, +0.097 ns hold at the fast one), hand-off check PASS |
-| CI, `.ci/run` in a clean clone of commit c6d8338 (bare environment, empty `HOME`, 3 threads beside the whole run) | passed in about 64 minutes, mutants 27 of 30 and 17 of 20, the mutant unit tests and the proofs |
+| CI, `.ci/run` in clean clones of commits c6d8338 (3 threads beside the whole run) and 8305e11 (6 and 8 threads, machine alone), bare environment, empty `HOME` | passed both times, in about 64 and 40 minutes, mutants 27 of 30 and 17 of 20, with the mutant unit tests and the proofs |
 
 Figures from the thirteenth whole run and from the project's own checks on the same build:
 
