@@ -104,12 +104,12 @@ Word    Content
 ======  ==========================================================================================
 0       [31:24] 0xA5; [17:16] channel; [10:0] history index of the burst's first training sample
 1       [31:16] slot count since the history started; [7:0] payload length in bits
-2       [31:16] frequency estimate (signed, 2π/65536 per history sample, within 2 Hz for a lone burst at 10 dB signal-to-noise ratio per antenna); [15:0] detection metric
+2       [31:16] frequency estimate (signed, 2π/65536 per history sample; for a lone burst at 10 dB per antenna, 1.4 Hz rms at 150 payload bits or more, 5.9 Hz rms under 50); [15:0] detection metric
 3       [31:16] received CRC; [2] both users demodulated together; [1:0] candidate of the pass
 4 to 9  payload bits in the order received, first bit in bit 31 of word 4, unused bits 0
 ======  ==========================================================================================
 
-Channel 0 is AIS 1, channel 1 AIS 2, channel 2 ASM 1 and channel 3 ASM 2 with the default ``CHAN_SELECT``. The payload is the burst's data field after bit destuffing, without the CRC. The frequency figure comes from the bit-true model (``python3 model/message_figures.py``, 40 lone 168-bit bursts at 10 dB per antenna in the history samples), which also writes every one of those messages within 4.2 history samples with its estimated pass times.
+Channel 0 is AIS 1, channel 1 AIS 2, channel 2 ASM 1 and channel 3 ASM 2 with the default ``CHAN_SELECT``. The payload is the burst's data field after bit destuffing, without the CRC. The frequency figures come from the bit-true model of the whole receiver, lanes to messages, with every register at its reset value (``python3 model/freq_probe.py --draws 250 --jobs 6``: 1,000 lone bursts at 10 dB per antenna in the channel, offsets within 4 kHz of the bin centre, 999 reported). The rms and largest errors are 1.4 and 5.8 Hz at 150 to 192 payload bits, 2.6 and 9.0 Hz at 100 to 149, 4.3 and 13.0 Hz at 50 to 99, and 5.9 and 20.0 Hz under 50. The time to a message comes from the same model fed in the history samples (``python3 model/message_figures.py``, 40 lone 168-bit bursts), which writes every one of those messages within 4.2 history samples with its estimated pass times.
 
 Resets
 ------

@@ -190,9 +190,9 @@ Die side                                               core + 2 x 332.64 = core 
 Pad row between the corner cells                       die - 2 x (129.265 + 180) = core + 46.75 um
 Die and pad sites per side, core of 84 steps           2,540.16 + 665.28 = 3,205.44 um, 2,586.91 / 80 = 32 sites
 Die and pad sites per side, core of 85 steps           2,570.40 + 665.28 = 3,235.68 um, 2,617.15 / 80 = 32 sites
-Cells of release 1.1, scan twins counted              1,524,349 um2 (``make area-report``, run 18)
-Core of release 1.1                                   sqrt(3.778 / 0.56) = 2,597 um, 86 steps = 2,600.64 um at 55.9%
-Die of release 1.1                                    2,600.64 + 665.28 = 3,265.92 um, 10,666,234 um2, 33 sites a side
+Cells of release 1.1, scan twins counted               1,524,349 um2 (``make area-report``, run 18)
+Core of release 1.1                                    sqrt(3.778 / 0.56) = 2,597 um, 86 steps = 2,600.64 um at 55.9%
+Die of release 1.1                                     2,600.64 + 665.28 = 3,265.92 um, 10,666,234 um2, 33 sites a side
 =====================================================  ==============================================================
 
 The step of 30.24 um is the smallest on which a square core has whole rows and whole sites. The core side is the step count nearest the exact side, which keeps the utilization within half a point of 56%. The macro cross alone needs 2 x (784.48 + 40 + 336.46 + 40) = 2,401.88 um, and the longest pad row is the south one with 22 signal pads and three supply pairs, which is 28 pads in 32 sites. The utilization therefore sets the core, and the core sets the die. The first synthesized netlist, with every flop counted as its scan twin, replaces the estimate. The outline of release 1.1 is frozen at the core and die above. Its die misses the target of 10,500,000 um2, which needs a core of 85 steps and so at most 1,446,626 um2 of cells.
@@ -398,3 +398,7 @@ Release 1.1 takes the same receiver to 1,524,349 um2 of cells, 11.5 % less, with
 .. include:: area_release_1_1.rst
 
 The storage of the lane buffers and the message FIFO is now 0.33 mm2 of the 1.52 mm2. The FIFO's depth is seen through ``MSG_LEVEL``, and the lane buffers' 32 words hold the 16 samples of arrival spread and the rejoin hold of the Lane rejoin section. The cells need a core of 86 steps, 2,600.64 um, at 55.7 % (Core and die).
+
+Release 1.2 adds 34,812 um2 for the receiver mends, 1,559,161 um2 in all, most of it in the demodulator's joint phase error: its flops and the read logic of the kept terms. The table below is generated in the same way from the build of run 19.
+
+.. include:: area_release_1_2.rst

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Message latency and frequency accuracy of lone bursts, for the interface's Messages section."""
+"""Message latency of lone bursts written straight into the history samples, for the interface's Messages section.
+
+Its frequency errors leave out the lanes, channelizer and resampler; freq_probe.py gives the
+whole receiver's.
+"""
 
 import argparse
 import math

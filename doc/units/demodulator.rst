@@ -133,7 +133,7 @@ Unit                   Cells            Registers   First design     Budget
 ``frame_decoder``      1,071            272         1,540            400
 =====================  ===============  ==========  ===============  ===========
 
-The phase loops add about 1,000 cells and 100 registers, which the count at ``ACS_COUNT`` 8 includes. The count at 16 was taken before them. The joint phase error adds 144 registers, not in either count: the copy of a step's terms (103), the two steps' errors and their flags (40) and the step parity. Its logic, a pick among the kept terms and two 9-bit adders, is estimated at about 300 cells and was not synthesized. Its path runs from the path metrics through the best-state compare to the error registers, and it has not been timed. With the loops the demodulator at ``ACS_COUNT`` 8 still meets 10 ns, and its latest path is still the compare-select.
+The phase loops add about 1,000 cells and 100 registers, which the count at ``ACS_COUNT`` 8 includes. The count at 16 was taken before them. The joint phase error is in neither count: 144 registers (the copy of a step's terms, 103, the two steps' errors and their flags, 40, and the step parity), a pick among the kept terms and two 9-bit adders. In release 1.2's layout (run 19) the demodulator holds 284,062 um2 of cells with scan twins, 31,456 um2 more than in release 1.1's (run 18): 9,135 um2 of flops and 16,145 um2 of read logic of the kept terms, the rest adders, buffers and other logic (Release 1.2 area by unit). Its path runs from the detector's candidate select (``u_det.cand_sel``) through the branch metrics and the best-state compare to ``u_dem.joint_error``, and is that layout's worst setup path, +0.078 ns at the slow corner in sign-off.
 
 Both units meet the clock. In the demodulator the path-metric update (metric, add, six comparisons, select) arrives at 7.9 ns, and so does the branch metric (flags, term pick, three-way add). The survivor update takes 2.5 ns, and the term stage 6.7 ns from the user inputs. The compare-select is one cycle by the plan, so its 7.9 ns stays as it is. The frame decoder's longest path, from ``clear``, arrives at 5.5 ns.
 

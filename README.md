@@ -117,7 +117,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks beside the fl
 | `make align-excerpt`, `make gray-excerpt` | the deliverable excerpts of a whole run: alignment runs on the RTL and both netlists, and the routed Gray report (`RUN_NAME`, `EXCERPT_COMMIT`, `SIGNOFF_RUN`, `FLOW` name the run) |
 | `python3 model/stimulus.py` | write the bench's cases with the model's expectations |
 | `python3 model/pair_probe.py`, `python3 model/pair_trace.py` | the collision probes of the whole receiver and their pass-by-pass trace (`--set collision`, `--demod`, `--rho`, `--ratio`) |
-| `python3 model/residual_probe.py`, `python3 model/message_figures.py` | the spread of repeated decodes behind the duplicate match, and the interface's time-to-message and frequency figures |
+| `python3 model/residual_probe.py`, `python3 model/message_figures.py`, `python3 model/freq_probe.py` | the spread of repeated decodes behind the duplicate match, the interface's time to a message, and the frequency accuracy of message word 2 through the whole receiver model |
 
 ## Where things are
 
