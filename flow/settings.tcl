@@ -1,12 +1,12 @@
 # Layout settings by stage
 
 # Floorplan
-set ::util_target 0.58
+set ::util_target 0.56
 
-# Core of the outline that meets the die target of 10,500,000 um2: 85 steps of
-# 30.24 um, a 3,235.68 um die. Release 1.2's cells and macros fill 57.7 % of
-# it; a later netlist must fit inside it
-set ::core_fixed 2570.40
+# Core of release 1.2's outline, 3,296.16 um die, one step of 30.24 um over
+# release 1.1's for the demodulator's joint phase error; a later netlist must
+# fit inside it
+set ::core_fixed 2630.88
 
 # Pad ring from the die edge inwards: seal ring, bond pad, I/O cell, core ring.
 # The bond pad's opening keeps the kit's recommended 25 um from the seal ring

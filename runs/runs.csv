@@ -17,3 +17,4 @@ run,rtl,effort,stage,synth_cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,uti
 17,frozen RTL (2bfee5f) with spare cells (e08df68) and a power grid without pins (a0b1bbe),normal,GDS with seal ring and fill after the ECO stage,86918,0.568,0.000,0.069,2304 tracks over adjusted capacity and none over tracks,0,4162658,57.5,17_release_1_0_1.rst
 18,area recovery of release 1.1 (3457cca) with byte-mask ties and fill to the kit's fill rules,normal,GDS with seal ring and fill after the ECO stage,81165,0.548,0.000,0.079,4381 tracks over adjusted capacity and none over tracks,0,3949027,58.4,18_release_1_1.rst
 19,receiver mends of release 1.2 (a0fd023) with lane trees in their groups and 0.2 ns setup margin,normal,GDS with seal ring and fill after the ECO stage,83842,0.078,0.000,0.114,2311 tracks over adjusted capacity and none over tracks,0,4002242,57.8,19_release_1_2.rst
+20,release 1.2 (a0fd023) in a core of 85 steps at a utilization target of 0.58; not taken,normal,final DEF after the ECO stage (no GDS),83842,0.122,0.000,0.077,2565 tracks over adjusted capacity and none over tracks,not run (router: 0 violations),4016521,60.8,20_die_outline_trial.rst

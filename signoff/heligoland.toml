@@ -153,7 +153,7 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
 # Die target of release 1.1: at most 10,500,000 um2, 10 % below release 1.0.1's
-# 11,676,709 um2, met by the outline of a core of 85 steps (3,235.68 um square)
+# 11,676,709 um2, at the outline that release 1.1 freezes (3,265.92 um square)
 [[goal]]
 figure = "die_area_um2"
 max = 10500000
