@@ -144,23 +144,21 @@ Pins                             Reference                     Window the chip i
 ``scan_out[7:0]``                rising edge of chain's clock  valid 24 ns after a rising edge and held until the next one
 ===============================  ============================  =============================================================
 
-The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. The second table comes from the views of run 19's final database (``make handoff``, see `Parasitics`_). The first compares the margins at the pins with sign-off's slacks on run 18's views and its sign-off run on the same layout (``--only placement,slack,constrained,power,routing,size``), and was not made again for run 19. Each margin is the worst of the three corners, and for the scan outputs the worst of the eight pins. At every corner the margins of ``spi_miso`` agree with sign-off's slacks to within 0.015 ns and those of ``irq`` to within 0.04 ns. The scan outputs agree to within 0.025 ns on hold, but their setup margin is up to 0.16 ns smaller than sign-off's at the slow corner, 0.09 ns at the typical and 0.05 ns at the fast corner. The cause has not been traced. The smaller figure is given in the second table, so it errs on the safe side.
+The margins below come from ``make pin-timing`` (``flow/pin_timing.tcl``), which reads the hand-off views into OpenSTA with each corner's Liberty and parasitics and each mode's constraints, including the 10 pF on every output. Both tables come from the views of run 19's final database (``make handoff``, see `Parasitics`_). The first compares the margins at the pins with the slacks of the thirteenth whole sign-off run on the same layout. Each margin is the worst of the three corners, and for the scan outputs the worst of the eight pins. At every corner the margins of ``spi_miso`` and ``irq`` agree with sign-off's slacks to within 0.01 ns, and those of the scan outputs to within 0.025 ns. The hold margins of the scan outputs at the pins are up to 0.023 ns larger than sign-off's, so take the sign-off figure where a board needs that last margin.
 
 =================  ===============  ==========================  =========================
 Pins               Corner           Setup, pins / sign-off, ns  Hold, pins / sign-off, ns
 =================  ===============  ==========================  =========================
-``spi_miso``       slow_1p08V_125C  12.102 / 12.116             5.291 / 5.283
-``spi_miso``       typ_1p20V_25C    14.683 / 14.691             3.054 / 3.049
-``spi_miso``       fast_1p32V_m40C  15.976 / 15.981             2.023 / 2.020
-``irq``            slow_1p08V_125C  2.166 / 2.204               6.362 / 6.333
-``irq``            typ_1p20V_25C    5.039 / 5.060               3.736 / 3.721
-``irq``            fast_1p32V_m40C  6.491 / 6.504               2.480 / 2.471
-``scan_out[7:0]``  slow_1p08V_125C  7.845 / 8.003               9.869 / 9.846
-``scan_out[7:0]``  typ_1p20V_25C    13.668 / 13.756             6.013 / 6.000
-``scan_out[7:0]``  fast_1p32V_m40C  16.771 / 16.821             4.139 / 4.130
+``spi_miso``       slow_1p08V_125C  11.275 / 11.284             6.117 / 6.111
+``spi_miso``       typ_1p20V_25C    14.189 / 14.194             3.542 / 3.539
+``spi_miso``       fast_1p32V_m40C  15.670 / 15.672             2.325 / 2.324
+``irq``            slow_1p08V_125C  1.727 / 1.731               6.870 / 6.865
+``irq``            typ_1p20V_25C    4.797 / 4.798               4.029 / 4.028
+``irq``            fast_1p32V_m40C  6.338 / 6.338               2.642 / 2.642
+``scan_out[7:0]``  slow_1p08V_125C  8.686 / 8.704               10.020 / 9.997
+``scan_out[7:0]``  typ_1p20V_25C    14.053 / 14.061             6.068 / 6.054
+``scan_out[7:0]``  fast_1p32V_m40C  16.874 / 16.890             4.142 / 4.133
 =================  ===============  ==========================  =========================
-
-On run 17, before the hand-off parasitics were made per corner, one extraction served every corner and its vias had a tenth of the kit's resistance, so ``spi_miso`` had 11.625 ns of setup margin at the slow corner, 0.27 ns more than sign-off gave.
 
 =================================  ======  ============  ===========  ==========================================
 Interface                          Mode    Setup margin  Hold margin  What it means at the pin
