@@ -12,9 +12,9 @@ The design is **not signed off**. The latest release is 1.2 (section Release 1.2
 
 The first three open items stand in `signoff/pending`, each with its figure and cause:
 
-- The die target of release 1.1, at most 10,500,000 um2, is missed: the die is 10,864,671 um2 (3,296.16 um square). The target needs a core of 85 steps, so at most 1,446,626 um2 of cells, and release 1.2's cells are 1,559,161 um2, which need 87.
+- The die target of release 1.1, at most 10,500,000 um2, is missed: the die is 10,864,671 um2 (3,296.16 um square). The target needs a core of 85 steps, so at most 1,446,626 um2 of cells, and release 1.2's cells are 1,559,161 um2, which need 87. A trial layout of the same netlist in 85 steps (run 20, `runs/20_die_outline_trial.rst`) routed and met setup and hold in sign-off's slack check, but only at 57.7 % starting utilization against the 56 % target, so it was not taken.
 - The logic-area target, 20 % below release 1.0.1's cells, is missed: release 1.1 reached 11.5 % after three attempts, and release 1.2's mends add 34,812 um2, which leaves 9.5 %.
-- The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check (a `tool:` row, tried again in the thirteenth whole run), and `make signal-layers` checks the signal wiring in its place.
+- The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check (a `tool:` row, tried again in the thirteenth whole run and once more on its layout alone with `--only routing`, with the same count), and `make signal-layers` checks the signal wiring in its place.
 - Sign-off's drc with the kit's extra rule decks (`make drc-extra`) has not run on run 19's layout. On run 18's layout every deck was clean, but the command's own verdict was ERROR, because the machine's memory limit stopped its pad deck beside a whole run.
 - The bench's six runs take about 146 s in sign-off's bench check, over the 40 s that the command asks of a bench and reports as a note, not as a failure (Verification page, Run time).
 
