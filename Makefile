@@ -135,7 +135,7 @@ spare-map: $(FLOW)/final.def scripts/spare_map.py
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
 	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
-# Formal proofs behind the area changes of release 1.1, each to a pass
+# Formal proofs behind the area changes of release 1.1 and for mutant 93, each to a pass
 .PHONY: formal
 formal:
 	mkdir -p build/formal
