@@ -283,10 +283,12 @@ Sign-off's mutant check runs only the top-level bench. Where a mutant survives i
 
 In release 1.1 the check draws survivors 4, 26 and 30 over all modules and 104, 105 and 109 in control logic, and catches 27 of 30 and 17 of 20. Each survivor has its patch and unit test in ``tests/mutants/``, 30 (the frame decoder's ``ones`` left out of reset and clear) with a new one. The bench run of the case ``recent`` catches mutant 23 at the top level, since no start value of row 5 can match both of its repeats.
 
-Proofs of the area changes
---------------------------
+Proofs
+------
 
-Release 1.1 removed registers and logic whose values the rest of the design never needs. Where a change rests on a value that cannot occur, a proof stands beside it in ``tests/formal/``, and ``make formal`` runs them all (about 2 minutes, in CI). ``detector_peaks`` proves that two peaks never come in back-to-back cycles, and ``chan_block_gap`` that the channelizer leaves the resampler at least three cycles before a block's first word. ``run_canceller.sh`` proves the canceller equal at every port to release 1.0.1's, taken from commit 3507983. Each was seen to fail on a wrong property or a planted fault. The other changes keep every register's next state, and the unit benches, the bench, sign-off's equivalence checks and the exhaustive check of the demodulator's projections cover them.
+Release 1.1 removed registers and logic whose values the rest of the design never needs. Where a change rests on a value that cannot occur, a proof stands beside it in ``tests/formal/``, and ``make formal`` runs them all (about 4 minutes, in CI). ``detector_peaks`` proves that two peaks never come in back-to-back cycles, and ``chan_block_gap`` that the channelizer leaves the resampler at least three cycles before a block's first word. ``run_canceller.sh`` proves the canceller equal at every port to release 1.0.1's, taken from commit 3507983. Each was seen to fail on a wrong property or a planted fault. The other changes keep every register's next state, and the unit benches, the bench, sign-off's equivalence checks and the exhaustive check of the demodulator's projections cover them.
+
+``sequencer_fail_sweep`` proves that the pass sequencer's failure sweep holds a deletion only in state FAIL, so that a sweep's last step with a deletion is FAIL's last step, where the failure table loads the new entry. Mutant 93 (``tests/mutants/m93.patch``) changes ``ft_from_next`` only at such a step and so changes no output. That ``ft_from_next`` and ``ft_drop`` are read only by the table input's other branches is read from the RTL and not proved. The proof fails its base case when ``ft_delete`` is not limited to FAIL.
 
 What is not checked
 -------------------

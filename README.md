@@ -38,7 +38,7 @@ Release 1.2 mends five faults of release 1.1 and is built as one new layout, run
 
 The new logic, 34,812 um2 of cells with scan twins, needs a core one step larger: 2,630.88 um (87 steps, 55.1 % at the floorplan), and a die of 3,296.16 um, 10,864,671 um2. Setup repair now keeps 0.2 ns in hand, because sign-off read a path 0.18 ns worse than the flow.
 
-Release 1.2 is commit a0fd023. Later commits change only documents, run records, pictures, `runs/signoff.csv`, the pending list, the deliverable excerpts, and a mutant patch with the argument that it changes no output. From a clean checkout of a0fd023 with an empty build folder:
+Release 1.2 is commit a0fd023. Later commits change only documents, run records, pictures, `runs/signoff.csv`, the pending list, the deliverable excerpts, a mutant patch with the argument that it changes no output, and the proof of the sequencer's failure sweep that backs that argument (`make formal`, Verification, Proofs). From a clean checkout of a0fd023 with an empty build folder:
 
 | Run | Verdict |
 |---|---|
@@ -95,7 +95,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses, and the formal proofs behind the area changes. `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit c6d8338, in a clean clone with a bare environment and an empty `HOME`, passed in about 64 minutes with 3 threads for each half, beside the thirteenth whole run on the same machine; with the machine to itself it ran in about 16 minutes at release 1.0.1.
+It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses, and the formal proofs (Verification, Proofs). `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit c6d8338, in a clean clone with a bare environment and an empty `HOME`, passed in about 64 minutes with 3 threads for each half, beside the thirteenth whole run on the same machine; with the machine to itself it ran in about 16 minutes at release 1.0.1.
 
 | Command | What it does |
 |---|---|
@@ -108,7 +108,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks beside the fl
 | `make pin-timing`, `make pad-table`, `make pad-load-table` | margins at the pins of each interface, the integration guide's pad table from the final DEF, and the output pads at 10 pF from their tables and a whole run's margins (`PAD_LOAD_RUN` names the run) |
 | `make spare-map` | map of the spare cell groups over the core |
 | `make mutant-tests` | each listed mutant planted in a copy of the RTL, against the unit test that must catch it |
-| `make formal` | the proofs behind the area changes of release 1.1 |
+| `make formal` | the proofs behind the area changes of release 1.1, and that of the sequencer's failure sweep behind mutant 93 |
 | `make area-report` | cell area by unit and kind from a build's flat synthesis and placed netlist (`AREA_FLOW`, `AREA_TABLE`) |
 | `make drc-extra` | sign-off's drc with the kit's extra rule decks, in a run of its own (`DRC_LAYOUT`, `DRC_EXTRA_OUT`) |
 | `make clock-report`, `make gray-routed`, `make signal-layers` | clock targets, routed Gray bits, signal layers of the final layout |
