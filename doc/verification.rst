@@ -290,6 +290,10 @@ Release 1.1 removed registers and logic whose values the rest of the design neve
 
 ``sequencer_fail_sweep`` proves that the pass sequencer's failure sweep holds a deletion only in state FAIL, so that a sweep's last step with a deletion is FAIL's last step, where the failure table loads the new entry. Mutant 93 (``tests/mutants/m93.patch``) changes ``ft_from_next`` only at such a step and so changes no output. That ``ft_from_next`` and ``ft_drop`` are read only by the table input's other branches is read from the RTL and not proved. The proof fails its base case when ``ft_delete`` is not limited to FAIL.
 
+``chan_power_reset`` models mutant 4's ``square_stage[8]``, ``power_sum`` and ``power_delta`` beside the channelizer and proves that they differ from the original's only until the first arrival after a reset clears ``power_sum``, that no run starts before it, and that every meter write takes the same ``power_delta``. The model is read from the patch, and that these registers reach ``bin_power`` only through the meter writes is read from the RTL. With ``scan_en`` high every meter gate opens, so the mutant does change ``bin_power`` in scan mode. The proof fails its base case when the meters are enabled by ``init_busy`` instead of reset.
+
+Both proofs take their clock from a Verilog module that toggles on every solver step, so that the gated clocks are built from a real clock.
+
 What is not checked
 -------------------
 

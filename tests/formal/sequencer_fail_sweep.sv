@@ -33,14 +33,9 @@ module sequencer_fail_sweep
   input  logic                               pass_max_clear
 );
 
-  // Toggle the clock on every solver step, so that the gated table clock
-  // is built from it as in the chip.
-  (* gclk *) logic global_clock;
-  logic clk = 1'b0;
+  logic clk;
 
-  always_ff @(posedge global_clock) begin
-    clk <= !clk;
-  end
+  step_clock u_clock (.clk);
 
   pass_sequencer u_sequencer (
     .clk, .rst, .scan_en, .run, .hist_running, .hist_written, .hist_newest, .hist_filled, .slot_tick,

@@ -38,7 +38,7 @@ Release 1.2 mends five faults of release 1.1 and is built as one new layout, run
 
 The new logic, 34,812 um2 of cells with scan twins, needs a core one step larger: 2,630.88 um (87 steps, 55.1 % at the floorplan), and a die of 3,296.16 um, 10,864,671 um2. Setup repair now keeps 0.2 ns in hand, because sign-off read a path 0.18 ns worse than the flow.
 
-Release 1.2 is commit a0fd023. Later commits change only documents, run records, pictures, `runs/signoff.csv`, the pending list, the deliverable excerpts, a mutant patch with the argument that it changes no output, and the proof of the sequencer's failure sweep that backs that argument (`make formal`, Verification, Proofs). From a clean checkout of a0fd023 with an empty build folder:
+Release 1.2 is commit a0fd023. Later commits change only documents, run records, pictures, `runs/signoff.csv`, the pending list, the deliverable excerpts, a mutant patch with the argument that it changes no output, and proofs behind that argument and mutant 4's (`make formal`, Verification, Proofs). From a clean checkout of a0fd023 with an empty build folder:
 
 | Run | Verdict |
 |---|---|
@@ -67,7 +67,7 @@ Figures from the thirteenth whole run and from the project's own checks on the s
 | Bench | every run passes | 6 of 6, about 146 s in all | thirteenth whole run, `bench` |
 | Gate-level runs | every run passes | all six runs on the synthesized and the final netlist from all four starts | thirteenth whole run, `gatesim` |
 | Coverage | 90 % of lines and branches | 98.9 % lines, 98.3 % branches | thirteenth whole run, `coverage` |
-| Mutants | 85 %, control 70 % | 93.3 %, control 85 %; every survivor caught by a unit test or argued equivalent | thirteenth whole run, `mutants`; `make mutant-tests` |
+| Mutants | 85 %, control 70 % | 93.3 %, control 85 %; every survivor caught by a unit test, or (mutant 4) shown by a proof and the RTL to change no output while `scan_en` is low | thirteenth whole run, `mutants`; `make mutant-tests` |
 | Longest pass (`bench_max_pass_cycles`) | <= 6,500 cycles | 4,661 cycles on the bench; 5,504 on the specification's worst case, unchanged | thirteenth whole run, `goals`; Specification, Cycle budget |
 | Fewest passes per channel and slot (`bench_min_slot_passes`) | >= 64 | 1,241 | thirteenth whole run, `goals` |
 | Die area, locked goal | <= 11,676,800 um2 | 10,864,671 um2 (3,296.16 um square) | thirteenth whole run, `goals` |
@@ -108,7 +108,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks beside the fl
 | `make pin-timing`, `make pad-table`, `make pad-load-table` | margins at the pins of each interface, the integration guide's pad table from the final DEF, and the output pads at 10 pF from their tables and a whole run's margins (`PAD_LOAD_RUN` names the run) |
 | `make spare-map` | map of the spare cell groups over the core |
 | `make mutant-tests` | each listed mutant planted in a copy of the RTL, against the unit test that must catch it |
-| `make formal` | the proofs behind the area changes of release 1.1, and that of the sequencer's failure sweep behind mutant 93 |
+| `make formal` | the proofs behind the area changes of release 1.1, and those behind mutants 4 and 93 |
 | `make area-report` | cell area by unit and kind from a build's flat synthesis and placed netlist (`AREA_FLOW`, `AREA_TABLE`) |
 | `make drc-extra` | sign-off's drc with the kit's extra rule decks, in a run of its own (`DRC_LAYOUT`, `DRC_EXTRA_OUT`) |
 | `make clock-report`, `make gray-routed`, `make signal-layers` | clock targets, routed Gray bits, signal layers of the final layout |
