@@ -217,9 +217,10 @@ Release 1.0 was read again as an integrator and a block owner would read it, and
 No.  Failing case                                      Severity  Fix, or reason for none                           Test or run
 ===  ================================================  ========  ================================================  ================================================
 R1   Nine mutant survivors of sign-off's draws had no  medium    Each survivor's unit bench got the check that     ``make mutant-tests`` (Mutant survivors of
-     test that caught them: 4, 23, 25, 27, 28, 30,               catches it. Mutant 4 changes no output, by an     release 1.0: run 15). Sign-off still counts them
-     104, 105 and 106.                                           argument over the channelizer's reachable         as survivors, because it runs only the top-level
-                                                                 states.                                           bench.
+     test that caught them: 4, 23, 25, 27, 28, 30,               catches it. Mutant 4 changes no output while      release 1.0: run 15) and ``make formal``
+     104, 105 and 106.                                           ``scan_en`` is low, by a proof of its meter path  (Verification, Proofs). Sign-off still counts
+                                                                 and the RTL.                                      them as survivors, because it runs only the
+                                                                                                                   top-level bench.
 R2   Two supply pads, ``u_pad_dvdd_west9`` and         medium    The power grid has no pins of its own, because    The hand-off check, which fails on the release
      ``u_pad_dvss_west10``, had no pin of their own              the grid generator took one bond pad pin of       1.0 build with four faults and passes on release
      in the final DEF and the abstract, so a bonding             each net into its port on the straps.             1.0.1 with a pin on all 74 pads.
