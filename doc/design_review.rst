@@ -283,10 +283,11 @@ A1   20% off the 1.723 mm2 of cells leaves 1.379 mm2,  high      The margin is d
      does not reach the die target.                              then needs at most 1,446,626 um2 of cells, a      core of 86 steps and a die of 10,666,234 um2,
                                                                  core of 85 steps.                                 which the goal fails and signoff/pending lists.
 A2   The pad-to-seal-ring and pad spacing rules are    high      One drc run with the extra rules on the new       make drc-extra on run 18's layout: no marker in
-     among the kit's extra rules, which whole runs               layout, in a run of its own (make drc-extra). It  any deck. The run itself ended in ERROR because
-     leave out, so a ring cut past them would pass               found the fill narrower and closer than the       the memory limit stopped its pad deck, which
-     the run's drc.                                              kit's fill rules, and the fill was redrawn.       then ran alone from the run's command line with
-                                                                                                                   no marker in 4,401 s (runs/18_release_1_1.rst).
+     among the kit's extra rules, which whole runs               layout, in a run of its own (make drc-extra). It  any deck, the pad deck run alone after the
+     leave out, so a ring cut past them would pass               found the fill narrower and closer than the       memory limit stopped it
+     the run's drc.                                              kit's fill rules, and the fill was redrawn.       (runs/18_release_1_1.rst). On run 19's layout
+                                                                                                                   the same run passed whole, in 6,830 s
+                                                                                                                   (runs/19_release_1_2.rst).
 A3   The worst pass is 5,504 cycles on the             high      Every change was costed on the specification's    tests/units/demod/test_joint_demod.py, the
      specification's table, not the bench's 4,664, so            cycle table. None adds a cycle: the rescan is 2   512-step pair, exactly 1,060 cycles to done;
      an idea costed on the bench could leave too few             cycles and each estimation 1 cycle shorter,       tests/units/demod/test_canceller.py, 2 cycles a

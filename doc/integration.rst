@@ -345,7 +345,7 @@ Gray bits into the core                 at most 1.041 ns, spread at most 0.505  
 die                                     3,296.16 um square                      3,265.92 um square                      whole sign-off run, ``goals``
 utilization, routed                     57.8 %                                  58.4 %                                  whole sign-off run, ``placement``
 spare cells                             935 in 85 groups                        902 in 82 groups                        global placement stage
-DRC, LVS                                clean (extra rule decks not run)        clean (extra rule decks run apart)      whole sign-off run
+DRC, LVS                                clean (extra rule decks run apart)      clean (extra rule decks run apart)      whole sign-off run
 ======================================  ======================================  ======================================  ========================================
 
 Sign-off times every mode at the slow and fast corners with its own extraction and reports only the worst figures. The hand-off check reads the hand-off views of run 19 and times each mode at each corner on the hand-off's own parasitics of that corner:

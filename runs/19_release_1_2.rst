@@ -130,6 +130,19 @@ Figures marked old are from the final stage's extraction with vias at a tenth of
 Not run
 -------
 
-- Sign-off's drc with the kit's extra rule decks (``make drc-extra``) did not run on run 19's layout; it needs the machine alone for 80 to 110 minutes.
+- Sign-off's drc with the kit's extra rule decks (``make drc-extra``) did not run with the release. It ran later on the same build (below).
 - No release run (``signoff run --release``) was made; the whole run's verdict stands for release 1.2.
 - The collision rates are the bit-true model's; the RTL equals the model in the unit benches, but the top-level bench carries no collision of the probe's kind.
+
+Extra rule decks
+----------------
+
+``make drc-extra DRC_EXTRA_THREADS=4`` on run 19's build, with only a formal proof beside it, passed in 6,830 s with a peak of 13 GB:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6830 s
+            note: not counted: 1073 markers inside black boxes, where a bond pad meets its I/O cell
+                  (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The markers not counted lie inside the kit's own bond pad and I/O cells, which the check reads as black boxes.

@@ -15,7 +15,6 @@ The first three open items stand in `signoff/pending`, each with its figure and 
 - The die target of release 1.1, at most 10,500,000 um2, is missed: the die is 10,864,671 um2 (3,296.16 um square). The target needs a core of 85 steps, so at most 1,446,626 um2 of cells, and release 1.2's cells are 1,559,161 um2, which need 87. A trial layout of the same netlist in 85 steps (run 20, `runs/20_die_outline_trial.rst`) routed and met setup and hold in sign-off's slack check, but only at 57.7 % starting utilization against the 56 % target, so it was not taken.
 - The logic-area target, 20 % below release 1.0.1's cells, is missed: release 1.1 reached 11.5 % after three attempts, and release 1.2's mends add 34,812 um2, which leaves 9.5 %.
 - The sign-off routing check counts the 36 signal ports, each a bond pad on TopMetal2, as nets above Metal5. The pads stand where the statement of work puts them, so this is listed as a fault of the check (a `tool:` row, tried again in the thirteenth whole run and once more on its layout alone with `--only routing`, with the same count), and `make signal-layers` checks the signal wiring in its place.
-- Sign-off's drc with the kit's extra rule decks (`make drc-extra`) has not run on run 19's layout. On run 18's layout every deck was clean, but the command's own verdict was ERROR, because the machine's memory limit stopped its pad deck beside a whole run.
 - The bench's six runs take about 146 s in sign-off's bench check, over the 40 s that the command asks of a bench and reports as a note, not as a failure (Verification page, Run time).
 
 Known weaknesses of the receiver, found with the bit-true model and not fixed:
@@ -38,7 +37,7 @@ Release 1.2 mends five faults of release 1.1 and is built as one new layout, run
 
 The new logic, 34,812 um2 of cells with scan twins, needs a core one step larger: 2,630.88 um (87 steps, 55.1 % at the floorplan), and a die of 3,296.16 um, 10,864,671 um2. Setup repair now keeps 0.2 ns in hand, because sign-off read a path 0.18 ns worse than the flow.
 
-Release 1.2 is commit a0fd023. Later commits change only documents, run records, pictures, `runs/signoff.csv`, the pending list, the deliverable excerpts, a mutant patch with the argument that it changes no output, and proofs behind that argument and mutant 4's (`make formal`, Verification, Proofs). From a clean checkout of a0fd023 with an empty build folder:
+Release 1.2 is commit a0fd023. Later commits change no RTL and leave the layout's scripts and settings as they were (run 20's outline was tried and reverted). They change documents, run records, pictures, `runs/signoff.csv`, the pending list, the deliverable excerpts, and tests: a mutant patch, the proofs that mutants 4 and 93 change no output (`make formal`, Verification, Proofs), and the model probe of the frequency estimate (`model/freq_probe.py`). From a clean checkout of a0fd023 with an empty build folder:
 
 | Run | Verdict |
 |---|---|
@@ -61,7 +60,7 @@ Figures from the thirteenth whole run and from the project's own checks on the s
 | Four-lane alignment, offsets 0 to 16 samples, drifting phases, deliverable (b) | exact | every capture exact on the RTL and on both netlists from all four starts | `runs/deliverable_b_alignment.txt` |
 | Power, power case at 100 MHz | | 42.65 mW, typical corner | thirteenth whole run, `power` |
 | Static IR drop | 3% per rail | 0.35 % VDD, 0.37 % VSS | thirteenth whole run, `ir` |
-| DRC | clean | clean: density, front-end, well and back-end decks (extra decks not run on this layout) | thirteenth whole run, `drc` |
+| DRC | clean | clean: density, front-end, well and back-end decks; the kit's extra rule decks clean in a run of their own (PASS, 6,830 s, 1,073 markers inside the bond pad and I/O cell black boxes not counted) | thirteenth whole run, `drc`; `make drc-extra` on the same layout |
 | LVS | clean | clean | thirteenth whole run, `lvs` |
 | Final netlist against the RTL | equal | equal by `rtl` (13,816 of 14,062 register next states proved, the rest by 64 random runs of 20,000 cycles with no difference; every clock, reset, output and macro input proved) and by `equiv` | thirteenth whole run |
 | Bench | every run passes | 6 of 6, about 146 s in all | thirteenth whole run, `bench` |
