@@ -137,7 +137,7 @@ Not run
 Extra rule decks
 ----------------
 
-``make drc-extra DRC_EXTRA_THREADS=4`` on run 19's build, with only a formal proof beside it, passed in 6,830 s with a peak of 13 GB:
+``make drc-extra DRC_EXTRA_THREADS=4`` on run 19's build, beside the routing check, two formal proofs and, for its last minutes, a CI run, passed in 6,830 s with a peak of 13 GB:
 
 ::
 
