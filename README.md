@@ -43,7 +43,7 @@ Release 1.2 is commit a0fd023. Later commits change no RTL and leave the layout'
 |---|---|
 | `make THREADS=8 signoff SIGNOFF_FLAGS=--record`: the layout rebuilt from the RTL to the filled GDS, the thirteenth whole sign-off run, then the project's own checks | SIGNOFF OPEN, 27 checks passed, open: routing (the `tool:` row) and goals (the die target); the record renewed (`runs/signoff.csv`); own checks: clock report, Gray bits, signal layers, reset and scan shift passed; make exit status 0 |
 | `make THREADS=4 handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, each mode timed at each corner on the hand-off's parasitics (`func` +0.052 ns setup at the slow corner, +0.097 ns hold at the fast one), hand-off check PASS |
-| CI, `.ci/run` in clean clones of commits c6d8338 (3 threads beside the whole run) and 8305e11 (6 and 8 threads, machine alone), bare environment, empty `HOME` | passed both times, in about 64 and 40 minutes, mutants 27 of 30 and 17 of 20, with the mutant unit tests and the proofs |
+| CI, `.ci/run` in clean clones of commits c6d8338 (3 threads beside the whole run), 8305e11 (6 and 8 threads, machine alone) and 5c80f8e (4 and 6 threads, beside the extra rule decks and a release run), bare environment, empty `HOME` | passed each time, in about 64, 40 and 37 minutes, mutants 27 of 30 and 17 of 20, with the mutant unit tests and the proofs |
 
 Figures from the thirteenth whole run and from the project's own checks on the same build:
 
@@ -94,7 +94,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses, and the formal proofs (Verification, Proofs). `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit c6d8338, in a clean clone with a bare environment and an empty `HOME`, passed in about 64 minutes with 3 threads for each half, beside the thirteenth whole run on the same machine; with the machine to itself it ran in about 16 minutes at release 1.0.1.
+It runs sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed placement at low effort with its own checks (constraints that match nothing, unconstrained endpoints, macros, supplies, floorplan and scan targets, Gray bits), sign-off's early run on the placed DEF, the equivalence of the placed netlist with the RTL, the four-state reset check, the scan shift through all eight chains, and the unit tests that catch the mutants which the top-level bench misses, and the formal proofs (Verification, Proofs). `.ci/run` gives each run an empty build folder of its own under `/var/cache/heligoland-ci`. A CI run at commit 5c80f8e, in a clean clone with a bare environment and an empty `HOME`, passed in about 37 minutes with 4 threads for the flow and 6 for the sign-off checks, beside other runs on the same machine; with the machine to itself it ran in about 16 minutes at release 1.0.1.
 
 | Command | What it does |
 |---|---|
