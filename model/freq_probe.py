@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Frequency accuracy of message word 2 for lone bursts, through the whole-receiver model.
-
-Each draw puts one burst on each of the four channels, starting 40 to 79
-history samples after the first epoch mark, with a payload of 0 to 192 bits,
-an offset of up to 4 kHz either side of the bin centre, the same amplitude on
-all four antennas at random phases, and complex Gaussian noise across the
-lanes' band. A sixteenth of the noise power falls in a channel's 25 kHz, so
-the signal-to-noise ratio per antenna in the channel is --snr. The lane
-samples run through the bit-true model of the front end (channelizer,
-resampler) and the receiver with every register at its reset value, and each
-reported message's word 2 is compared with the offset sent.
-"""
+# Frequency accuracy of lone bursts through the whole-receiver model
 
 import argparse
 import math
@@ -46,13 +35,14 @@ def draw_bursts(rng, amplitude):
 
 
 def lane_vectors(rng, bursts, lead, amplitude, snr_db):
-    """Aligned lane vectors from the first epoch mark on, or ValueError where a lane clips."""
+    # Return aligned lane vectors from the first epoch mark on, or raise where a lane clips
     total = lead + SAMPLES
     field = np.zeros((stimulus.LANES, total), dtype=complex)
     for burst in bursts:
         first, samples = burst.signal(lead)
         end = min(total, first + samples.shape[1])
         field[:, first:end] += samples[:, :end - first]
+    # Spread the noise over the lanes' band, a sixteenth of it in a channel's 25 kHz
     variance = stimulus.BINS * amplitude ** 2 / 10 ** (snr_db / 10.0)
     sigma = math.sqrt(variance / 2.0)
     field += rng.normal(0.0, sigma, field.shape) + 1j * rng.normal(0.0, sigma, field.shape)
@@ -103,7 +93,8 @@ def run_draw(job):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Frequency error of message word 2 for lone bursts, "
+                                     "one on each channel, from the lanes through the receiver model")
     parser.add_argument("--draws", type=int, default=48, help="draws of four bursts")
     parser.add_argument("--seed", type=int, default=5000, help="seed of draw 0, one more for each draw")
     parser.add_argument("--snr", type=float, default=10.0, help="signal-to-noise ratio per antenna in dB")
@@ -112,8 +103,12 @@ def main():
     arguments = parser.parse_args()
 
     jobs = [(n, arguments.seed, arguments.snr) for n in range(arguments.draws)]
+    results = []
     with Pool(arguments.jobs) as pool:
-        results = pool.map(run_draw, jobs)
+        for result in pool.imap(run_draw, jobs):
+            results.append(result)
+            if len(results) % 25 == 0 or len(results) == len(jobs):
+                print("freq_probe: %d of %d draws done" % (len(results), len(jobs)), flush=True)
     rows = [row for draw_rows, _ in results for row in draw_rows]
     unsent = sum(extra for _, extra in results)
 
