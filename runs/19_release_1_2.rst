@@ -131,7 +131,7 @@ Not run
 -------
 
 - Sign-off's drc with the kit's extra rule decks (``make drc-extra``) did not run with the release. It ran later on the same build (below).
-- No release run (``signoff run --release``) was made; the whole run's verdict stands for release 1.2.
+- No release run (``signoff run --release``) was made with the release. It ran later on the same build (below).
 - The collision rates are the bit-true model's; the RTL equals the model in the unit benches, but the top-level bench carries no collision of the probe's kind.
 
 Extra rule decks
@@ -146,3 +146,19 @@ Extra rule decks
                   (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
 The markers not counted lie inside the kit's own bond pad and I/O cells, which the check reads as black boxes.
+
+Release run
+-----------
+
+``signoff run signoff/heligoland.toml --release -j 8`` on run 19's build, from a checkout whose RTL, bench and settings equal a0fd023's, took 139 minutes beside a CI run. It fails only on the two rows that ``signoff/pending`` lists, which a release run does not accept:
+
+::
+
+    FAIL  routing      5 of 6 items passed, 5839 s
+            fail top_layer: 36 nets above Metal5: core_clk on TopMetal2 at 1782.265 3201.265 um, ...
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 1.0865e+07 (at most 1.05e+07)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL heligoland (not signed off): 28 passed; failed: routing, goals; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, and the record check found the figures of ``runs/signoff.csv`` again (setup +0.078 ns, hold +0.114 ns, power 42.65 mW). The mutant draw left survivors 4, 25 and 27 over all modules and 104, 105 and 109 in control logic, each caught by a unit test or shown to change no output (``tests/mutants/``).

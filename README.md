@@ -8,7 +8,7 @@ The picture is the routed design of run 19, the layout of release 1.2 (`make rou
 
 ## Status
 
-The design is **not signed off**. The latest release is 1.2 (section Release 1.2 below). Its thirteenth whole run, `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit a0fd023 with an empty build folder, gives SIGNOFF OPEN with 27 checks passed, open only on the routing check's `tool:` row and the die target, both listed, and every one of the project's own checks passes (make exit status 0) (`runs/19_release_1_2.rst`).
+The design is **not signed off**. The latest release is 1.2 (section Release 1.2 below). Its thirteenth whole run, `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit a0fd023 with an empty build folder, gives SIGNOFF OPEN with 27 checks passed, open only on the routing check's `tool:` row and the die target, both listed, and every one of the project's own checks passes (make exit status 0) (`runs/19_release_1_2.rst`). A later release run on the same build fails only on those two rows, and the kit's extra rule decks are clean on it.
 
 The first three open items stand in `signoff/pending`, each with its figure and cause:
 
@@ -42,6 +42,7 @@ Release 1.2 is commit a0fd023. Later commits change no RTL and leave the layout'
 | Run | Verdict |
 |---|---|
 | `make THREADS=8 signoff SIGNOFF_FLAGS=--record`: the layout rebuilt from the RTL to the filled GDS, the thirteenth whole sign-off run, then the project's own checks | SIGNOFF OPEN, 27 checks passed, open: routing (the `tool:` row) and goals (the die target); the record renewed (`runs/signoff.csv`); own checks: clock report, Gray bits, signal layers, reset and scan shift passed; make exit status 0 |
+| `signoff run signoff/heligoland.toml --release -j 8` on the same build, later | SIGNOFF FAIL, 28 checks passed, failed only routing (the `tool:` row) and goals (the die target), the two listed rows, which a release run does not accept; record 20 of 20 |
 | `make THREADS=4 handoff` on the same build | every view written and read back together, a pin on the bond pad of all 74 pads, each mode timed at each corner on the hand-off's parasitics (`func` +0.052 ns setup at the slow corner, +0.097 ns hold at the fast one), hand-off check PASS |
 | CI, `.ci/run` in clean clones of commits c6d8338 (3 threads beside the whole run), 8305e11 (6 and 8 threads, machine alone) and 5c80f8e (4 and 6 threads, beside the extra rule decks and a release run), bare environment, empty `HOME` | passed each time, in about 64, 40 and 37 minutes, mutants 27 of 30 and 17 of 20, with the mutant unit tests and the proofs |
 
